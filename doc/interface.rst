@@ -1,0 +1,418 @@
+Truss-LSE interface specification
+=================================
+
+Truss-LSE takes grey-scale frames of 640-pixel lines on an 8-bit AXI4-Stream in the ``clk_pix`` domain and returns the straight line segments it finds on a 64-bit AXI4-Stream in the ``clk_core`` domain. A 144-bit bus of a neighbouring block passes through it with a latency of exactly two core cycles. This document gives what is seen at the ports, cycle by cycle where the output depends on it, so that a testbench and a reference model can be written from it alone. The plan (Truss-LSE plan, doc/plan.rst) gives the floorplan, clocking and budgets.
+
+Every value below is an unsigned integer unless it is called signed. ``LANES`` is the number of walk lanes (the sizing parameter of the package ``truss_pkg``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 130 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``clk_pix``
+     - in
+     - 1
+     -
+     - pixel clock, 100 MHz, asynchronous to ``clk_core``
+   * - ``rst_pix_n``
+     - in
+     - 1
+     - asynchronous
+     - pixel reset, active low
+   * - ``s_pix_tdata``
+     - in
+     - 8
+     - ``clk_pix``
+     - pixel or configuration byte
+   * - ``s_pix_tvalid``
+     - in
+     - 1
+     - ``clk_pix``
+     - beat valid
+   * - ``s_pix_tready``
+     - out
+     - 1
+     - ``clk_pix``
+     - beat accepted when high together with ``s_pix_tvalid``
+   * - ``s_pix_tlast``
+     - in
+     - 1
+     - ``clk_pix``
+     - last beat of a configuration packet
+   * - ``s_pix_tuser``
+     - in
+     - 1
+     - ``clk_pix``
+     - beat belongs to a configuration packet
+   * - ``m_seg_tdata``
+     - out
+     - 64
+     - ``clk_core``
+     - segment word or frame trailer
+   * - ``m_seg_tvalid``
+     - out
+     - 1
+     - ``clk_core``
+     - word valid
+   * - ``m_seg_tready``
+     - in
+     - 1
+     - ``clk_core``
+     - word taken when high together with ``m_seg_tvalid``
+   * - ``m_seg_tlast``
+     - out
+     - 1
+     - ``clk_core``
+     - high on the frame trailer only
+   * - ``feed_in``
+     - in
+     - 144
+     - ``clk_core``
+     - through bus input
+   * - ``feed_out``
+     - out
+     - 144
+     - ``clk_core``
+     - ``feed_in`` delayed by exactly two ``clk_core`` cycles
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - scan test mode, bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static in capture
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 16
+     - shift clock
+     - scan chain inputs, chain 15 in the ``clk_pix`` domain
+   * - ``scan_out``
+     - out
+     - 16
+     - shift clock
+     - scan chain outputs
+   * - ``mbist_en``
+     - in
+     - 1
+     - static
+     - memory BIST mode
+   * - ``mbist_done``
+     - out
+     - 1
+     - ``clk_core``
+     - memory BIST finished
+   * - ``mbist_fail``
+     - out
+     - 1
+     - ``clk_core``
+     - memory BIST found a mismatch
+
+Both streams follow AXI4-Stream handshakes. A beat moves in a cycle in which valid and ready are both high. Truss-LSE never lowers ``m_seg_tvalid`` or changes ``m_seg_tdata`` before the word is taken. The source of ``s_pix`` may insert idle cycles anywhere.
+
+Input stream
+------------
+
+The input stream carries configuration packets and pixel lines. A beat with ``s_pix_tuser`` high belongs to a configuration packet, and ``s_pix_tlast`` marks its last beat. A configuration packet has exactly eight beats.
+
+.. list-table:: Configuration packet
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+     - Use
+   * - 0
+     - 7:0
+     - ``grad_threshold``
+     - smallest gradient magnitude of an edge pixel
+   * - 1
+     - 7:0
+     - ``anchor_threshold``
+     - margin of an anchor over its two cross neighbours
+   * - 2
+     - 3:0
+     - ``scan_interval``
+     - spacing of the scan grid in pixels and rows, 0 is taken as 1
+   * - 3
+     - 7:0
+     - ``fit_error``
+     - largest distance of a pixel from its fitted line, in quarter pixels
+   * - 4
+     - 7:0
+     - ``min_length[7:0]``
+     - smallest pixel count of a segment that is sent
+   * - 5
+     - 1:0
+     - ``min_length[9:8]``
+     -
+   * - 6
+     - 7:0
+     - ``frame_height[7:0]``
+     - lines in the frame, 1 to 1023
+   * - 7
+     - 1:0
+     - ``frame_height[9:8]``
+     -
+
+Unused bits are ignored. A packet is applied only when it has exactly eight beats, ``s_pix_tuser`` is high on all of them, ``s_pix_tlast`` is high on the eighth and low on the others, and ``frame_height`` is not zero. Any other run of ``s_pix_tuser`` beats ending in ``s_pix_tlast`` is discarded, and so is a run cut by a beat with ``s_pix_tuser`` low. A discarded packet changes nothing.
+
+The frame follows its packet. It has exactly ``frame_height`` lines of exactly 640 pixels, taken in order from the next ``frame_height x 640`` beats. While a frame is open, ``s_pix_tuser`` and ``s_pix_tlast`` are ignored, so a line ends after its 640th pixel whatever ``s_pix_tlast`` says. A source should still raise ``s_pix_tlast`` on the last pixel of every line. Between frames, beats with ``s_pix_tuser`` low are dropped. The next configuration packet can be sent as soon as the last pixel of a frame has been sent. Frames may follow each other with different configurations, and each frame is processed with its own.
+
+Processing
+----------
+
+The processing is defined on a frame's pixels ``p(x, y)``, with ``x`` from 0 to 639 and ``y`` from 0 to ``frame_height - 1``. Coordinates outside the frame are clamped to its edge for the front end: ``cx(x) = min(max(x, 0), 639)`` and ``cy(y) = min(max(y, 0), frame_height - 1)``.
+
+Smoothing
+~~~~~~~~~
+
+The 5x5 Gaussian uses the weights ``g = (1, 4, 6, 4, 1)``.
+
+``s(x, y) = (sum over i, j from 0 to 4 of g[i] g[j] p(cx(x + i - 2), cy(y + j - 2)) + 128) >> 8``
+
+The result lies in 0 to 255.
+
+Gradient
+~~~~~~~~
+
+The Sobel operator works on ``s`` with the same clamping. Here ``S(x, y)`` is ``s(cx(x), cy(y))``.
+
+``gx(x, y) = S(x+1, y-1) + 2 S(x+1, y) + S(x+1, y+1) - S(x-1, y-1) - 2 S(x-1, y) - S(x-1, y+1)``
+
+``gy(x, y) = S(x-1, y+1) + 2 S(x, y+1) + S(x+1, y+1) - S(x-1, y-1) - 2 S(x, y-1) - S(x+1, y-1)``
+
+Both are signed and lie in -1020 to 1020. The raw magnitude is ``m = (|gx| + |gy|) >> 3``, in 0 to 255. The stored magnitude is ``mag = m`` when ``m >= grad_threshold`` and 0 otherwise. A pixel is an edge pixel when its ``mag`` is not zero. Its direction bit is ``dir = 1`` when ``|gx| >= |gy|`` (the edge runs north and south, a vertical edge) and ``dir = 0`` otherwise (a horizontal edge).
+
+Entries and halves
+~~~~~~~~~~~~~~~~~~
+
+Each pixel gets a 10-bit entry: ``mag`` in bits 7:0, ``dir`` in bit 8 and the used flag in bit 9. The used flag is 0 when the entry is written and is set when a walk takes the pixel.
+
+A frame's lines are grouped into halves of 16 lines. Half ``k`` of a frame holds lines ``16k`` to ``min(16k + 15, frame_height - 1)``, and ``rows(k)`` is its line count (16, except perhaps for the last half). Within a half, a pixel is addressed by ``x`` and its row ``r = y - 16k``. A half is walked when all its entries are stored, and a walk never leaves its half: positions with ``x < 0``, ``x > 639``, ``r < 0`` or ``r >= rows(k)`` are outside, and an outside position has ``mag = 0``, so it is never an edge pixel.
+
+Walk engine
+~~~~~~~~~~~
+
+The walk engine walks one half at a time, with the configuration of the half's frame. Its behaviour is stated in walk cycles. Walk cycle 0 is the first cycle of the half's walk, and the count goes up by one in every core cycle in which the walk engine is not frozen (see Back-pressure). Everything below happens in walk cycles, so the result of a walk depends only on the half's entries and its configuration, never on when pixels arrived or when segments were taken.
+
+The band buffer has 16 banks. The entry of ``(x, r)`` lies in bank ``(x + 3r) mod 16``. In walk cycle ``c`` bank ``c mod 16`` is reserved for storing the next half and can be granted to no walk client.
+
+There are ``LANES`` walk lanes, numbered from 0, and one anchor scanner. Each client presents at most one request a cycle, which names a fixed set of banks. Requests are granted whole in one priority order. In walk cycle ``c`` the lanes are ordered ``c mod LANES``, ``c mod LANES + 1`` and so on, modulo ``LANES``. The scanner comes after all lanes, except when the anchor queue holds fewer than ``LANES`` anchors at the start of cycle ``c``, in which case it comes before them. Clients are taken in this order, and each is granted if none of its banks is reserved or granted to a client taken before it. A client that is not granted presents the same request again in the next cycle.
+
+An access granted in walk cycle ``c`` reads the bank as it stands after every access granted before ``c``. Its data reach the client for use in walk cycle ``c + 3``. A mark (the setting of a used flag) granted in cycle ``c`` is seen by every read granted after ``c``.
+
+Anchor scanner
+^^^^^^^^^^^^^^
+
+The scan grid of a half holds the positions with ``x`` and ``r`` both multiples of ``scan_interval`` and ``r < rows(k)``. The scanner takes the grid in row order, ``r`` first, then ``x``. For each grid position ``P`` it requests the five banks of ``P`` and of its neighbours to the north ``(x, r-1)``, south ``(x, r+1)``, west ``(x-1, r)`` and east ``(x+1, r)``, also when a neighbour is outside. The request for the next grid position is presented in the cycle after the previous one is granted, and the first in walk cycle 0, subject to the queue limit below.
+
+With the data in cycle ``g + 3`` (``g`` the grant cycle), ``P`` is pushed onto the anchor queue when ``mag(P)`` is not zero, its used flag is 0, and ``mag(P) - mag(Q) >= anchor_threshold`` for both cross neighbours ``Q``: north and south for ``dir(P) = 0``, west and east for ``dir(P) = 1``. The queued anchor carries ``x``, ``r`` and ``dir``.
+
+The queue holds 512 anchors. The scanner presents a request in cycle ``c`` only when the anchors in the queue at the start of ``c`` plus its requests granted in cycles ``c - 3`` to ``c - 1`` are fewer than 512.
+
+Anchor queue
+^^^^^^^^^^^^
+
+Anchors leave the queue in the order they were pushed. An anchor pushed in cycle ``q`` can be taken in cycle ``q + 3`` at the earliest, and at most one anchor is taken a cycle. In each cycle in which the oldest anchor in the queue can be taken and at least one lane is idle, the lowest-numbered idle lane takes it. The count of the queue at the start of cycle ``c`` includes every anchor pushed before ``c`` and not taken before ``c``.
+
+Walks
+^^^^^
+
+A walk follows the ridge from its anchor ``A`` first in direction ``d1`` and then in direction ``d2``: east and then west for ``dir(A) = 0``, south and then north for ``dir(A) = 1``. A lane that takes an anchor in cycle ``t`` presents its first request in cycle ``t + 1``.
+
+Every request of a lane is a step, which names four banks: a centre position ``C`` and its three forward neighbours in the step's direction. The forward neighbours of ``(x, r)`` are, in this order of preference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Straight
+     - Second
+     - Third
+   * - east
+     - ``(x+1, r)``
+     - ``(x+1, r-1)``
+     - ``(x+1, r+1)``
+   * - west
+     - ``(x-1, r)``
+     - ``(x-1, r-1)``
+     - ``(x-1, r+1)``
+   * - south
+     - ``(x, r+1)``
+     - ``(x-1, r+1)``
+     - ``(x+1, r+1)``
+   * - north
+     - ``(x, r-1)``
+     - ``(x-1, r-1)``
+     - ``(x+1, r-1)``
+
+The four banks are distinct in every direction. A step is requested with all four banks also when some positions are outside. A step granted in cycle ``c`` has its pick in cycle ``c + 3``, and the lane presents its next request in cycle ``c + 4``. There are three kinds of step:
+
+- the anchor step, the first of a walk, which reads ``A`` and its forward neighbours in ``d1``;
+- the turn step, which marks ``A`` and reads its forward neighbours in ``d2``;
+- the follow step, which marks its centre (the pixel picked by the step before) and reads its forward neighbours.
+
+Pick lists make a pixel that a lane has taken but not yet marked visible to every lane. Each lane shows up to three positions: its anchor, from the pick of its anchor step until the end of cycle ``m + 3``, with ``m`` the grant cycle of its turn step; and each picked pixel, from its pick until the end of cycle ``m + 3``, with ``m`` the grant cycle of the follow step that marks it. A position entered at a pick in cycle ``p`` is seen by picks in cycles after ``p``.
+
+At the pick of a step, a forward neighbour is a candidate when it is inside, its ``mag`` is not zero, its used flag is 0 and it is on no lane's pick list. The lane's choice is the candidate with the largest ``mag``, and between equal ``mag`` the one first in the order of preference. At the pick of an anchor step the lane first tests ``A``: the anchor claim holds when ``A``'s used flag is 0 and ``A`` is on no pick list. The choice is only made when the anchor claim holds.
+
+Claims of one cycle are settled between lanes as follows. The claims of a lane in cycle ``p`` are its anchor claim (anchor step only) and its choice. A lane loses a claim when a lane before it in the order of cycle ``p`` makes a claim on the same position in cycle ``p``, whether or not that lane keeps it.
+
+The outcome of a pick in cycle ``p``:
+
+- Anchor step whose anchor claim fails or is lost: the anchor is dropped, nothing is counted, and the lane is idle from cycle ``p + 1``.
+- Anchor step whose anchor claim holds: ``A`` is taken, counted as walked and goes to the fitter. If the choice holds, the chosen pixel is taken and the next request is a follow step in ``d1`` with that pixel as centre. Otherwise the next request is the turn step.
+- Turn step or follow step: if the choice holds, the chosen pixel is taken and the next request is a follow step in the same direction with that pixel as centre. Otherwise the direction ends. After ``d1`` the next request is the turn step. After ``d2`` the walk ends and the lane is idle from cycle ``p + 1``.
+
+Every taken pixel is counted as walked and goes to the lane's fitter in walk order. The last pixel taken in each direction is marked by the step whose choice fails.
+
+The walk of a half ends in the first walk cycle ``c`` in which the scanner has been granted its last grid position at ``c - 4`` or earlier, the queue is empty and every lane is idle. That ``c`` is the half's count of walk cycles. Example: a half with no edge pixel and 100 grid positions takes at least 104 walk cycles, more where the reserved bank refuses the scanner.
+
+Fitting
+^^^^^^^
+
+Each lane has a fitter, which turns the pixels of a walk into segments. A segment keeps the sums ``n``, ``Su``, ``Sv``, ``Suu`` and ``Suv`` of positions relative to its origin ``(x0, r0)``. For ``dir(A) = 0`` a pixel ``(x, r)`` gives ``u = x - x0`` and ``v = r - r0``, and for ``dir(A) = 1`` ``u = r - r0`` and ``v = x - x0``. A pixel is tested against the segment's sums before it is added:
+
+``D = n Suu - Su^2``, ``E = Sv Suu - Su Suv``, ``B = n Suv - Su Sv``, ``e = D v - E - B u``
+
+The pixel fits when ``4 |e| <= fit_error x D``. With fewer than two pixels ``D``, ``E``, ``B`` and ``e`` are 0 and every pixel fits. All arithmetic is exact and signed. A fitting pixel is added to the sums.
+
+A walk builds its segments as follows. The anchor segment has the origin ``A`` and starts with ``A``. Pixels of ``d1`` go to the anchor segment until the first that does not fit. That pixel opens a new segment with itself as origin, and later pixels of ``d1`` go to the newest segment, each misfit closing it and opening the next. The newest segment of ``d1`` is closed when ``d1`` ends. The pixels of ``d2`` go again to the anchor segment, which still has ``A`` as origin and takes in the pixels of ``d2`` until the first that does not fit. This is how the two segments that meet at the anchor merge when they are collinear. That misfit closes the anchor segment and opens a new one, and from then on ``d2`` is treated as ``d1``. When the walk ends, every open segment is closed.
+
+A closed segment with ``n >= min_length`` is sent. Its start is its first pixel and its end its last pixel in walk order, except for the anchor segment, whose start is the last pixel it took in ``d2`` (``A`` if none) and whose end is the last pixel it took in ``d1`` (``A`` if none). Segment coordinates are frame coordinates, ``y = 16k + r``.
+
+Output stream
+-------------
+
+Every frame gives its segment words and then exactly one frame trailer, the only word with ``m_seg_tlast`` high. The words of a frame's segments may come in any order, but every one comes after the trailer of the frame before and before the frame's own trailer. The trailer is sent when the walk of the frame's last half has ended and all its segments are sent, without waiting for the next frame.
+
+.. list-table:: Segment word (kind 1)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - start ``x``
+   * - 19:10
+     - start ``y``
+   * - 29:20
+     - end ``x``
+   * - 39:30
+     - end ``y``
+   * - 49:40
+     - pixel count ``n``
+   * - 50
+     - ``dir`` of the anchor
+   * - 61:51
+     - 0
+   * - 63:62
+     - kind, ``2'b01``
+
+.. list-table:: Frame trailer (kind 2)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 19:0
+     - edge pixels walked in the frame (taken pixels, anchors included)
+   * - 47:20
+     - walk cycles of the frame (sum over its halves)
+   * - 48
+     - cut short
+   * - 61:49
+     - 0
+   * - 63:62
+     - kind, ``2'b10``
+
+The walk rate of a frame is its edge pixels walked divided by its walk cycles.
+
+Back-pressure
+-------------
+
+When ``m_seg_tready`` holds words back, the output queue fills and the whole walk engine freezes at once: the lanes, the scanner, the anchor queue, the bank crossbar and the fitters keep their state, and no bank access is made except by the store of the next half. A frozen cycle is not a walk cycle. Storing of the next half goes on during a freeze until it needs the bank that is reserved in the frozen walk cycle. When the store cannot go on, the front end and then the pixel FIFO fill, and ``s_pix_tready`` falls. No word is lost and no result changes.
+
+Through bus
+-----------
+
+``feed_out`` in cycle ``t`` equals ``feed_in`` in cycle ``t - 2`` of ``clk_core``, in every mode and through any reset, because the two stages have no reset. After power-up ``feed_out`` is unknown for two cycles.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously in its own domain. A reset must be held low for at least 16 cycles of ``clk_pix`` (160 ns), and both clocks must run while it is held. This covers the synchronizers in both directions and the clearing of the pixel FIFO described below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - ``rst_core_n`` low
+     - Every ``clk_core`` register is reset, except the through bus. Within 4 ``clk_pix`` cycles ``s_pix_tready`` falls, and beats accepted in those cycles are lost. The pixel FIFO is emptied. ``m_seg_tvalid`` is low at once.
+   * - ``rst_core_n`` released
+     - The first word on ``m_seg`` is a trailer with zero counts and the cut-short bit set, sent before any other word. This includes power-up. ``s_pix_tready`` rises within 8 ``clk_pix`` cycles, and the first beat accepted is taken as a possible start of a configuration packet.
+   * - ``rst_pix_n`` low
+     - Every ``clk_pix`` register is reset and ``s_pix_tready`` is low at once. The pixel FIFO is emptied. An open frame is cut short: the core drops the rest of the frame, finishes the walk of a half already being walked, and ends the frame with a trailer whose cut-short bit is set.
+   * - ``rst_pix_n`` released
+     - ``s_pix_tready`` rises within 8 ``clk_pix`` cycles. The core waits for a complete configuration packet.
+   * - Both low
+     - As both rows above. After release the output starts with the zero trailer.
+
+After either reset the core drops beats up to the next complete configuration packet, so a packet cut by a reset is discarded, as is the rest of the frame that was open. The segments of a cut frame are those of the halves whose walk began before the cut. Which halves those are depends on timing, so a testbench checks the cut frame only for its flagged trailer, and checks exactly every frame whose packet is sent after the reset is released.
+
+The reset of one domain alone leaves the other domain running in a defined state. Each side of the pixel FIFO clears its own pointers only after it has seen, through a synchronizer, that the other side has stopped, so neither side ever samples a pointer that changes in more than one bit.
+
+Test modes
+----------
+
+``test_mode`` and ``mbist_en`` are static. They must be set before the resets are released and held while the mode lasts. With ``test_mode`` high every reset synchronizer passes its reset pin straight through, so the tester controls the resets. With ``scan_en`` high the scan chains shift, 16 chains from ``scan_in[i]`` to ``scan_out[i]``, and every clock gate is open.
+
+With ``mbist_en`` high the memory BIST runs once after ``rst_core_n`` is released. It tests all 23 SRAMs at once through their BIST ports with a March C- sequence, ``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, on all words, once with all-zero data and once with the checkerboard ``0x55...``. On the two-port anchor queue memory both ports are read. When it ends, ``mbist_done`` rises and stays high until the next reset, with ``mbist_fail`` high if any read differed from the expected data. In BIST mode ``s_pix_tready`` and ``m_seg_tvalid`` stay low. Outside BIST mode ``mbist_done`` and ``mbist_fail`` are low.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Outcome
+   * - Two lanes want a bank in one cycle
+     - The one first in the rotating order gets it, and the other asks again. Steps are granted whole.
+   * - A lane and the store of the next half want a bank
+     - The store has bank ``c mod 16`` in walk cycle ``c``, and no walk client gets it.
+   * - A lane and the scanner want a bank
+     - The lanes go first unless the anchor queue holds fewer than ``LANES`` anchors.
+   * - Two lanes pick the same pixel in one cycle
+     - The first in the order of that cycle takes it. The other makes no pick, and its direction ends (or its anchor is dropped).
+   * - A lane reads a pixel that another lane took but has not marked
+     - The pick lists make it a non-candidate.
+   * - A lane takes an anchor already taken or listed
+     - The anchor is dropped at its anchor step.
+   * - Several idle lanes and one anchor
+     - The lowest-numbered idle lane takes it.
+   * - Anchor queue full
+     - The scanner waits. Lanes keep taking anchors.
+   * - Segments of several lanes ready at once
+     - Order is free within a frame.
+   * - A segment and the trailer
+     - The trailer comes after every segment of its frame.
