@@ -1,0 +1,480 @@
+Truss-LSE plan
+==============
+
+Truss-LSE finds straight line segments in grey-scale video. Pixels arrive on an 8-bit AXI4-Stream in the ``clk_pix`` domain and cross into ``clk_core`` through a small asynchronous FIFO. A front end smooths and differentiates them with six line buffers and writes one 10-bit entry per pixel (magnitude, direction and a used flag) into a band buffer of sixteen SRAM banks that holds 32 rows. While one 16-row half of the band fills, the other half is scanned for anchors, and ``LANES`` walk lanes follow the gradient ridge from each anchor, mark the pixels they take and feed one line fitter each. Segments leave on a 64-bit AXI4-Stream, and every frame ends with a trailer word. A 144-bit bus of a neighbouring block crosses the block from west to east through two register stages.
+
+The block is one flat level, ``truss_lse``, built in IHP SG13G2 at 130 MHz with 23 kit SRAMs and about 105,000 cells. What the ports show, cycle by cycle wherever the result depends on it, is fixed in the Truss-LSE interface specification, and this plan follows it. Here we describe the units behind it, the floorplan and clocking, and the budgets that the flow has to meet. Every target named below is the specification's, as locked in the sign-off configuration.
+
+Units and data flow
+-------------------
+
+Data flows north to south. The pixel stream enters at the centre of the north edge, the front end and its line buffers sit along that edge, the band buffer and the walk engine fill the middle, and the fitters and the segment output sit in the south band above the segment pins. Each unit is one module in its own file. ``LANES`` in ``truss_pkg`` is the sizing parameter, and a walk lane and a line fitter are instantiated for each lane.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 14 18 12 40 8 8
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+     - Cells (estimate)
+     - Cells (measured)
+   * - Pixel FIFO
+     - ``pix_fifo``
+     - ``clk_pix``, ``clk_core``
+     - 16 entries of 10 bits, Gray pointers, and the stop handshake that lets each side clear its own pointers after a reset
+     - 600
+     - to be measured at first synthesis
+   * - Stream control
+     - ``frame_control``
+     - ``clk_core``
+     - splits configuration packets from pixels, accepts only a complete eight-beat packet, counts lines to the frame height, drops beats after a reset up to the next packet
+     - 1,500
+     - to be measured at first synthesis
+   * - Front end
+     - ``front_end``, ``gauss5``, ``sobel3``
+     - ``clk_core``
+     - 5x5 Gaussian from four raw line buffers, Sobel from two smoothed ones, magnitude, direction and threshold, clamped rows at both frame ends
+     - 7,000
+     - to be measured at first synthesis
+   * - Band buffer
+     - ``band_buffer``, ``band_writer``
+     - ``clk_core``
+     - sixteen banks, the store of the filling half in its reserved slot (up to 16 entries waiting), the configuration tagged on each half
+     - 2,500
+     - to be measured at first synthesis
+   * - Walk control
+     - ``walk_control``
+     - ``clk_core``
+     - walk cycle count, reserved bank, lane order, start and end of a half's walk, freeze, trailer counts
+     - 1,000
+     - to be measured at first synthesis
+   * - Anchor scanner
+     - ``anchor_scanner``
+     - ``clk_core``
+     - five-bank read of every scan-grid position, anchor test, queue limit
+     - 2,000
+     - to be measured at first synthesis
+   * - Anchor queue
+     - ``anchor_fifo``
+     - ``clk_core``
+     - control of the two-port 512x16 SRAM, oldest anchor to the lowest idle lane
+     - 500
+     - to be measured at first synthesis
+   * - Bank crossbar
+     - ``bank_crossbar``
+     - ``clk_core``
+     - one priority order for all clients, whole-step grants, request crossbar to 16 banks and return crossbar to the clients
+     - 9,000
+     - to be measured at first synthesis
+   * - Walk lane
+     - ``walk_lane``
+     - ``clk_core``
+     - one walk at a time in both directions, pick list, claims and choice
+     - 1,800 each
+     - to be measured at first synthesis
+   * - Line fitter
+     - ``line_fitter``
+     - ``clk_core``
+     - running sums, fit test, segment ends, merge at the anchor
+     - 9,000 each
+     - to be measured at first synthesis
+   * - Walk engine
+     - ``walk_engine``
+     - ``clk_core``
+     - holds the scanner, queue, crossbar, lanes, fitters and walk control
+     - none of its own
+     -
+   * - Segment output
+     - ``segment_output``
+     - ``clk_core``
+     - collects segment words, output FIFO, frame trailer, zero trailer after a core reset, freeze request
+     - 3,000
+     - to be measured at first synthesis
+   * - Memory BIST
+     - ``mbist_controller``
+     - ``clk_core``
+     - March C- over all 23 macros through their BIST ports
+     - 3,000
+     - to be measured at first synthesis
+   * - Through bus
+     - ``feed_pipe``
+     - ``clk_core``
+     - two 144-bit stages without reset
+     - 600
+     - to be measured at first synthesis
+   * - Wrappers
+     - ``sram_256x32``, ``sram_512x32``, ``sram_2p_512x16``, ``clock_gate``, ``sync_cell``, ``reset_sync``
+     - both
+     - kit macros and cells behind one interface each
+     - few
+     -
+
+At six lanes the estimates add up to about 95,500 cells, and each further lane adds about 10,800, so seven lanes come to about 106,300. These are estimates and the choice is made on the first synthesized netlist. Its cell count with buffers and ties left out (the figure that sign-off calls ``logic_cells``) is compared with 105,000, and ``LANES`` is set within 2 to 7 to come nearest, provided that the reference model still meets the walk-rate goal at that count. If the count still misses by more than a tenth, the planned size in this plan is corrected. Logic is never added to reach a size.
+
+The line fitter is the largest unit and is written first. It keeps ``n``, ``Su``, ``Sv``, ``Suu`` and ``Suv`` relative to the segment's origin and tests each pixel with the division-free test of the Truss-LSE interface specification (Fitting). Segments carry their first and last pixels, so there is no endpoint projection and no divider. A walk never leaves its 16-row half, so a horizontal fit has ``|v| <= 15`` and at most 640 pixels with distinct ``u`` between -639 and 639. A vertical fit has at most 16 pixels. The horizontal case therefore sets the widths, and loose bounds are:
+
+.. list-table:: Fitter widths (bounds from the walk geometry)
+   :header-rows: 1
+
+   * - Quantity
+     - Largest magnitude
+     - Bits, sign included
+   * - ``n``
+     - 640
+     - 10 (unsigned)
+   * - ``Su``
+     - 204,480
+     - 19
+   * - ``Suu``
+     - 152,610,240
+     - 28 (unsigned)
+   * - ``Suv``
+     - 4,603,200
+     - 24
+   * - ``D``
+     - 9.77e10
+     - 37 (unsigned)
+   * - ``e``
+     - 7.01e12
+     - 44
+   * - ``fit_error x D``, ``4|e|``
+     - 2.8e13
+     - 45 (unsigned)
+
+A fitter accepts one pixel every four cycles, which is the fastest a lane can walk, so the products can share one multiplier over the four cycles.
+
+Walk engine
+-----------
+
+The walk engine follows the schedule of the Truss-LSE interface specification (Walk engine) exactly, because the testbench compares the segment stream word for word with the reference model. In short, the entry of ``(x, r)`` lies in bank ``(x + 3r) mod 16``, so a pixel and its three forward neighbours fall in four different banks in every direction, and a scan-grid pixel and its four neighbours fall in five. Bank ``c mod 16`` is reserved for the store in walk cycle ``c``. Requests are granted whole in one priority order that rotates among the lanes with the walk cycle, and the scanner goes last unless the anchor queue is low. A step granted in walk cycle ``c`` has its data in ``c + 3`` and the lane's next request in ``c + 4``. Walk cycles restart at 0 when a half's walk starts and stop while the engine is frozen, so the bank slot and the lane order depend only on the walk cycle and never on when pixels arrived or when segments were taken.
+
+Sizing
+~~~~~~
+
+A lane takes at most one pixel per four-cycle step, so ``LANES`` lanes can walk at most ``LANES/4`` pixels a cycle. The goal is half of that, ``LANES/8`` edge pixels per walk cycle on the 48-line dense-texture frame, which leaves room for refused and repeated requests, anchor dispatch and the scanner. A model of the arbiters alone (saturated lanes, store slot taken) gave about 1.25 steps a cycle at six lanes and 1.39 at seven, against goals of 0.75 and 0.875. That is an early estimate without anchor dispatch or the scanner. The figures that decide ``LANES`` come from the reference model on the dense-texture frame.
+
+The walk must also keep pace with the store. Filling a half takes 16 x 640 = 10,240 pixels, which at the full pixel rate of 100 MHz is 102.4 us or 13,312 core cycles. At the goal rate of six lanes (0.75) a half can hold up to 0.75 x 13,312 = 9,984 edge pixels before its walk outlasts the next half's store. A dense half of about 4,000 edge pixels (estimate) takes about 5,300 walk cycles. The power virus makes nearly every pixel an edge pixel, so there the walk can outlast the store, and ``s_pix_tready`` then slows the source. That is allowed, because no result depends on it.
+
+.. list-table:: Walk rate of the reference model on the dense-texture frame
+   :header-rows: 1
+
+   * - ``LANES``
+     - Goal (``LANES/8``)
+     - Model walk rate (edge pixels per walk cycle)
+     - Walk rate x 8 / ``LANES`` (at least 1.0)
+     - Logic cells at first synthesis
+   * - 2
+     - 0.250
+     - to be filled from the model run
+     - to be filled from the model run
+     - to be measured
+   * - 3
+     - 0.375
+     - to be filled from the model run
+     - to be filled from the model run
+     - to be measured
+   * - 4
+     - 0.500
+     - to be filled from the model run
+     - to be filled from the model run
+     - to be measured
+   * - 5
+     - 0.625
+     - to be filled from the model run
+     - to be filled from the model run
+     - to be measured
+   * - 6
+     - 0.750
+     - to be filled from the model run
+     - to be filled from the model run
+     - to be measured
+   * - 7
+     - 0.875
+     - to be filled from the model run
+     - to be filled from the model run
+     - to be measured
+
+The rate is the trailer's edge pixels walked divided by its walk cycles, over the whole frame. The testbench's dense run prints the same figure for the RTL, and sign-off holds it to the goal ``walk_rate_per_lane`` of at least 1.0.
+
+Memories
+--------
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 6 14 24 14 10 20 12
+
+   * - Count
+     - Wrapper, parent
+     - Kit macro
+     - Size (um)
+     - Area (mm2)
+     - Use
+     - Words used
+   * - 6
+     - ``sram_256x32`` in ``front_end``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - 0.0495 each
+     - four raw and two smoothed lines, four 8-bit pixels a word
+     - 160 of 256
+   * - 16
+     - ``sram_512x32`` in ``band_buffer``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 0.0797 each
+     - band buffer, three 10-bit entries a word, both halves in every bank
+     - 428 of 512
+   * - 1
+     - ``sram_2p_512x16`` in ``anchor_fifo``
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - 402.61 x 219.77
+     - 0.0885
+     - anchor queue, ``x`` (10 bits), ``r`` (4) and ``dir`` (1)
+     - 512 of 512
+
+The sizes are the SIZE lines of the kit's LEF views of these three macros. The total is
+
+    6 x 416.64 x 118.78 + 16 x 416.64 x 191.34 + 402.61 x 219.77
+    = 296,931 + 1,275,518 + 88,482 um2 = 1.661 mm2.
+
+The requirement's figure of about 2.8 mm2 for the macros was an estimate, and we use the LEF figure everywhere below.
+
+A line is 640 pixels, so a line buffer uses 640 / 4 = 160 words. A half has 16 x 640 = 10,240 entries, spread evenly over the sixteen banks, which is 640 entries a bank. At three entries a word that is 214 words a half, and 428 for both halves. A mark writes the used flag alone under the bit mask, and the store writes one entry under the bit mask, so neither needs a read first. The anchor queue holds the specification's 512 anchors.
+
+Each wrapper ties ``A_DLY`` (and ``B_DLY``) high, as the kit's datasheet asks, and brings out the BIST port. ``A_CLK`` and ``A_BIST_CLK`` of a macro are on one net, because the kit's Liberty times ``A_DOUT`` from ``A_CLK`` only, and a BIST read clocked by ``A_BIST_CLK`` alone would go untimed in the ``mbist`` mode.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Drives
+   * - ``clk_core``
+     - south edge, centre
+     - 7.692 ns (130 MHz)
+     - everything except the pixel FIFO's write side
+   * - ``clk_pix``
+     - north edge, centre
+     - 10.0 ns (100 MHz), asynchronous to ``clk_core``
+     - the pixel FIFO's write side and its reset synchronizer
+
+Only two kinds of signal cross between the clocks: the FIFO's Gray pointers and the stop flags of its reset handshake, each through a ``sync_cell`` of two flops. The constraints bound every crossing to one core period (7.692 ns) with a written reason, and the testbench and sign-off's crossing check cover the rest. Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1, with ``scan_en`` on the test enable.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Assertion
+     - Release
+     - Clears
+   * - ``rst_core_n``
+     - ``clk_core``
+     - asynchronous
+     - ``reset_sync``, after two ``clk_core`` edges
+     - every ``clk_core`` register except the through bus, and the FIFO's read pointer after the handshake
+   * - ``rst_pix_n``
+     - ``clk_pix``
+     - asynchronous
+     - ``reset_sync``, after two ``clk_pix`` edges
+     - every ``clk_pix`` register, and the FIFO's write pointer after the handshake
+
+Each reset must be held for at least 16 ``clk_pix`` cycles (160 ns) with both clocks running, as the Truss-LSE interface specification (Resets) states. That length covers the FIFO's handshake with room to spare. Here is the count for ``rst_pix_n`` alone, with two-flop synchronizers and a full cycle of phase at each crossing:
+
+.. list-table:: Pixel reset alone
+   :header-rows: 1
+
+   * - Step
+     - Time (ns)
+   * - write side stops, ``s_pix_tready`` low at once
+     - 0
+   * - stop seen in ``clk_core`` (3 cycles of 7.692 ns)
+     - 23.1
+   * - core side clears its read pointer and reports stopped (1 cycle)
+     - 30.8
+   * - report seen in ``clk_pix`` (3 cycles of 10 ns)
+     - 60.8
+   * - write side clears its write pointer (1 cycle)
+     - 70.8
+
+For ``rst_core_n`` alone the order is mirrored. The stop reaches the write side within 3 ``clk_pix`` cycles and ``s_pix_tready`` falls at the next edge, within the 4 cycles that the specification allows. The write side's report takes 3 ``clk_core`` cycles back and the read pointer clears one cycle later, so that sequence ends by about 40 + 23.1 + 7.7 = 70.8 ns as well. Both fit in 160 ns with about 89 ns to spare. After release, ``s_pix_tready`` rises once the reset synchronizer has let go (two edges) and the other side's running flag has crossed (three), which is within the 8 ``clk_pix`` cycles of the specification. The through bus has no reset, so its two-cycle latency holds through every reset.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Name in sign-off
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+     - Clocks
+   * - Functional
+     - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk_core`` 7.692 ns, ``clk_pix`` 10.0 ns
+   * - Scan shift
+     - ``shift``
+     - 1
+     - 1
+     - 0
+     - both 40.0 ns (25 MHz)
+   * - Memory BIST
+     - ``mbist``
+     - 0
+     - 0
+     - 1
+     - ``clk_core`` 7.692 ns, ``clk_pix`` 10.0 ns
+
+Every flop is a scan flop. There are 16 chains. Chains 0 to 14 hold ``clk_core`` flops and chain 15 the ``clk_pix`` flops, so no chain mixes clocks and no lockup latch is needed. We expect about 15,000 core flops, which is about 1,000 a chain (an estimate, to be counted at first synthesis). Flops are swapped for scan flops after the floorplan and stitched by location after global placement, and no chain ends on a synchronizer's first stage. With ``test_mode`` high the reset synchronizers pass the reset pins straight through, so the tester controls the resets.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle with the long side east to west. The core is sized from the first synthesis at 62% starting utilization, counting cells with scan and the macros:
+
+    core area = (cell area with scan + 1.661 mm2) / 0.62,
+    core width = sqrt(1.5 x core area), core height = core width / 1.5.
+
+With the requirement's 1.9 mm2 of cells, the core is 3.561 / 0.62 = 5.744 mm2, which is 2,935 x 1,957 um. A 10 um margin on each side gives a die of 2,955 x 1,977 um, or 5.84 mm2, inside the 7 mm2 outline. The outline allows a die of 3,240 x 2,160 um, whose core of 3,220 x 2,140 um (6.89 mm2) holds 0.62 x 6.89 - 1.661 = 2.61 mm2 of cells. So the cell area can grow by about 37% over the estimate before the outline binds. The example figures below are for the 1.9 mm2 die.
+
+Macros are placed R0 or MX only, never rotated, so that their Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run north to south under the Metal5 straps. Their signal pins are all on the bottom edge, so a macro faces the logic it serves by its orientation.
+
+* The six line buffers form a strip along the north edge, three on each side of the centre. Each side is 3 x 416.64 = 1,250 um wide, which leaves a gap of about 435 um in the middle for the pixel pins, the FIFO's write side and the ``clk_pix`` tree. The strip is 118.78 um high and faces south, to the front end below it.
+* The sixteen banks form two groups of eight, against the west and the east edge. Each group is two macros wide (833 um) and four high. The rows face each other in pairs across pin channels of at least 40 um, and the backs of the two pairs meet across a channel of about 50 um that carries the through bus. A group is then 4 x 191.34 + 2 x 40 + 50 = 895 um high. The groups sit high, with their top edge about 178 um under the line buffers (near y = 1,660 um in the core), which leaves the front-end band between them.
+* The bus channel is 50 um high, which gives about 119 tracks on each horizontal layer at the 0.42 um pitch of Metal3 and Metal5 (the kit's technology LEF). The 144 bits of each direction then use about 61% of Metal3 and Metal5 together. The bus pins sit at the channel's height, near y = 1,212 um in the example core.
+* The lanes, the crossbar, the scanner, the anchor queue with its macro, the walk control, the BIST controller and the bus stages fill the centre between the groups, about 1,268 um wide. Every bank lies within about 1.5 mm (Manhattan) of every lane.
+* The fitters and the segment output fill the south band, which is 1,660 - 895 = 765 um high. They are about 57,000 of the 95,500 estimated cells, so about 1.13 mm2 of the 1.9 mm2, and the band's 0.765 x 2.935 = 2.245 mm2 starts at about 50% density. The segment pins and ``clk_core`` sit at the centre of the south edge.
+
+The bus stages and the ``clk_core`` root sit at the centre of the die. A hand-built trunk of large buffers, about one a millimetre, comes up from the ``clk_core`` pin to the root, and the tree builder builds the rest below it. The path from the pin to the root and on to a south corner is about 978 + 1,468 + 978 = 3,424 um in the example die, and at the tree builder's own buffer spacing that path alone was estimated at about 2.4 ns, which is why the trunk is built by hand. Each macro's clock leaf may be up to 0.15 ns early, for the read path below.
+
+Signals route on Metal1 to Metal5 and nothing routes above Metal5. The supply grid has Metal1 rails under the rows, Metal5 horizontal straps that cross the macros' Metal4 supply pins, and TopMetal1 vertical straps. Each rail has five block pins on TopMetal1, three on the north edge and two on the south, where the chip's TopMetal2 grid lands. TopMetal1 bars along the north and south edges tie every strap to the taps. The widths and pitches start from the IR budget below and are then set from the first power-virus IR map. Hot spots are cleared with local straps, via arrays and spread clock buffers while timing stays met.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Item
+     - Budget
+     - Source
+   * - ``clk_core`` register to register, slow corner
+     - 7.462 ns with 5% derate
+     - the specification's period and 0.23 ns setup uncertainty
+   * - SRAM read to register
+     - 0.30 ns, 0.45 ns with the early macro leaf
+     - kit Liberty, slow corner, below
+   * - Lane request to bank
+     - 6.53 ns of underated delay
+     - kit Liberty setup, early leaf, below
+   * - Through bus, pin to first stage and second stage to pin
+     - 3.66 ns
+     - the specification's 3.8 ns port delay
+   * - Clock skew over every sink, macro leaves included
+     - 0.6 ns, of which 0.15 ns is the early macro leaves
+     - the specification
+   * - Clock insertion delay
+     - 3.0 ns
+     - the specification
+   * - Hold buffers
+     - under 2% of cell area, 38,000 um2 at 1.9 mm2
+     - the specification
+   * - Static IR per rail at 1.25 times virus power
+     - 2% (24 mV), which is 1.6% at the power that sign-off computes
+     - the specification
+   * - Static IR at any clock buffer, VDD drop plus VSS rise, at 1.25 times virus power
+     - 1.5% (18 mV), which is 1.2% at the power that sign-off computes
+     - the specification
+
+Register to register
+~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner (1.08 V, 125 C) a ``clk_core`` path gets 7.692 - 0.23 = 7.462 ns, capture setup included. Sign-off applies a 5% late derate to data cells and nets, so a path of 7.0 ns in the Liberty counts as 7.35 ns, and the underated budget is about 7.462 / 1.05 = 7.11 ns less the setup. The part of the clock tree that the two flops do not share is derated too, which costs a few tens of picoseconds on neighbouring flops. ``clk_pix`` gets 10.0 - 0.23 = 9.77 ns in the same way.
+
+SRAM read
+~~~~~~~~~
+
+The slow Liberty of RM_IHPSG13_1P_512x32_c2_bm_bist (the ``A_DOUT`` arc from ``A_CLK``, cell_rise) gives 6.50 ns at 34 fF (the table's 0.0339 pF point) and a clock transition of 107 ps. With the 5% derate that is 6.82 ns. The capture flop is an sg13g2_sdfrbp_1, whose ``D`` setup in the slow standard-cell Liberty is 0.34 ns at the data slew of that output (152 ps rising) and a clock transition of 150 ps. So
+
+    7.692 - 6.82 - 0.23 - 0.34 = 0.30 ns
+
+is left for the wire to the register and the clock difference. The read data are therefore registered beside the macro with no logic in between, within 60 um of the pins, which loads the output with well under 34 fF. Each macro's leaf is taken up to 0.15 ns early, which gives 0.45 ns. The line buffers are easier (RM_IHPSG13_1P_256x32_c2_bm_bist gives 5.25 ns, leaving 1.61 ns), and the anchor queue macro is like a bank (RM_IHPSG13_2P_512x16_c2_bm_bist gives 6.48 ns, leaving 0.32 ns).
+
+Lane request to bank
+~~~~~~~~~~~~~~~~~~~~
+
+A granted request runs from a lane's request register through the arbiter and the request crossbar to a bank's pins, across up to 1.5 mm. The binding pin is ``A_MEN``, whose setup in the same slow Liberty is 0.45 ns (falling, 107 ps on both transitions), with ``A_WEN`` at 0.44 ns. The macro's leaf is up to 0.15 ns early, which this path loses:
+
+    7.692 - 0.23 - 0.45 - 0.15 = 6.86 ns, or 6.86 / 1.05 = 6.53 ns underated,
+
+for clock-to-output, arbitration, crossbar and wire. The hold side is the reverse. The same Liberty asks 0.85 to 0.94 ns of hold on ``A_ADDR``, ``A_DIN`` and ``A_BM`` at the slow corner, and the fast Liberty about 0.34 ns. Inputs fed from far away (crossbar, BIST) meet that by their own logic and wire. The short ones, on the line buffers and the anchor queue, get one sg13g2_dlygate4sd3_1 each. There are 6 x 75 + 2 x 44 = 538 such pins, and at 16.33 um2 a cell (the area in the standard-cell Liberty) that is about 8,800 um2, or 0.46% of 1.9 mm2.
+
+Ports
+~~~~~
+
+The through bus has 7.692 - 3.8 - 0.23 = 3.66 ns from the west pin to the first stage (less the flop's setup) and from the second stage to the east pin, over about 1.5 mm from the edge to the centre. The pixel input has 10.0 - 4.0 - 0.23 = 5.77 ns, and the segment output 7.692 - 3.5 - 0.23 = 3.96 ns. Every port budget counts from the mean clock arrival at the block's own port registers, as sign-off measures it. The clock insertion delay therefore does not eat into them, but the chip must clock the neighbours' registers at that same latency, which the Truss-LSE integration notes give as a requirement.
+
+Clock tree
+~~~~~~~~~~
+
+The skew target of 0.6 ns covers every sink, the macro clock pins included. The early macro leaves take up to 0.15 ns of it, so the registers among themselves get 0.45 ns. The insertion delay target is 3.0 ns, and the hand-built trunk is there because the stock tree was estimated at 3.0 to 3.3 ns to the south corners. Both figures are measured by the project's skew and insertion script at every corner.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold buffers must stay under 2% of cell area, which is 0.02 x 1.9 mm2 = 38,000 um2, or about 2,300 sg13g2_dlygate4sd3_1. The planned 538 on the short SRAM inputs take 0.46%, which leaves about 1.5% for the repair of scan paths and the FIFO.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Static drop scales with current, so the limits at 1.25 times the virus power are 2 / 1.25 = 1.6% per rail and 1.5 / 1.25 = 1.2% at a clock buffer at the power that sign-off computes from the virus workload. At the typical 1.2 V that is 19.2 mV per rail and 14.4 mV at a clock buffer (VDD drop plus VSS rise). With equal rails a clock buffer must sit where each rail drops at most 7.2 mV at sign-off's power, which keeps clock buffers out of the south corners.
+
+Until the virus run measures it, we estimate the virus power at about 185 mW at the typical corner, counted from the kit's typical Liberty views:
+
+.. list-table:: Virus power (estimate)
+   :header-rows: 1
+
+   * - Part
+     - Count
+     - Power (mW)
+   * - Flops
+     - 15,000 scan flops, about 22 fJ a cycle on the clock pin and 46 fJ a toggle on ``Q`` (sg13g2_sdfrbp_1), half of them toggling each cycle
+     - 90
+   * - Gates and the through bus
+     - 90,000 gates at a fifth toggling each cycle, and 2 x 144 wires of about 1.5 mm toggling every cycle
+     - 20
+   * - Clock tree
+     - about 120 pF of pins and wire switched every cycle, and the buffers
+     - 30
+   * - SRAMs
+     - about seven bank accesses a cycle at about 38 pJ, line buffers at 300 million accesses a second at about 30 pJ, anchor queue about 2 mW (``A_CLK`` internal power)
+     - 46
+
+At 1.25 times 185 mW each rail carries 231 mW / 1.2 V = 193 mA, so the worst point of each rail needs an effective resistance under 24 mV / 193 mA = 0.124 ohm from the taps. We split the 24 mV as 8 mV for the edge bars, 6 mV for the TopMetal1 straps and 10 mV for Metal5, the vias and the Metal1 rails. At TopMetal1's 0.021 ohm per square (the kit's technology LEF):
+
+* A south tap feeds about half the edge, 734 um each way, with about 19 mA in each arm if the five taps share the current evenly. The drop at the arm's end is 19 mA x 0.021 x 734 / w / 2, which stays under 8 mV for a bar at least 19 um wide.
+* A strap of width w over the 1,957 um height, fed at both ends, drops I x 0.021 x 1,957 / w / 8 at its middle. With N straps per rail each carries 193 / N mA, so the 6 mV share needs N x w of at least 165 um, for example 17 straps of 10 um per rail. Both rails together then cover about 12% of TopMetal1.
+
+These are starting estimates for the grid script, and the IR script at 1.25 times the measured power checks them.
+
+In the chip the block is one level of a hierarchy, and the drops of the levels add. The block's 2% is measured from its own TopMetal1 taps held at the supply, so it is the block's share only. The drop of the chip's TopMetal2 grid down to the taps comes on top, and the chip's own IR budget has to be split between the two levels. That split is an item for the chip integration, listed in the Truss-LSE integration notes.
+
+Known risks
+-----------
+
+#. The SRAM read path leaves about 0.30 ns at the slow corner, 0.45 ns with the early leaf. A register that drifts away from its macro, or a macro leaf that comes late, fails it.
+#. The early macro leaves spend a quarter of the 0.6 ns skew target.
+#. Five edge taps feed a die about 2 mm tall, and the south corners are farthest from them. The south band also holds the densest logic (the fitters).
+#. Over the bank groups, Metal5 is shared by the grid's straps, the crossbar and the through bus.
+#. The bus stages, the clock root and the virus's hottest logic all land at the centre of the die.
+#. A fitter with its wide sums may come in above its estimate, which moves ``LANES`` down, and the cell estimate as a whole may move the core size by up to a third before the outline binds.
+#. The walk-rate goal rests on the reference model. If the dense-texture frame misses ``LANES/8`` at the lane count that synthesis allows, the sizing rule has no room left.
