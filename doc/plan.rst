@@ -416,7 +416,7 @@ A granted request runs from a lane's request register through the arbiter and th
 
     7.692 - 0.23 - 0.45 - 0.15 = 6.86 ns, or 6.86 / 1.05 = 6.53 ns underated,
 
-for clock-to-output, arbitration, crossbar and wire. The hold side is the reverse. The same Liberty asks 0.85 to 0.94 ns of hold on ``A_ADDR``, ``A_DIN`` and ``A_BM`` at the slow corner, and the fast Liberty about 0.34 ns. Inputs fed from far away (crossbar, BIST) meet that by their own logic and wire. The short ones, on the line buffers and the anchor queue, get one sg13g2_dlygate4sd3_1 each. There are 6 x 75 + 2 x 44 = 538 such pins, and at 16.33 um2 a cell (the area in the standard-cell Liberty) that is about 8,800 um2, or 0.46% of 1.9 mm2.
+for clock-to-output, arbitration, crossbar and wire. The hold side is the reverse. The same Liberty asks about 0.85 to 0.97 ns of hold on ``A_ADDR``, ``A_DIN`` and ``A_BM`` at the slow corner, for clock transitions up to 150 ps, and the fast Liberty about 0.34 ns. Inputs fed from far away (crossbar, BIST) meet that by their own logic and wire. The short ones, on the line buffers and the anchor queue, get one sg13g2_dlygate4sd3_1 each. There are 6 x 75 + 2 x 44 = 538 such pins, and at 16.33 um2 a cell (the area in the standard-cell Liberty) that is about 8,800 um2, or 0.46% of 1.9 mm2.
 
 Ports
 ~~~~~

@@ -1,0 +1,194 @@
+Truss-LSE design review
+=======================
+
+The plan was reviewed against the requirements before design work started, by working concrete cases through it and recomputing its budgets. Each finding below has the case that fails, the fix that went into the plan or the specification, and the testbench run or flow run that covers it. Testbench runs are named as the testbench names them, and each prints ``BENCH PASS`` when it passes.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With each half in 8 banks, any two steps in one direction share a bank. An arbiter model gave about 1.06 steps a cycle at six lanes, and the plan's own 4,000 pixels in 5,500 cycles is 0.727, below ``LANES/8`` = 0.75.
+     - Both halves over all 16 banks at ``(x + 3r) mod 16``, one bank a cycle reserved for the store. ``LANES`` is fixed only after the model's walk rate.
+     - dense (walk rate against the goal), the reference model's walk-rate table
+   * - R2
+     - high
+     - Separate bank arbiters with all-or-nothing grants. Lane A needs banks {0, 1, 4, 6} and lane B {0, 2, 4, 7}. Bank 0 grants A and bank 4 grants B, and both retry for ever.
+     - Whole steps granted in one priority order shared by every bank, rotating among the lanes.
+     - headon, dense (with the testbench's watchdog)
+   * - R3
+     - high
+     - Lane A at (20, 5) going east and lane B at (22, 5) going west both read (21, 5) before either mark lands. Both take it, so one pixel ends up in two segments.
+     - Pick lists from the pick until three cycles after the mark. Same-cycle claims go to the lane earlier in the order.
+     - headon, exact comparison with the model
+   * - R4
+     - high
+     - Anchors (100, 5) and (104, 5) on one ridge. Lane 0 walks through (104, 5), and a later lane pops (104, 5) without checking it and grows a second chain.
+     - The anchor step reads the anchor's own entry and drops it if used or listed.
+     - dense, virus, and a directed case with two anchors on one ridge, to be added to the testbench
+   * - R5
+     - high
+     - Nothing ended a frame. The last rows, the last half's walk and the trailer waited for the next packet, so the last frame of a stream never finished, and a 40-line frame walked stale rows.
+     - Frame height in the packet (1 to 1023 lines). Clamped border rows, the last half walked with its own row count, and the trailer at once.
+     - heights (40-line and 1-line frames), configs
+   * - R6
+     - high
+     - Frames A (fit error 1) and B (fit error 2) back to back. With one active configuration, B's packet arriving during A's last walk changes A's result with the arrival time.
+     - Two copies. The front end loads at a frame's first pixel, the walk engine from the tag on the half when its walk starts.
+     - configs (with and without gaps)
+   * - R7
+     - high
+     - (a) ``s_pix_tready`` stayed high for two or three edges after ``rst_core_n`` fell. (b) ``rst_pix_n`` cleared the write pointer from Gray 00110 to 00000, two bits at once under the read synchronizer. (c) A reset on the bus stages broke the two-cycle latency.
+     - The FIFO's stop handshake (S1 below). No reset on the bus stages. Beats dropped after a reset up to the next complete packet.
+     - reset_core, reset_pix, reset_both, reset_fifo
+   * - R8
+     - medium
+     - The kit's Liberty times ``A_DOUT`` from ``A_CLK`` only. With ``A_BIST_CLK`` on a separate gated branch, BIST reads go untimed.
+     - ``A_CLK`` and ``A_BIST_CLK`` on one net in every SRAM wrapper.
+     - sign-off timing report, ``mbist`` at both corners, and mbist on the final netlist
+   * - R9
+     - medium
+     - Bank groups at mid-height left a south strip of 1.57 mm2 for 1.19 mm2 of fitter and output cells, 76% at the start and about 88% after the tree and repair.
+     - Bank groups moved up under the front-end band, with the bus pins at their channel. The south band becomes 765 um at about 50%.
+     - first placement (density map and utilization)
+   * - R10
+     - medium
+     - A 0.3 ns early macro leaf and 0.35 ns of register spread exceed the 0.6 ns skew. The read-path margin left out the scan flop's 0.34 ns setup, and SRAM input hold at the slow corner is 0.85 to 0.97 ns, not 0.76 to 0.82.
+     - Macro leaves at most 0.15 ns early, counted inside the 0.6 ns. One sg13g2_dlygate4sd3_1 on each of 538 short SRAM inputs (0.46% of cell area).
+     - skew and insertion script, hold-buffer area script, sign-off timing report (``func``, slow)
+   * - R11
+     - medium
+     - The sizing rule compared a first-synthesis count with a figure that included scan, tree and repair. It picked seven lanes (about 117,000 final cells), and a raw count with synthesis buffers would pick three.
+     - Compare ``logic_cells`` (buffers and ties left out) with 105,000, capped by the model's walk rate.
+     - first synthesis, with the count and the choice of ``LANES`` recorded in runs
+   * - R12
+     - medium
+     - The clock path to the south corners is about 3.4 mm (up to the centre root and back). At the tree builder's spacing that alone is about 2.4 ns, so insertion reaches 3.0 to 3.3 ns.
+     - A hand-built trunk of large buffers, about one a millimetre, from the south pin to the root.
+     - skew and insertion script, every corner
+   * - R13
+     - medium
+     - Five edge taps and TopMetal1 at 10% gave 1.3 to 1.5% per rail in the south corners, so a clock buffer there sees about 3% against 1.5%.
+     - TopMetal1 bars along both edges tie every strap to the taps (about 0.6% per rail in the estimate). The clock-buffer figure is VDD drop plus VSS rise.
+     - IR script at 1.25 times power and at clock buffers, virus IR maps before and after repair
+
+Review of the specification
+---------------------------
+
+A second review worked cases through the specification and the fixed plan. Its six cases are fixed in the specification, and none is built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 10 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - State
+     - Covered by
+   * - S1
+     - high
+     - Each reset pin cleared flops that fed running logic in the other domain. ``rst_pix_n`` alone cleared the core's read pointer mid-cycle, and ``rst_core_n`` alone dropped ``s_pix_tready`` inside the source's setup window.
+     - Each FIFO side clears its own pointers only after seeing, through a synchronizer, that the other side has stopped. ``rst_core_n`` lowers ``s_pix_tready`` through a synchronizer within 4 ``clk_pix`` cycles. The sequence takes about 71 ns of the 160 ns minimum reset.
+     - fixed in the specification, not built yet
+     - reset_core, reset_pix, reset_fifo
+   * - S2
+     - high
+     - With bank ``t mod 16`` reserved in core cycle ``t``, the refusals a walk met depended on the slot's phase when the half started or the engine thawed, so the words could differ from the model's.
+     - Walk cycles count from 0 at each half's start and stop while frozen. The reserved bank and the lane order follow the walk cycle.
+     - fixed in the specification, not built yet
+     - backpressure, configs (with and without gaps give the same words)
+   * - S3
+     - high
+     - A reset inside a configuration packet left its last beats, ending in ``s_pix_tlast``, to load as a short new packet.
+     - Exactly eight beats, applied only when the eighth carries ``s_pix_tlast``, else discarded. After a reset, beats are dropped up to the next complete packet.
+     - fixed in the specification, not built yet
+     - reset_fifo, reset_core, and a directed case of a packet cut by each reset, to be added to the testbench
+   * - S4
+     - high
+     - The anchor left the pick lists when its mark was written in cycle ``m``. A lane whose read was granted in ``m - 1`` saw it unused and took it at its pick in ``m + 2``.
+     - The anchor stays listed until the end of ``m + 3``, like every picked pixel.
+     - fixed in the specification, not built yet
+     - headon, dense, and the model's own check that no pixel is taken twice, since the model follows the same text and an exact comparison cannot catch a shared mistake
+   * - S5
+     - high
+     - The port budgets left out the clock insertion delay and named no reference. A neighbour clocked at the chip's root would see our outputs up to 3.0 ns late against a 3.66 ns bus budget.
+     - Budgets count from the mean clock arrival at the port registers, which is sign-off's rule. The integration notes give the latency that the chip must balance to.
+     - fixed in the plan and the integration notes, latency not measured yet
+     - sign-off timing report per mode and corner, the latency table of the integration notes
+   * - S6
+     - medium
+     - After a core reset nothing remembered an open frame, so the segments of a cut frame ran into the next frame with no trailer between them.
+     - ``segment_output`` sends one trailer with zero counts and the cut-short bit after every core reset, power-up included, before any other word.
+     - fixed in the specification, not built yet
+     - reset_core, reset_both
+
+Changes since the review
+------------------------
+
+The specification departs from the reviewed plan in the points below. Each change needs the same review as the plan, and its results are to be added to this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 25 20 15
+
+   * - ID
+     - Change
+     - Reason
+     - Covered by
+     - Review
+   * - C1
+     - The scanner requests five banks, the pixel and its four neighbours, instead of three.
+     - The anchor's direction is not known before the read.
+     - dense, virus
+     - to be reviewed
+   * - C2
+     - Segments carry their first and last pixels. There is no endpoint projection and no divider.
+     - No rounding rule to match, and one divider less per fitter.
+     - dense, headon, configs
+     - to be reviewed
+   * - C3
+     - The order of segment words within a frame is free.
+     - Fitters finish in any order, and a fixed order would need a reorder buffer.
+     - every run that checks segments, compared as a set within each frame
+     - to be reviewed
+   * - C4
+     - A configuration packet has exactly eight beats.
+     - S3
+     - configs, reset_fifo, reset_core
+     - to be reviewed
+   * - C5
+     - A zero trailer with the cut-short bit follows every core reset.
+     - S6
+     - reset_core, reset_both
+     - to be reviewed
+   * - C6
+     - Each half's walk starts at walk cycle 0 with the bank slot and the lane order reset, and the count stops while frozen.
+     - S2
+     - backpressure, configs
+     - to be reviewed
+   * - C7
+     - The anchor stays on the pick list until three cycles after its mark.
+     - S4
+     - headon, dense, the model's check that no pixel is taken twice
+     - to be reviewed
+   * - C8
+     - A lane that loses a same-cycle claim ends its direction, or drops its anchor, without a second choice.
+     - A second choice would need a second settlement within the pick cycle.
+     - headon
+     - to be reviewed
+   * - C9
+     - The pixel FIFO clears each side only after a synchronized handshake, in place of both sides being reset by either pin.
+     - S1
+     - reset_core, reset_pix, reset_fifo
+     - to be reviewed
