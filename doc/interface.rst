@@ -176,7 +176,7 @@ The input stream carries configuration packets and pixel lines. A beat with ``s_
 
 Unused bits are ignored. A packet is applied only when it has exactly eight beats, ``s_pix_tuser`` is high on all of them, ``s_pix_tlast`` is high on the eighth and low on the others, and ``frame_height`` is not zero. Any other run of ``s_pix_tuser`` beats ending in ``s_pix_tlast`` is discarded, and so is a run cut by a beat with ``s_pix_tuser`` low. A discarded packet changes nothing.
 
-The frame follows its packet. It has exactly ``frame_height`` lines of exactly 640 pixels, taken in order from the next ``frame_height x 640`` beats. While a frame is open, ``s_pix_tuser`` and ``s_pix_tlast`` are ignored, so a line ends after its 640th pixel whatever ``s_pix_tlast`` says. A source should still raise ``s_pix_tlast`` on the last pixel of every line. Between frames, beats with ``s_pix_tuser`` low are dropped. The next configuration packet can be sent as soon as the last pixel of a frame has been sent. Frames may follow each other with different configurations, and each frame is processed with its own.
+The frame follows its packet. It has exactly ``frame_height`` lines of exactly 640 pixels, taken in order from the next ``frame_height x 640`` beats. While a frame is open, ``s_pix_tuser`` and ``s_pix_tlast`` are ignored, so a line ends after its 640th pixel whatever ``s_pix_tlast`` says. A source should still raise ``s_pix_tlast`` on the last pixel of every line, and must keep ``s_pix_tuser`` low on every pixel beat, because after a reset the block looks for a packet among the remaining beats. Between frames, beats with ``s_pix_tuser`` low are dropped. The next configuration packet can be sent as soon as the last pixel of a frame has been sent. Frames may follow each other with different configurations, and each frame is processed with its own.
 
 Processing
 ----------
@@ -215,18 +215,18 @@ Walk engine
 
 The walk engine walks one half at a time, with the configuration of the half's frame. Its behaviour is stated in walk cycles. Walk cycle 0 is the first cycle of the half's walk, and the count goes up by one in every core cycle in which the walk engine is not frozen (see Back-pressure). Everything below happens in walk cycles, so the result of a walk depends only on the half's entries and its configuration, never on when pixels arrived or when segments were taken.
 
-The band buffer has 16 banks. The entry of ``(x, r)`` lies in bank ``(x + 3r) mod 16``. In walk cycle ``c`` bank ``c mod 16`` is reserved for storing the next half and can be granted to no walk client.
+The band buffer has 16 banks. The entry of ``(x, r)`` lies in bank ``(x + 3r) mod 16``. In walk cycle ``c`` bank ``5c mod 16`` is reserved for storing the next half and can be granted to no walk client. The reserved bank steps by 5 so that it does not travel along with the scanner, whose banks step by 1 from one grid position to the next (with a step of 1 the scanner would be refused every other cycle). While no half is being walked, the store may use every bank.
 
 There are ``LANES`` walk lanes, numbered from 0, and one anchor scanner. Each client presents at most one request a cycle, which names a fixed set of banks. Requests are granted whole in one priority order. In walk cycle ``c`` the lanes are ordered ``c mod LANES``, ``c mod LANES + 1`` and so on, modulo ``LANES``. The scanner comes after all lanes, except when the anchor queue holds fewer than ``LANES`` anchors at the start of cycle ``c``, in which case it comes before them. Clients are taken in this order, and each is granted if none of its banks is reserved or granted to a client taken before it. A client that is not granted presents the same request again in the next cycle.
 
-An access granted in walk cycle ``c`` reads the bank as it stands after every access granted before ``c``. Its data reach the client for use in walk cycle ``c + 3``. A mark (the setting of a used flag) granted in cycle ``c`` is seen by every read granted after ``c``.
+An access granted in walk cycle ``c`` reads the bank as it stands after every access granted before ``c``. Its data reach the client for use in walk cycle ``c + 3``. A mark (the setting of a used flag) granted in cycle ``c`` is seen by every read granted after ``c``. The data of a read are captured beside the bank in the core cycle after the access, whether or not that cycle is frozen, and are held until the next walk access of that bank.
 
 Anchor scanner
 ^^^^^^^^^^^^^^
 
 The scan grid of a half holds the positions with ``x`` and ``r`` both multiples of ``scan_interval`` and ``r < rows(k)``. The scanner takes the grid in row order, ``r`` first, then ``x``. For each grid position ``P`` it requests the five banks of ``P`` and of its neighbours to the north ``(x, r-1)``, south ``(x, r+1)``, west ``(x-1, r)`` and east ``(x+1, r)``, also when a neighbour is outside. The request for the next grid position is presented in the cycle after the previous one is granted, and the first in walk cycle 0, subject to the queue limit below.
 
-With the data in cycle ``g + 3`` (``g`` the grant cycle), ``P`` is pushed onto the anchor queue when ``mag(P)`` is not zero, its used flag is 0, and ``mag(P) - mag(Q) >= anchor_threshold`` for both cross neighbours ``Q``: north and south for ``dir(P) = 0``, west and east for ``dir(P) = 1``. The queued anchor carries ``x``, ``r`` and ``dir``.
+With the data in cycle ``g + 3`` (``g`` the grant cycle), ``P`` is pushed onto the anchor queue when ``mag(P)`` is not zero, its used flag is 0, and ``mag(P) >= mag(Q) + anchor_threshold`` (integers, no wrap) for both cross neighbours ``Q``: north and south for ``dir(P) = 0``, west and east for ``dir(P) = 1``. The queued anchor carries ``x``, ``r`` and ``dir``.
 
 The queue holds 512 anchors. The scanner presents a request in cycle ``c`` only when the anchors in the queue at the start of ``c`` plus its requests granted in cycles ``c - 3`` to ``c - 1`` are fewer than 512.
 
@@ -276,17 +276,17 @@ Pick lists make a pixel that a lane has taken but not yet marked visible to ever
 
 At the pick of a step, a forward neighbour is a candidate when it is inside, its ``mag`` is not zero, its used flag is 0 and it is on no lane's pick list. The lane's choice is the candidate with the largest ``mag``, and between equal ``mag`` the one first in the order of preference. At the pick of an anchor step the lane first tests ``A``: the anchor claim holds when ``A``'s used flag is 0 and ``A`` is on no pick list. The choice is only made when the anchor claim holds.
 
-Claims of one cycle are settled between lanes as follows. The claims of a lane in cycle ``p`` are its anchor claim (anchor step only) and its choice. A lane loses a claim when a lane before it in the order of cycle ``p`` makes a claim on the same position in cycle ``p``, whether or not that lane keeps it.
+Two lanes can never claim the same position in one cycle. Every position a lane claims in cycle ``p`` (its anchor or its choice) was read by its step granted in cycle ``p - 3``, and two steps granted in one cycle have no bank in common. The RTL checks this with an assertion and has no logic to settle such a claim.
 
 The outcome of a pick in cycle ``p``:
 
-- Anchor step whose anchor claim fails or is lost: the anchor is dropped, nothing is counted, and the lane is idle from cycle ``p + 1``.
+- Anchor step whose anchor claim fails: the anchor is dropped, nothing is counted, and the lane is idle from cycle ``p + 1``.
 - Anchor step whose anchor claim holds: ``A`` is taken, counted as walked and goes to the fitter. If the choice holds, the chosen pixel is taken and the next request is a follow step in ``d1`` with that pixel as centre. Otherwise the next request is the turn step.
 - Turn step or follow step: if the choice holds, the chosen pixel is taken and the next request is a follow step in the same direction with that pixel as centre. Otherwise the direction ends. After ``d1`` the next request is the turn step. After ``d2`` the walk ends and the lane is idle from cycle ``p + 1``.
 
 Every taken pixel is counted as walked and goes to the lane's fitter in walk order. The last pixel taken in each direction is marked by the step whose choice fails.
 
-The walk of a half ends in the first walk cycle ``c`` in which the scanner has been granted its last grid position at ``c - 4`` or earlier, the queue is empty and every lane is idle. That ``c`` is the half's count of walk cycles. Example: a half with no edge pixel and 100 grid positions takes at least 104 walk cycles, more where the reserved bank refuses the scanner.
+The walk of a half ends in the first walk cycle ``c`` in which the scanner has been granted its last grid position at ``c - 4`` or earlier, the queue is empty and every lane is idle. That ``c`` is the half's count of walk cycles. For example, when the last grid position is granted in walk cycle 102 and no anchor is pushed, the count is 106.
 
 Fitting
 ^^^^^^^
@@ -344,17 +344,17 @@ Every frame gives its segment words and then exactly one frame trailer, the only
    * - 63:62
      - kind, ``2'b10``
 
-The walk rate of a frame is its edge pixels walked divided by its walk cycles.
+The walk rate of a frame is its edge pixels walked divided by its walk cycles. It is counted in walk cycles, not core cycles, because the walk engine is idle while a half fills and frozen while the output is held back, and neither depends on the walk engine. A 48-line frame takes about 40,000 core cycles just to arrive at 100 MHz.
 
 Back-pressure
 -------------
 
-When ``m_seg_tready`` holds words back, the output queue fills and the whole walk engine freezes at once: the lanes, the scanner, the anchor queue, the bank crossbar and the fitters keep their state, and no bank access is made except by the store of the next half. A frozen cycle is not a walk cycle. Storing of the next half goes on during a freeze until it needs the bank that is reserved in the frozen walk cycle. When the store cannot go on, the front end and then the pixel FIFO fill, and ``s_pix_tready`` falls. No word is lost and no result changes.
+When ``m_seg_tready`` holds words back, the output queue fills and the whole walk engine freezes at once: the lanes, the scanner, the anchor queue, the bank crossbar and the fitters keep their state, and no bank access is made except by the store of the next half. A frozen cycle is not a walk cycle. During a freeze the store of the next half may write only bank ``5c mod 16``, with ``c`` the frozen walk cycle, and goes on until it needs another bank. When the store cannot go on, the front end and then the pixel FIFO fill, and ``s_pix_tready`` falls. No word is lost and no result changes.
 
 Through bus
 -----------
 
-``feed_out`` in cycle ``t`` equals ``feed_in`` in cycle ``t - 2`` of ``clk_core``, in every mode and through any reset, because the two stages have no reset. After power-up ``feed_out`` is unknown for two cycles.
+``feed_out`` in cycle ``t`` equals ``feed_in`` in cycle ``t - 2`` of ``clk_core`` in the functional and memory BIST modes and through any reset, because the two stages have no reset. After power-up ``feed_out`` is unknown for two cycles. The two stages are on the scan chains, so during scan shift ``feed_out`` carries chain data.
 
 Resets
 ------
@@ -367,19 +367,19 @@ Each reset is asserted asynchronously and released synchronously in its own doma
    * - Event
      - Effect
    * - ``rst_core_n`` low
-     - Every ``clk_core`` register is reset, except the through bus. Within 4 ``clk_pix`` cycles ``s_pix_tready`` falls, and beats accepted in those cycles are lost. The pixel FIFO is emptied. ``m_seg_tvalid`` is low at once.
+     - Every ``clk_core`` register is reset, except the through bus and the read side of the pixel FIFO, which follows the sequence below. ``m_seg_tvalid`` is low at once. Within 4 ``clk_pix`` cycles ``s_pix_tready`` falls. It falls through a synchronizer, so that the running source never sees it change inside its setup window. Beats accepted in those cycles go into the FIFO, which is emptied, so they are lost with the rest of the open frame.
    * - ``rst_core_n`` released
-     - The first word on ``m_seg`` is a trailer with zero counts and the cut-short bit set, sent before any other word. This includes power-up. ``s_pix_tready`` rises within 8 ``clk_pix`` cycles, and the first beat accepted is taken as a possible start of a configuration packet.
+     - The first word on ``m_seg`` is a trailer with zero counts and the cut-short bit set, sent before any other word. This includes power-up. ``s_pix_tready`` rises within 8 ``clk_pix`` cycles, if ``rst_pix_n`` is high, and the first beat accepted is taken as a possible start of a configuration packet.
    * - ``rst_pix_n`` low
-     - Every ``clk_pix`` register is reset and ``s_pix_tready`` is low at once. The pixel FIFO is emptied. An open frame is cut short: the core drops the rest of the frame, finishes the walk of a half already being walked, and ends the frame with a trailer whose cut-short bit is set.
+     - Every ``clk_pix`` register is reset, except the write side of the pixel FIFO, which follows the sequence below, and ``s_pix_tready`` is low at once. The pixel FIFO is emptied. An open frame is cut short: the core drops the rest of the frame, finishes the walk of a half already being walked, and ends the frame with a trailer whose cut-short bit is set.
    * - ``rst_pix_n`` released
-     - ``s_pix_tready`` rises within 8 ``clk_pix`` cycles. The core waits for a complete configuration packet.
+     - ``s_pix_tready`` rises within 8 ``clk_pix`` cycles, if the core is out of reset. The core waits for a complete configuration packet.
    * - Both low
      - As both rows above. After release the output starts with the zero trailer.
 
-After either reset the core drops beats up to the next complete configuration packet, so a packet cut by a reset is discarded, as is the rest of the frame that was open. The segments of a cut frame are those of the halves whose walk began before the cut. Which halves those are depends on timing, so a testbench checks the cut frame only for its flagged trailer, and checks exactly every frame whose packet is sent after the reset is released.
+After either reset the core drops beats up to the next complete configuration packet, so a packet cut by a reset is discarded, as is the rest of the frame that was open. A frame is open from the cycle in which the core applies its packet until the core has taken its last pixel from the FIFO. A pixel reset outside an open frame cuts nothing and sends no trailer. The segments of a cut frame are those of the halves whose walk began before the cut. Which halves those are depends on timing, so a testbench checks the cut frame only for its flagged trailer, and checks exactly every frame whose packet is sent after the reset is released.
 
-The reset of one domain alone leaves the other domain running in a defined state. Each side of the pixel FIFO clears its own pointers only after it has seen, through a synchronizer, that the other side has stopped, so neither side ever samples a pointer that changes in more than one bit.
+The reset of one domain alone leaves the other domain running in a defined state. The pixel FIFO is cleared in four steps: the side in reset stops at once (no write, or no read), the other side learns of it through a synchronizer and stops too, each side then clears its own pointer and its copy of the other's, and neither side writes or reads again until it has seen, through a synchronizer, that the other side is out of reset and cleared. A pointer therefore never changes in more than one bit while the other side samples it, and no stale word reaches the core. The four steps take about 6 ``clk_pix`` cycles, inside the minimum reset length.
 
 Test modes
 ----------
@@ -399,11 +399,11 @@ Where requests meet
    * - Two lanes want a bank in one cycle
      - The one first in the rotating order gets it, and the other asks again. Steps are granted whole.
    * - A lane and the store of the next half want a bank
-     - The store has bank ``c mod 16`` in walk cycle ``c``, and no walk client gets it.
+     - The store has bank ``5c mod 16`` in walk cycle ``c``, and no walk client gets it. While no half is walked the store has every bank.
    * - A lane and the scanner want a bank
      - The lanes go first unless the anchor queue holds fewer than ``LANES`` anchors.
    * - Two lanes pick the same pixel in one cycle
-     - The first in the order of that cycle takes it. The other makes no pick, and its direction ends (or its anchor is dropped).
+     - Cannot occur, because their steps of cycle ``p - 3`` had no bank in common. An assertion checks it.
    * - A lane reads a pixel that another lane took but has not marked
      - The pick lists make it a non-candidate.
    * - A lane takes an anchor already taken or listed
@@ -415,4 +415,4 @@ Where requests meet
    * - Segments of several lanes ready at once
      - Order is free within a frame.
    * - A segment and the trailer
-     - The trailer comes after every segment of its frame.
+     - The trailer comes after every segment of its frame. The walk of a half starts only when every fitter is idle and every earlier segment and trailer is in the output queue, so no segment passes a trailer.
