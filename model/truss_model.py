@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Reference model of Truss-LSE: front end, walk engine, fitter and output words.
-
-The model takes an input stream as it appears on s_pix, splits it into frames
-by the configuration packets, and computes every frame's segment words and
-trailer. The walk engine is stepped in walk cycles exactly as the interface
-specification states, so its cycle counts are those the RTL must give.
-"""
+"""Truss-LSE reference model: front end, walk engine, fitter and output words."""
 
 import argparse
 import collections
@@ -769,10 +763,15 @@ def main():
         print(f"trace written to {trace.name}")
 
     print(f"lanes {lanes}")
-    print("frame height words walked cycles rate")
+    print("frame height words walked cycles rate grid anchors dropped all_busy")
     for index, result in enumerate(results):
-        rate = result.walked / result.cycles if result.cycles else 0.0
-        print(f"{index} {result.config.frame_height} {len(result.words)} {result.walked} {result.cycles} {rate:.3f}")
+        rate = result.walked / result.cycles
+        grid = sum(len(half.grid) for half in result.halves)
+        pushed = sum(half.anchors_pushed for half in result.halves)
+        dropped = sum(half.anchors_dropped for half in result.halves)
+        all_busy = sum(half.all_busy_cycles for half in result.halves) / result.cycles
+        print(f"{index} {result.config.frame_height} {len(result.words)} {result.walked} {result.cycles} "
+              f"{rate:.3f} {grid} {pushed} {dropped} {all_busy:.3f}")
 
     if args.words:
         expected = read_hex(args.words)
