@@ -119,7 +119,7 @@ A second review worked cases through the specification and the fixed plan. Its s
      - The anchor left the pick lists when its mark was written in cycle ``m``. A lane whose read was granted in ``m - 1`` saw it unused and took it at its pick in ``m + 2``.
      - The anchor stays listed until the end of ``m + 3``, like every picked pixel.
      - fixed in the specification, not built yet
-     - headon, dense, and the model's own check that no pixel is taken twice, since the model follows the same text and an exact comparison cannot catch a shared mistake
+     - headon, dense, and the model's self-check that no pixel is taken twice, because the model follows the same text and a comparison with it cannot catch a shared mistake
    * - S5
      - high
      - The port budgets left out the clock insertion delay and named no reference. A neighbour clocked at the chip's root would see our outputs up to 3.0 ns late against a 3.66 ns bus budget.

@@ -101,7 +101,7 @@ The block's port delays are counted from the mean clock arrival at the block's o
      - to be filled from the first routed run
      - to be filled from the first routed run
 
-The figures are taken from the routed block's timing views (the Liberty model of each corner), which are written from the same database. They will change with every routed run until the layout is frozen, so the chip's tree should be built against the views that are handed over with the final GDS.
+The figures are taken from the routed block's timing view of each corner, written from the same database as the Liberty models, and they agree with the mean clock arrival that sign-off reports for the port registers. They will change with every routed run until the layout is frozen, so the chip's tree should be built against the views that are handed over with the final GDS.
 
 Clocks and resets
 -----------------
@@ -166,7 +166,7 @@ Hand-off views
      - outline, pins, routing obstructions up to TopMetal1, supply pins on TopMetal1
      - to be filled as ``make views`` produces it
    * - Liberty timing model
-     - one per corner (slow, typical, fast), each with the clock latency to the port registers
+     - one per corner (slow, typical, fast), written each in a session of its own, with arcs counted from the clock pins so that the block's clock latency is inside them
      - to be filled as ``make views`` produces them
    * - Netlist
      - routed gate-level netlist with scan and the SRAM instances

@@ -148,7 +148,7 @@ A fitter accepts one pixel every four cycles, which is the fastest a lane can wa
 Walk engine
 -----------
 
-The walk engine follows the schedule of the Truss-LSE interface specification (Walk engine) exactly, because the testbench compares the segment stream word for word with the reference model. In short, the entry of ``(x, r)`` lies in bank ``(x + 3r) mod 16``, so a pixel and its three forward neighbours fall in four different banks in every direction, and a scan-grid pixel and its four neighbours fall in five. Bank ``c mod 16`` is reserved for the store in walk cycle ``c``. Requests are granted whole in one priority order that rotates among the lanes with the walk cycle, and the scanner goes last unless the anchor queue is low. A step granted in walk cycle ``c`` has its data in ``c + 3`` and the lane's next request in ``c + 4``. Walk cycles restart at 0 when a half's walk starts and stop while the engine is frozen, so the bank slot and the lane order depend only on the walk cycle and never on when pixels arrived or when segments were taken.
+The walk engine follows the schedule of the Truss-LSE interface specification (Walk engine) exactly, because the testbench compares every frame's segment words and trailer with the reference model's. The segment words are compared as a set, since their order within a frame is free, and the trailer's counts exactly. In short, the entry of ``(x, r)`` lies in bank ``(x + 3r) mod 16``, so a pixel and its three forward neighbours fall in four different banks in every direction, and a scan-grid pixel and its four neighbours fall in five. Bank ``c mod 16`` is reserved for the store in walk cycle ``c``. Requests are granted whole in one priority order that rotates among the lanes with the walk cycle, and the scanner goes last unless the anchor queue is low. A step granted in walk cycle ``c`` has its data in ``c + 3`` and the lane's next request in ``c + 4``. Walk cycles restart at 0 when a half's walk starts and stop while the engine is frozen, so the bank slot and the lane order depend only on the walk cycle and never on when pixels arrived or when segments were taken.
 
 Sizing
 ~~~~~~
@@ -243,7 +243,7 @@ The requirement's figure of about 2.8 mm2 for the macros was an estimate, and we
 
 A line is 640 pixels, so a line buffer uses 640 / 4 = 160 words. A half has 16 x 640 = 10,240 entries, spread evenly over the sixteen banks, which is 640 entries a bank. At three entries a word that is 214 words a half, and 428 for both halves. A mark writes the used flag alone under the bit mask, and the store writes one entry under the bit mask, so neither needs a read first. The anchor queue holds the specification's 512 anchors.
 
-Each wrapper ties ``A_DLY`` (and ``B_DLY``) high, as the kit's datasheet asks, and brings out the BIST port. ``A_CLK`` and ``A_BIST_CLK`` of a macro are on one net, because the kit's Liberty times ``A_DOUT`` from ``A_CLK`` only, and a BIST read clocked by ``A_BIST_CLK`` alone would go untimed in the ``mbist`` mode.
+Each wrapper ties ``A_DLY`` (and ``B_DLY``) high, as the kit's datasheet recommends, and brings out the BIST port. ``A_CLK`` and ``A_BIST_CLK`` of a macro are on one net, because the kit's Liberty times ``A_DOUT`` from ``A_CLK`` only, and a BIST read clocked by ``A_BIST_CLK`` alone would go untimed in the ``mbist`` mode.
 
 Clocks, resets and modes
 ------------------------
@@ -264,7 +264,7 @@ Clocks, resets and modes
      - 10.0 ns (100 MHz), asynchronous to ``clk_core``
      - the pixel FIFO's write side and its reset synchronizer
 
-Only two kinds of signal cross between the clocks: the FIFO's Gray pointers and the stop flags of its reset handshake, each through a ``sync_cell`` of two flops. The constraints bound every crossing to one core period (7.692 ns) with a written reason, and the testbench and sign-off's crossing check cover the rest. Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1, with ``scan_en`` on the test enable.
+Only the pixel FIFO crosses between the clocks. Its Gray pointers and the stop flags of its reset handshake pass through ``sync_cell`` chains of two flops, and a data word is read only after the synchronized pointer shows it. The constraints bound every crossing to one core period (7.692 ns) with a written reason, and the testbench and sign-off's crossing check cover the rest. Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1, with ``scan_en`` on the test enable.
 
 .. list-table:: Resets
    :header-rows: 1
