@@ -34,7 +34,7 @@ Review of the plan
      - high
      - Anchors (100, 5) and (104, 5) on one ridge. Lane 0 walks through (104, 5), and a later lane pops (104, 5) without checking it and grows a second chain.
      - The anchor step reads the anchor's own entry and drops it if used or listed.
-     - dense, virus, and a directed case with two anchors on one ridge, to be added to the testbench
+     - headon (a plate edge with an anchor on every grid pixel, so queued anchors are dropped after other walks took them), dense, virus
    * - R5
      - high
      - Nothing ended a frame. The last rows, the last half's walk and the trailer waited for the next packet, so the last frame of a stream never finished, and a 40-line frame walked stale rows.
