@@ -1,7 +1,7 @@
 Truss-LSE interface specification
 =================================
 
-Truss-LSE takes grey-scale frames of 640-pixel lines on an 8-bit AXI4-Stream in the ``clk_pix`` domain and returns the straight line segments it finds on a 64-bit AXI4-Stream in the ``clk_core`` domain. A 144-bit bus of a neighbouring block passes through it with a latency of exactly two core cycles. This document gives what is seen at the ports, cycle by cycle where the output depends on it, so that a testbench and a reference model can be written from it alone. The plan (Truss-LSE plan, doc/plan.rst) gives the floorplan, clocking and budgets.
+Truss-LSE takes grey-scale frames of 640-pixel lines on an 8-bit AXI4-Stream in the ``clk_pix`` domain and returns the straight line segments it finds on a 64-bit AXI4-Stream in the ``clk_core`` domain. A 144-bit bus of a neighbouring block passes through it with a latency of exactly two core cycles. This document gives what is seen at the ports, cycle by cycle where the output depends on it, so that a testbench and a reference model can be written from it alone. The Truss-LSE plan gives the floorplan, clocking and budgets.
 
 Every value below is an unsigned integer unless it is called signed. ``LANES`` is the number of walk lanes (the sizing parameter of the package ``truss_pkg``).
 
@@ -55,7 +55,7 @@ Ports
      - in
      - 1
      - ``clk_pix``
-     - last beat of a configuration packet
+     - last beat of a configuration packet or of a line
    * - ``s_pix_tuser``
      - in
      - 1
@@ -386,7 +386,7 @@ Test modes
 
 ``test_mode`` and ``mbist_en`` are static. They must be set before the resets are released and held while the mode lasts. With ``test_mode`` high every reset synchronizer passes its reset pin straight through, so the tester controls the resets. With ``scan_en`` high the scan chains shift, 16 chains from ``scan_in[i]`` to ``scan_out[i]``, and every clock gate is open.
 
-With ``mbist_en`` high the memory BIST runs once after ``rst_core_n`` is released. It tests all 23 SRAMs at once through their BIST ports with a March C- sequence, ``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, on all words, once with all-zero data and once with the checkerboard ``0x55...``. On the two-port anchor queue memory both ports are read. When it ends, ``mbist_done`` rises and stays high until the next reset, with ``mbist_fail`` high if any read differed from the expected data. In BIST mode ``s_pix_tready`` and ``m_seg_tvalid`` stay low. Outside BIST mode ``mbist_done`` and ``mbist_fail`` are low.
+With ``mbist_en`` high the memory BIST runs once after ``rst_core_n`` is released. It tests all 23 SRAMs at once through their BIST ports with a March C- sequence, ``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, on all words, once with all-zero data and once with the checkerboard ``0x55...``. On the two-port anchor queue memory both ports are read. When it ends, ``mbist_done`` rises and stays high until the next reset, with ``mbist_fail`` high if any read differed from the expected data. In BIST mode ``s_pix_tready`` and ``m_seg_tvalid`` stay low and the zero trailer is not sent. ``mbist_en`` may change only while ``rst_core_n`` is low, so leaving BIST mode takes a core reset, after which the zero trailer is sent as usual. Outside BIST mode ``mbist_done`` and ``mbist_fail`` are low.
 
 Where requests meet
 -------------------
