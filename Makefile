@@ -1,0 +1,88 @@
+# Build of truss_lse from RTL to the placed database
+
+TOP = truss_lse
+THREADS ?= 8
+BUILD = build
+SYNTH_DIR = $(BUILD)/synth
+FLOW_DIR = $(BUILD)/flow
+DESIGN_DIR = flow/$(TOP)
+
+# Kit views
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+export PLATFORM_DIR
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export STD_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export STD_LIB_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SRAM_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export SRAM_LIBS_SLOW = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export THREADS
+
+# Sources come from design.json unless given on the command line.
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SYNTH_DEFINES ?=
+SDC_FILES = constraints/common.tcl constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
+
+include tools/tools.mk
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs or settings changes, so a stage
+# reruns only when something it reads has changed.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: all synth floorplan place early check-floorplan clean FORCE
+all: place
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(TOOL_FILES),$(RTL_FILES) $(SYNTH_DEFINES) $(SYNTH_EFFORT))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing"; exit 1; }
+	SYNTH_THREADS=$(THREADS) SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" \
+	SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_SDC=constraints/func.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 tools/cell_count.py $(SYNTH_DIR)/cells.rpt | tee $(SYNTH_DIR)/count.txt
+
+# Floorplan, scan flops and power grid
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) flow/lib/floorplan.tcl \
+	$(DESIGN_DIR)/setup.tcl $(DESIGN_DIR)/floorplan.tcl $(DESIGN_DIR)/scan.tcl $(DESIGN_DIR)/pdn.tcl tools/tools.mk
+
+$(FLOW_DIR)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(THREADS))
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha
+	DESIGN_DIR=$(DESIGN_DIR) FLOW_OUT=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/$(TOP).v \
+	$(PNR_RUN) flow/lib/floorplan.tcl > $(FLOW_DIR)/2_floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/2_floorplan.log; exit 1; }
+
+# Placement and scan chains
+place: $(FLOW_DIR)/3_place.odb
+
+PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(SDC_FILES) flow/lib/place.tcl flow/lib/reports.tcl \
+	$(DESIGN_DIR)/setup.tcl $(DESIGN_DIR)/scan.tcl $(DESIGN_DIR)/place.tcl tools/tools.mk
+
+$(FLOW_DIR)/place.sha: $(FLOW_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(PLACE_INPUTS),$(THREADS))
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.sha
+	DESIGN_DIR=$(DESIGN_DIR) FLOW_OUT=$(FLOW_DIR) \
+	$(PNR_RUN) flow/lib/place.tcl > $(FLOW_DIR)/3_place.log 2>&1 || { tail -20 $(FLOW_DIR)/3_place.log; exit 1; }
+
+# Checks on the placed design
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/3_place.def
+
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
