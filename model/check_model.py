@@ -175,7 +175,7 @@ def check_walk(name, walk, lanes):
         if not granted:
             continue
         by_cycle[cycle].extend(banks)
-        check(cycle % model.BANKS not in banks, f"{name}: reserved bank granted in cycle {cycle}")
+        check(model.reserved_bank(cycle) not in banks, f"{name}: reserved bank granted in cycle {cycle}")
         if client != "scanner":
             check(client not in last_grant or cycle - last_grant[client] >= 4,
                   f"{name}: lane {client} granted twice within 4 cycles at {cycle}")
@@ -214,8 +214,7 @@ def check_walk(name, walk, lanes):
     for lane in walk.lanes:
         check(len(lane.entries) <= 3, f"{name}: lane {lane.index} lists {len(lane.entries)} positions at the end")
 
-    losses = len(walk.same_cycle_losses)
-    return windows, covered, losses, len(taken)
+    return windows, covered, len(taken)
 
 
 def list_watch(walk):
@@ -234,7 +233,7 @@ def list_watch(walk):
 
 def run_walks(name, config, pixels, lanes):
     mag, direction = model.front_end(pixels, config.grad_threshold)
-    totals = [0, 0, 0, 0]
+    totals = [0, 0, 0]
     for top in range(0, config.frame_height, model.HALF_ROWS):
         rows = slice(top, min(top + model.HALF_ROWS, config.frame_height))
         walk = model.HalfWalk(mag[rows], direction[rows], config, lanes, record=True)
@@ -244,10 +243,9 @@ def run_walks(name, config, pixels, lanes):
             totals[index] += value
         if check(walk.scan_last_grant <= walk.cycles - 4, f"{name}: walk ended before the last scan data"):
             check(all(lane.idle_at(walk.cycles) for lane in walk.lanes) and not walk.queue, f"{name}: walk ended busy")
-    windows, covered, losses, walked = totals
+    windows, covered, walked = totals
     return (f"walk {name}, {lanes} lanes: {walked} pixels taken once and marked once, "
-            f"{windows} read-before-mark windows ({covered} excluded by a pick list, the rest at a refused anchor), "
-            f"{losses} same-cycle claims lost")
+            f"{windows} read-before-mark windows ({covered} excluded by a pick list, the rest at a refused anchor)")
 
 
 def check_end_rule():

@@ -259,7 +259,7 @@ def case_dense():
 
 
 def case_virus():
-    return [Frame(model.Config(1, 0, 5, 2, 3, 48), noise_frame(48, 3))]
+    return [Frame(model.Config(1, 0, 3, 2, 3, 48), noise_frame(48, 3))]
 
 
 def case_headon():
@@ -275,11 +275,22 @@ def case_configs():
     ]
 
 
+def line_picture():
+    """One line of plates with a mid-level pixel on every edge, each on a grid column."""
+    levels = np.where((np.arange(model.WIDTH) // 40) % 2, 200, 60)
+    edges = np.arange(40, model.WIDTH, 40)
+    levels[edges] = 130
+    return levels[None, :].astype(np.int64)
+
+
 def case_heights():
-    frames = []
-    for height, seed in ((40, 31), (1, 32), (17, 33)):
-        frames.append(Frame(model.Config(8, 2, 4, 4, 8, height), dense_texture(height, seed, 4.0)))
-    return frames
+    # A one-line frame has no vertical gradient, so every walk is its anchor
+    # alone and min_length 1 lets those segments out
+    return [
+        Frame(model.Config(8, 2, 4, 4, 8, 40), dense_texture(40, 31, 4.0)),
+        Frame(model.Config(8, 2, 4, 4, 1, 1), line_picture()),
+        Frame(model.Config(8, 2, 4, 4, 8, 17), dense_texture(17, 33, 4.0)),
+    ]
 
 
 def case_small():

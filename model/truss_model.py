@@ -14,6 +14,7 @@ BANKS = 16
 HALF_ROWS = 16
 QUEUE_DEPTH = 512
 DATA_LATENCY = 3
+RESERVED_STEP = 5
 
 PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "truss_pkg.sv")
 
@@ -46,6 +47,10 @@ def bank_of(x, r):
     # Python's modulo is the mathematical one, which is what a 4-bit sum gives
     # for positions outside the half (x = -1 or r = -1)
     return (x + 3 * r) % BANKS
+
+
+def reserved_bank(cycle):
+    return (RESERVED_STEP * cycle) % BANKS
 
 
 def forward_of(position, direction):
@@ -348,7 +353,6 @@ class HalfWalk:
         self.all_busy_cycles = 0
         self.busy_lane_cycles = 0
         self.steps_granted = 0
-        self.same_cycle_losses = []
         self.listed_reads = []
 
     # Entry access
@@ -380,7 +384,7 @@ class HalfWalk:
             order = [(cycle + offset) % self.lane_count for offset in range(self.lane_count)]
             if self.trace:
                 first = "first" if queued < self.lane_count else "last"
-                self.log(cycle, f"CYCLE reserved {cycle % BANKS} order {' '.join(map(str, order))} scanner {first} queue {queued}")
+                self.log(cycle, f"CYCLE reserved {reserved_bank(cycle)} order {' '.join(map(str, order))} scanner {first} queue {queued}")
             self.pick(cycle, order)
             self.scan_data(cycle)
             self.take_anchor(cycle)
@@ -473,19 +477,15 @@ class HalfWalk:
             if self.record:
                 self.events["pick"].append((cycle, lane.index, request.kind, request.centre, anchor_claim, choice, request.direction))
 
-        # A claim is lost to any claim of an earlier lane, kept or not
-        claimed = {}
+        # Steps granted in one cycle share no bank, so their claims never meet
+        claimed = set()
         for lane, anchor_ok, anchor_claim, choice in decisions:
-            anchor_lost = anchor_claim is not None and anchor_claim in claimed
-            choice_lost = choice is not None and choice in claimed
-            for position, lost in ((anchor_claim, anchor_lost), (choice, choice_lost)):
-                if lost:
-                    self.same_cycle_losses.append((cycle, lane.index, position, claimed[position]))
-                    self.log(cycle, f"LOST lane {lane.index} {position[0]},{position[1]} to lane {claimed[position]}")
             for position in (anchor_claim, choice):
-                if position is not None and position not in claimed:
-                    claimed[position] = lane.index
-            self.settle(cycle, lane, anchor_ok and not anchor_lost, None if choice_lost else choice)
+                if position is not None:
+                    if position in claimed:
+                        raise AssertionError(f"two claims on {position} in cycle {cycle}")
+                    claimed.add(position)
+            self.settle(cycle, lane, anchor_ok, choice)
 
     def settle(self, cycle, lane, anchor_holds, choice):
         request = lane.granted
@@ -582,7 +582,7 @@ class HalfWalk:
     def arbitrate(self, cycle, order, queued):
         while self.scan_grants and self.scan_grants[0] < cycle - 3:
             self.scan_grants.popleft()
-        reserved = cycle % BANKS
+        reserved = reserved_bank(cycle)
         taken = {reserved}
 
         clients = [self.lanes[index] for index in order]
