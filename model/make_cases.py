@@ -15,11 +15,11 @@ import truss_model as model  # noqa: E402
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 SUPERSAMPLE = 4
+PIXEL_CLOCK_RATIO = 130 / 100
 
 # A frame of a case, with the beats sent before its packet and an optional
 # packet of its own in place of the plain one
 Frame = collections.namedtuple("Frame", "config pixels before packet", defaults=((), None))
-PIXEL_CLOCK_RATIO = 130 / 100
 
 
 # Drawing
@@ -132,14 +132,14 @@ def noise_frame(height, seed):
 
 
 def headon_picture():
-    """Plate, a faint ridge with two strong spots and a vertical bar.
+    """Plate, two faint ridges with two strong spots each, and a vertical bar.
 
     Every edge is a single row or column at mid level between a dark and a
     bright side, so its gradient ridge is one pixel wide. The plate's top and
-    bottom edges lie on grid rows and put an anchor on every grid pixel. The
-    faint ridge on row 8 qualifies as an anchor only at the two strong spots,
-    x = 304 and x = 344, and ends at x = 360, so the second walk turns west
-    soon and meets the first walk head-on.
+    bottom edges lie on grid rows and put an anchor on every grid pixel. A
+    faint ridge passes the anchor test only at its two strong spots, and it
+    ends soon after the second, so the second walk turns west early and meets
+    the first walk head-on.
     """
     dark, bright = 20, 220
     image = np.full((16, model.WIDTH), dark, dtype=np.int64)
