@@ -1,9 +1,8 @@
 # Synthesis of truss_lse (gatesyn script; settings come from tools.mk through the environment)
 
-set threads $::env(SYNTH_THREADS)
 set out $::env(SYNTH_OUT)
 file mkdir $out
-set_thread_count $threads
+set_thread_count $::env(SYNTH_THREADS)
 
 # Libraries
 # The standard cells come first, since the first Liberty file sets the units.
@@ -19,7 +18,8 @@ foreach lef $::env(SRAM_LEFS) {
 
 # Cells kept out of the netlist
 # Plain flops are swapped for their scan twins after the floorplan, so synthesis must not pick
-# the scan flops itself. Inferred clock gates use sg13g2_slgcp_1 so that scan_en can reach them.
+# the scan flops itself. Inferred clock gates use sg13g2_slgcp_1 so that scan_en can reach them,
+# and that gate counts as barred until it is freed here.
 set_dont_use {sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dlygate* sg13g2_decap_* sg13g2_fill_*}
 unset_dont_use sg13g2_slgcp_1
 
