@@ -215,7 +215,7 @@ Walk engine
 
 The walk engine walks one half at a time, with the configuration of the half's frame. Its behaviour is stated in walk cycles. Walk cycle 0 is the first cycle of the half's walk, and the count goes up by one in every core cycle in which the walk engine is not frozen (see Back-pressure). Everything below happens in walk cycles, so the result of a walk depends only on the half's entries and its configuration, never on when pixels arrived or when segments were taken.
 
-The band buffer has 16 banks. The entry of ``(x, r)`` lies in bank ``(x + 3r) mod 16``. In walk cycle ``c`` bank ``5c mod 16`` is reserved for storing the next half and can be granted to no walk client. The reserved bank steps by 5 so that it does not travel along with the scanner, whose banks step by 1 from one grid position to the next (with a step of 1 the scanner would be refused every other cycle). While no half is being walked, the store may use every bank.
+The band buffer has 16 banks. The entry of ``(x, r)`` lies in bank ``(x + 3r) mod 16``. In walk cycle ``c`` bank ``5c mod 16`` is reserved for storing the next half and can be granted to no walk client. The reserved bank steps by 5 so that it does not travel along with the scanner, whose banks step by ``scan_interval`` from one grid position to the next (with a step of 1 the scanner was held to one grid position every ``scan_interval`` cycles). The bank of a position outside the half is computed the same way, modulo 16 in the mathematical sense, so ``(-1, 0)`` is in bank 15 and ``(0, -1)`` in bank 13. While no half is being walked, the store may use every bank.
 
 There are ``LANES`` walk lanes, numbered from 0, and one anchor scanner. Each client presents at most one request a cycle, which names a fixed set of banks. Requests are granted whole in one priority order. In walk cycle ``c`` the lanes are ordered ``c mod LANES``, ``c mod LANES + 1`` and so on, modulo ``LANES``. The scanner comes after all lanes, except when the anchor queue holds fewer than ``LANES`` anchors at the start of cycle ``c``, in which case it comes before them. Clients are taken in this order, and each is granted if none of its banks is reserved or granted to a client taken before it. A client that is not granted presents the same request again in the next cycle.
 
@@ -228,7 +228,7 @@ The scan grid of a half holds the positions with ``x`` and ``r`` both multiples 
 
 With the data in cycle ``g + 3`` (``g`` the grant cycle), ``P`` is pushed onto the anchor queue when ``mag(P)`` is not zero, its used flag is 0, and ``mag(P) >= mag(Q) + anchor_threshold`` (integers, no wrap) for both cross neighbours ``Q``: north and south for ``dir(P) = 0``, west and east for ``dir(P) = 1``. The queued anchor carries ``x``, ``r`` and ``dir``.
 
-The queue holds 512 anchors. The scanner presents a request in cycle ``c`` only when the anchors in the queue at the start of ``c`` plus its requests granted in cycles ``c - 3`` to ``c - 1`` are fewer than 512.
+The queue holds 512 anchors. The scanner presents a request in cycle ``c`` only when the anchors in the queue at the start of ``c`` plus its requests granted in cycles ``c - 3`` to ``c - 1`` are fewer than 512. The limit is tested again in every cycle, also for a request that was refused.
 
 Anchor queue
 ^^^^^^^^^^^^
@@ -272,7 +272,7 @@ The four banks are distinct in every direction. A step is requested with all fou
 - the turn step, which marks ``A`` and reads its forward neighbours in ``d2``;
 - the follow step, which marks its centre (the pixel picked by the step before) and reads its forward neighbours.
 
-Pick lists make a pixel that a lane has taken but not yet marked visible to every lane. Each lane shows up to three positions: its anchor, from the pick of its anchor step until the end of cycle ``m + 3``, with ``m`` the grant cycle of its turn step; and each picked pixel, from its pick until the end of cycle ``m + 3``, with ``m`` the grant cycle of the follow step that marks it. A position entered at a pick in cycle ``p`` is seen by picks in cycles after ``p``.
+Pick lists make a pixel that a lane has taken but not yet marked visible to every lane. Each lane shows up to three positions: its anchor, if taken, from the pick of its anchor step until the end of cycle ``m + 3``, with ``m`` the grant cycle of its turn step; and each picked pixel, from its pick until the end of cycle ``m + 3``, with ``m`` the grant cycle of the follow step that marks it. A position entered at a pick in cycle ``p`` is seen by picks in cycles after ``p``.
 
 At the pick of a step, a forward neighbour is a candidate when it is inside, its ``mag`` is not zero, its used flag is 0 and it is on no lane's pick list. The lane's choice is the candidate with the largest ``mag``, and between equal ``mag`` the one first in the order of preference. At the pick of an anchor step the lane first tests ``A``: the anchor claim holds when ``A``'s used flag is 0 and ``A`` is on no pick list. The choice is only made when the anchor claim holds.
 
