@@ -136,7 +136,7 @@ A second review worked cases through the specification and the fixed plan. Its s
 Changes since the review
 ------------------------
 
-The specification departs from the reviewed plan in the points below. Each change needs the same review as the plan, and its results are to be added to this table.
+The specification departs from the reviewed plan in the points below. The changed specification was reviewed in the same way as the plan, from the requirements, the plan and the specification alone, and its findings (V1 to V15) follow in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -151,44 +151,137 @@ The specification departs from the reviewed plan in the points below. Each chang
      - The scanner requests five banks, the pixel and its four neighbours, instead of three.
      - The anchor's direction is not known before the read.
      - dense, virus
-     - to be reviewed
+     - reviewed, see V rows
    * - C2
      - Segments carry their first and last pixels. There is no endpoint projection and no divider.
      - No rounding rule to match, and one divider less per fitter.
      - dense, headon, configs
-     - to be reviewed
+     - reviewed, see V rows
    * - C3
      - The order of segment words within a frame is free.
      - Fitters finish in any order, and a fixed order would need a reorder buffer.
      - every run that checks segments, compared as a set within each frame
-     - to be reviewed
+     - reviewed, see V rows
    * - C4
      - A configuration packet has exactly eight beats.
      - S3
      - configs, reset_fifo, reset_core
-     - to be reviewed
+     - reviewed, see V rows
    * - C5
      - A zero trailer with the cut-short bit follows every core reset.
      - S6
      - reset_core, reset_both
-     - to be reviewed
+     - reviewed, see V rows
    * - C6
      - Each half's walk starts at walk cycle 0 with the bank slot and the lane order reset, and the count stops while frozen.
      - S2
      - backpressure, configs
-     - to be reviewed
+     - reviewed, see V rows
    * - C7
      - The anchor stays on the pick list until three cycles after its mark.
      - S4
      - headon, dense, the model's check that no pixel is taken twice
-     - to be reviewed
+     - reviewed, see V rows
    * - C8
-     - A lane that loses a same-cycle claim ends its direction, or drops its anchor, without a second choice.
-     - A second choice would need a second settlement within the pick cycle.
-     - headon
-     - to be reviewed
+     - Two lanes never claim one pixel in a cycle, so there is no settlement logic, only an assertion.
+     - V7: both claimed positions were read by steps granted in one cycle, which share no bank.
+     - the RTL assertion in every run, the model's own assertion
+     - reviewed (V7)
+   * - C10
+     - Bank ``5c mod 16`` is reserved for the store in walk cycle ``c``, in place of ``c mod 16``.
+     - V1: the scanner's banks moved with the reserved bank and it was refused every other cycle.
+     - the model's walk-rate table, dense
+     - proposed by the review and checked on the reference model only
    * - C9
      - The pixel FIFO clears each side only after a synchronized handshake, in place of both sides being reset by either pin.
      - S1
      - reset_core, reset_pix, reset_fifo
-     - to be reviewed
+     - reviewed, see V rows
+
+Review of the changed specification
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - high
+     - With bank ``c mod 16`` reserved, the scanner at ``scan_interval`` 2 is granted and refused in turn, so six lanes reach only 0.73 to 0.86 pixels a walk cycle on textured frames, and a seventh lane adds almost nothing.
+     - Reserved bank ``5c mod 16`` (C10). The band writer keeps one slot a bank, so it writes whichever entry has the slot.
+     - reference model walk-rate table, dense
+   * - V2
+     - medium
+     - The power virus cannot keep every bank busy: a lane uses its four banks in one cycle of its four, so at six lanes at most 12 of 16 banks are busy in a cycle.
+     - None in this schedule. Virus power comes from the activity the testbench records. The plan states the lane use the model measured (98% of walk cycles).
+     - virus, power sign-off
+   * - V3
+     - high
+     - ``s_pix_tready`` could rise after ``rst_pix_n`` while the core was still in reset, and it stays high for up to 4 ``clk_pix`` cycles after ``rst_core_n`` falls.
+     - ``s_pix_tready`` rises only with both domains out of reset. Its fall after ``rst_core_n`` stays synchronous (S1 forbids an asynchronous fall in the source's setup window), and beats taken in those cycles are flushed with the open frame.
+     - reset_core, reset_both
+   * - V4
+     - medium
+     - The reset table cleared every ``clk_pix`` register at once, write pointer included, while the handshake text cleared it later. A Gray pointer going from 00101 to 00000 can be sampled as 00100 and stale words read.
+     - The four-step clearing sequence is stated, and the pointer flops are excepted from the immediate reset.
+     - reset_pix, reset_fifo
+   * - V5
+     - high
+     - A lane granted bank ``5(c+1) mod 16`` in walk cycle ``c``, with the next core cycle frozen, could lose its read data when the store writes that bank.
+     - Read data are captured beside the bank in the core cycle after the access, frozen or not, and held until the bank's next walk access.
+     - backpressure
+   * - V6
+     - medium
+     - No bank was given to the store while no half is walked, so read literally the first half could never be stored.
+     - The store has every bank while no half is walked.
+     - every run
+   * - V7
+     - low
+     - The same-cycle claim rule can never fire, so its logic would be untestable.
+     - Replaced by an assertion (C8).
+     - RTL and model assertions
+   * - V8
+     - low
+     - The example of the end-of-walk count did not follow the rule.
+     - Example restated from the rule.
+     - exact trailer comparison in every run
+   * - V9
+     - low
+     - The rate's denominator was unstated, and per core cycle seven lanes could never reach 0.875.
+     - The rate is per walk cycle, with the reason given.
+     - dense
+   * - V10
+     - low
+     - The anchor margin wrapped in 8-bit arithmetic (10 - 20 read as 246).
+     - Written as ``mag(P) >= mag(Q) + anchor_threshold`` in integers.
+     - exact comparison in every run
+   * - V11
+     - medium
+     - ``feed_out`` was said to be ``feed_in`` delayed in every mode, but the two stages are scan flops.
+     - The rule is stated for the functional and BIST modes. In scan shift ``feed_out`` carries chain data.
+     - every run, scan flush script
+   * - V12
+     - low
+     - After a core reset, pixel beats with ``s_pix_tuser`` high could form an eight-beat packet.
+     - A source must keep ``s_pix_tuser`` low on pixel beats.
+     - reset_core
+   * - V13
+     - low
+     - "Open frame" was undefined, so a testbench could not know whether a pixel reset gives a cut trailer.
+     - A frame is open from its packet's application until the core takes its last pixel. A pixel reset outside it sends no trailer.
+     - reset_pix, reset_fifo
+   * - V14
+     - low
+     - A busy fitter of the last half could let the next frame's segments pass the trailer.
+     - A half's walk starts only when every fitter is idle and every earlier segment and trailer is queued.
+     - configs, heights
+   * - V15
+     - low
+     - The anchor queue's limit of 512 is never reached at six or seven lanes, so its logic goes untested.
+     - A directed case with long walks and dense anchors is needed.
+     - open: no such case yet

@@ -148,53 +148,70 @@ A fitter accepts one pixel every four cycles, which is the fastest a lane can wa
 Walk engine
 -----------
 
-The walk engine follows the schedule of the Truss-LSE interface specification (Walk engine) exactly, because the testbench compares every frame's segment words and trailer with the reference model's. The segment words are compared as a set, since their order within a frame is free, and the trailer's counts exactly. In short, the entry of ``(x, r)`` lies in bank ``(x + 3r) mod 16``, so a pixel and its three forward neighbours fall in four different banks in every direction, and a scan-grid pixel and its four neighbours fall in five. Bank ``c mod 16`` is reserved for the store in walk cycle ``c``. Requests are granted whole in one priority order that rotates among the lanes with the walk cycle, and the scanner goes last unless the anchor queue is low. A step granted in walk cycle ``c`` has its data in ``c + 3`` and the lane's next request in ``c + 4``. Walk cycles restart at 0 when a half's walk starts and stop while the engine is frozen, so the bank slot and the lane order depend only on the walk cycle and never on when pixels arrived or when segments were taken.
+The walk engine follows the schedule of the Truss-LSE interface specification (Walk engine) exactly, because the testbench compares every frame's segment words and trailer with the reference model's. The segment words are compared as a set, since their order within a frame is free, and the trailer's counts exactly. In short, the entry of ``(x, r)`` lies in bank ``(x + 3r) mod 16``, so a pixel and its three forward neighbours fall in four different banks in every direction, and a scan-grid pixel and its four neighbours fall in five. Bank ``5c mod 16`` is reserved for the store in walk cycle ``c``, a step of 5 so that the reserved bank does not travel with the scanner. Requests are granted whole in one priority order that rotates among the lanes with the walk cycle, and the scanner goes last unless the anchor queue is low. A step granted in walk cycle ``c`` has its data in ``c + 3`` and the lane's next request in ``c + 4``. Walk cycles restart at 0 when a half's walk starts and stop while the engine is frozen, so the bank slot and the lane order depend only on the walk cycle and never on when pixels arrived or when segments were taken.
 
 Sizing
 ~~~~~~
 
 A lane takes at most one pixel per four-cycle step, so ``LANES`` lanes can walk at most ``LANES/4`` pixels a cycle. The goal is half of that, ``LANES/8`` edge pixels per walk cycle on the 48-line dense-texture frame, which leaves room for refused and repeated requests, anchor dispatch and the scanner. A model of the arbiters alone (saturated lanes, store slot taken) gave about 1.25 steps a cycle at six lanes and 1.39 at seven, against goals of 0.75 and 0.875. That is an early estimate without anchor dispatch or the scanner. The figures that decide ``LANES`` come from the reference model on the dense-texture frame.
 
-The walk must also keep pace with the store. Filling a half takes 16 x 640 = 10,240 pixels, which at the full pixel rate of 100 MHz is 102.4 us or 13,312 core cycles. At the goal rate of six lanes (0.75) a half can hold up to 0.75 x 13,312 = 9,984 edge pixels before its walk outlasts the next half's store. A dense half of about 4,000 edge pixels (estimate) takes about 5,300 walk cycles. The power virus makes nearly every pixel an edge pixel, so there the walk can outlast the store, and ``s_pix_tready`` then slows the source. That is allowed, because no result depends on it.
+The walk must also keep pace with the store. Filling a half takes 16 x 640 = 10,240 pixels, which at the full pixel rate of 100 MHz is 102.4 us or 13,312 core cycles. At the goal rate of six lanes (0.75) a half can hold up to 0.75 x 13,312 = 9,984 edge pixels before its walk outlasts the next half's store. A dense half of about 4,000 edge pixels (estimate) takes about 5,300 walk cycles. The power virus makes nearly every pixel an edge pixel, and its walk still takes about 5,300 walk cycles a half, inside the store's time. Where a walk does outlast the store, ``s_pix_tready`` slows the source, which is allowed because no result depends on it.
+
+The dense-texture frame is 48 lines of plates, boxes, bars, wires and holes at random places, angles and grey levels over an uneven background, with a little sensor noise. It is walked with ``grad_threshold`` 6, ``anchor_threshold`` 2, ``scan_interval`` 4, ``fit_error`` 4 and ``min_length`` 10. About 70% of its pixels are edge pixels, because the Gaussian widens every edge, and the walks take about 6,000 of them, 1,200 to 2,500 a half.
 
 .. list-table:: Walk rate of the reference model on the dense-texture frame
    :header-rows: 1
 
    * - ``LANES``
      - Goal (``LANES/8``)
-     - Model walk rate (edge pixels per walk cycle)
-     - Walk rate x 8 / ``LANES`` (at least 1.0)
-     - Logic cells at first synthesis
+     - Edge pixels walked
+     - Walk cycles
+     - Model walk rate
+     - Walk rate x 8 / ``LANES``
    * - 2
      - 0.250
-     - to be filled from the model run
-     - to be filled from the model run
-     - to be measured
+     - 5,539
+     - 12,498
+     - 0.443
+     - 1.77
    * - 3
      - 0.375
-     - to be filled from the model run
-     - to be filled from the model run
-     - to be measured
+     - 5,837
+     - 9,146
+     - 0.638
+     - 1.70
    * - 4
      - 0.500
-     - to be filled from the model run
-     - to be filled from the model run
-     - to be measured
+     - 5,915
+     - 7,308
+     - 0.809
+     - 1.62
    * - 5
      - 0.625
-     - to be filled from the model run
-     - to be filled from the model run
-     - to be measured
+     - 5,856
+     - 6,509
+     - 0.900
+     - 1.44
    * - 6
      - 0.750
-     - to be filled from the model run
-     - to be filled from the model run
-     - to be measured
+     - 6,027
+     - 6,194
+     - 0.973
+     - 1.30
    * - 7
      - 0.875
-     - to be filled from the model run
-     - to be filled from the model run
-     - to be measured
+     - 6,175
+     - 5,958
+     - 1.036
+     - 1.18
+
+Every count from two to seven lanes meets the goal on this frame, so the walk rate does not limit ``LANES``. The pixel count changes a little with ``LANES`` because the order in which walks reach a ridge decides which flank pixels they take.
+
+The rate depends more on ``scan_interval`` than on the lanes, because the scanner needs at least one walk cycle for each grid position. At six lanes the same frame gives 0.359 at ``scan_interval`` 1, where the scan alone takes 10,240 walk cycles a half, 0.730 at 2, 0.936 at 3 and 1.023 at 5. The goal holds for a scan interval of 3 or more on this frame.
+
+The power virus is a 48-line frame of pixels that are 0 or 255 at random, walked with ``grad_threshold`` 1, ``anchor_threshold`` 0, ``scan_interval`` 3, ``fit_error`` 2 and ``min_length`` 3. Nearly every pixel is an edge pixel, but only 37% of the grid pixels of a freshly stored half pass the anchor test, because an anchor must be a maximum across its edge, and 20% are pushed, because walks mark many grid pixels before the scanner reaches them. Every lane is busy in 98% of the walk cycles, and the crossbar grants 1.14 steps a cycle. A half takes about 5,300 walk cycles, so the walk engine keeps up with the store, and at the full pixel rate it is active for about a third of the time that the frame takes to arrive.
+
+The logic cell count of each ``LANES`` at first synthesis is recorded in the run records, and the choice is made there.
 
 The rate is the trailer's edge pixels walked divided by its walk cycles, over the whole frame. The testbench's dense run prints the same figure for the RTL, and sign-off holds it to the goal ``walk_rate_per_lane`` of at least 1.0.
 
