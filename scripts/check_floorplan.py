@@ -16,6 +16,8 @@ MARGIN_UM = 10.0
 DIE_LIMIT_UM2 = 7.0e6
 PLACED_UTILIZATION_LIMIT = 0.75
 HALO_UM = 4.0
+# The supply bars take the first eight rows at the north and south core edges.
+SUPPLY_BAND_ROWS = 8
 PIN_CHANNEL_UM = 40.0
 CORE_CHAINS = 15
 CHAIN_LIMIT = 1100
@@ -73,6 +75,12 @@ def read_def(path):
             section("COMPONENTS"), re.M)
     }
     design["unplaced"] = re.findall(r"^\s*- (\S+) \S+(?: \+ SOURCE \S+)? ;", section("COMPONENTS"), re.M)
+    supply = collections.defaultdict(list)
+    for block in re.split(r"\n\s*- ", section("PINS")):
+        if match := re.match(r"(\S+) \+ NET \S+ \+ SPECIAL", block):
+            for layer, y in re.findall(r"LAYER (\S+) \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \)\s+\+ (?:FIXED|PLACED|FIRM) \( -?\d+ (-?\d+) \)", block):
+                supply[match[1]].append((layer, int(y)))
+    design["supply_pins"] = supply
     pins = {}
     for block in section("PINS").split(";"):
         if match := re.search(r"- (\S+) \+ NET", block):
@@ -112,9 +120,11 @@ def main():
     x0, y0, x1, y1 = design["die"]
     width, height = um(x1 - x0), um(y1 - y0)
     core_x0 = min(row[0] for row in design["rows"])
-    core_y0 = min(row[1] for row in design["rows"])
+    row_height = round(sizes["sg13g2_inv_1"][1] * units)
+    band = SUPPLY_BAND_ROWS * row_height
+    core_y0 = min(row[1] for row in design["rows"]) - band
     core_x1 = max(row[0] + row[2] for row in design["rows"])
-    core_y1 = max(row[1] for row in design["rows"]) + round(sizes["sg13g2_inv_1"][1] * units)
+    core_y1 = max(row[1] for row in design["rows"]) + row_height + band
     core_width, core_height = um(core_x1 - core_x0), um(core_y1 - core_y0)
     print(f"die {width:.1f} x {height:.1f} um, core {core_width:.1f} x {core_height:.1f} um")
     check(width > height, "the long side of the die must run east-west")
@@ -222,6 +232,12 @@ def main():
         if name.startswith("feed_") and bus_channels:
             check(any(low - 1 <= y <= high + 1 for low, high in bus_channels),
                   f"pin {name} at y = {y:.1f} um is not at the bus channel's height")
+    for net in ("VDD", "VSS"):
+        taps = design["supply_pins"].get(net, [])
+        north = [y for layer, y in taps if layer == "TopMetal1" and um(y) > height / 2]
+        south = [y for layer, y in taps if layer == "TopMetal1" and um(y) <= height / 2]
+        check(len(taps) == 5 and len(north) == 3 and len(south) == 2,
+              f"{net} has {len(north)} north and {len(south)} south taps on TopMetal1 of {len(taps)}, not 3 and 2")
     check(design["signal_layers"] <= SIGNAL_LAYERS, f"signal wires on {design['signal_layers'] - SIGNAL_LAYERS}")
     check(design["special_layers"] <= SUPPLY_LAYERS, f"supply wires on {design['special_layers'] - SUPPLY_LAYERS}")
 

@@ -97,6 +97,17 @@ initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
+# Supply bands
+# The supply bars run along the north and south core edges over the first 30 um, so the rows
+# there go.
+set band [expr {8 * $row_height}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < ($margin_y + $band) * $dbu - 1 || [$box yMax] > ($margin_y + $core_height - $band) * $dbu + 1} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # Tracks
 # Metal1 to Metal5 use the cells' own grid of 0.48 um across and 0.42 um along the rows.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
