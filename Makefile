@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: all synth floorplan place early check-floorplan clean FORCE
+.PHONY: all synth trial floorplan place early check-floorplan clean FORCE
 all: place
 
 # Synthesis
@@ -50,6 +50,16 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 	SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_SDC=constraints/func.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 tools/cell_count.py $(SYNTH_DIR)/cells.rpt | tee $(SYNTH_DIR)/count.txt
+
+# Trial sizes
+# make trial LANES=5 synthesizes with a copy of the package that sets LANES, in the build
+# folder only, to count the cells at that size.
+TRIAL_DIR = $(BUILD)/trial/lanes$(LANES)
+trial:
+	@test -n "$(LANES)" || { echo "give LANES=N"; exit 1; }
+	mkdir -p $(TRIAL_DIR)
+	sed 's/parameter int LANES = [0-9]*;/parameter int LANES = $(LANES);/' rtl/truss_pkg.sv > $(TRIAL_DIR)/truss_pkg.sv
+	$(MAKE) synth SYNTH_DIR=$(TRIAL_DIR) RTL_FILES="$(subst rtl/truss_pkg.sv,$(TRIAL_DIR)/truss_pkg.sv,$(RTL_FILES))"
 
 # Floorplan, scan flops and power grid
 floorplan: $(FLOW_DIR)/2_floorplan.odb
