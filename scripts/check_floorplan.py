@@ -151,7 +151,7 @@ def main():
             check(a[2] <= b[0] or b[2] <= a[0] or a[3] <= b[1] or b[3] <= a[1], f"{first} overlaps {second}")
 
     # Line buffers along the north edge, pins facing south
-    buffers = [name for name in macros if re.match(r"u_front\.u_lb_\d+\.u_ram$", name)]
+    buffers = [name for name in macros if macros[name][0].startswith("RM_IHPSG13_1P_256x32")]
     check(len(buffers) == 6, f"{len(buffers)} line buffers found, not 6")
     for name in buffers:
         check(macros[name][4] == "N", f"line buffer {name} must face south (R0)")
@@ -160,7 +160,7 @@ def main():
     check(len(west) == 3, f"{len(west)} line buffers west of the centre, not 3")
 
     # Bank groups: four rows each, facing in pairs across pin channels
-    banks = [name for name in macros if re.match(r"u_band\.u_bank_\d+\.u_ram$", name)]
+    banks = [name for name in macros if macros[name][0].startswith("RM_IHPSG13_1P_512x32")]
     check(len(banks) == 16, f"{len(banks)} banks found, not 16")
     bus_channels = []
     for side, members in (("west", [n for n in banks if boxes[n][2] <= width / 2]),
@@ -186,7 +186,7 @@ def main():
             check(min(boxes[n][0] for n in members) - um(core_x0) < 4.0, "the west group is not against the west edge")
         else:
             check(um(core_x1) - max(boxes[n][2] for n in members) < 4.0, "the east group is not against the east edge")
-    fifo = [name for name in macros if name == "u_anchor_fifo.u_ram.u_ram"]
+    fifo = [name for name in macros if macros[name][0].startswith("RM_IHPSG13_2P_512x16")]
     if check(len(fifo) == 1, "the anchor FIFO macro is missing"):
         box = boxes[fifo[0]]
         check(abs((box[0] + box[2]) / 2 - width / 2) < 50, "the anchor FIFO is not in the centre column")

@@ -32,19 +32,20 @@ foreach inst [$block getInsts] {
 }
 
 # Macros by kind
+# Each kind is found by its kit macro and the unit that holds it, in the order of the names.
 proc find_macros {master_pattern name_pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock] && [string match $master_pattern [[$inst getMaster] getName]]
-            && [regexp $name_pattern [$inst getName] -> index]} {
-            lappend found [list $index $inst]
+            && [string match $name_pattern [$inst getName]]} {
+            lappend found [list [$inst getName] $inst]
         }
     }
     lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
 }
-set line_buffers [find_macros RM_IHPSG13_1P_256x32_* {^u_front\.u_lb_([0-9]+)\.u_ram$}]
-set banks [find_macros RM_IHPSG13_1P_512x32_* {^u_band\.u_bank_([0-9]+)\.u_ram$}]
-set anchor_fifo [find_macros RM_IHPSG13_2P_512x16_* {^u_anchor_fifo\.u_ram\.u_ram()$}]
+set line_buffers [find_macros RM_IHPSG13_1P_256x32_* u_front.*]
+set banks [find_macros RM_IHPSG13_1P_512x32_* u_band.*]
+set anchor_fifo [find_macros RM_IHPSG13_2P_512x16_* *u_anchor_fifo.*]
 if {[llength $line_buffers] != 6 || [llength $banks] != 16 || [llength $anchor_fifo] != 1} {
     error "floorplan: expected 6 line buffers, 16 banks and 1 anchor FIFO, found [llength $line_buffers], [llength $banks] and [llength $anchor_fifo]"
 }
