@@ -13,6 +13,7 @@ global_connect
 # nets are buffered all the same.
 estimate_parasitics -placement
 repair_design -case_ports
+repair_timing -setup
 detailed_placement
 global_connect
 check_placement
