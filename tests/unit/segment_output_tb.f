@@ -1,0 +1,3 @@
+rtl/truss_pkg.sv
+rtl/segment_output.sv
+tests/unit/segment_output_tb.sv
