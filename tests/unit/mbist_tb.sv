@@ -159,7 +159,7 @@ module mbist_tb;
   int    errors = 0;
   int    cycles = 0;
   int    lb_writes = 0;
-  int    lb_top_writes = 0;
+  int    bank_top_writes = 0;
   int    bank_reads = 0;
   int    b_writes = 0;
 
@@ -171,7 +171,7 @@ module mbist_tb;
         lb_writes++;
       end
       if (bank_bist_men && bank_bist_wen && bank_bist_addr[8]) begin
-        lb_top_writes++;
+        bank_top_writes++;
       end
       if (bank_bist_men && bank_bist_ren) begin
         bank_reads++;
@@ -231,8 +231,8 @@ module mbist_tb;
         $error("access counts differ from two passes of March C-");
         errors++;
       end
-      if (lb_top_writes != 2 * 5 * 256) begin
-        $error("upper half of the 512-word macros written %0d times", lb_top_writes);
+      if (bank_top_writes != 2 * 5 * 256) begin
+        $error("upper half of the 512-word macros written %0d times", bank_top_writes);
         errors++;
       end
       if (mbist_fail != (test_name != "pass")) begin
