@@ -280,43 +280,50 @@ def check_chains(design, flops):
 
     port_cache = {}
 
-    # The input port behind a net, through buffers, inverters and clock gates.
+    # The input port behind a net, through buffers, inverters and clock gates, with the
+    # number of inversions on the way.
     def source_port(net, depth=0):
         if net in port_cache:
             return port_cache[net]
         source = driver(net)
-        result = None
+        result = (None, 0)
         if source and source[0] == "PIN":
-            result = source[1]
+            result = (source[1], 0)
         elif source and depth < 64:
             inst = source[0]
-            input_pin = "CLK" if components[inst][0] == CLOCK_GATE else "A"
+            master = components[inst][0]
+            input_pin = "CLK" if master == CLOCK_GATE else "A"
             if (inst, input_pin) in net_of:
-                result = source_port(net_of[(inst, input_pin)], depth + 1)
+                port, inversions = source_port(net_of[(inst, input_pin)], depth + 1)
+                result = (port, inversions + master.startswith("sg13g2_inv"))
         port_cache[net] = result
         return result
 
-    # The scan inputs and output ports that a net reaches, through buffers.
+    # The scan inputs and output ports that a net reaches through buffers and inverters, each
+    # with the number of inversions on the way.
     def reached(net):
-        ends, queue, seen = [], [net], set()
+        ends, queue, seen = [], [(net, 0)], set()
         while queue:
-            current = queue.pop()
+            current, inversions = queue.pop()
             if current in seen:
                 continue
             seen.add(current)
             for inst, pin in nets.get(current, []):
                 if inst == "PIN":
                     if pin.startswith("scan_out"):
-                        ends.append((inst, pin))
+                        ends.append((inst, pin, inversions))
                 elif pin == "SCD":
-                    ends.append((inst, pin))
+                    ends.append((inst, pin, inversions))
                 elif pin == "A" and components[inst][0].startswith("sg13g2_buf") and (inst, "X") in net_of:
-                    queue.append(net_of[(inst, "X")])
+                    queue.append((net_of[(inst, "X")], inversions))
+                elif pin == "A" and components[inst][0].startswith("sg13g2_inv") and (inst, "Y") in net_of:
+                    queue.append((net_of[(inst, "Y")], inversions + 1))
         return ends
 
-    domain = {name: source_port(net_of.get((name, "CLK"))) for name in flops}
+    domain = {name: source_port(net_of.get((name, "CLK")))[0] for name in flops}
     on_chain = collections.Counter()
-    no_enable = [name for name in flops if source_port(net_of.get((name, "SCE"))) != "scan_en"]
+    enables = {name: source_port(net_of.get((name, "SCE"))) for name in flops}
+    no_enable = [name for name, (port, inversions) in enables.items() if port != "scan_en" or inversions % 2]
     check(not no_enable, f"{len(no_enable)} scan flops do not take scan_en on SCE, such as {no_enable[:3]}")
     core_lengths = []
 
@@ -325,12 +332,15 @@ def check_chains(design, flops):
         order = []
         while net is not None and len(order) <= len(flops):
             ends = reached(net)
-            scan_loads = [inst for inst, pin in ends if pin == "SCD"]
-            if len(scan_loads) == 1 and ("PIN", f"scan_out[{chain}]") not in ends:
+            inverted = [inst for inst, pin, inversions in ends if inversions % 2]
+            check(not inverted, f"chain {chain} inverts on the way to {inverted[:1]}")
+            scan_loads = [inst for inst, pin, inversions in ends if pin == "SCD"]
+            outputs = [pin for inst, pin, inversions in ends if inst == "PIN"]
+            if len(scan_loads) == 1 and not outputs:
                 order.append(scan_loads[0])
                 net = net_of.get((scan_loads[0], "Q"))
                 continue
-            if not scan_loads and ("PIN", f"scan_out[{chain}]") in ends:
+            if not scan_loads and outputs == [f"scan_out[{chain}]"]:
                 break
             net = None
         if not check(net is not None and order, f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]"):
@@ -341,6 +351,8 @@ def check_chains(design, flops):
         check(len(order) <= CHAIN_LIMIT, f"chain {chain} holds {len(order)} flops, over {CHAIN_LIMIT}")
         last = order[-1]
         data_source = driver(net_of.get((last, "D"), ""))
+        while data_source and data_source[0] != "PIN" and components[data_source[0]][0].startswith(("sg13g2_buf", "sg13g2_inv")):
+            data_source = driver(net_of.get((data_source[0], "A"), ""))
         first_stage = data_source and data_source[0] in domain and domain[data_source[0]] != domain.get(last)
         check(not first_stage, f"chain {chain} ends on {last}, a synchronizer's first stage")
         on_chain.update(order)

@@ -172,6 +172,24 @@ proc snake_order {flops} {
     return $order
 }
 
+# The cell behind a net, through buffers and inverters.
+proc driving_cell {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]
+            && ![string match {sg13g2_inv_*} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 proc output_net {flop} {
     set q [$flop findITerm Q]
     if {[$q getNet] eq "NULL"} {
@@ -210,17 +228,14 @@ proc stitch_scan_chains {} {
     }
 
     # Synchronizer first stages
-    # A flop whose D comes straight from a flop of the other clock is the first stage of a
-    # synchronizer. Its output may feed nothing but the second stage, so no chain ends on it.
+    # A flop whose D comes from a flop of the other clock, through buffers at most, is the
+    # first stage of a synchronizer. Its output may feed nothing but the second stage, so no
+    # chain ends on it.
     set first_stages {}
     dict for {inst clock} $domain {
-        set data [[$inst findITerm D] getNet]
-        if {$data eq "NULL"} continue
-        foreach iterm [$data getITerms] {
-            if {[$iterm isOutputSignal] && [dict exists $domain [$iterm getInst]]
-                && [dict get $domain [$iterm getInst]] ne $clock} {
-                lappend first_stages $inst
-            }
+        set source [driving_cell [[$inst findITerm D] getNet]]
+        if {[dict exists $domain $source] && [dict get $domain $source] ne $clock} {
+            lappend first_stages $inst
         }
     }
 
