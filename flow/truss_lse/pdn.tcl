@@ -44,6 +44,7 @@ set bar_spacing [expr {4 * $dbu}]
 set bar_gap [expr {2 * $dbu}]
 set bridge_overlap [expr {4 * $dbu}]
 
+# Straps by rail
 set straps {VDD {} VSS {}}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -67,6 +68,7 @@ set bands [list \
 set north_band [list [expr {$top - 2 * $bar_height - 2 * $bar_spacing}] $top]
 set south_band [list $bottom [expr {$bottom + 2 * $bar_height + 2 * $bar_spacing}]]
 
+# Metal5 cleared from the bands
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach sbox [$swire getWires] {
@@ -86,6 +88,7 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# Bars and bridges
 set segments {}
 foreach band $bands {
     lassign $band net_name low high
