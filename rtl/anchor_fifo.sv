@@ -30,7 +30,7 @@ module anchor_fifo
   output logic [3:0][8:0]  head_word,
   output logic [3:0][1:0]  head_slot,
   output logic [3:0][3:0]  head_bank,
-  output logic [3:0]       head_inside,
+  output logic [3:0]       head_in_half,
   output logic [15:0]      head_mask,
   output logic [9:0]       count,
 
@@ -186,7 +186,7 @@ module anchor_fifo
       head_word[j] = place[10:2];
       head_slot[j] = place[1:0];
       head_bank[j] = x[3:0] + r[3:0] * 4'd3;
-      head_inside[j] = x >= 0 && x <= 12'sd639 && r >= 0 && r < last_row;
+      head_in_half[j] = x >= 0 && x <= 12'sd639 && r >= 0 && r < last_row;
     end
   end
 

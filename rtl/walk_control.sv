@@ -1,10 +1,10 @@
 // Walk control: half hand-off, walk cycle counter, rotation and the end of a walk
 //
 // A half is taken when the band buffer offers it, the last walk has ended and
-// the output side is idle. The cycle after half_take loads the scanner's first
-// grid position, and walk cycle 0 follows it. The walk cycle counter, the lane
-// rotation and the reserved bank move only in walk cycles (walking and not
-// frozen), so a freeze never changes a result.
+// the output side is idle. half_take is high in the cycle that loads the
+// half's configuration into the scanner, and walk cycle 0 is the next cycle.
+// The walk cycle counter, the lane rotation and the reserved bank move only in
+// walk cycles (walking and not frozen), so a freeze never changes a result.
 module walk_control
   import truss_pkg::*;
 (
@@ -78,8 +78,8 @@ module walk_control
   assign store_any = !walking;
   assign slot_bank = slot;
 
-  // The fitters raise busy a cycle after their last event, so a new half
-  // waits for output_idle to settle before it is taken.
+  // output_idle is registered behind the fitters' busy, so a new half waits
+  // two cycles after the end of the last walk before it trusts that signal.
   assign may_take = state == IDLE && settle == 2'd0 && half_ready && output_idle;
   assign walk_end = advance && scanner_idle && queue_empty && lanes_idle;
 

@@ -201,7 +201,7 @@ module walk_engine
   logic [3:0][8:0] head_word;
   logic [3:0][1:0] head_slot;
   logic [3:0][3:0] head_bank;
-  logic [3:0]      head_inside;
+  logic [3:0]      head_in_half;
   logic [15:0]     head_mask;
 
   anchor_fifo u_anchor_fifo (
@@ -223,7 +223,7 @@ module walk_engine
     .head_word   (head_word),
     .head_slot   (head_slot),
     .head_bank   (head_bank),
-    .head_inside (head_inside),
+    .head_in_half (head_in_half),
     .head_mask   (head_mask),
     .count       (queue_count),
     .bist_en     (af_bist_en),
@@ -293,7 +293,7 @@ module walk_engine
       .take_word         (head_word),
       .take_slot         (head_slot),
       .take_bank         (head_bank),
-      .take_inside       (head_inside),
+      .take_in_half       (head_in_half),
       .take_mask         (head_mask),
       .idle              (lane_idle[i]),
       .req_valid         (req_valid[i]),

@@ -22,7 +22,7 @@ module walk_lane
   input  logic [3:0][8:0]             take_word,
   input  logic [3:0][1:0]             take_slot,
   input  logic [3:0][3:0]             take_bank,
-  input  logic [3:0]                  take_inside,
+  input  logic [3:0]                  take_in_half,
   input  logic [15:0]                 take_mask,
   output logic                        idle,
 
@@ -302,7 +302,7 @@ module walk_lane
         centre <= '{x: take_x[0], r: take_r[0], word: take_word[0], slot: take_slot[0], bank: take_bank[0]};
         for (int j = 0; j < 3; j++) begin
           neighbour[j] <= '{x: take_x[j+1], r: take_r[j+1], word: take_word[j+1], slot: take_slot[j+1], bank: take_bank[j+1]};
-          neighbour_in_half[j] <= take_inside[j+1];
+          neighbour_in_half[j] <= take_in_half[j+1];
         end
         mask <= take_mask;
       end else if (req_valid) begin
