@@ -265,23 +265,37 @@ module mbist_controller (
     end
   end
 
-  // Compare
+  // Compare, one register per macro before the sticky flag
   logic [31:0] expected;
-  logic        lb_mismatch;
-  logic        bank_mismatch;
-  logic        af_mismatch;
+  logic [5:0]  lb_mismatch;
+  logic [15:0] bank_mismatch;
+  logic [1:0]  af_mismatch;
 
   assign expected = {16{expect_odd, expect_even}};
-  assign lb_mismatch = read_lb_check && (lb_data != {6{expected}});
-  assign bank_mismatch = read_all_check && (bank_data != {16{expected}});
-  assign af_mismatch = read_all_check && (af_a_data != expected[15:0] || af_b_data != expected[15:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lb_mismatch <= '0;
+      bank_mismatch <= '0;
+      af_mismatch <= '0;
+    end else begin
+      for (int i = 0; i < 6; i++) begin
+        lb_mismatch[i] <= read_lb_check && lb_data[32*i +: 32] != expected;
+      end
+      for (int i = 0; i < 16; i++) begin
+        bank_mismatch[i] <= read_all_check && bank_data[32*i +: 32] != expected;
+      end
+      af_mismatch[0] <= read_all_check && af_a_data != expected[15:0];
+      af_mismatch[1] <= read_all_check && af_b_data != expected[15:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_fail <= 1'b0;
       mbist_done <= 1'b0;
     end else begin
-      mbist_fail <= mbist_fail || lb_mismatch || bank_mismatch || af_mismatch;
+      mbist_fail <= mbist_fail || lb_mismatch != '0 || bank_mismatch != '0 || af_mismatch != '0;
       mbist_done <= state == DONE;
     end
   end

@@ -186,6 +186,16 @@ module mbist_tb;
     end
   end
 
+  // The last read of the run sees a bad bit, which must still reach mbist_fail before done. The
+  // bit is held from the falling edge after the macro has read, so only that read is hit.
+  initial begin
+    if ($test$plusargs("test=last_read_fault")) begin
+      wait (bank_reads == 2 * 5 * 512);
+      @(negedge clk);
+      force g_bank[0].u_ram.dout[0] = 1'b0;
+    end
+  end
+
   initial begin
     #1ms;
     $error("watchdog");
