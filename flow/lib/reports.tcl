@@ -1,10 +1,10 @@
 # Timing reports shared by the layout stages
 
-# Worst setup slack and failing endpoints by unit, the unit being up to two levels of the
-# hierarchy above the endpoint's cell (u_walk.u_lane_2, say, or top for the top level).
-proc report_slack_by_unit {file} {
+# Worst setup slack by unit, and the endpoints under the limit, the unit being up to two
+# levels of the hierarchy above the endpoint's cell (u_walk.g_lane[2], say, or top).
+proc report_slack_by_unit {file {limit 0.5}} {
     set units {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach path [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max $limit] {
         set endpoint [get_full_name [get_property $path endpoint]]
         set start [get_full_name [get_property $path startpoint]]
         set slack [get_property $path slack]
@@ -17,7 +17,7 @@ proc report_slack_by_unit {file} {
         }
     }
     set out [open $file w]
-    puts $out [format "%-28s %9s %9s  %s" unit wns_ns failing "worst path"]
+    puts $out [format "%-28s %9s %9s  %s" unit worst_ns "under $limit" "worst path"]
     foreach {unit entry} [lsort -stride 2 -real -index {1 0} $units] {
         lassign $entry slack count start endpoint
         puts $out [format "%-28s %9.3f %9d  %s -> %s" $unit $slack $count $start $endpoint]
