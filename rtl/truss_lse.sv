@@ -256,6 +256,7 @@ module truss_lse
   logic [LANES-1:0]    seg_ready;
   logic [64*LANES-1:0] seg_word;
   logic [LANES-1:0]    fitter_busy;
+  logic [LANES-1:0]    fitter_full_soon;
   logic                walking;
   logic                half_done;
   logic [19:0]         half_done_pixels;
@@ -309,6 +310,7 @@ module truss_lse
     .seg_ready             (seg_ready),
     .seg_word              (seg_word),
     .fitter_busy           (fitter_busy),
+    .fitter_full_soon      (fitter_full_soon),
     .walking               (walking),
     .half_done             (half_done),
     .half_done_pixels      (half_done_pixels),
@@ -343,6 +345,7 @@ module truss_lse
     .seg_ready        (seg_ready),
     .seg_word         (seg_word),
     .fitter_busy      (fitter_busy),
+    .fitter_full_soon (fitter_full_soon),
     .half_done        (half_done),
     .half_done_pixels (half_done_pixels),
     .half_done_cycles (half_done_cycles),
@@ -360,6 +363,7 @@ module truss_lse
   mbist_controller u_mbist (
     .clk            (clk_core),
     .rst_n          (rst_core_sync_n),
+    .test_enable    (scan_en),
     .mbist_en       (mbist_en),
     .mbist_done     (mbist_done),
     .mbist_fail     (mbist_fail),
