@@ -1,6 +1,48 @@
 # Placement of truss_lse
 
+# Read registers beside their SRAM
+# Read data leave the SRAM late, 6.8 ns into the 7.7 ns period at the slow corner, so every
+# flop that takes an SRAM output on D, straight or through buffers, goes next to that pin just
+# outside the keep-out in the pin channel. The flops stay fixed through global placement, so
+# that the placer builds around them, and legal placement then finds each a site near there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set read_registers {}
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    set box [$sram getBBox]
+    set facing_north [expr {[$sram getOrient] eq "MX"}]
+    foreach pin [$sram getITerms] {
+        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+        set pin_x [lindex [$pin getAvgXY] 1]
+        set nets [list [$pin getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach load [$net getITerms] {
+                set cell [$load getInst]
+                set master [[$cell getMaster] getName]
+                if {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master]} {
+                    if {[$load isInputSignal]} {
+                        lappend nets [[lindex [lsearch -all -inline -not [lmap iterm [$cell getITerms] {
+                            expr {[$iterm isOutputSignal] ? $iterm : ""}}] ""] 0] getNet]
+                    }
+                } elseif {[[$load getMTerm] getName] eq "D" && $master in [dict values $scan_twins]} {
+                    set height [[$cell getMaster] getHeight]
+                    set y [expr {$facing_north ? [$box yMax] + 6 * $dbu : [$box yMin] - 6 * $dbu - $height}]
+                    $cell setLocation [expr {int($pin_x)}] [expr {int($y)}]
+                    $cell setPlacementStatus FIRM
+                    lappend read_registers $cell
+                }
+            }
+        }
+    }
+}
+puts "place: [llength $read_registers] read registers set beside their SRAM"
+
 global_placement -timing_driven -density 0.60
+foreach cell $read_registers {
+    $cell setPlacementStatus PLACED
+}
 
 # Scan chains
 # Ports get their buffers first, so that the scan ports keep the buffers the stitching adds.
