@@ -1,0 +1,14 @@
+Runs
+====
+
+``runs.csv`` lists the runs of the flow that decided something, with a record of each in this folder. Slack is taken at the slow corner (slow_1p08V_125C) in the functional mode, with the 5% derate and 0.23 ns of setup uncertainty of the constraints. Until the clock tree is built, clocks are ideal and wires are estimated from the placement, so hold figures before the tree mean little. Overflow and the DRC count come from global and detailed routing and read "not run" until those steps exist. Area is the standard-cell area without the SRAMs, scan flops and repair buffers included once placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - What it decided
+   * - ``first-placement.rst``
+     - First synthesis and placement of the whole block. Setup repair runs at placement, and the SRAM read registers are placed beside their pins before global placement.
+   * - ``floorplan-check-fault.rst``
+     - The floorplan check fails on a placed design with one bank turned by 90 degrees.
