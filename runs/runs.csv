@@ -3,4 +3,4 @@ synth,ffcf02b with four units being edited,synthesized,0.21 (estimate),,,not run
 place-plain,ffcf02b with four units being edited,placed,-1.646,-24.656,-0.460,not run,not run,1671948,first-placement.rst
 place-setup-repair,ffcf02b with four units being edited,placed,0.026,0.000,-0.467,not run,not run,1662727,first-placement.rst
 place-read-registers,ffcf02b with four units being edited,placed,0.250,0.000,-0.479,not run,not run,1661952,first-placement.rst
-check-rotated-bank,ffcf02b with four units being edited,placed with one bank turned,,,,not run,not run,,floorplan-check-fault.rst
+check-rotated-bank,ada5bd0 with four units being edited,placed with one bank turned,,,,not run,not run,,floorplan-check-fault.rst
