@@ -4,7 +4,9 @@
 // only while no half is walked. Read data are registered beside each bank in
 // every cycle, and since a bank's output changes only on a read, the
 // register holds the last walk read until the next one.
-module band_buffer (
+module band_buffer
+  import truss_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -19,6 +21,7 @@ module band_buffer (
   input  logic [3:0]   front_scan_interval,
   input  logic [7:0]   front_fit_error,
   input  logic [9:0]   front_min_length,
+  input  logic [9:0]   front_frame_height,
 
   input  logic [15:0]  bank_en,
   input  logic [15:0]  bank_mark,
@@ -57,7 +60,7 @@ module band_buffer (
   logic [143:0] store_addr;
   logic [31:0]  store_slot;
   logic [143:0] store_data;
-  logic [31:0]  dout [16];
+  logic [31:0]  dout [BANKS];
 
   band_writer u_writer (
     .clk                    (clk),
@@ -98,7 +101,7 @@ module band_buffer (
   // The store's entry is repeated in all three slots of the word and the bit
   // mask picks its slot. The used bits carry bank_en, so a mark writes a 1
   // under a one-bit mask and a store writes a 0.
-  for (genvar b = 0; b < 16; b++) begin : g_bank
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic        men;
     logic        wen;
     logic        ren;
@@ -139,12 +142,19 @@ module band_buffer (
     if (!rst_n) begin
       bank_rdata <= '0;
     end else begin
-      for (int b = 0; b < 16; b++) begin
+      for (int b = 0; b < BANKS; b++) begin
         bank_rdata[32 * b +: 32] <= dout[b];
       end
     end
   end
 
   assign bank_bist_dout = bank_rdata;
+
+  // The halves close on entry_frame_last, which must agree with the height
+  always @(posedge clk) begin
+    if (entry_valid & entry_frame_last) begin
+      assert (entry_y == front_frame_height - 10'd1) else $error("last entry of a frame on line %0d", entry_y);
+    end
+  end
 
 endmodule

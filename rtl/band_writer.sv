@@ -4,7 +4,9 @@
 // Halves fill in turn, each tagged with its frame's configuration, and a half
 // is offered to the walk once its last entry is accepted and every slot
 // holding one of its entries has drained.
-module band_writer (
+module band_writer
+  import truss_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -52,8 +54,8 @@ module band_writer (
   half_state_t state [2];
   logic        fill_half;
   logic        cut_waiting;
-  logic [15:0] full;
-  logic [15:0] slot_half;
+  logic [BANKS-1:0] full;
+  logic [BANKS-1:0] slot_half;
   logic [1:0]  pending;
 
   logic [4:0]  tag_rows [2];
@@ -81,23 +83,24 @@ module band_writer (
   // Place of the entry
   // Index k = 40r + x/16 gives word k/3 = 13r + (r + x/16)/3 and slot
   // (r + x/16) mod 3. The division by 3 of a value up to 54 is (t * 43) >> 7.
+  localparam logic [8:0] HALF_WORDS = 9'((16 * LINE_WIDTH / BANKS + 2) / 3);
   assign row = entry_y[3:0];
   assign column_group = entry_x[9:4];
   assign diagonal = {2'd0, row} + column_group;
   assign third = 5'((diagonal * 12'd43) >> 7);
   assign slot = 2'(diagonal - 6'(third * 3));
   assign word = 8'({4'd0, row} * 8'd13) + {3'd0, third};
-  assign addr = fill_half ? {1'b0, word} + 9'd214 : {1'b0, word};
+  assign addr = fill_half ? {1'b0, word} + HALF_WORDS : {1'b0, word};
   assign bank = entry_x[3:0] + 4'(row * 2'd3);
 
   assign half_start = (row == 4'd0) & (entry_x == 10'd0);
-  assign half_end = (entry_x == 10'd639) & ((row == 4'd15) | entry_frame_last);
+  assign half_end = (entry_x == 10'(LINE_WIDTH - 1)) & ((row == 4'd15) | entry_frame_last);
   assign entry_ready = !full[bank] & !cut_waiting & (!half_start | (state[fill_half] == FREE));
   assign accept = entry_valid & entry_ready;
 
   // Slots
   always_comb begin
-    for (int b = 0; b < 16; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       store_write[b] = full[b] & store_enable & (store_any | (slot_bank == 4'(b)));
     end
     pending[0] = |(full & ~slot_half);
@@ -195,8 +198,8 @@ module band_writer (
   end
 
   // Entries are written with their used flag clear
-  always @(posedge clk or negedge rst_n) begin
-    if (rst_n && entry_valid) begin
+  always @(posedge clk) begin
+    if (entry_valid) begin
       assert (!entry_data[9]) else $error("entry arrives with its used flag set");
     end
   end

@@ -3,7 +3,9 @@
 // exactly eight tuser beats closed by tlast on the eighth opens a frame of
 // frame_height lines. Inside a frame every beat is a pixel whatever its tuser
 // and tlast, and pixels pass through one output register to the front end.
-module frame_control (
+module frame_control
+  import truss_pkg::*;
+(
   input  logic       clk,
   input  logic       rst_n,
 
@@ -45,7 +47,7 @@ module frame_control (
   // Parsing waits for the last pixel to be taken, so one frame at most is open
   assign rd_ready = !pix_valid | (in_frame & pix_ready);
   assign pop = rd_valid & rd_ready;
-  assign line_end = column == 10'd639;
+  assign line_end = column == 10'(LINE_WIDTH - 1);
   assign frame_end = line_end & (line == cfg_frame_height - 10'd1);
 
   // Eighth beat of a run with a nonzero frame height

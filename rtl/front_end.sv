@@ -5,7 +5,9 @@
 // the four raw buffers, then smooths buffer n mod 2 and grades line n-3. Three
 // column counters follow the same advance with the lags of the two filters,
 // so every stage knows its own step and column.
-module front_end (
+module front_end
+  import truss_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
@@ -48,9 +50,11 @@ module front_end (
 );
 
   // Columns of a step and the lags of the two filters
-  localparam logic [9:0]  LAST_COLUMN = 10'd643;
-  localparam logic [9:0]  SMOOTH_START = 10'd637;
-  localparam logic [9:0]  ENTRY_START = 10'd633;
+  localparam int          STEP_COLUMNS = LINE_WIDTH + 4;
+  localparam logic [9:0]  LAST_COLUMN = 10'(STEP_COLUMNS - 1);
+  localparam logic [9:0]  LAST_PIXEL = 10'(LINE_WIDTH - 1);
+  localparam logic [9:0]  SMOOTH_START = 10'(STEP_COLUMNS - 7);
+  localparam logic [9:0]  ENTRY_START = 10'(STEP_COLUMNS - 11);
   localparam logic [10:0] STEP_BEFORE = 11'h7ff;
   localparam logic [10:0] ROW_BEFORE = 11'h7fc;
 
@@ -126,13 +130,13 @@ module front_end (
 
   // Frame control
   assign input_step = raw_step < height;
-  assign need_pixel = input_step & (raw_column < 10'd640);
+  assign need_pixel = input_step & (raw_column < 10'(LINE_WIDTH));
   assign output_room = entry_count != 2'd2;
   assign pix_ready = running & need_pixel & output_room;
   assign advance = running & output_room & (!need_pixel | pix_valid);
   assign start = !running & !cut_pending & (entry_count == 2'd0) & pix_valid & pix_first;
-  assign entry_here = (entry_column < 10'd640) & !entry_row[10] & (entry_row < height);
-  assign frame_done = (entry_column == 10'd639) & (entry_row == height - 11'd1);
+  assign entry_here = (entry_column < 10'(LINE_WIDTH)) & !entry_row[10] & (entry_row < height);
+  assign frame_done = (entry_column == LAST_PIXEL) & (entry_row == height - 11'd1);
   assign entry_push = advance & entry_here;
   assign entry_pop = entry_valid & entry_ready;
 
@@ -154,7 +158,7 @@ module front_end (
         pixels_due <= 1'b0;
       end else if (advance & frame_done) begin
         running <= 1'b0;
-      end else if (pix_ready & pix_valid & (raw_step == height - 11'd1) & (raw_column == 10'd639)) begin
+      end else if (pix_ready & pix_valid & (raw_step == height - 11'd1) & (raw_column == LAST_PIXEL)) begin
         pixels_due <= 1'b0;
       end
       if (frame_cut) begin
@@ -271,10 +275,10 @@ module front_end (
       raw_read <= 1'b0;
       raw_write <= '0;
       raw_read_done <= raw_read;
-      if (advance & (raw_column_next == 10'd640)) begin
+      if (advance & (raw_column_next == 10'(LINE_WIDTH))) begin
         raw_read <= 1'b1;
         raw_addr <= '0;
-      end else if (advance & (raw_column_next[1:0] == 2'd0) & (raw_column_next < 10'd636)) begin
+      end else if (advance & (raw_column_next[1:0] == 2'd0) & (raw_column_next < 10'(LINE_WIDTH - 4))) begin
         raw_read <= 1'b1;
         raw_addr <= raw_column_next[9:2] + 8'd1;
       end else if (advance & (raw_column_next[1:0] == 2'd2) & (raw_column_next > 10'd5)) begin
@@ -370,7 +374,7 @@ module front_end (
     .row3   (row[3]),
     .row4   (row[4]),
     .first  (raw_column == 10'd0),
-    .last   (raw_column == 10'd639),
+    .last   (raw_column == LAST_PIXEL),
     .smooth (smooth)
   );
 
@@ -385,10 +389,10 @@ module front_end (
       smooth_read <= 1'b0;
       smooth_write <= '0;
       smooth_read_done <= smooth_read;
-      if (advance & (smooth_column_next == 10'd640)) begin
+      if (advance & (smooth_column_next == 10'(LINE_WIDTH))) begin
         smooth_read <= 1'b1;
         smooth_addr <= '0;
-      end else if (advance & (smooth_column_next[1:0] == 2'd0) & (smooth_column_next < 10'd636)) begin
+      end else if (advance & (smooth_column_next[1:0] == 2'd0) & (smooth_column_next < 10'(LINE_WIDTH - 4))) begin
         smooth_read <= 1'b1;
         smooth_addr <= smooth_column_next[9:2] + 8'd1;
       end else if (advance & (smooth_column_next[1:0] == 2'd2) & (smooth_column_next > 10'd5)) begin
@@ -474,7 +478,7 @@ module front_end (
     .mid            (centre),
     .bottom         (below),
     .first          (smooth_column == 10'd0),
-    .last           (smooth_column == 10'd639),
+    .last           (smooth_column == LAST_PIXEL),
     .grad_threshold (grad_threshold),
     .mag            (mag),
     .dir            (dir)

@@ -1,3 +1,4 @@
+rtl/truss_pkg.sv
 rtl/sram_512x32.sv
 rtl/band_writer.sv
 rtl/band_buffer.sv

@@ -20,6 +20,7 @@ module band_buffer_tb;
   logic [3:0]   front_scan_interval = 4'd1;
   logic [7:0]   front_fit_error = '0;
   logic [9:0]   front_min_length = '0;
+  logic [9:0]   front_frame_height = 10'd1;
   logic [15:0]  bank_en = '0;
   logic [15:0]  bank_mark = '0;
   logic [143:0] bank_addr = '0;
@@ -104,6 +105,7 @@ module band_buffer_tb;
       front_scan_interval = 4'(f + 1);
       front_fit_error = 8'(f + 20);
       front_min_length = 10'(f + 30);
+      front_frame_height = 10'(height);
       for (int y = 0; y < height && sent != cut_after[f]; y++) begin
         for (int x = 0; x < WIDTH && sent != cut_after[f]; x++) begin
           while (($urandom % 100) < gap_percent) begin

@@ -1,3 +1,4 @@
+rtl/truss_pkg.sv
 rtl/sync_cell.sv
 rtl/reset_sync.sv
 rtl/pix_fifo.sv
