@@ -690,6 +690,7 @@ module truss_lse_tb;
 
   task automatic run_mbist();
     longint cycles;
+    longint fail_cycle;
 
     mbist_en = 1'b1;
     stall_check = 1'b0;
@@ -699,13 +700,18 @@ module truss_lse_tb;
     power_up(POWER_UP_NS);
 
     cycles = 0;
+    fail_cycle = 0;
     while (mbist_done !== 1'b1) begin
       @(posedge clk_core);
       cycles++;
-      if (mbist_fail !== 1'b0) fail($sformatf("mbist_fail is %b before mbist_done", mbist_fail));
+      if (mbist_fail !== 1'b0 && fail_cycle == 0) fail_cycle = cycles;
       if (cycles > 4 * MARCH_CYCLES) fail($sformatf("mbist_done not high after %0d clk_core cycles", cycles));
     end
     $display("mbist_done after %0d clk_core cycles", cycles);
+    if (fail_cycle != 0) begin
+      fail($sformatf("mbist_fail rose %0d clk_core cycles after the release, before mbist_done at %0d", fail_cycle,
+                     cycles));
+    end
     if (cycles < MARCH_CYCLES) begin
       fail($sformatf("mbist_done after %0d cycles, fewer than the %0d that March C- needs twice on 512 words",
                      cycles, MARCH_CYCLES));
