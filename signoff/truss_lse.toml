@@ -4,9 +4,13 @@ design = "design.json"
 # The flat block is large for the machine, so every tool gets three times its usual time.
 patience = 3
 
+# The layout to judge; -D layout=build/flow/3_place.def checks the placed design in between.
+[vars]
+layout = "build/flow/6_final.def"
+
 [files]
 synth = "build/synth/truss_lse.v"
-def = "build/flow/6_final.def"
+def = "$layout"
 gds = "build/flow/6_final.gds"
 
 [[mode]]
@@ -36,6 +40,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and chained by location after global placement, and scan_en also opens the clock gates"
 
+[[allow]]
+what = "constant_output"
+names = ["m_seg_tdata[51]", "m_seg_tdata[52]", "m_seg_tdata[53]", "m_seg_tdata[54]", "m_seg_tdata[55]", "m_seg_tdata[56]", "m_seg_tdata[57]", "m_seg_tdata[58]", "m_seg_tdata[59]", "m_seg_tdata[60]", "m_seg_tdata[61]"]
+reason = "bits 61:51 are 0 in both the segment word and the frame trailer (Truss-LSE interface specification, Output stream)"
+
 # Resets in test modes
 [[crossing]]
 scheme = "other"
@@ -59,3 +68,11 @@ reason = "Gray pointers that step by one, and level handshakes held until seen"
 scheme = "qualified"
 from = ["u_pix_fifo.slots"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+# The pixel FIFO's pointers, storage and synchronizers are reset only while both domains are,
+# so their reset is released by whichever domain leaves reset first.
+[[crossing]]
+scheme = "other"
+from = ["u_rst_core.stage2", "u_rst_pix.stage2"]
+to = ["u_pix_fifo.*"]
+reason = "the release reaches the other domain's FIFO registers while they hold their reset values and their inputs hold the same values, since neither pointer can move until the core gives the go through its own synchronizer, so a late release there changes no register"
