@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: all ci synth trial floorplan place early check-floorplan clean FORCE
+.PHONY: all ci synth trial floorplan place early check-floorplan check-logic clean FORCE
 all: place
 
 # Synthesis
@@ -94,10 +94,13 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
 
+check-logic: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/$(TOP).toml --only crossings,structure -D layout=$(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/logic
+
 # Checks on every landing: the sources and testbench, then the flow as far as it goes.
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/ci
-	$(MAKE) check-floorplan early
+	$(MAKE) check-floorplan early check-logic
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
