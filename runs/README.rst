@@ -12,3 +12,5 @@ Runs
      - First synthesis and placement of the whole block. Setup repair runs at placement, and the SRAM read registers are placed beside their pins before global placement.
    * - ``floorplan-check-fault.rst``
      - The floorplan check fails on a placed design with one bank turned by 90 degrees.
+   * - ``anchor-fifo-position.rst``
+     - The anchor FIFO stays at the top of the centre column, since moving it to the bottom made the global route more crowded and slower.

@@ -4,3 +4,5 @@ place-plain,ffcf02b with four units being edited,placed,-1.646,-24.656,-0.460,no
 place-setup-repair,ffcf02b with four units being edited,placed,0.026,0.000,-0.467,not run,not run,1662727,first-placement.rst
 place-read-registers,ffcf02b with four units being edited,placed,0.250,0.000,-0.479,not run,not run,1661952,first-placement.rst
 check-rotated-bank,ada5bd0 with four units being edited,placed with one bank turned,,,,not run,not run,,floorplan-check-fault.rst
+global-route-trial,ffcf02b with four units being edited,global route (trial),-0.52,-2.10,,0 (13307 tracks over the adjusted capacity),not run,1661952,anchor-fifo-position.rst
+fifo-low-trial,ffcf02b with four units being edited,global route (trial),-0.74,-28.97,,0 (23458 tracks over the adjusted capacity),not run,1670745,anchor-fifo-position.rst
