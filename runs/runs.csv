@@ -4,5 +4,7 @@ place-plain,ffcf02b with four units being edited,placed,-1.646,-24.656,-0.460,no
 place-setup-repair,ffcf02b with four units being edited,placed,0.026,0.000,-0.467,not run,not run,1662727,first-placement.rst
 place-read-registers,ffcf02b with four units being edited,placed,0.250,0.000,-0.479,not run,not run,1661952,first-placement.rst
 check-rotated-bank,ada5bd0 with four units being edited,placed with one bank turned,,,,not run,not run,,floorplan-check-fault.rst
-global-route-trial,ffcf02b with four units being edited,global route (trial),-0.52,-2.10,,0 (13307 tracks over the adjusted capacity),not run,1661952,anchor-fifo-position.rst
-fifo-low-trial,ffcf02b with four units being edited,global route (trial),-0.74,-28.97,,0 (23458 tracks over the adjusted capacity),not run,1670745,anchor-fifo-position.rst
+place-fifo-top,1fa8da5 with the band writer being edited,placed,0.154,0.000,-0.502,not run,not run,1677729,anchor-fifo-position.rst
+route-fifo-top,1fa8da5 with the band writer being edited,global route (trial),-0.50,-5.09,,0 (18527 tracks over the adjusted capacity),not run,,anchor-fifo-position.rst
+place-fifo-low,1fa8da5 with the band writer being edited,placed,0.334,0.000,-0.511,not run,not run,1670745,anchor-fifo-position.rst
+route-fifo-low,1fa8da5 with the band writer being edited,global route (trial),-0.74,-28.97,,0 (23458 tracks over the adjusted capacity),not run,,anchor-fifo-position.rst

@@ -22,9 +22,9 @@ foreach sram [$block getInsts] {
                 set cell [$load getInst]
                 set master [[$cell getMaster] getName]
                 if {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master]} {
-                    if {[$load isInputSignal]} {
-                        lappend nets [[lindex [lsearch -all -inline -not [lmap iterm [$cell getITerms] {
-                            expr {[$iterm isOutputSignal] ? $iterm : ""}}] ""] 0] getNet]
+                    set output [$cell findITerm [expr {[string match {sg13g2_buf_*} $master] ? "X" : "Y"}]]
+                    if {[$load isInputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
                     }
                 } elseif {[[$load getMTerm] getName] eq "D" && $master in [dict values $scan_twins]} {
                     set height [[$cell getMaster] getHeight]
