@@ -152,7 +152,7 @@ module band_buffer
 
   // The halves close on entry_frame_last, which must agree with the height
   always @(posedge clk) begin
-    if (entry_valid & entry_frame_last) begin
+    if (rst_n && entry_valid && entry_frame_last) begin
       assert (entry_y == front_frame_height - 10'd1) else $error("last entry of a frame on line %0d", entry_y);
     end
   end

@@ -3,7 +3,7 @@
 // After a reset in BIST mode the controller runs March C- twice over every macro at once, first
 // with all-zero data and then with the 0x55 checkerboard. The 512-word macros set the address
 // range, and the 256-word line buffers are enabled only in its lower half. Each read is compared
-// three cycles after it is issued, and a mismatch anywhere sets mbist_fail until the next reset.
+// four cycles after it is issued, and a mismatch anywhere sets mbist_fail until the next reset.
 module mbist_controller (
   input  logic         clk,
   input  logic         rst_n,
@@ -61,7 +61,7 @@ module mbist_controller (
   logic [2:0] element;
   logic [8:0] address;
   logic       second_op;
-  logic [1:0] drain_count;
+  logic [2:0] drain_count;
 
   logic two_ops;
   logic descending;
@@ -116,8 +116,8 @@ module mbist_controller (
           end
         end
         DRAIN: begin
-          drain_count <= drain_count + 2'd1;
-          if (drain_count == 2'd3) begin
+          drain_count <= drain_count + 3'd1;
+          if (drain_count == 3'd4) begin
             state <= DONE;
           end
         end
@@ -217,9 +217,50 @@ module mbist_controller (
     end
   end
 
+  // Anchor queue read data
+  // The line buffers and banks register their read data beside the macro, one cycle after the
+  // read, but the anchor queue hands over A_DOUT itself. Its words get that register here, so
+  // all 23 macros are compared in the same cycle. This path from A_DOUT is long.
+  logic        first_clk;
+  logic [15:0] af_a_first;
+  logic [15:0] af_b_first;
+  logic        read_lb_late;
+  logic        read_all_late;
+  logic        expect_even_late;
+  logic        expect_odd_late;
+
+  clock_gate u_first_gate (
+    .clk        (clk),
+    .enable     (read_all_wait),
+    .test_enable(test_enable),
+    .gated_clk  (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      af_a_first <= '0;
+      af_b_first <= '0;
+    end else begin
+      af_a_first <= af_a_bist_dout;
+      af_b_first <= af_b_bist_dout;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_lb_late <= 1'b0;
+      read_all_late <= 1'b0;
+      expect_even_late <= 1'b0;
+      expect_odd_late <= 1'b0;
+    end else begin
+      read_lb_late <= read_lb_wait;
+      read_all_late <= read_all_wait;
+      expect_even_late <= expect_even_wait;
+      expect_odd_late <= expect_odd_wait;
+    end
+  end
+
   // Read data capture
-  // The read data reach these registers 6.5 ns after the clock at the slow corner, from every
-  // macro's A_DOUT, so the path is long. A register stage beside each macro can be added later.
   logic         capture_clk;
   logic [191:0] lb_data;
   logic [511:0] bank_data;
@@ -232,7 +273,7 @@ module mbist_controller (
 
   clock_gate u_capture_gate (
     .clk        (clk),
-    .enable     (read_all_wait),
+    .enable     (read_all_late),
     .test_enable(test_enable),
     .gated_clk  (capture_clk)
   );
@@ -246,8 +287,8 @@ module mbist_controller (
     end else begin
       lb_data <= lb_bist_dout;
       bank_data <= bank_bist_dout;
-      af_a_data <= af_a_bist_dout;
-      af_b_data <= af_b_bist_dout;
+      af_a_data <= af_a_first;
+      af_b_data <= af_b_first;
     end
   end
 
@@ -258,10 +299,10 @@ module mbist_controller (
       expect_even <= 1'b0;
       expect_odd <= 1'b0;
     end else begin
-      read_lb_check <= read_lb_wait;
-      read_all_check <= read_all_wait;
-      expect_even <= expect_even_wait;
-      expect_odd <= expect_odd_wait;
+      read_lb_check <= read_lb_late;
+      read_all_check <= read_all_late;
+      expect_even <= expect_even_late;
+      expect_odd <= expect_odd_late;
     end
   end
 

@@ -81,6 +81,15 @@ module mbist_tb;
     .af_b_bist_dout (af_b_bist_dout)
   );
 
+  // Read registers beside the line buffers and banks, as the front end and band buffer have them
+  logic [191:0] lb_raw;
+  logic [511:0] bank_raw;
+
+  always_ff @(posedge clk) begin
+    lb_bist_dout <= lb_raw;
+    bank_bist_dout <= bank_raw;
+  end
+
   // Memories, with their functional ports idle
   for (genvar i = 0; i < 6; i++) begin : g_lb
     sram_256x32 u_ram (
@@ -91,7 +100,7 @@ module mbist_tb;
       .addr     (8'd0),
       .din      (32'd0),
       .bm       (32'd0),
-      .dout     (lb_bist_dout[32*i +: 32]),
+      .dout     (lb_raw[32*i +: 32]),
       .bist_en  (lb_bist_en),
       .bist_men (lb_bist_men),
       .bist_wen (lb_bist_wen),
@@ -111,7 +120,7 @@ module mbist_tb;
       .addr     (9'd0),
       .din      (32'd0),
       .bm       (32'd0),
-      .dout     (bank_bist_dout[32*i +: 32]),
+      .dout     (bank_raw[32*i +: 32]),
       .bist_en  (bank_bist_en),
       .bist_men (bank_bist_men),
       .bist_wen (bank_bist_wen),
