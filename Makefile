@@ -97,6 +97,12 @@ early: $(FLOW_DIR)/3_place.odb
 check-logic: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(TOP).toml --only crossings,structure -D layout=$(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/logic
 
+# Layout picture for the README, from the placed DEF
+picture: $(FLOW_DIR)/3_place.odb
+	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$(FLOW_DIR)/placed_full.png QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	magick $(FLOW_DIR)/placed_full.png -resize 800x runs/placed.png
+
 # Checks on every landing: the sources and testbench, then the flow as far as it goes.
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/ci
