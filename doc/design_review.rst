@@ -84,7 +84,7 @@ Review of the plan
 Review of the specification
 ---------------------------
 
-A second review worked cases through the specification and the fixed plan. Its six cases are fixed in the specification, and none is built yet.
+A second review worked cases through the specification and the fixed plan. Its six cases are fixed in the specification and built, and each is covered by the testbench runs named, which pass on the RTL. Case S3 has no run that resets inside a packet yet. The configs case sends short, cut and zero-height packets, which take the same discard path.
 
 .. list-table::
    :header-rows: 1
@@ -99,26 +99,26 @@ A second review worked cases through the specification and the fixed plan. Its s
    * - S1
      - high
      - Each reset pin cleared flops that fed running logic in the other domain. ``rst_pix_n`` alone cleared the core's read pointer mid-cycle, and ``rst_core_n`` alone dropped ``s_pix_tready`` inside the source's setup window.
-     - Each FIFO side clears its own pointers only after seeing, through a synchronizer, that the other side has stopped. ``rst_core_n`` lowers ``s_pix_tready`` through a synchronizer within 4 ``clk_pix`` cycles. The sequence takes about 71 ns of the 160 ns minimum reset.
-     - fixed in the specification, not built yet
+     - The FIFO's pointers, storage and synchronizers are reset only while both domains are in reset. A reset of one domain alone stops that side through synchronized flags, and the read side empties the FIFO by stepping its pointer. ``rst_core_n`` lowers ``s_pix_tready`` through a synchronizer within 4 ``clk_pix`` cycles. The sequence takes about 71 ns of the 160 ns minimum reset.
+     - fixed, built and tested
      - reset_core, reset_pix, reset_fifo
    * - S2
      - high
      - With bank ``t mod 16`` reserved in core cycle ``t``, the refusals a walk met depended on the slot's phase when the half started or the engine thawed, so the words could differ from the model's.
      - Walk cycles count from 0 at each half's start and stop while frozen. The reserved bank and the lane order follow the walk cycle.
-     - fixed in the specification, not built yet
+     - fixed, built and tested
      - backpressure, configs (with and without gaps give the same words)
    * - S3
      - high
      - A reset inside a configuration packet left its last beats, ending in ``s_pix_tlast``, to load as a short new packet.
      - Exactly eight beats, applied only when the eighth carries ``s_pix_tlast``, else discarded. After a reset, beats are dropped up to the next complete packet.
-     - fixed in the specification, not built yet
-     - reset_fifo, reset_core, and a directed case of a packet cut by each reset, to be added to the testbench
+     - fixed and built, directed run missing
+     - configs (short, cut and zero-height packets), reset_core, reset_fifo; a run that resets inside a packet is still to be added
    * - S4
      - high
      - The anchor left the pick lists when its mark was written in cycle ``m``. A lane whose read was granted in ``m - 1`` saw it unused and took it at its pick in ``m + 2``.
      - The anchor stays listed until the end of ``m + 3``, like every picked pixel.
-     - fixed in the specification, not built yet
+     - fixed, built and tested
      - headon, dense, and the model's self-check that no pixel is taken twice, because the model follows the same text and a comparison with it cannot catch a shared mistake
    * - S5
      - high
@@ -130,7 +130,7 @@ A second review worked cases through the specification and the fixed plan. Its s
      - medium
      - After a core reset nothing remembered an open frame, so the segments of a cut frame ran into the next frame with no trailer between them.
      - ``segment_output`` sends one trailer with zero counts and the cut-short bit after every core reset, power-up included, before any other word.
-     - fixed in the specification, not built yet
+     - fixed, built and tested
      - reset_core, reset_both
 
 Changes since the review
