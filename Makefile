@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: all ci synth trial floorplan place early check-floorplan check-logic clean FORCE
+.PHONY: all ci synth trial floorplan place early check-floorplan check-logic picture clean FORCE
 all: place
 
 # Synthesis

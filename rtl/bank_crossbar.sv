@@ -184,7 +184,7 @@ module bank_crossbar
   end
 
   // Bank ownership checks
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n && advance) begin
       for (int b = 0; b < 16; b++) begin
         int owners;

@@ -364,7 +364,7 @@ module walk_engine
 
   // Two lanes never claim one position in a cycle, because their steps of
   // that cycle had no bank in common
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n && advance) begin
       for (int i = 0; i < LANES; i++) begin
         for (int j = i + 1; j < LANES; j++) begin
