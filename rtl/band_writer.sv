@@ -53,7 +53,7 @@ module band_writer
 
   half_state_t state [2];
   logic        fill_half;
-  logic        cut_waiting;
+  logic [1:0]  cuts_waiting;
   logic [BANKS-1:0] full;
   logic [BANKS-1:0] slot_half;
   logic [1:0]  pending;
@@ -72,7 +72,7 @@ module band_writer
   logic [5:0]  diagonal;
   logic [4:0]  third;
   logic [1:0]  slot;
-  logic [7:0]  word;
+  logic [8:0]  row_word;
   logic [8:0]  addr;
   logic [3:0]  bank;
   logic        half_start;
@@ -80,23 +80,52 @@ module band_writer
   logic        accept;
   logic        cut_now;
 
+  logic        held_valid;
+  logic [9:0]  held_x;
+  logic [9:0]  held_y;
+  logic [8:0]  held_data;
+  logic        held_last;
+
+  // Input register
+  // Entries are registered first, so entry_ready comes from registers alone
+  // and the place of an entry is computed in a cycle of its own.
+  assign entry_ready = (!held_valid | accept) & (cuts_waiting == 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_x <= '0;
+      held_y <= '0;
+      held_data <= '0;
+      held_last <= 1'b0;
+    end else if (entry_valid & entry_ready) begin
+      held_valid <= 1'b1;
+      held_x <= entry_x;
+      held_y <= entry_y;
+      held_data <= entry_data[8:0];
+      held_last <= entry_frame_last;
+    end else if (accept) begin
+      held_valid <= 1'b0;
+    end
+  end
+
   // Place of the entry
   // Index k = 40r + x/16 gives word k/3 = 13r + (r + x/16)/3 and slot
-  // (r + x/16) mod 3. The division by 3 of a value up to 54 is (t * 43) >> 7.
+  // (r + x/16) mod 3, so only a 6-bit value is divided by 3.
   localparam logic [8:0] HALF_WORDS = 9'((16 * LINE_WIDTH / BANKS + 2) / 3);
-  assign row = entry_y[3:0];
-  assign column_group = entry_x[9:4];
-  assign diagonal = {2'd0, row} + column_group;
-  assign third = 5'((diagonal * 12'd43) >> 7);
-  assign slot = 2'(diagonal - 6'(third * 3));
-  assign word = 8'({4'd0, row} * 8'd13) + {3'd0, third};
-  assign addr = fill_half ? {1'b0, word} + HALF_WORDS : {1'b0, word};
-  assign bank = entry_x[3:0] + 4'(row * 2'd3);
 
-  assign half_start = (row == 4'd0) & (entry_x == 10'd0);
-  assign half_end = (entry_x == 10'(LINE_WIDTH - 1)) & ((row == 4'd15) | entry_frame_last);
-  assign entry_ready = !full[bank] & !cut_waiting & (!half_start | (state[fill_half] == FREE));
-  assign accept = entry_valid & entry_ready;
+  assign row = held_y[3:0];
+  assign column_group = held_x[9:4];
+  assign diagonal = {2'd0, row} + column_group;
+  assign third = 5'(diagonal / 6'd3);
+  assign slot = 2'(diagonal % 6'd3);
+  assign row_word = (fill_half ? HALF_WORDS : 9'd0) + 9'({5'd0, row} * 9'd13);
+  assign addr = row_word + {4'd0, third};
+  assign bank = held_x[3:0] + 4'(row * 2'd3);
+
+  assign half_start = (row == 4'd0) & (held_x == 10'd0);
+  assign half_end = (held_x == 10'(LINE_WIDTH - 1)) & ((row == 4'd15) | held_last);
+  assign accept = held_valid & !full[bank] & (!half_start | (state[fill_half] == FREE));
 
   // Slots
   always_comb begin
@@ -121,16 +150,18 @@ module band_writer
         slot_half[bank] <= fill_half;
         store_addr[9 * bank +: 9] <= addr;
         store_slot[2 * bank +: 2] <= slot;
-        store_data[9 * bank +: 9] <= entry_data[8:0];
+        store_data[9 * bank +: 9] <= held_data;
       end
     end
   end
 
   // Halves
-  // A cut replaces the filling half by an empty last half. Without a filling
-  // half, it takes the next free half, waiting for one if need be, so the cut
-  // frame still ends with a flagged half in its turn.
-  assign cut_now = (frame_cut_out | cut_waiting) & (state[fill_half] != CLOSED) & (state[fill_half] != TAKEN);
+  // A cut replaces the filling half by an empty last half once the cut
+  // frame's last entry has left the input register. Without a filling half,
+  // it takes the next free half, waiting for one if need be, so the cut frame
+  // still ends with a flagged half in its turn. Cuts of several frames can
+  // wait together while both halves are busy.
+  assign cut_now = (frame_cut_out | (cuts_waiting != 2'd0)) & !held_valid & (state[fill_half] != CLOSED) & (state[fill_half] != TAKEN);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -138,9 +169,9 @@ module band_writer
       state[1] <= FREE;
       fill_half <= 1'b0;
       half_index <= 1'b0;
-      cut_waiting <= 1'b0;
+      cuts_waiting <= '0;
     end else begin
-      cut_waiting <= (frame_cut_out | cut_waiting) & !cut_now;
+      cuts_waiting <= cuts_waiting + 2'(frame_cut_out) - 2'(cut_now);
       if (cut_now) begin
         state[fill_half] <= CLOSED;
         fill_half <= !fill_half;
@@ -183,7 +214,7 @@ module band_writer
       tag_cut[fill_half] <= 1'b1;
     end else if (accept) begin
       if (half_start) begin
-        tag_base_row[fill_half] <= entry_y;
+        tag_base_row[fill_half] <= held_y;
         tag_cut[fill_half] <= 1'b0;
         tag_anchor_threshold[fill_half] <= front_anchor_threshold;
         tag_scan_interval[fill_half] <= front_scan_interval;
@@ -192,7 +223,7 @@ module band_writer
       end
       if (half_end) begin
         tag_rows[fill_half] <= {1'b0, row} + 5'd1;
-        tag_last[fill_half] <= entry_frame_last;
+        tag_last[fill_half] <= held_last;
       end
     end
   end

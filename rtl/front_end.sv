@@ -60,7 +60,8 @@ module front_end
 
   logic         running;
   logic         pixels_due;
-  logic         cut_pending;
+  logic [1:0]   cuts_pending;
+  logic         cut_release;
   logic         advance;
   logic         need_pixel;
   logic         start;
@@ -129,27 +130,30 @@ module front_end
   logic [29:0]  fresh;
 
   // Frame control
-  assign input_step = raw_step < height;
   assign need_pixel = input_step & (raw_column < 10'(LINE_WIDTH));
   assign output_room = entry_count != 2'd2;
   assign pix_ready = running & need_pixel & output_room;
   assign advance = running & output_room & (!need_pixel | pix_valid);
-  assign start = !running & !cut_pending & (entry_count == 2'd0) & pix_valid & pix_first;
+  assign start = !running & (cuts_pending == 2'd0) & (entry_count == 2'd0) & pix_valid & pix_first;
   assign entry_here = (entry_column < 10'(LINE_WIDTH)) & !entry_row[10] & (entry_row < height);
   assign frame_done = (entry_column == LAST_PIXEL) & (entry_row == height - 11'd1);
   assign entry_push = advance & entry_here;
   assign entry_pop = entry_valid & entry_ready;
 
   // A cut drops the running frame only while some of its pixels are due. A
-  // cut that comes later belongs to the next frame, which has not started.
+  // cut that comes later belongs to a frame that has not started here, and
+  // is passed on once the running frame's last entry has left.
+  assign cut_release = (cuts_pending != 2'd0) & !running & (entry_count == 2'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       pixels_due <= 1'b0;
-      cut_pending <= 1'b0;
+      cuts_pending <= '0;
       frame_cut_out <= 1'b0;
     end else begin
-      frame_cut_out <= 1'b0;
+      frame_cut_out <= cut_release;
+      cuts_pending <= cuts_pending + 2'(frame_cut) - 2'(cut_release);
       if (start) begin
         running <= 1'b1;
         pixels_due <= 1'b1;
@@ -160,12 +164,6 @@ module front_end
         running <= 1'b0;
       end else if (pix_ready & pix_valid & (raw_step == height - 11'd1) & (raw_column == LAST_PIXEL)) begin
         pixels_due <= 1'b0;
-      end
-      if (frame_cut) begin
-        cut_pending <= 1'b1;
-      end else if (cut_pending & !running & (entry_count == 2'd0)) begin
-        cut_pending <= 1'b0;
-        frame_cut_out <= 1'b1;
       end
     end
   end
@@ -188,6 +186,18 @@ module front_end
       front_fit_error <= cfg_fit_error;
       front_min_length <= cfg_min_length;
       front_frame_height <= cfg_frame_height;
+    end
+  end
+
+  // Steps that take a line from the input, kept in a register because
+  // advance and the clock gates hang on it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_step <= 1'b0;
+    end else if (start) begin
+      input_step <= 1'b1;
+    end else if (advance & (raw_column == LAST_COLUMN) & (raw_step + 11'd1 == height)) begin
+      input_step <= 1'b0;
     end
   end
 
@@ -265,6 +275,7 @@ module front_end
   // Raw line buffer requests
   // A word is read in the first cycle of column 4w for columns 4w+4 to 4w+7
   // and written in the first cycle of column 4w+6 with the line's word w.
+  // Both are decided on the advance out of the column before.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       raw_read <= 1'b0;
@@ -275,15 +286,15 @@ module front_end
       raw_read <= 1'b0;
       raw_write <= '0;
       raw_read_done <= raw_read;
-      if (advance & (raw_column_next == 10'(LINE_WIDTH))) begin
+      if (advance & (raw_column == LAST_PIXEL)) begin
         raw_read <= 1'b1;
         raw_addr <= '0;
-      end else if (advance & (raw_column_next[1:0] == 2'd0) & (raw_column_next < 10'(LINE_WIDTH - 4))) begin
+      end else if (advance & (raw_column[1:0] == 2'd3) & ((raw_column < 10'(LINE_WIDTH - 5)) | (raw_column == LAST_COLUMN))) begin
         raw_read <= 1'b1;
-        raw_addr <= raw_column_next[9:2] + 8'd1;
-      end else if (advance & (raw_column_next[1:0] == 2'd2) & (raw_column_next > 10'd5)) begin
+        raw_addr <= (raw_column == LAST_COLUMN) ? 8'd1 : raw_column[9:2] + 8'd2;
+      end else if (advance & (raw_column[1:0] == 2'd1) & (raw_column > 10'd4)) begin
         raw_write[raw_step[1:0]] <= 1'b1;
-        raw_addr <= raw_column_next[9:2] - 8'd1;
+        raw_addr <= raw_column[9:2] - 8'd1;
       end
     end
   end
@@ -389,15 +400,15 @@ module front_end
       smooth_read <= 1'b0;
       smooth_write <= '0;
       smooth_read_done <= smooth_read;
-      if (advance & (smooth_column_next == 10'(LINE_WIDTH))) begin
+      if (advance & (smooth_column == LAST_PIXEL)) begin
         smooth_read <= 1'b1;
         smooth_addr <= '0;
-      end else if (advance & (smooth_column_next[1:0] == 2'd0) & (smooth_column_next < 10'(LINE_WIDTH - 4))) begin
+      end else if (advance & (smooth_column[1:0] == 2'd3) & ((smooth_column < 10'(LINE_WIDTH - 5)) | (smooth_column == LAST_COLUMN))) begin
         smooth_read <= 1'b1;
-        smooth_addr <= smooth_column_next[9:2] + 8'd1;
-      end else if (advance & (smooth_column_next[1:0] == 2'd2) & (smooth_column_next > 10'd5)) begin
+        smooth_addr <= (smooth_column == LAST_COLUMN) ? 8'd1 : smooth_column[9:2] + 8'd2;
+      end else if (advance & (smooth_column[1:0] == 2'd1) & (smooth_column > 10'd4)) begin
         smooth_write[smooth_step[0]] <= 1'b1;
-        smooth_addr <= smooth_column_next[9:2] - 8'd1;
+        smooth_addr <= smooth_column[9:2] - 8'd1;
       end
     end
   end

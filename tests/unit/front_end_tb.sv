@@ -224,10 +224,12 @@ module front_end_tb;
       skip[f] = 0;
       cut_at[f] = -1;
     end
-    // Cut the first frame inside its input and drop the third before it starts
+    // Cut the first frame inside its input, and the third and fourth before
+    // they start, while the second still completes its last rows
     if (cut_test != 0) begin
       cut_at[0] = 3000 + int'($urandom % 6000);
       skip[2] = 1;
+      skip[3] = 1;
     end
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
