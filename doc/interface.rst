@@ -367,11 +367,11 @@ Each reset is asserted asynchronously and released synchronously in its own doma
    * - Event
      - Effect
    * - ``rst_core_n`` low
-     - Every ``clk_core`` register is reset, except the through bus and the read side of the pixel FIFO, which follows the sequence below. ``m_seg_tvalid`` is low at once. Within 4 ``clk_pix`` cycles ``s_pix_tready`` falls. It falls through a synchronizer, so that the running source never sees it change inside its setup window. Beats accepted in those cycles go into the FIFO, which is emptied, so they are lost with the rest of the open frame.
+     - Every ``clk_core`` register is reset, except the through bus and the pixel FIFO's pointers, which follow the sequence below. ``m_seg_tvalid`` is low at once. Within 4 ``clk_pix`` cycles ``s_pix_tready`` falls. It falls through a synchronizer, so that the running source never sees it change inside its setup window. Beats accepted in those cycles go into the FIFO, which is emptied, so they are lost with the rest of the open frame.
    * - ``rst_core_n`` released
      - The first word on ``m_seg`` is a trailer with zero counts and the cut-short bit set, sent before any other word. This includes power-up. ``s_pix_tready`` rises within 8 ``clk_pix`` cycles, if ``rst_pix_n`` is high, and the first beat accepted is taken as a possible start of a configuration packet.
    * - ``rst_pix_n`` low
-     - Every ``clk_pix`` register is reset, except the write side of the pixel FIFO, which follows the sequence below, and ``s_pix_tready`` is low at once. The pixel FIFO is emptied. An open frame is cut short: the core drops the rest of the frame, finishes the walk of a half already being walked, and ends the frame with a trailer whose cut-short bit is set.
+     - Every ``clk_pix`` register is reset, except the pixel FIFO's pointers and storage, which follow the sequence below, and ``s_pix_tready`` is low at once. The pixel FIFO is emptied. An open frame is cut short: the core drops the rest of the frame, finishes the walk of a half already being walked, and ends the frame with a trailer whose cut-short bit is set.
    * - ``rst_pix_n`` released
      - ``s_pix_tready`` rises within 8 ``clk_pix`` cycles, if the core is out of reset. The core waits for a complete configuration packet.
    * - Both low
@@ -379,7 +379,7 @@ Each reset is asserted asynchronously and released synchronously in its own doma
 
 After either reset the core drops beats up to the next complete configuration packet, so a packet cut by a reset is discarded, as is the rest of the frame that was open. A frame is open from the cycle in which the core applies its packet until the core has taken its last pixel from the FIFO. A pixel reset outside an open frame cuts nothing and sends no trailer. The segments of a cut frame are those of the halves whose walk began before the cut. Which halves those are depends on timing, so a testbench checks the cut frame only for its flagged trailer, and checks exactly every frame whose packet is sent after the reset is released.
 
-The reset of one domain alone leaves the other domain running in a defined state. The pixel FIFO is cleared in four steps: the side in reset stops at once (no write, or no read), the other side learns of it through a synchronizer and stops too, each side then clears its own pointer and its copy of the other's, and neither side writes or reads again until it has seen, through a synchronizer, that the other side is out of reset and cleared. A pointer therefore never changes in more than one bit while the other side samples it, and no stale word reaches the core. The four steps take about 6 ``clk_pix`` cycles, inside the minimum reset length.
+The reset of one domain alone leaves the other domain running in a defined state. The pixel FIFO's pointers, storage and the synchronizers between its sides are reset only while both resets are low. A reset of one domain alone stops the side in reset at once (no write, or no read), the other side learns of it through a synchronizer and stops writing too, and the read side then empties the FIFO by stepping its Gray pointer up to the write pointer without passing words on. Neither side writes or reads again until it has seen, through a synchronizer, that the other side is out of reset. A pointer therefore never changes in more than one bit while the other side samples it, and no stale word reaches the core. The sequence takes about 6 ``clk_pix`` cycles, inside the minimum reset length.
 
 Test modes
 ----------
