@@ -108,7 +108,7 @@ Clocks and resets
 
 ``clk_core`` runs at 130 MHz (7.692 ns) and ``clk_pix`` at 100 MHz (10.0 ns). The two are asynchronous, and the block makes no assumption about their phase or ratio beyond these periods. In scan shift both run at 25 MHz.
 
-``rst_core_n`` and ``rst_pix_n`` are active low and may come from one source or from two. Each is asserted asynchronously and released through a two-flop synchronizer in its own domain. A reset must be held low for at least 16 ``clk_pix`` cycles (160 ns), and both clocks must run while it is held, because the pixel FIFO clears its pointers through a handshake between the two domains. Either reset alone leaves the other domain running in a defined state, as the Truss-LSE interface specification (Resets) describes. The two points that a chip designer tends to miss are these:
+``rst_core_n`` and ``rst_pix_n`` are active low and may come from one source or from two. Each is asserted asynchronously and released through a two-flop synchronizer in its own domain. A reset must be held low for at least 16 ``clk_pix`` cycles (160 ns), and both clocks must run while it is held, because the pixel FIFO is emptied through a handshake between the two domains. Either reset alone leaves the other domain running in a defined state, as the Truss-LSE interface specification (Resets) describes. The two points that a chip designer tends to miss are these:
 
 * After every release of ``rst_core_n``, power-up included, the first word on ``m_seg`` is a trailer with zero counts and the cut-short bit set (``m_seg_tdata`` = 0x8001_0000_0000_0000 with ``m_seg_tlast`` high). The segment sink must accept it.
 * While ``rst_core_n`` is low, ``s_pix_tready`` falls within 4 ``clk_pix`` cycles, and beats accepted in those cycles are lost. The pixel source should stop sending or restart its frame after any reset.

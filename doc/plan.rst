@@ -23,7 +23,7 @@ Data flows north to south. The pixel stream enters at the centre of the north ed
    * - Pixel FIFO
      - ``pix_fifo``
      - ``clk_pix``, ``clk_core``
-     - 16 entries of 10 bits, Gray pointers, and the stop handshake that lets each side clear its own pointers after a reset
+     - 16 entries of 10 bits, Gray pointers, and the stop handshake that lets the read side empty the FIFO after a reset of either side
      - 600
      - to be measured at first synthesis
    * - Stream control
@@ -300,7 +300,7 @@ Only the pixel FIFO crosses between the clocks. Its Gray pointers and the stop f
      - ``clk_pix``
      - asynchronous
      - ``reset_sync``, after two ``clk_pix`` edges
-     - every ``clk_pix`` register, and the FIFO's write pointer after the handshake
+     - every ``clk_pix`` register except the FIFO's pointers and storage, which are reset only with both resets low
 
 Each reset must be held for at least 16 ``clk_pix`` cycles (160 ns) with both clocks running, as the Truss-LSE interface specification (Resets) states. That length covers the FIFO's handshake with room to spare. Here is the count for ``rst_pix_n`` alone, with two-flop synchronizers and a full cycle of phase at each crossing:
 
@@ -313,14 +313,14 @@ Each reset must be held for at least 16 ``clk_pix`` cycles (160 ns) with both cl
      - 0
    * - stop seen in ``clk_core`` (3 cycles of 7.692 ns)
      - 23.1
-   * - core side clears its read pointer and reports stopped (1 cycle)
+   * - read side steps its pointer up to the write pointer and reports stopped (1 cycle for an empty FIFO, one a word otherwise)
      - 30.8
    * - report seen in ``clk_pix`` (3 cycles of 10 ns)
      - 60.8
-   * - write side clears its write pointer (1 cycle)
+   * - write side sees the FIFO empty and stays stopped until its release (1 cycle)
      - 70.8
 
-For ``rst_core_n`` alone the order is mirrored. The stop reaches the write side within 3 ``clk_pix`` cycles and ``s_pix_tready`` falls at the next edge, within the 4 cycles that the specification allows. The write side's report takes 3 ``clk_core`` cycles back and the read pointer clears one cycle later, so that sequence ends by about 40 + 23.1 + 7.7 = 70.8 ns as well. Both fit in 160 ns with about 89 ns to spare. After release, ``s_pix_tready`` rises once the reset synchronizer has let go (two edges) and the other side's running flag has crossed (three), which is within the 8 ``clk_pix`` cycles of the specification. The through bus has no reset, so its two-cycle latency holds through every reset.
+For ``rst_core_n`` alone the order is mirrored. The stop reaches the write side within 3 ``clk_pix`` cycles and ``s_pix_tready`` falls at the next edge, within the 4 cycles that the specification allows. The write side's report takes 3 ``clk_core`` cycles back and the read side steps up to the write pointer in up to 16 cycles, so that sequence ends by about 40 + 23.1 + 7.7 = 70.8 ns as well. Both fit in 160 ns with about 89 ns to spare. After release, ``s_pix_tready`` rises once the reset synchronizer has let go (two edges) and the other side's running flag has crossed (three), which is within the 8 ``clk_pix`` cycles of the specification. The through bus has no reset, so its two-cycle latency holds through every reset.
 
 .. list-table:: Modes
    :header-rows: 1
