@@ -320,7 +320,7 @@ Each reset must be held for at least 16 ``clk_pix`` cycles (160 ns) with both cl
    * - write side sees the FIFO empty and stays stopped until its release (1 cycle)
      - 70.8
 
-For ``rst_core_n`` alone the order is mirrored. The stop reaches the write side within 3 ``clk_pix`` cycles and ``s_pix_tready`` falls at the next edge, within the 4 cycles that the specification allows. The write side's report takes 3 ``clk_core`` cycles back and the read side steps up to the write pointer in up to 16 cycles, so that sequence ends by about 40 + 23.1 + 7.7 = 70.8 ns as well. Both fit in 160 ns with about 89 ns to spare. After release, ``s_pix_tready`` rises once the reset synchronizer has let go (two edges) and the other side's running flag has crossed (three), which is within the 8 ``clk_pix`` cycles of the specification. The through bus has no reset, so its two-cycle latency holds through every reset.
+For ``rst_core_n`` alone the order is mirrored. The stop reaches the write side within 3 ``clk_pix`` cycles and ``s_pix_tready`` falls at the next edge, within the 4 cycles that the specification allows. The write side's report takes 3 ``clk_core`` cycles back, and the read side then steps up to the write pointer, one word a core cycle. With an empty FIFO that sequence ends by about 40 + 23.1 + 7.7 = 70.8 ns as well. A full FIFO of 16 words adds up to 115 ns, so the emptying can end after a minimum-length reset is released, and ``s_pix_tready`` stays low until it has. That case is not yet held against the 8 ``clk_pix`` cycles of the specification by any run, and is listed as open. After release, ``s_pix_tready`` rises once the reset synchronizer has let go (two edges) and the other side's running flag has crossed (three), which is within the 8 ``clk_pix`` cycles of the specification. The through bus has no reset, so its two-cycle latency holds through every reset.
 
 .. list-table:: Modes
    :header-rows: 1
