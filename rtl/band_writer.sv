@@ -136,6 +136,9 @@ module band_writer
     pending[1] = |(full & slot_half);
   end
 
+  // The fields of the entry's bank are written at fixed places, one bank a
+  // compare, rather than at a place computed from the bank, which a netlist
+  // reader turned into a shift from below bit 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       full <= '0;
@@ -148,9 +151,13 @@ module band_writer
       if (accept) begin
         full[bank] <= 1'b1;
         slot_half[bank] <= fill_half;
-        store_addr[9 * bank +: 9] <= addr;
-        store_slot[2 * bank +: 2] <= slot;
-        store_data[9 * bank +: 9] <= held_data;
+        for (int b = 0; b < BANKS; b++) begin
+          if (bank == 4'(b)) begin
+            store_addr[9 * b +: 9] <= addr;
+            store_slot[2 * b +: 2] <= slot;
+            store_data[9 * b +: 9] <= held_data;
+          end
+        end
       end
     end
   end

@@ -362,7 +362,8 @@ module front_end
     row[4] = (raw_step >= 11'd4) ? tap[4] : row[3];
   end
 
-  // Line written back four pixels a word
+  // Line written back four pixels a word. A pixel goes to its byte by a
+  // compare with each fixed byte place, not to a place computed from the column.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       raw_collect <= '0;
@@ -371,7 +372,11 @@ module front_end
       if (raw_column[1:0] == 2'd3) begin
         raw_din <= {live, raw_collect};
       end else begin
-        raw_collect[8 * raw_column[1:0] +: 8] <= live;
+        for (int k = 0; k < 3; k++) begin
+          if (raw_column[1:0] == 2'(k)) begin
+            raw_collect[8 * k +: 8] <= live;
+          end
+        end
       end
     end
   end
@@ -477,7 +482,11 @@ module front_end
       if (smooth_column[1:0] == 2'd3) begin
         smooth_din <= {smooth, smooth_collect};
       end else begin
-        smooth_collect[8 * smooth_column[1:0] +: 8] <= smooth;
+        for (int k = 0; k < 3; k++) begin
+          if (smooth_column[1:0] == 2'(k)) begin
+            smooth_collect[8 * k +: 8] <= smooth;
+          end
+        end
       end
     end
   end
