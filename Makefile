@@ -105,7 +105,7 @@ picture: $(FLOW_DIR)/3_place.odb
 
 # Checks on every landing: the sources and testbench, then the flow as far as it goes.
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) check-floorplan early check-logic
 
 clean:
