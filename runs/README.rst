@@ -14,3 +14,5 @@ Runs
      - The floorplan check fails on a placed design with one bank turned by 90 degrees.
    * - ``anchor-fifo-position.rst``
      - The anchor FIFO stays at the top of the centre column, since moving it to the bottom made the global route more crowded and slower.
+   * - ``mutant-reader.rst``
+     - The testbench failed on the netlist that the mutant check reads, because of five writes at computed places. They now use fixed places, and the mutant check passes.
