@@ -283,5 +283,5 @@ Review of the changed specification
    * - V15
      - low
      - The anchor queue's limit of 512 is never reached at six or seven lanes, so its logic goes untested.
-     - A directed case with long walks and dense anchors is needed.
-     - open: no such case yet
+     - A directed case with long walks and dense anchors at two lanes.
+     - walk engine unit testbench, queue case (the limit holds for 2,680 walk cycles); no top-level run reaches it at six lanes
