@@ -16,3 +16,5 @@ Runs
      - The anchor FIFO stays at the top of the centre column, since moving it to the bottom made the global route more crowded and slower.
    * - ``mutant-reader.rst``
      - The testbench failed on the netlist that the mutant check reads, because of five writes at computed places. They now use fixed places, and the mutant check passes.
+   * - ``lanes-choice.rst``
+     - ``LANES`` stays at 6, whose logic cell count comes nearest 105,000.
