@@ -31,4 +31,4 @@ The plan sets ``LANES`` within 2 to 7 to bring the first synthesized netlist's l
      - +9.9%
      - 1.18
 
-Six lanes come nearest, and the model meets the goal there with room (the walk rates are the plan's table, from the dense-texture frame). ``LANES`` stays at 6. A lane with its fitter costs about 14,300 logic cells, more than the plan's 10,800, because the crossbar and the lanes came in at about 14,600 and 3,300 cells against estimates of 9,000 and 1,800. At commit 76ecd6c the count is 101,817. Two and three lanes were not synthesized, since they lie further from the goal than five.
+Six lanes come nearest, and the model meets the goal there with room (the walk rates are the plan's table, from the dense-texture frame). ``LANES`` stays at 6. A lane with its fitter costs 14,300 to 15,200 logic cells, more than the plan's 10,800, because the crossbar and the lanes came in at about 14,600 and 3,300 cells against estimates of 9,000 and 1,800. At commit 76ecd6c the count is 101,817. Two and three lanes were not synthesized, since they lie further from the goal than five.
