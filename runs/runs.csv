@@ -9,3 +9,4 @@ route-fifo-top,1fa8da5 with the band writer being edited,global route (trial),-0
 place-fifo-low,1fa8da5 with the band writer being edited,placed,0.334,0.000,-0.511,not run,not run,1670745,anchor-fifo-position.rst
 route-fifo-low,1fa8da5 with the band writer being edited,global route (trial),-0.74,-28.97,,0 (23458 tracks over the adjusted capacity),not run,,anchor-fifo-position.rst
 place-ci-clone,76ecd6c,placed,0.338,0.000,-0.511,not run,not run,1673684,first-placement.rst
+place-ci-clone,946016d,placed,0.338,0.000,-0.511,not run,not run,1673684,mutant-reader.rst

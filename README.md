@@ -8,7 +8,7 @@ The picture is the placed block (before the clock tree and routing), drawn by `m
 
 ## Targets and results
 
-The figures come from the runs named in the last column. RTL and flow at commit `76ecd6c` (the CI run of a clean clone), except where the run says otherwise. Placement figures use ideal clocks and estimated wires, so they are not sign-off figures.
+The figures come from the runs named in the last column. RTL and flow at commit `946016d` (the CI run of a clean clone, which gave the same synthesis and placement figures as 76ecd6c), except where the run says otherwise. Placement figures use ideal clocks and estimated wires, so they are not sign-off figures.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
