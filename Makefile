@@ -25,6 +25,7 @@ SYNTH_DEFINES ?=
 SDC_FILES = constraints/common.tcl constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
 
 include tools/tools.mk
+include $(wildcard mk/*.mk)
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs or settings changes, so a stage
