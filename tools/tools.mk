@@ -7,3 +7,6 @@ PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
 SIM_RUN = poppy sim
 EQUIV_RUN = eqcheck --config
 TOOL_FILES = tools/tools.mk $(SYNTH_SCRIPT) tools/cell_count.py
+
+# Further tool rules, one file for each step
+include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
