@@ -1,4 +1,4 @@
-include = "signoff/truss_lse.limits.toml"
+include = ["signoff/truss_lse.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 
 # The flat block is large for the machine, so every tool gets three times its usual time.
