@@ -17,6 +17,8 @@ export STD_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export STD_LIB_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export SRAM_LIBS_SLOW = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export STD_LIB_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_LIBS_FAST = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export THREADS
 
 # Sources come from design.json unless given on the command line.
@@ -36,7 +38,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: all ci synth trial floorplan place early check-floorplan check-logic picture clean FORCE
+.PHONY: all ci synth trial floorplan place cts route final gds early check-floorplan check-logic picture clean FORCE
 all: place
 
 # Synthesis
@@ -87,6 +89,56 @@ $(FLOW_DIR)/place.sha: $(FLOW_DIR)/2_floorplan.odb FORCE
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.sha
 	DESIGN_DIR=$(DESIGN_DIR) FLOW_OUT=$(FLOW_DIR) \
 	$(PNR_RUN) flow/lib/place.tcl > $(FLOW_DIR)/3_place.log 2>&1 || { tail -20 $(FLOW_DIR)/3_place.log; exit 1; }
+
+# Clock trees, port budgets against them, setup and hold repair
+cts: $(FLOW_DIR)/4_cts.odb
+
+CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(SDC_FILES) flow/lib/cts.tcl flow/lib/reports.tcl \
+	$(DESIGN_DIR)/setup.tcl $(DESIGN_DIR)/cts.tcl tools/tools.mk
+
+$(FLOW_DIR)/cts.sha: $(FLOW_DIR)/3_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS),$(THREADS))
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sha
+	DESIGN_DIR=$(DESIGN_DIR) FLOW_OUT=$(FLOW_DIR) \
+	$(PNR_RUN) flow/lib/cts.tcl > $(FLOW_DIR)/4_cts.log 2>&1 || { tail -20 $(FLOW_DIR)/4_cts.log; exit 1; }
+
+# Global and detailed routing
+route: $(FLOW_DIR)/5_route.odb
+
+ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(SDC_FILES) flow/lib/route.tcl flow/lib/reports.tcl \
+	$(DESIGN_DIR)/setup.tcl $(DESIGN_DIR)/route.tcl tools/tools.mk
+
+$(FLOW_DIR)/route.sha: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(THREADS))
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sha
+	DESIGN_DIR=$(DESIGN_DIR) FLOW_OUT=$(FLOW_DIR) \
+	$(PNR_RUN) flow/lib/route.tcl > $(FLOW_DIR)/5_route.log 2>&1 || { tail -20 $(FLOW_DIR)/5_route.log; exit 1; }
+
+# Timing ECO on the routed database and the final views
+final: $(FLOW_DIR)/6_final.odb
+
+FINAL_INPUTS = $(FLOW_DIR)/5_route.odb $(SDC_FILES) flow/lib/final.tcl flow/lib/reports.tcl \
+	$(DESIGN_DIR)/setup.tcl $(DESIGN_DIR)/final.tcl tools/tools.mk
+
+$(FLOW_DIR)/final.sha: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stamp,$(FINAL_INPUTS),$(THREADS))
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.sha
+	DESIGN_DIR=$(DESIGN_DIR) FLOW_OUT=$(FLOW_DIR) \
+	$(PNR_RUN) flow/lib/final.tcl > $(FLOW_DIR)/6_final.log 2>&1 || { tail -20 $(FLOW_DIR)/6_final.log; exit 1; }
+
+# GDS: the final DEF merged with the layouts of the cells and SRAMs
+gds: $(FLOW_DIR)/6_final.gds
+
+STD_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/gds_merge.py
+	python3 scripts/gds_merge.py --def $(FLOW_DIR)/6_final.def --top $(TOP) \
+		--tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) \
+		--gds $(STD_GDS) $(SRAM_GDS) -o $@ > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
 
 # Checks on the placed design
 check-floorplan: $(FLOW_DIR)/3_place.odb

@@ -29,3 +29,6 @@ set clock_layers Metal3-Metal5
 # Scan
 set core_scan_chains 15
 set pix_scan_chain 15
+
+# Fast corner, for hold repair after the clock tree
+set fast_libs [list $::env(STD_LIB_FAST) {*}$::env(SRAM_LIBS_FAST)]
