@@ -76,3 +76,10 @@ scheme = "other"
 from = ["u_rst_core.stage2", "u_rst_pix.stage2"]
 to = ["u_pix_fifo.*"]
 reason = "the release reaches the other domain's FIFO registers while they hold their reset values and their inputs hold the same values, since neither pointer can move until the core gives the go through its own synchronizer, so a late release there changes no register"
+
+# Power and IR drop on the power-virus run, between its first beat and its trailer
+[power]
+workload = "test=virus"
+mode = "func"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
