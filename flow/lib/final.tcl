@@ -1,0 +1,29 @@
+# Final stage: timing repair on the routed database by ECO, then the final views
+
+source $::env(DESIGN_DIR)/setup.tcl
+set out $::env(FLOW_OUT)
+set reports $out/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db $out/5_route.odb
+set ::clock_tree_built 1
+read_sdc $design_sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use_cells
+
+source flow/lib/reports.tcl
+source $::env(DESIGN_DIR)/final.tcl
+
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
+write_sdc $out/6_final.sdc

@@ -1,0 +1,28 @@
+# Routing stage: global route, repair on its wires, antennas, fillers, detailed route
+
+source $::env(DESIGN_DIR)/setup.tcl
+set out $::env(FLOW_OUT)
+set reports $out/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db $out/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $design_sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use_cells
+
+source flow/lib/reports.tcl
+source $::env(DESIGN_DIR)/route.tcl
+
+write_db $out/5_route.odb
+write_def $out/5_route.def
+write_verilog $out/5_route.v
