@@ -1,0 +1,1 @@
+tests/gate/scan_flush_tb.sv
