@@ -107,6 +107,7 @@ module reset_x_tb;
   // Clocks
   // clk_pix starts a third of a period late, so that no edges of the two clocks meet.
   bit running = 1'b0;
+  logic [CHAINS+4:0] start_unknown;
   realtime asserted_at;
   realtime released_at;
   bit in_reset = 1'b0;
@@ -191,6 +192,12 @@ module reset_x_tb;
     automatic string failed = "";
     wait (running);
     #(4 * pix_period_ns + 0.37);
+
+    // The run means nothing unless the registers start unknown.
+    start_unknown = {m_seg_tvalid, m_seg_tlast, s_pix_tready, mbist_done, mbist_fail, scan_out};
+    $display("before reset: control outputs %b", start_unknown);
+    if (!$isunknown(start_unknown)) error("every control output is known before the reset, so the start was not unknown");
+
     asserted_at = $realtime;
     rst_core_n = 1'b0;
     rst_pix_n = 1'b0;
