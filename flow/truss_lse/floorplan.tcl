@@ -191,14 +191,32 @@ proc ports {args} {
     return $names
 }
 
-set_io_pin_constraint -pin_names [ports s_pix_* rst_pix_n] \
-    -region top:[expr {$center_x - 60}]-[expr {$center_x + 60}]
-set_io_pin_constraint -pin_names [ports m_seg_* rst_core_n] \
-    -region bottom:[expr {$center_x - 160}]-[expr {$center_x + 160}]
-set_io_pin_constraint -pin_names [ports scan_in* test_mode scan_en mbist_en] \
-    -region bottom:[expr {$center_x - 420}]-[expr {$center_x - 180}]
-set_io_pin_constraint -pin_names [ports scan_out* mbist_done mbist_fail] \
-    -region bottom:[expr {$center_x + 180}]-[expr {$center_x + 420}]
+# North and south pins are spread evenly over their stretch of the edge, on Metal2 and
+# Metal4 in turn. Left to the pin placer they crowd onto neighbouring tracks next to their
+# registers, and the router then cannot enter them without Metal3 spacing faults at the edge.
+proc spread_pins {names y from to} {
+    set pitch [expr {($to - $from) / [llength $names]}]
+    set index 0
+    foreach name [lsort -dictionary $names] {
+        set x [snap [expr {$from + ($index + 0.5) * $pitch}] 0.48]
+        set layer [expr {$index % 2 ? "Metal4" : "Metal2"}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+        incr index
+    }
+}
+
+# The clock pins sit at the centre of these stretches, so each stretch is split around them.
+proc spread_pins_around {names y center half_width} {
+    set names [lsort -dictionary $names]
+    set half [expr {[llength $names] / 2}]
+    spread_pins [lrange $names 0 $half-1] $y [expr {$center - $half_width}] [expr {$center - 4}]
+    spread_pins [lrange $names $half end] $y [expr {$center + 4}] [expr {$center + $half_width}]
+}
+
+spread_pins_around [ports s_pix_* rst_pix_n] $die_height $center_x 60
+spread_pins_around [ports m_seg_* rst_core_n] 0 $center_x 160
+spread_pins [ports scan_in* test_mode scan_en mbist_en] 0 [expr {$center_x - 420}] [expr {$center_x - 180}]
+spread_pins [ports scan_out* mbist_done mbist_fail] 0 [expr {$center_x + 180}] [expr {$center_x + 420}]
 set_io_pin_constraint -pin_names [ports feed_in*] -region left:$bus_bottom-$bus_top
 set_io_pin_constraint -pin_names [ports feed_out*] -region right:$bus_bottom-$bus_top
 # The bus channel fits its 144 pins a side only with pins on neighbouring tracks.
