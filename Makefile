@@ -38,7 +38,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: all ci synth trial floorplan place cts route final gds early check-floorplan check-logic picture clean FORCE
+.PHONY: all ci signoff synth trial floorplan place cts route final gds check-flow picture-final early check-floorplan check-logic picture clean FORCE
 all: place
 
 # Synthesis
@@ -147,19 +147,38 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
 
-check-logic: $(FLOW_DIR)/3_place.odb
-	signoff run signoff/$(TOP).toml --only crossings,structure -D layout=$(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/logic
+check-logic: $(FLOW_DIR)/6_final.odb
+	signoff run signoff/$(TOP).toml --only crossings,structure --out $(BUILD)/signoff/logic
 
-# Layout picture for the README, from the placed DEF
+# The last stage against its targets: router DRC, unrouted nets and slack
+check-flow: $(FLOW_DIR)/6_final.odb
+	python3 scripts/check_flow.py --figures $(FLOW_DIR)/reports/6_final.figures \
+		--drc $(FLOW_DIR)/reports/6_final_drc.rpt --pending signoff/pending --design $(TOP)
+
+# Layout pictures for the README, from the placed and the final DEF
 picture: $(FLOW_DIR)/3_place.odb
 	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$(FLOW_DIR)/placed_full.png QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	magick $(FLOW_DIR)/placed_full.png -resize 800x runs/placed.png
 
-# Checks on every landing: the sources and testbench, then the flow as far as it goes.
+picture-final: $(FLOW_DIR)/6_final.odb
+	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$(FLOW_DIR)/final_full.png QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1
+	magick $(FLOW_DIR)/final_full.png -resize 800x runs/final.png
+
+# Checks on every landing: the sources and testbench, then the flow at full size through the
+# routed ECO, and the proof of its netlist against the RTL.
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) check-floorplan early check-logic
+	$(MAKE) check-floorplan early final check-flow check-logic equiv
+
+# Whole sign-off: every stage to GDS, the sign-off command, then the project's own checks.
+# Each check runs even when one before it fails, and make reports every failure at the end.
+SIGNOFF_OUT = $(BUILD)/signoff/full
+signoff: $(FLOW_DIR)/6_final.gds
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)
+	$(MAKE) -k scan-flush reset-x check-clock-tree check-hold-buffers check-utilization check-ir \
+		SIGNOFF_OUT=$(SIGNOFF_OUT)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

@@ -9,7 +9,10 @@ global_connect
 # Final checks
 check_placement
 set antenna_count [check_antennas -report_file $reports/6_antenna.rpt]
-set drc_count [detailed_route -check_only -output_drc $reports/6_final_drc.rpt]
+detailed_route -check_only -output_drc $reports/6_final_drc.rpt
+set report [open $reports/6_final_drc.rpt]
+set drc_count [regexp -all -line {^violation type:} [read $report]]
+close $report
 set wiring_faults [check_wiring]
 
 # Signal nets with pins on two or more cells or ports and no wire
