@@ -4,14 +4,16 @@ design = "design.json"
 # The flat block is large for the machine, so every tool gets three times its usual time.
 patience = 3
 
-# The layout to judge; -D layout=build/flow/3_place.def checks the placed design in between.
+# The layout to judge; -D layout=build/flow/3_place.def checks the placed design in between,
+# and -D final=FOLDER/6_final judges a copy of a finished run while the flow goes on.
 [vars]
-layout = "build/flow/6_final.def"
+final = "build/flow/6_final"
+layout = "$final.def"
 
 [files]
 synth = "build/synth/truss_lse.v"
 def = "$layout"
-gds = "build/flow/6_final.gds"
+gds = "$final.gds"
 
 [[mode]]
 name = "func"
@@ -83,3 +85,8 @@ workload = "test=virus"
 mode = "func"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+# The main IHP rules run on every pass. The extra rules take over an hour at this die size and
+# run on one core, so they are left out, as a release run of a block over 10,000 cells does.
+[decks]
+extra_rules = false
