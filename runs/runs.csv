@@ -10,3 +10,7 @@ place-fifo-low,1fa8da5 with the band writer being edited,placed,0.334,0.000,-0.5
 route-fifo-low,1fa8da5 with the band writer being edited,global route (trial),-0.74,-28.97,,0 (23458 tracks over the adjusted capacity),not run,,anchor-fifo-position.rst
 place-ci-clone,76ecd6c,placed,0.338,0.000,-0.511,not run,not run,1673684,first-placement.rst
 place-ci-clone,946016d,placed,0.338,0.000,-0.511,not run,not run,1673684,mutant-reader.rst
+cts-clk-nets,946016d,clock tree (trial),0.070,0.000,0.100,not run,not run,1736159,first-route.rst
+cts-from-ports,946016d,clock tree,0.270,0.000,0.100,not run,not run,,first-route.rst
+route-pins-packed,946016d,detailed route (trial),,,,0 (7689 tracks over the adjusted capacity),12,,first-route.rst
+route-final,946016d,routed ECO,0.049,0.000,0.056,0 (7675 tracks over the adjusted capacity),0,1735236,first-route.rst
