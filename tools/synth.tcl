@@ -44,7 +44,7 @@ read_rtl -top $::env(SYNTH_TOP) {*}$defines $::env(SYNTH_FILES)
 # Constraints
 read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/hints
 
 # Results
 write_netlist $out/truss_lse.v
@@ -52,3 +52,6 @@ report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
 report_checks -path_count 20 > $out/paths.rpt
 write_register_record $out/registers.tsv
+
+# Stages and hints for the equivalence proof, which finds no answer without them
+write_hints $out/hints
