@@ -79,19 +79,19 @@ module reset_x_tb;
 
   bind RM_IHPSG13_1P_256x32_c2_bm_bist sram_x_monitor #(.ADDRESS_BITS(8)) u_x_monitor (
     .clk(A_CLK), .enable(A_MEN), .write(A_WEN), .read(A_REN), .address(A_ADDR),
-    .bist_clk(A_BIST_CLK), .bist_select(A_BIST_EN), .bist_enable(A_BIST_MEN), .bist_write(A_BIST_WEN),
+    .bist_select(A_BIST_EN), .bist_enable(A_BIST_MEN), .bist_write(A_BIST_WEN),
     .bist_read(A_BIST_REN), .bist_address(A_BIST_ADDR));
   bind RM_IHPSG13_1P_512x32_c2_bm_bist sram_x_monitor #(.ADDRESS_BITS(9)) u_x_monitor (
     .clk(A_CLK), .enable(A_MEN), .write(A_WEN), .read(A_REN), .address(A_ADDR),
-    .bist_clk(A_BIST_CLK), .bist_select(A_BIST_EN), .bist_enable(A_BIST_MEN), .bist_write(A_BIST_WEN),
+    .bist_select(A_BIST_EN), .bist_enable(A_BIST_MEN), .bist_write(A_BIST_WEN),
     .bist_read(A_BIST_REN), .bist_address(A_BIST_ADDR));
   bind RM_IHPSG13_2P_512x16_c2_bm_bist sram_x_monitor #(.ADDRESS_BITS(9)) u_x_monitor_a (
     .clk(A_CLK), .enable(A_MEN), .write(A_WEN), .read(A_REN), .address(A_ADDR),
-    .bist_clk(A_BIST_CLK), .bist_select(A_BIST_EN), .bist_enable(A_BIST_MEN), .bist_write(A_BIST_WEN),
+    .bist_select(A_BIST_EN), .bist_enable(A_BIST_MEN), .bist_write(A_BIST_WEN),
     .bist_read(A_BIST_REN), .bist_address(A_BIST_ADDR));
   bind RM_IHPSG13_2P_512x16_c2_bm_bist sram_x_monitor #(.ADDRESS_BITS(9)) u_x_monitor_b (
     .clk(B_CLK), .enable(B_MEN), .write(B_WEN), .read(B_REN), .address(B_ADDR),
-    .bist_clk(B_BIST_CLK), .bist_select(B_BIST_EN), .bist_enable(B_BIST_MEN), .bist_write(B_BIST_WEN),
+    .bist_select(B_BIST_EN), .bist_enable(B_BIST_MEN), .bist_write(B_BIST_WEN),
     .bist_read(B_BIST_REN), .bist_address(B_BIST_ADDR));
 
   function automatic string pad(string text);
@@ -134,10 +134,8 @@ module reset_x_tb;
   // Inputs change and outputs are read at the falling edge.
   logic [143:0] feed_history [$];
   int words = 0;
-  int core_cycles = 0;
 
   always @(negedge clk_core) begin
-    core_cycles++;
     if (feed_history.size() >= 2) begin
       sample(FEED, !$isunknown(feed_out));
       if (!$isunknown(feed_out) && feed_out !== feed_history[feed_history.size() - 2])

@@ -2,7 +2,8 @@
 // The kit's models skip an access whose enables are unknown instead of corrupting the
 // array, so an unknown enable never shows at the outputs. This monitor is bound to every
 // macro port and reports such enables, and unknown addresses of enabled accesses, at each
-// falling clock edge once the resets are released.
+// falling clock edge once the resets are released. The BIST controls are sampled on the
+// functional clock, since A_CLK and A_BIST_CLK of every macro come from clk_core.
 module sram_x_monitor #(
   parameter int ADDRESS_BITS = 9
 ) (
@@ -11,7 +12,6 @@ module sram_x_monitor #(
   input logic write,
   input logic read,
   input logic [ADDRESS_BITS-1:0] address,
-  input logic bist_clk,
   input logic bist_select,
   input logic bist_enable,
   input logic bist_write,
