@@ -208,6 +208,10 @@ module input_tb;
     send_beat(8'h22, 1'b0, 1'b1, taken);
     send_packet(202, 5, 0, ok);
     send_beat(8'h33, 1'b0, 1'b0, taken);
+
+    // Its first eight beats form a good packet, but tlast comes on the twelfth
+    send_packet(203, 12, 1, ok);
+    send_beat(8'h44, 1'b0, 1'b0, taken);
   endtask
 
   // Sink and checker on the core side

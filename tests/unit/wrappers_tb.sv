@@ -202,4 +202,11 @@ module wrappers_tb;
     $finish;
   end
 
+  // Watchdog
+  initial begin
+    #20us;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
 endmodule
