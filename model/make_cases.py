@@ -166,6 +166,42 @@ def headon_picture():
     return image
 
 
+def bends_picture():
+    """Sloped faint edges with one strong spot each, bent 23 to 31 pixels east of it.
+
+    The spot is the only anchor of its edge, on a grid pixel. The walk east
+    fits the straight part, misfits after the bend and parks the anchor
+    segment with a sum of u from 300 to 496, and the walk west then brings
+    it back for the pixels beyond the spot, which continue the edge at a
+    slightly different slope.
+    """
+    dark = 20
+    image = np.full((16, model.WIDTH), dark, dtype=np.int64)
+    shapes = (
+        (15, -0.049, -0.159, 23, 0.692),
+        (10, 0.107, 0.100, 25, -0.828),
+        (8, -0.111, -0.098, 31, 0.839),
+        (14, -0.031, -0.096, 28, 0.520),
+        (15, -0.179, -0.187, 24, 0.729),
+        (10, 0.138, 0.083, 28, -0.725),
+        (7, -0.029, -0.128, 30, 0.556),
+        (11, 0.152, 0.198, 31, -0.917),
+    )
+    spot_row = 8
+    for index, (west, slope_west, slope, bend, slope_bent) in enumerate(shapes):
+        spot = 24 + 76 * index
+        columns = np.arange(spot - west, spot + bend + 11)
+        offset = columns - spot
+        rows = np.where(offset <= 0, slope_west * offset,
+                        np.where(offset <= bend, slope * offset, slope * bend + slope_bent * (offset - bend)))
+        rows = np.clip(np.rint(spot_row + rows).astype(np.int64), 0, 14)
+        contrast = 40 + 160 * np.exp(-(offset / 6.0) ** 2)
+        for column, row, level in zip(columns, rows, contrast):
+            image[row, column] = dark + int(round(level / 2))
+            image[row + 1:16, column] = dark + int(round(level))
+    return image
+
+
 # Case files
 
 
@@ -301,6 +337,23 @@ def case_pressure():
     return [Frame(model.Config(6, 1, 3, 0, 1, 16), dense_texture(16, 51))]
 
 
+def case_packet():
+    # The second packet is the one cut by the resets, and its one line is dropped
+    return [
+        Frame(model.Config(8, 3, 4, 4, 8, 8), dense_texture(8, 61, 2.0)),
+        Frame(model.Config(10, 5, 2, 6, 20, 1), line_picture()),
+        Frame(model.Config(6, 12, 4, 4, 4, 16), bends_picture()),
+    ]
+
+
+def case_full():
+    # The one-line frame gives a segment for every anchor, which fills the output while m_seg_tready is low
+    return [
+        Frame(model.Config(8, 2, 4, 4, 1, 1), line_picture()),
+        Frame(model.Config(6, 2, 3, 4, 4, 8), dense_texture(8, 73, 4.0)),
+    ]
+
+
 CASE_LIST = {
     "dense": case_dense,
     "virus": case_virus,
@@ -309,6 +362,8 @@ CASE_LIST = {
     "headon": case_headon,
     "small": case_small,
     "pressure": case_pressure,
+    "packet": case_packet,
+    "full": case_full,
 }
 
 
