@@ -40,7 +40,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=dense", "+test=virus", "+test=backpressure", "+test=configs", "+test=heights", "+test=headon", "+test=reset_core", "+test=reset_pix", "+test=reset_both", "+test=reset_fifo", "+test=mbist"]
+    "plusargs": ["+test=dense", "+test=virus", "+test=backpressure", "+test=configs", "+test=heights", "+test=headon", "+test=reset_core +then=reset_pix", "+test=reset_both", "+test=reset_fifo", "+test=reset_packet", "+test=reset_fifo_full", "+test=mbist"]
   },
   "spec": "doc/interface.rst",
   "model": "model/truss_model.py",

@@ -57,14 +57,23 @@ module truss_lse_tb;
     $finish;
   endfunction
 
+  // One deadline for the part that runs, so that a later part is not cut by the watchdog of an earlier one
+  real watchdog_start_ns = 0.0;
+  real watchdog_limit_ns = 30000000.0;
+
   task automatic arm_watchdog(real limit_ns);
-    fork
-      begin
-        #(limit_ns);
-        fail($sformatf("watchdog, the run did not finish within %0.1f us", limit_ns / 1000.0));
-      end
-    join_none
+    watchdog_start_ns = $realtime;
+    watchdog_limit_ns = limit_ns;
   endtask
+
+  initial begin : watchdog
+    forever begin
+      #1000.0;
+      if ($realtime - watchdog_start_ns > watchdog_limit_ns) begin
+        fail($sformatf("watchdog, the run did not finish within %0.1f us", watchdog_limit_ns / 1000.0));
+      end
+    end
+  end
 
   // case data
   logic [11:0] beats [BEAT_LIMIT];
@@ -397,6 +406,7 @@ module truss_lse_tb;
   int ready_low_percent = 0;
   int burst_per_mille = 0;
   int burst_left = 0;
+  bit ready_hold = 1'b0;
   bit feed_toggle = 1'b0;
   logic [143:0] feed_past [2];
   int feed_edges = 0;
@@ -444,7 +454,9 @@ module truss_lse_tb;
     end
 
     #(core_period_ns / 8.0);
-    if (burst_left > 0) begin
+    if (ready_hold) begin
+      m_seg_tready = 1'b0;
+    end else if (burst_left > 0) begin
       burst_left--;
       m_seg_tready = 1'b0;
     end else if (burst_per_mille > 0 && $urandom_range(999) < burst_per_mille) begin
@@ -467,14 +479,23 @@ module truss_lse_tb;
   endtask
 
   // resets
+  localparam int READY_EDGES = 9;
+  localparam int READY_WAIT_EDGES = 2000;
+  int ready_edges = 0;
+
+  // The value sampled at an edge is the one the edge before left, so the ninth edge still sees a rise within 8
+  // cycles. A late rise is counted on, so that the failure gives the figure seen.
   task automatic check_ready_rises(string which);
-    bit seen;
-    seen = 1'b0;
-    for (int edge_count = 0; edge_count < 9 && !seen; edge_count++) begin
+    ready_edges = 0;
+    do begin
       @(posedge clk_pix);
-      seen = s_pix_tready === 1'b1;
+      ready_edges++;
+    end while (s_pix_tready !== 1'b1 && ready_edges < READY_WAIT_EDGES);
+    if (s_pix_tready !== 1'b1) begin
+      fail($sformatf("s_pix_tready not high within %0d clk_pix cycles after %s", READY_WAIT_EDGES, which));
+    end else if (ready_edges > READY_EDGES) begin
+      fail($sformatf("s_pix_tready high only at clk_pix edge %0d after %s, later than 8 cycles", ready_edges, which));
     end
-    if (!seen) fail($sformatf("s_pix_tready not high within 8 clk_pix cycles after %s", which));
   endtask
 
   task automatic power_up(real length_ns);
@@ -487,9 +508,10 @@ module truss_lse_tb;
     if (!mbist_en) check_ready_rises("the power-up reset");
   endtask
 
-  // Hold the reset for exactly the minimum length. With restart set the whole case is sent again from its
-  // first packet, once s_pix_tready is seen low, so that its first beat waits with s_pix_tvalid high at release.
-  task automatic pulse_reset(bit core, bit pix, bit restart);
+  // Hold the reset for exactly the minimum length. From resume_beat on, the source drops what it still holds and
+  // sends the case again once s_pix_tready is seen low, so that this beat waits with s_pix_tvalid high at release,
+  // and the frames from resume_frame on are expected. Without cuts_frame a pixel reset finds no open frame.
+  task automatic pulse_reset(bit core, bit pix, int resume_beat = -1, int resume_frame = 0, bit cuts_frame = 1'b1);
     string which;
     if (core && pix) which = "both resets";
     else if (core) which = "rst_core_n";
@@ -501,7 +523,7 @@ module truss_lse_tb;
     end
     if (pix) begin
       rst_pix_n = 1'b0;
-      if (!core) expect_pix_reset();
+      if (!core && cuts_frame) expect_pix_reset();
     end
     progress_ns = $realtime;
 
@@ -512,12 +534,12 @@ module truss_lse_tb;
         if (core && m_seg_tvalid !== 1'b0) fail("m_seg_tvalid still high after rst_core_n fell");
         #(RESET_NS - 0.1);
       end
-      if (restart) begin
+      if (resume_beat >= 0) begin
         do @(posedge clk_pix); while (s_pix_tready === 1'b1);
         replacement.delete();
-        for (int i = 0; i < beat_count; i++) replacement.push_back(beats[i][9:0]);
+        for (int i = resume_beat; i < beat_count; i++) replacement.push_back(beats[i][9:0]);
         replace_pending = 1'b1;
-        for (int frame = 0; frame < frame_first.size(); frame++) expect_frame(frame);
+        for (int frame = resume_frame; frame < frame_first.size(); frame++) expect_frame(frame);
       end
     join
 
@@ -530,7 +552,7 @@ module truss_lse_tb;
   task automatic reset_mid_frame(bit core, bit pix, longint at_beat);
     wait_accepted(at_beat);
     #2.3;
-    pulse_reset(core, pix, 1'b1);
+    pulse_reset(core, pix, 0);
   endtask
 
   // end of a run
@@ -539,10 +561,7 @@ module truss_lse_tb;
     wait_source_idle();
     #1000.0;
     if (expected.size() != 0) fail("words still expected at the end");
-    $display("clk_pix cycles with s_pix_tready low and both resets high: %0d", ready_low_cycles);
-    $display("FIGURE lanes %0d", LANES);
-    if (!failed) $display("BENCH PASS");
-    $finish;
+    $display("%s: clk_pix cycles with s_pix_tready low and both resets high: %0d", test_name, ready_low_cycles);
   endtask
 
   function automatic real stream_ns(int count, int idle);
@@ -677,7 +696,7 @@ module truss_lse_tb;
         send_beats(packet_first[0], partial);
         wait_accepted(target);
         #(last_accept_ns + offset * PIX_PERIOD_NS + 2.3 - $realtime);
-        pulse_reset(core, !core, 1'b0);
+        pulse_reset(core, !core);
         wait_expected(50000.0, $sformatf("the %s trailer after %s at offset %0d", trailer_name, reset_name, offset));
       end
       $display("reset_fifo: %s at 10 offsets recovered", reset_name);
@@ -685,6 +704,99 @@ module truss_lse_tb;
       wait_expected(2.0 * stream_ns(beat_count, 0) + 400000.0, "the frame after the resets");
       wait_source_idle();
     end
+    finish_run(100000.0);
+  endtask
+
+  // A packet cut in the middle by rst_core_n, then by rst_pix_n. The frame before it is exact, the rest of the cut
+  // packet and its one line are dropped, and the frame after it is exact.
+  task automatic run_reset_packet();
+    int cut;
+    longint target;
+    bit core;
+    string which;
+
+    load_case("packet");
+    if (frame_first.size() != 3) fail("case packet must hold three frames");
+    cut = packet_first[1] + 4;
+    arm_watchdog(6.0 * stream_ns(beat_count, 0) + 1000000.0);
+    power_up(POWER_UP_NS);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      core = pass == 0;
+      if (core) which = "rst_core_n";
+      else which = "rst_pix_n";
+      expect_frame(0);
+      send_beats(stream_start(0), stream_end[0]);
+      wait_source_idle();
+
+      // A core reset loses a frame in flight, so its trailer comes first. A pixel reset must leave the frame,
+      // whose last pixel the core has taken by now, to finish exactly.
+      if (core) wait_expected(2.0 * stream_ns(stream_end[0], 0) + 300000.0, "the frame before the cut packet");
+      else #1000.0;
+
+      target = beats_accepted + cut - stream_start(1);
+      send_beats(stream_start(1), cut);
+      wait_accepted(target);
+      #2.3;
+      pulse_reset(core, !core, cut, 2, 1'b0);
+      wait_expected(2.0 * stream_ns(beat_count - cut, 0) + 400000.0,
+                    $sformatf("the frame after the packet cut by %s", which));
+      wait_source_idle();
+      $display("reset_packet: packet cut after 4 beats by %s, the next frame matches", which);
+    end
+    finish_run(100000.0);
+  endtask
+
+  // Fill the pixel FIFO with m_seg_tready held low, give a minimum-length reset, and see s_pix_tready rise and the
+  // frames sent after it come out exactly.
+  task automatic wait_ready_stuck(int cycles, string what);
+    int low;
+    low = 0;
+    while (low < cycles) begin
+      @(posedge clk_pix);
+      #0.5;
+      if (s_pix_tready === 1'b0 && s_pix_tvalid) low++;
+      else low = 0;
+      if (source.size() == 0) fail($sformatf("%s: the whole case was taken, s_pix_tready never stayed low", what));
+    end
+  endtask
+
+  // The one-line frame fills the output and freezes its walk, and the pixels of the next frame then fill the
+  // FIFO. Each reset is given at three phases after a clk_pix edge.
+  task automatic run_reset_fifo_full();
+    bit core;
+    bit pix;
+    string which;
+    longint first;
+    int worst;
+
+    load_case("full");
+    if (frame_first.size() != 2) fail("case full must hold two frames");
+    arm_watchdog(18.0 * stream_ns(beat_count, 0) + 1500000.0);
+    power_up(POWER_UP_NS);
+
+    worst = 0;
+    for (int pass = 0; pass < 9; pass++) begin
+      core = pass % 3 != 1;
+      pix = pass % 3 != 0;
+      if (core && pix) which = "both resets";
+      else if (core) which = "rst_core_n";
+      else which = "rst_pix_n";
+      ready_hold = 1'b1;
+      first = beats_accepted;
+      send_case();
+      wait_ready_stuck(64, which);
+      #(1.8 + 3.0 * (pass / 3));
+      $display("reset_fifo_full: %s %0.1f ns after a clk_pix edge, s_pix_tready low for 64 cycles after %0d beats",
+               which, 2.3 + 3.0 * (pass / 3), beats_accepted - first);
+      pulse_reset(core, pix, 0);
+      $display("reset_fifo_full: s_pix_tready high at clk_pix edge %0d after the release", ready_edges);
+      if (ready_edges > worst) worst = ready_edges;
+      ready_hold = 1'b0;
+      wait_expected(2.0 * stream_ns(beat_count, 0) + 300000.0, $sformatf("the case sent again after %s", which));
+      wait_source_idle();
+    end
+    $display("reset_fifo_full: latest s_pix_tready rise at clk_pix edge %0d after a release", worst);
     finish_run(100000.0);
   endtask
 
@@ -722,14 +834,62 @@ module truss_lse_tb;
         fail($sformatf("after BIST mbist_done %b and mbist_fail %b", mbist_done, mbist_fail));
       end
     end
-    $display("FIGURE lanes %0d", LANES);
-    if (!failed) $display("BENCH PASS");
-    $finish;
   endtask
 
+  // Both resets on and the bench's settings back to their defaults, ahead of the next part's power-up reset. The
+  // resets fall away from a clock edge, so that the checks at the edge do not race them.
+  task automatic next_part();
+    #(PIX_PERIOD_NS / 4.0 + 0.1);
+    rst_core_n = 1'b0;
+    rst_pix_n = 1'b0;
+    core_reset_seen = 1'b1;
+    mbist_en = 1'b0;
+    source.delete();
+    replace_pending = 1'b0;
+    idle_percent = 0;
+    ready_low_percent = 0;
+    burst_per_mille = 0;
+    burst_left = 0;
+    ready_hold = 1'b0;
+    feed_toggle = 1'b0;
+    stall_check = 1'b1;
+    trailer_needs_idle_source = 1'b0;
+    first_accept_ns = -1.0;
+    beats_accepted = 0;
+    ready_low_cycles = 0;
+  endtask
+
+  task automatic run_part(string name);
+    case (name)
+      "dense": run_dense();
+      "virus": run_virus();
+      "backpressure": run_backpressure();
+      "configs": run_configs();
+      "heights": run_heights();
+      "headon": begin
+        run_single("headon");
+        finish_run(2.0 * stream_ns(beat_count, 0) + 400000.0);
+      end
+      "reset_core": run_reset_core();
+      "reset_pix": run_reset_pix();
+      "reset_both": run_reset_both();
+      "reset_fifo": run_reset_fifo();
+      "reset_packet": run_reset_packet();
+      "reset_fifo_full": run_reset_fifo_full();
+      "mbist": run_mbist();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  string part_names [$];
+
   initial begin
+    string name;
     void'($value$plusargs("cases=%s", case_dir));
-    if (!$value$plusargs("test=%s", test_name)) fail("no +test= given");
+    if (!$value$plusargs("test=%s", name)) fail("no +test= given");
+    test_name = name;
+    part_names.push_back(name);
+    if ($value$plusargs("then=%s", name)) part_names.push_back(name);
     if ($value$plusargs("period_ns=%f", core_period_ns) && core_period_ns <= 0.0) begin
       fail($sformatf("bad +period_ns=%f", core_period_ns));
     end
@@ -745,24 +905,15 @@ module truss_lse_tb;
 
     $display("run %s, clk_core %0.3f ns, clk_pix %0.3f ns, LANES %0d", test_name, core_period_ns, PIX_PERIOD_NS,
              LANES);
-    arm_watchdog(30000000.0);
-    case (test_name)
-      "dense": run_dense();
-      "virus": run_virus();
-      "backpressure": run_backpressure();
-      "configs": run_configs();
-      "heights": run_heights();
-      "headon": begin
-        run_single("headon");
-        finish_run(2.0 * stream_ns(beat_count, 0) + 400000.0);
-      end
-      "reset_core": run_reset_core();
-      "reset_pix": run_reset_pix();
-      "reset_both": run_reset_both();
-      "reset_fifo": run_reset_fifo();
-      "mbist": run_mbist();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (part_names[i]) begin
+      test_name = part_names[i];
+      if (i > 0) next_part();
+      run_part(test_name);
+      $display("%s: part done at %0.3f ns", test_name, $realtime);
+    end
+    $display("FIGURE lanes %0d", LANES);
+    if (!failed) $display("BENCH PASS");
+    $finish;
   end
 
 endmodule
