@@ -6,6 +6,8 @@ Usage: coverage_by_module.py RUN/coverage
 Instances of a module count as one. A line counts when a covered point spans
 it, and a branch is every arm of an if, case or ?:. Exclusions and constant
 functions are not applied here, so a file with either shows the raw count.
+It stops with an error on a folder without coverage data (tried on an empty
+folder) or on a data line that it cannot read.
 """
 import collections
 import pathlib
