@@ -94,7 +94,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.sha
 cts: $(FLOW_DIR)/4_cts.odb
 
 CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(SDC_FILES) flow/lib/cts.tcl flow/lib/reports.tcl \
-	$(DESIGN_DIR)/setup.tcl $(DESIGN_DIR)/cts.tcl tools/tools.mk
+	$(DESIGN_DIR)/setup.tcl $(DESIGN_DIR)/cts.tcl tools/tools.mk tools/hooks.tcl
 
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/3_place.odb FORCE
 	$(call stamp,$(CTS_INPUTS),$(THREADS))
@@ -107,7 +107,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sha
 route: $(FLOW_DIR)/5_route.odb
 
 ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(SDC_FILES) flow/lib/route.tcl flow/lib/reports.tcl \
-	$(DESIGN_DIR)/setup.tcl $(DESIGN_DIR)/route.tcl tools/tools.mk
+	$(DESIGN_DIR)/setup.tcl $(DESIGN_DIR)/route.tcl tools/tools.mk tools/hooks.tcl
 
 $(FLOW_DIR)/route.sha: $(FLOW_DIR)/4_cts.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(THREADS))
@@ -120,7 +120,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sha
 final: $(FLOW_DIR)/6_final.odb
 
 FINAL_INPUTS = $(FLOW_DIR)/5_route.odb $(SDC_FILES) flow/lib/final.tcl flow/lib/reports.tcl \
-	$(DESIGN_DIR)/setup.tcl $(DESIGN_DIR)/final.tcl tools/tools.mk
+	$(DESIGN_DIR)/setup.tcl $(DESIGN_DIR)/final.tcl tools/tools.mk tools/hooks.tcl
 
 $(FLOW_DIR)/final.sha: $(FLOW_DIR)/5_route.odb FORCE
 	$(call stamp,$(FINAL_INPUTS),$(THREADS))
@@ -170,7 +170,7 @@ picture-final: $(FLOW_DIR)/6_final.odb
 # routed ECO, and the proof of its netlist against the RTL.
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) check-floorplan early final check-flow check-logic equiv
+	$(MAKE) check-floorplan early final check-flow check-logic scan-flush reset-x equiv
 
 # Whole sign-off: every stage to GDS, the sign-off command, then the project's own checks.
 # Each check runs even when one before it fails, and make reports every failure at the end.

@@ -20,6 +20,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
 
 source flow/lib/reports.tcl
+source $::env(FLOW_HOOKS)
 source $::env(DESIGN_DIR)/cts.tcl
 
 write_db $out/4_cts.odb

@@ -32,8 +32,8 @@ puts "cts: trunk of [llength $trunk_cells] buffers, root net $root_net"
 # balanced against the rest, and the trunk stays as placed under dont_touch. Liberty's fanout
 # limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most.
 set_wire_rc -clock -layer Metal4
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.25
+build_clock_trees 0.25 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60
 set_propagated_clock [all_clocks]
 detailed_placement
 global_connect

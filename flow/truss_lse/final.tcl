@@ -1,19 +1,17 @@
 # Routed ECO of truss_lse
 
 # Timing repair on extracted wires
-# Each round resizes or buffers the failing cells, routes the touched nets again and extracts.
+# Extraction here is nominal, and sign-off's slow corner reads 12% more capacitance, which
+# cost the worst lane-to-bank address path 0.34 ns in the first sign-off run. Setup is
+# therefore repaired with 0.35 ns in hand.
 set rcx_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -rounds 3 -hold_margin 0.05 -extract_args [list -ext_model_file $rcx_rules]
+repair_routed $rcx_rules 0.35 0.05
 global_connect
 
 # Final checks
 check_placement
 set antenna_count [check_antennas -report_file $reports/6_antenna.rpt]
-detailed_route -check_only -output_drc $reports/6_final_drc.rpt
-set report [open $reports/6_final_drc.rpt]
-set drc_count [regexp -all -line {^violation type:} [read $report]]
-close $report
-set wiring_faults [check_wiring]
+lassign [count_route_faults $reports/6_final_drc.rpt] drc_count wiring_faults
 
 # Signal nets with pins on two or more cells or ports and no wire
 set unrouted 0

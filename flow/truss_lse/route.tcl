@@ -11,9 +11,12 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_congestion.rpt
 
 # Repair on global routes
+# The flow extracts with nominal capacitance, and sign-off's slow corner takes it 12% higher.
+# On the long lane-to-bank address wires that cost 0.34 ns in the first sign-off run, so
+# setup is repaired here with 0.3 ns in hand.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_connect
