@@ -129,6 +129,8 @@ def judge(sinks, corner, mode, expected_macro_pins, failures, figures, report):
         earliest = min(timed, key=lambda s: s["late"])
         skew = latest["late"] - earliest["late"]
         register_skew = max(s["late"] for s in registers) - min(s["late"] for s in registers)
+        leaves = [s["late"] for s in timed if s["kind"] != "gate"]
+        leaf_skew = max(leaves) - min(leaves)
         mean = sum(s["late"] for s in registers) / len(registers)
         spread = latest["late"] - min(s["early"] for s in timed)
         macros = [s for s in timed if s["kind"] == "macro"]
@@ -136,7 +138,8 @@ def judge(sinks, corner, mode, expected_macro_pins, failures, figures, report):
         counts = {kind: sum(1 for s in timed if s["kind"] == kind) for kind in ("register", "gate", "macro")}
         row = {"corner": corner, "mode": mode, "clock": clock, "sinks": len(timed), **counts,
                "insertion": latest["late"], "earliest": earliest["late"], "skew": skew,
-               "register_skew": register_skew, "mean": mean, "macro_offset": macro_offset, "ocv_spread": spread}
+               "register_skew": register_skew, "leaf_skew": leaf_skew, "mean": mean, "macro_offset": macro_offset,
+               "ocv_spread": spread}
         figures.append(row)
 
         if latest["late"] >= INSERTION_LIMIT_NS:
@@ -225,18 +228,19 @@ def main():
 
     # Figures
     header = (f"{'corner':16s} {'mode':6s} {'clock':9s} {'sinks':>6s} {'gates':>5s} {'macro':>5s} "
-              f"{'insert':>7s} {'first':>7s} {'skew':>6s} {'reg':>6s} {'macro-':>7s} {'ocv':>6s}")
-    print("clock arrivals in ns: insertion (latest sink), first sink, skew over all sinks, skew over registers,")
+              f"{'insert':>7s} {'first':>7s} {'skew':>6s} {'leaf':>6s} {'reg':>6s} {'macro-':>7s} {'ocv':>6s}")
+    print("clock arrivals in ns: insertion (latest sink), first sink, skew over all sinks, skew without the clock")
+    print("gates, skew over registers alone,")
     print("earliest SRAM pin against the register mean, and latest late against earliest early arrival")
     print(header)
     for row in figures:
         offset = "-" if row["macro_offset"] is None else f"{row['macro_offset']:+.3f}"
         print(f"{row['corner']:16s} {row['mode']:6s} {row['clock']:9s} {row['sinks']:6d} {row['gate']:5d} "
               f"{row['macro']:5d} {row['insertion']:7.3f} {row['earliest']:7.3f} {row['skew']:6.3f} "
-              f"{row['register_skew']:6.3f} {offset:>7s} {row['ocv_spread']:6.3f}")
+              f"{row['leaf_skew']:6.3f} {row['register_skew']:6.3f} {offset:>7s} {row['ocv_spread']:6.3f}")
     with open(os.path.join(args.out, "figures.tsv"), "w") as table:
         keys = ["corner", "mode", "clock", "sinks", "register", "gate", "macro", "insertion", "earliest", "skew",
-                "register_skew", "mean", "macro_offset", "ocv_spread"]
+                "register_skew", "leaf_skew", "mean", "macro_offset", "ocv_spread"]
         table.write("\t".join(keys) + "\n")
         for row in figures:
             table.write("\t".join(str(row[key]) if not isinstance(row[key], float) else f"{row[key]:.4f}"
