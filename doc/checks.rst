@@ -1,0 +1,227 @@
+Truss-LSE layout checks
+=======================
+
+Four targets of the Truss-LSE requirements are not measured by the sign-off command as the specification states them: clock skew and insertion delay over every clock sink, the area of the hold buffers, the utilization of the floorplan's regions, and static IR drop at 1.25 times the power-virus power, per rail and at the clock-tree cells. We measure them with four scripts of our own. Each reads the final layout and the output folder of the sign-off run that judged that same layout, prints its figures, and ends with one verdict line such as ``check_ir: PASS (0 misses)``. A script exits 1 on a miss and also on any input that it cannot read.
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 26 22 30 22
+
+   * - Target
+     - Limit
+     - Source
+     - Make target
+   * - Clock skew over every sink, at each corner and mode
+     - under 0.6 ns
+     - Truss-LSE requirements, Targets; design review R10
+     - ``check-clock-tree``
+   * - Clock insertion delay
+     - under 3.0 ns
+     - Truss-LSE requirements, Targets; design review R12
+     - ``check-clock-tree``
+   * - SRAM clock leaf against the register mean
+     - at most 0.15 ns early
+     - Truss-LSE architecture, Memories; design review R10
+     - ``check-clock-tree``
+   * - Hold buffers
+     - under 2% of the standard-cell area
+     - Truss-LSE requirements, Targets; design review R10
+     - ``check-hold-buffers``
+   * - Outline, shape and starting utilization
+     - 7 mm2 at most, 3:2 within 1%, 62% at the start
+     - Truss-LSE requirements, Size and Floorplan and supply
+     - ``check-utilization``
+   * - Static IR per rail at 1.25 times the virus power
+     - 2% of the supply
+     - Truss-LSE requirements, Targets; design review R13
+     - ``check-ir``
+   * - VDD drop plus VSS rise at every clock-tree cell, at 1.25 times the virus power
+     - 1.5% of the supply
+     - Truss-LSE requirements, Targets; design review R13
+     - ``check-ir``
+
+``make checks`` runs all four, and ``make ir-maps`` draws the drop maps. The inputs are make variables:
+
+.. list-table:: Variables
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``LAYOUT_DEF``
+     - ``build/flow/6_final.def``
+     - the layout to judge
+   * - ``SIGNOFF_OUT``
+     - ``build/signoff/full``
+     - the folder of the whole sign-off run on that layout
+   * - ``SYNTH_NETLIST``
+     - ``build/synth/truss_lse.v``
+     - the synthesized netlist, for the starting utilization
+   * - ``CLOCK_CORNERS``
+     - ``slow_1p08V_125C fast_1p32V_m40C``
+     - corners of the clock check
+   * - ``CLOCK_WIRES``
+     - ``spef``
+     - ``estimate`` times an unrouted layout on wires estimated from placement
+   * - ``CHECK_DIR``, ``IR_MAP_DIR``
+     - ``build/checks``, ``build/checks/ir_maps``
+     - where the sessions, lists and pictures go
+
+Every script compares the SHA-256 of ``LAYOUT_DEF`` with the inputs listed in the sign-off run's ``report.json``, and fails if the run judged another layout. The parasitics, power and IR files of a run therefore always belong to the layout that is judged.
+
+Clock tree
+----------
+
+``scripts/check_clock_tree.py`` starts one OpenROAD session for each corner and mode (``func``, ``shift`` and ``mbist``), two at a time. Each session runs ``scripts/clock_tree.tcl``, which reads the DEF, the corner's standard-cell and SRAM Liberty, the mode's SDC and the sign-off run's ``parasitics/CORNER.spef``, with clocks propagated. The kit has no -40 C view of the SRAMs, so the fast corner takes their ``fast_1p32V_m55C`` view.
+
+The sinks are found by walking each clock from its port through buffers, inverters and clock gates. Register clock pins, clock-gate ``CLK`` pins and every SRAM clock pin (``A_CLK``, ``A_BIST_CLK``, and ``B_CLK`` and ``B_BIST_CLK`` on the two-port macro) are sinks. A clock that reaches any other pin, a register clock pin that the walk misses, an SRAM clock pin of the LEF that gets no clock, and a sink without an arrival are each a miss. The arrival of a sink is the latest arrival of its rising edge from the clock's edge at the port, with the SDC's 5% derates. The insertion delay is the latest arrival over the sinks of a clock, and the skew is the latest minus the earliest. Each SRAM pin is also compared with the mean arrival over the clock's registers. Every sink's arrival is written to ``CHECK_DIR/clock/CORNER.MODE.tsv``, the five latest and five earliest sinks of each case to ``worst_sinks.txt``, and the figures to ``figures.tsv``.
+
+Note that a clock-gate ``CLK`` pin lies upstream of the registers behind the gate, so it arrives early by the depth of the gated branch. The skew without the gates and the skew over the registers alone are printed as well, for information.
+
+Hold buffers
+------------
+
+The repair step names every buffer that it inserts for hold ``hold<N>``, at the clock-tree stage, after global routing and in the routed ECO. This was read in the flow scripts and confirmed against the logs: the placement's repair reported 33 hold buffers and the clock-tree stage 656 more, and the DEFs of those stages hold exactly 33 and 689 cells of that name. The routed ECO's 4 took the count from 2,400 to 2,404. ``scripts/check_hold_buffers.py`` sums the LEF area of the cells of that name, and adds every delay cell (``sg13g2_dlygate*``) of another name, since only hold repair has a use for one. Some port buffers (``input<N>``) are delay cells in the final layout, and they are counted too. The sum is compared with the area of all standard cells, fill and decap cells left out. Our cell area must agree with the ``cell_area_um2`` of sign-off's placement check within 0.5%. A layout without standard cells is a miss.
+
+Utilization
+-----------
+
+``scripts/check_utilization.py`` finds the regions of the Truss-LSE architecture's floorplan from the macros: the north strip of line buffers, the front-end band between the line buffers and the bank groups, the west and east bank groups with their pin and bus channels, the centre between the groups, and the south band under them. For each it gives the standard-cell density (cells by their centre, over the row area in the region) and the share of cells and SRAMs over the whole region.
+
+Only three figures are limits: the die area of at most 7 mm2, the die's 3:2 shape with the long side east-west, and the starting utilization of 62%. The starting utilization is the synthesized netlist's cells, with every flop counted as its scan twin, plus the SRAMs, over the core as the floorplan draws it (the die less its 10 um margin), within 0.5 points. The final core utilization and the region densities are figures only. The architecture's south band of 765 um and its density of about 53% at the start are estimates, and the design review's failing case had 88% there after the tree and repair. Sign-off's core is the box of the rows, without the supply bands along the north and south edges, so our final utilization over that box must agree with sign-off's ``utilisation_pct`` within 0.5 points.
+
+IR drop
+-------
+
+Sign-off's ``ir`` check computes the static drop of each supply net at the power of the virus run (mode ``func``, typical corner, 1.2 V), fed at the five block pins of each rail on TopMetal1, and leaves three files for each net in ``SIGNOFF_OUT/ir``:
+
+.. list-table:: Sign-off's IR files
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``NET.voltage.csv``
+     - ``Instance,Terminal,Layer,X location,Y location,Voltage``: one row for each supply pin of each instance, fill cells included, in um and V
+   * - ``NET.current.csv``
+     - one row for each grid segment: both end nodes as layer, x and y, and the current in A
+   * - ``NET.log``
+     - the analysis report, with the supply (0 V for VSS), the worst-case drop and the total power
+
+``scripts/check_ir.py`` reads the power rail and the ground rail from the DEF's special nets, takes the worst VDD drop below the supply and the worst VSS rise above 0 V from the voltage files, and multiplies them by 1.25, since static drop scales with current. Each must stay under 2% of the supply (24 mV). The worst drop from the pins must agree with the log's within 0.05 mV. The clock-tree cells are found by walking the clocks from their ports, and from every net that the DEF marks ``USE CLOCK``, through buffers, inverters, delay cells and clock gates. For each one the VDD drop and the VSS rise at its own supply pins are added and scaled, and must stay under 1.5% (18 mV). A clock-tree cell without a supply pin in the files is a miss.
+
+``scripts/ir_map.py`` draws ``NET.png`` for each rail from the same files: the worst drop in every 8 um square at 1.25 times the power, on a colour scale from 0 to the 24 mV limit that is the same in every picture, so that maps from before and after a repair compare. Grey is where no pin lies (the SRAMs, the supply bands). The worst point is circled, and the worst rail and clock-tree figures are written above the map.
+
+Failing on a bad input
+----------------------
+
+Each script was run once on a bad input, with these results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Script
+     - Input
+     - Result
+   * - clock tree
+     - sign-off folder without ``parasitics/*.spef`` (the placed layout)
+     - ``no parasitics for slow_1p08V_125C``, exit 1
+   * - clock tree
+     - DEF cut off at 15 MB, wires estimated
+     - ``timing session failed with exit 1``, exit 1
+   * - hold buffers
+     - the same cut DEF
+     - ``has no complete COMPONENTS section or ends early``, exit 1
+   * - hold buffers
+     - DEF with an empty COMPONENTS section
+     - ``the layout holds no standard cells``, exit 1
+   * - utilization
+     - sign-off folder without ``report.json``
+     - ``cannot read an input``, exit 1
+   * - utilization
+     - the clock-tree stage's DEF against the placed layout's sign-off run
+     - ``judged another layout``, exit 1
+   * - IR and IR map
+     - ``VDD.voltage.csv`` cut off in the middle of a line
+     - ``line 146116: 5 fields, not 6``, exit 1
+   * - IR
+     - the placed layout's sign-off run, whose power check found no routed net
+     - ``cannot read an input: KeyError('power_mw')``, exit 1
+
+Last run
+--------
+
+The checks at commit ``bcee332`` were run on the final layout ``build/flow/6_final.def`` of the run recorded as the first clock tree and route (flow of commits d49ee46 to a5a322f, SHA-256 ``4123fce2...``), with the whole sign-off run on that same DEF in ``build/signoff/full_r1``. The sign-off run computed 72.5 mW of virus power, so the IR figures are for 90.7 mW.
+
+.. list-table:: Clock tree, clk_core (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew, all sinks
+     - Skew without gates
+     - Skew, registers
+     - Earliest SRAM against the mean
+     - Verdict
+   * - slow_1p08V_125C
+     - 2.453
+     - 1.598
+     - 0.397
+     - 0.303
+     - -0.202
+     - skew and 16 SRAM pins miss
+   * - fast_1p32V_m40C
+     - 1.088
+     - 0.704
+     - 0.210
+     - 0.185
+     - -0.101
+     - skew misses
+
+The three modes give the same figures to the picosecond, since no case analysis touches the clock network. ``clk_pix`` (214 sinks, 33 of them clock gates) has 0.801 ns of insertion and 0.416 ns of skew at the slow corner, 0.339 and 0.178 ns at the fast one, and passes. At the slow corner the earliest ``clk_core`` sink is the BIST capture gate (``u_mbist.u_capture_gate.u_cell/CLK``, 0.855 ns), and the latest are BIST registers (``u_mbist.bank_data[457]``, 2.453 ns at x = 2,082, y = 873 um). The other gates arrive from 1.30 ns. Eight of the 23 SRAMs (three line buffers, four banks and the anchor queue) have clock pins 0.177 to 0.202 ns before the register mean of 2.258 ns, 16 pins in all. The check ends with ``check_clock_tree: FAIL (57 misses over 6 corner and mode cases)``. For comparison, sign-off's clocks check gives a mean register latency of 2.15 ns and a register skew of 0.289 ns at the slow corner, from the midway between early and late arrival.
+
+.. list-table:: Hold buffers, utilization and IR
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Limit
+   * - Hold cells
+     - 2,427 (2,404 named by repair, 23 other delay cells), 23,841 um2, 1.374% of 1,735,236 um2
+     - under 2%
+   * - Die
+     - 2,826.7 x 1,893.8 um, 5.353 mm2, aspect 1.493
+     - 7 mm2, 3:2
+   * - Starting utilization
+     - 61.9% (107,417 synthesized cells)
+     - 62%
+   * - Core utilization
+     - 66.8% over the rows' core (sign-off 66.8%), 64.6% over the drawn core
+     - figure only
+   * - South band
+     - 620 um high, 51.4% density
+     - estimates 765 um and 53%
+   * - Other regions
+     - front-end band 51.0%, centre 51.7%, bank groups 56.1% and 57.4% (their channels), north strip 51.2%
+     - figures only
+   * - VDD drop at 1.25 times the power
+     - 10.37 mV (0.864%) at (12, 1,126) um, the west end of the bus channel
+     - 24 mV (2%)
+   * - VSS rise at 1.25 times the power
+     - 7.79 mV (0.650%) at (1,489, 1,138) um, in the centre
+     - 24 mV (2%)
+   * - VDD drop plus VSS rise at a clock-tree cell
+     - 13.20 mV (1.100%) at ``clkbuf_leaf_1220_clk_core_trunk033101``, (964, 1,157) um, over 3,910 cells
+     - 18 mV (1.5%)
+
+The hold-buffer, utilization and IR checks pass, and the clock check fails.
+
+Earlier layouts
+~~~~~~~~~~~~~~~
+
+The scripts were first run on the placed layout of the flow at ecbd4a6. There the clock tree is not built, so with estimated wires the check gave 64.5 ns of insertion and failed as it should, the hold check found the 33 hold buffers of the placement's repair (0.016%), and utilization was 65.6% with a south band at 50.1%. Sign-off's power check finds no routed net in a placed layout, so no IR files exist for it. On the clock-tree stage's layout, with estimated wires, insertion was 3.070 ns at the slow corner, and hold cells took 0.456%.
+
+Not checked
+-----------
+
+The clock check does not judge clock gates' enable timing, which sign-off's slack check covers, and it compares late arrivals only, so on-chip variation between early and late paths shows only in the printed spread. The IR check finds clock-tree cells by their structure from the clock ports, so a clock buffer left hanging off the tree would not be counted. The hold check relies on the repair's naming, and a hold buffer of a plain buffer master under another name would be missed. The IR limits are the block's own share: the chip's TopMetal2 grid above the taps adds to them, as the Truss-LSE integration notes say.
