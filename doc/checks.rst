@@ -74,9 +74,9 @@ Clock tree
 
 ``scripts/check_clock_tree.py`` starts one OpenROAD session for each corner and mode (``func``, ``shift`` and ``mbist``), two at a time. Each session runs ``scripts/clock_tree.tcl``, which reads the DEF, the corner's standard-cell and SRAM Liberty, the mode's SDC and the sign-off run's ``parasitics/CORNER.spef``, with clocks propagated. The kit has no -40 C view of the SRAMs, so the fast corner takes their ``fast_1p32V_m55C`` view.
 
-The sinks are found by walking each clock from its port through buffers, inverters and clock gates. Register clock pins, clock-gate ``CLK`` pins and every SRAM clock pin (``A_CLK``, ``A_BIST_CLK``, and ``B_CLK`` and ``B_BIST_CLK`` on the two-port macro) are sinks. A clock that reaches any other pin, a register clock pin that the walk misses, an SRAM clock pin of the LEF that gets no clock, and a sink without an arrival are each a miss. The arrival of a sink is the latest arrival of its rising edge from the clock's edge at the port, with the SDC's 5% derates. The insertion delay is the latest arrival over the sinks of a clock, and the skew is the latest minus the earliest. Each SRAM pin is also compared with the mean arrival over the clock's registers. Every sink's arrival is written to ``CHECK_DIR/clock/CORNER.MODE.tsv``, the five latest and five earliest sinks of each case to ``worst_sinks.txt``, and the figures to ``figures.tsv``.
+The sinks are found by walking each clock from its port through buffers, inverters and clock gates. Register clock pins, clock-gate ``CLK`` pins and every SRAM clock pin (``A_CLK``, ``A_BIST_CLK``, and ``B_CLK`` and ``B_BIST_CLK`` on the two-port macro) are sinks. A clock that reaches any other pin, a register clock pin that the walk misses, an SRAM clock pin of the LEF that gets no clock, and a sink without an arrival are each a miss. The arrival of a sink is the latest arrival of its rising edge from the clock's edge at the port, with the SDC's 5% derates. The insertion delay is the latest arrival over the sinks of a clock. The skew that is judged is the latest minus the earliest over the leaves, the register and SRAM clock pins. Each SRAM pin is also compared with the mean arrival over the clock's registers. Every sink's arrival is written to ``CHECK_DIR/clock/CORNER.MODE.tsv``, the five latest and five earliest sinks of each case to ``worst_sinks.txt``, and the figures to ``figures.tsv``.
 
-Note that a clock-gate ``CLK`` pin lies upstream of the registers behind the gate, so it arrives early by the depth of the gated branch. The skew without the gates and the skew over the registers alone are printed as well, for information.
+Note that a clock-gate ``CLK`` pin lies upstream of the registers behind the gate, so it arrives early by the depth of the gated branch. It is a node inside the tree rather than a leaf, so it is not judged against the skew limit. The skew over all sinks, gates included, and the skew over the registers alone are printed as well, for information.
 
 Hold buffers
 ------------

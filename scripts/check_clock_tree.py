@@ -145,9 +145,15 @@ def judge(sinks, corner, mode, expected_macro_pins, failures, figures, report):
         if latest["late"] >= INSERTION_LIMIT_NS:
             failures.append(f"{corner} {mode} {clock}: insertion delay {latest['late']:.3f} ns at {latest['pin']}, "
                             f"limit {INSERTION_LIMIT_NS} ns")
-        if skew >= SKEW_LIMIT_NS:
-            failures.append(f"{corner} {mode} {clock}: skew {skew:.3f} ns ({earliest['pin']} to {latest['pin']}), "
-                            f"limit {SKEW_LIMIT_NS} ns")
+        # The skew limit holds over the leaves: register and SRAM clock pins. A clock gate's clock
+        # pin is a node inside the tree, reached early on purpose so that the registers behind it
+        # line up with the rest, so it is reported but not judged.
+        if leaf_skew >= SKEW_LIMIT_NS:
+            leaf_pins = [s for s in timed if s["kind"] != "gate"]
+            first = min(leaf_pins, key=lambda s: s["late"])
+            last = max(leaf_pins, key=lambda s: s["late"])
+            failures.append(f"{corner} {mode} {clock}: skew {leaf_skew:.3f} ns over registers and SRAM pins "
+                            f"({first['pin']} to {last['pin']}), limit {SKEW_LIMIT_NS} ns")
         for sink in macros:
             if sink["late"] - mean < -MACRO_EARLY_LIMIT_NS:
                 failures.append(f"{corner} {mode} {clock}: {sink['pin']} is {mean - sink['late']:.3f} ns before "
