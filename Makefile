@@ -38,7 +38,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: all ci signoff synth trial floorplan place cts route final gds check-flow picture-final early check-floorplan check-logic picture clean FORCE
+.PHONY: all ci ci-sources ci-flow signoff synth trial floorplan place cts route final gds check-flow picture-final early check-floorplan check-logic picture clean FORCE
 all: place
 
 # Synthesis
@@ -166,19 +166,26 @@ picture-final: $(FLOW_DIR)/6_final.odb
 	openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1
 	magick $(FLOW_DIR)/final_full.png -resize 800x runs/final.png
 
-# Checks on every landing: the sources and testbench, then the flow at full size through the
-# routed ECO, and the proof of its netlist against the RTL.
+# Checks on every landing: the sources, testbench, mutants and coverage, side by side with the
+# flow at full size through the routed ECO, its checks and the proof of its netlist against the RTL.
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) check-floorplan early final check-flow check-logic scan-flush reset-x equiv
+	$(MAKE) -j2 ci-sources ci-flow
 
-# Whole sign-off: every stage to GDS, the sign-off command, then the project's own checks.
-# Each check runs even when one before it fails, and make reports every failure at the end.
+ci-sources:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
+
+ci-flow:
+	$(MAKE) -j1 check-floorplan early final check-flow check-logic scan-flush reset-x equiv
+
+# Whole sign-off: every stage to GDS, the sign-off command with its record, then the project's
+# own checks and the hand-off views. Every check runs even when one before it fails, and the
+# target fails if any did.
 SIGNOFF_OUT = $(BUILD)/signoff/full
 signoff: $(FLOW_DIR)/6_final.gds
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)
-	$(MAKE) -k scan-flush reset-x check-clock-tree check-hold-buffers check-utilization check-ir \
-		SIGNOFF_OUT=$(SIGNOFF_OUT)
+	status=0; \
+	signoff run signoff/$(TOP).toml --record --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k scan-flush reset-x checks ir-maps views SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
