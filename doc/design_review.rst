@@ -49,22 +49,22 @@ Review of the plan
      - high
      - (a) ``s_pix_tready`` stayed high for two or three edges after ``rst_core_n`` fell. (b) ``rst_pix_n`` cleared the write pointer from Gray 00110 to 00000, two bits at once under the read synchronizer. (c) A reset on the bus stages broke the two-cycle latency.
      - The FIFO's stop handshake (S1 below). No reset on the bus stages. Beats dropped after a reset up to the next complete packet.
-     - reset_core, reset_pix, reset_both, reset_fifo
+     - reset_core (+then=reset_pix), reset_both, reset_fifo, reset_fifo_full
    * - R8
      - medium
      - The kit's Liberty times ``A_DOUT`` from ``A_CLK`` only. With ``A_BIST_CLK`` on a separate gated branch, BIST reads go untimed.
      - ``A_CLK`` and ``A_BIST_CLK`` on one net in every SRAM wrapper.
-     - sign-off timing report, ``mbist`` at both corners, and mbist on the final netlist
+     - sign-off slack check in mode ``mbist`` at both corners (``A_DOUT`` paths timed), and the mbist run on the final netlist in sign-off's gate-level check, both passing in the whole sign-off run of runs/first-signoff.rst
    * - R9
      - medium
      - Bank groups at mid-height left a south strip of 1.57 mm2 for 1.19 mm2 of fitter and output cells, 76% at the start and about 88% after the tree and repair.
      - Bank groups moved up under the front-end band, with the bus pins at their channel. The south band becomes 765 um at about 50%.
-     - first placement (density map and utilization)
+     - first placement, and the utilization check (``make check-utilization``) on the final layout: south band 51.4% (runs/first-signoff.rst)
    * - R10
      - medium
      - A 0.3 ns early macro leaf and 0.35 ns of register spread exceed the 0.6 ns skew. The read-path margin left out the scan flop's 0.34 ns setup, and SRAM input hold at the slow corner is 0.85 to 0.97 ns, not 0.76 to 0.82.
      - Macro leaves at most 0.15 ns early, counted inside the 0.6 ns. One sg13g2_dlygate4sd3_1 on each of 538 short SRAM inputs (0.46% of cell area).
-     - skew and insertion script, hold-buffer area script, sign-off timing report (``func``, slow)
+     - clock-tree check (``make check-clock-tree``, SRAM pins against the register mean), hold-buffer check (``make check-hold-buffers``), sign-off slack at ``func``, slow (runs/first-signoff.rst)
    * - R11
      - medium
      - The sizing rule compared a first-synthesis count with a figure that included scan, tree and repair. It picked seven lanes (about 117,000 final cells), and a raw count with synthesis buffers would pick three.
@@ -74,17 +74,17 @@ Review of the plan
      - medium
      - The clock path to the south corners is about 3.4 mm (up to the centre root and back). At the tree builder's spacing that alone is about 2.4 ns, so insertion reaches 3.0 to 3.3 ns.
      - A hand-built trunk of large buffers, about one a millimetre, from the south pin to the root.
-     - skew and insertion script, every corner
+     - clock-tree check (``make check-clock-tree``), insertion at both corners and all three modes (runs/first-signoff.rst)
    * - R13
      - medium
      - Five edge taps and TopMetal1 at 10% gave 1.3 to 1.5% per rail in the south corners, so a clock buffer there sees about 3% against 1.5%.
      - TopMetal1 bars along both edges tie every strap to the taps (about 0.6% per rail in the estimate). The clock-buffer figure is VDD drop plus VSS rise.
-     - IR script at 1.25 times power and at clock buffers, virus IR maps before and after repair
+     - IR check (``make check-ir``) at 1.25 times the virus power and at every clock-tree cell, and the virus IR maps (runs/first-signoff.rst); no repair was needed
 
 Review of the specification
 ---------------------------
 
-A second review worked cases through the specification and the fixed plan. Its six cases are fixed in the specification and built, and each is covered by the testbench runs named, which pass on the RTL. Case S3 has no run that resets inside a packet yet. The configs case sends short, cut and zero-height packets, which take the same discard path.
+A second review worked cases through the specification and the fixed plan. Its six cases are fixed in the specification and built, and each is covered by the testbench runs named, which pass on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +112,8 @@ A second review worked cases through the specification and the fixed plan. Its s
      - high
      - A reset inside a configuration packet left its last beats, ending in ``s_pix_tlast``, to load as a short new packet.
      - Exactly eight beats, applied only when the eighth carries ``s_pix_tlast``, else discarded. After a reset, beats are dropped up to the next complete packet.
-     - fixed and built, directed run missing
-     - configs (short, cut and zero-height packets), reset_core, reset_fifo; a run that resets inside a packet is still to be added
+     - fixed, built and tested
+     - reset_packet (a packet cut after 4 beats by each reset), configs (short, cut and zero-height packets), reset_fifo
    * - S4
      - high
      - The anchor left the pick lists when its mark was written in cycle ``m``. A lane whose read was granted in ``m - 1`` saw it unused and took it at its pick in ``m + 2``.
@@ -165,7 +165,7 @@ The specification departs from the reviewed plan in the points below. The change
    * - C4
      - A configuration packet has exactly eight beats.
      - S3
-     - configs, reset_fifo, reset_core
+     - configs, reset_packet, reset_fifo
      - reviewed, see V rows
    * - C5
      - A zero trailer with the cut-short bit follows every core reset.
