@@ -282,6 +282,11 @@ proc stitch_scan_chains {} {
         [$out_buffer findITerm A] connect $data
         [$out_buffer findITerm X] connect $out_net
         place_near_port $out_buffer $scan_out
+
+        # Setup repair took the port buffer off one chain's input in a later run, and sign-off
+        # wants a buffer at every switching port, so both port buffers stay as placed.
+        $in_buffer setDoNotTouch 1
+        $out_buffer setDoNotTouch 1
         puts "scan: chain $chain has [llength $order] flops"
     }
 }
