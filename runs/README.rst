@@ -18,3 +18,11 @@ Runs
      - The testbench failed on the netlist that the mutant check reads, because of five writes at computed places. They now use fixed places, and the mutant check passes.
    * - ``lanes-choice.rst``
      - ``LANES`` stays at 6, whose logic cell count comes nearest 105,000.
+   * - ``first-route.rst``
+     - The clock tree is built from the ports with the hand-built trunk kept, and the north and south pins are spread, so that the block routes with no router DRC violation.
+   * - ``first-signoff.rst``
+     - The first whole sign-off runs. Repairs keep margin for sign-off's slow capacitance, the scan port buffers are kept, and a later clock for the SRAMs was tried and dropped. Holds the IR maps of the virus run (``ir-virus-vdd.png``, ``ir-virus-vss.png``).
+   * - ``rtl-freeze.rst``
+     - The RTL is frozen at 872d566.
+
+``signoff.csv`` holds the figures that the whole sign-off run writes with ``--record`` (run 3 of first-signoff.rst), and ``final.png`` is the routed layout of that run.

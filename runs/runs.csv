@@ -14,3 +14,8 @@ cts-clk-nets,946016d,clock tree (trial),0.070,0.000,0.100,not run,not run,173615
 cts-from-ports,946016d,clock tree,0.270,0.000,0.100,not run,not run,,first-route.rst
 route-pins-packed,946016d,detailed route (trial),,,,0 (7689 tracks over the adjusted capacity),12,,first-route.rst
 route-final,946016d,routed ECO,0.049,0.000,0.056,0 (7675 tracks over the adjusted capacity),0,1735236,first-route.rst
+route-margins,872d566 (flow d0bc30d),routed ECO,0.297,0.000,0.051,0 (over adjusted capacity only),0,1746150,first-signoff.rst
+signoff-run1,872d566 (flow a5a322f),whole sign-off,-0.310,-2.750,0.028,,0,1735236,first-signoff.rst
+signoff-run2,872d566 (flow d0bc30d),whole sign-off,0.090,0.000,0.027,,0,1746150,first-signoff.rst
+cts-sram-buffers,872d566,routed ECO (trial; -0.094 with slow capacitance),0.182,0.000,0.061,,0,1750845,first-signoff.rst
+signoff-run3,872d566 (flow db354e1),whole sign-off,-0.055,-0.086,0.037,,0,1747331,first-signoff.rst
