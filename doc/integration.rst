@@ -93,15 +93,15 @@ The block's port delays are counted from the mean clock arrival at the block's o
      - Typical (1.20 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk_core``
-     - to be filled from the first routed run
-     - to be filled from the first routed run
-     - to be filled from the first routed run
+     - 1.917 ns
+     - not written yet
+     - 0.858 ns
    * - ``clk_pix``
-     - to be filled from the first routed run
-     - to be filled from the first routed run
-     - to be filled from the first routed run
+     - 0.617 ns
+     - not written yet
+     - 0.272 ns
 
-The figures are taken from the routed block's timing view of each corner, written from the same database as the Liberty models, and they agree with the mean clock arrival that sign-off reports for the port registers. They will change with every routed run until the layout is frozen, so the chip's tree should be built against the views that are handed over with the final GDS.
+The figures are taken from the routed block's timing view of each corner, written from the same database as the Liberty models (``make views`` on the layout of sign-off run 3, runs/first-signoff.rst). They use nominal wire capacitance at both corners, where sign-off takes 12% more at the slow corner and 12% less at the fast one, so they are estimates. They will change with every routed run until the layout is frozen, so the chip's tree should be built against the views that are handed over with the final GDS.
 
 Clocks and resets
 -----------------
@@ -161,33 +161,33 @@ Hand-off views
      - File
    * - GDS
      - merged layout with the SRAM macros
-     - to be filled as ``make views`` produces it
+     - ``build/flow/6_final.gds`` (``make gds``)
    * - LEF abstract
      - outline, pins, routing obstructions up to TopMetal1, supply pins on TopMetal1
-     - to be filled as ``make views`` produces it
+     - ``build/views/truss_lse.lef``
    * - Liberty timing model
      - one per corner (slow, typical, fast), written each in a session of its own, with arcs counted from the clock pins so that the block's clock latency is inside them
-     - to be filled as ``make views`` produces them
+     - ``truss_lse_slow_1p08V_125C.lib`` and ``truss_lse_fast_1p32V_m40C.lib`` in ``build/views``, functional mode only, no typical model yet
    * - Netlist
      - routed gate-level netlist with scan and the SRAM instances
-     - to be filled as ``make views`` produces it
+     - ``truss_lse.v``, and ``truss_lse_power.v`` with the supply pins
    * - SPEF
      - extracted parasitics, max RC for the slow corner, min RC for the fast one, and typical
-     - to be filled as ``make views`` produces them
+     - ``truss_lse_slow_1p08V_125C.spef`` and ``truss_lse_fast_1p32V_m40C.spef``, both nominal so far
    * - SDC
      - constraints for each mode (``func``, ``shift``, ``mbist``)
-     - to be filled as ``make views`` produces them
+     - ``truss_lse.sdc`` (functional mode as the flow used it); the three mode files are in constraints/
    * - Pin order
      - every pin with its edge, layer and offset
-     - to be filled as ``make views`` produces it
+     - ``truss_lse_pins.csv``
    * - IR reports
      - static drop maps at 1.25 times virus power, before and after repair
-     - to be filled from the IR runs
+     - runs/ir-virus-vdd.png and runs/ir-virus-vss.png (no repair was needed)
 
 Open items for the chip
 -----------------------
 
-* The clock latency to the port registers for each clock and corner, from the first routed run (table above).
+* The typical-corner clock latency and timing model, and latencies on sign-off's corner capacitance (table above).
 * The split of the chip's IR budget between the chip level and the block, given the block's 2% per rail and 1.5% at clock buffers.
 * The pin coordinates and the final outline, from the first floorplan.
 * The scan chain lengths, from the first stitched netlist.
