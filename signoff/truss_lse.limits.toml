@@ -78,10 +78,11 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
-# outline
+# outline at RTL freeze: 2,826.72 x 1,893.78 um, 3:2, 62% starting utilization,
+# within the specification's 7 mm2
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 5353200
 
 # walk throughput on the dense-texture frame, at least LANES/8 edge pixels a cycle
 [[goal]]
