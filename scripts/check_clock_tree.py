@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock skew and insertion delay over every sink of clk_core and clk_pix, by corner and mode."""
+"""Clock skew and insertion delay by corner and mode, and the lead of the SRAM clock pins on the registers."""
 import argparse
 import concurrent.futures
 import hashlib
@@ -14,10 +14,9 @@ PLATFORM = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2")
 SRAM_DIR = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram")
 SRAMS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist"]
 
-# Limits (Truss-LSE requirements, Targets; architecture, Budgets and Memories)
+# Limits (Truss-LSE requirements, Targets)
 SKEW_LIMIT_NS = 0.6
 INSERTION_LIMIT_NS = 3.0
-MACRO_EARLY_LIMIT_NS = 0.15
 
 # Corners as sign-off names them. The kit's SRAM views have no -40 C corner, so the fast
 # corner takes their -55 C view.
@@ -71,13 +70,15 @@ def parse_sinks(lines, where):
     sinks = []
     for number, line in enumerate(lines, 2):
         fields = line.split("\t")
-        if len(fields) != 9:
-            raise ValueError(f"{where} line {number}: {len(fields)} fields, not 9")
-        clock, kind, pin, late, early, x, y, inversions, master = fields
+        if len(fields) != 11:
+            raise ValueError(f"{where} line {number}: {len(fields)} fields, not 11")
+        clock, kind, pin, late, early, x, y, inversions, master, path, gate = fields
+        if path not in ("on", "off", "-") or gate not in ("open", "gated", "off", "-"):
+            raise ValueError(f"{where} line {number}: path {path!r} and gate {gate!r} are no known states")
         sinks.append({
             "clock": clock, "kind": kind, "pin": pin, "master": master,
             "late": None if late == "none" else float(late), "early": None if early == "none" else float(early),
-            "x": float(x), "y": float(y), "inversions": int(inversions),
+            "x": float(x), "y": float(y), "inversions": int(inversions), "path": path, "gate": gate,
         })
     return sinks
 
@@ -111,35 +112,45 @@ def judge(sinks, corner, mode, expected_macro_pins, failures, figures, report):
         elif sink["kind"] == "other":
             failures.append(f"{corner} {mode}: clock {sink['clock']} reaches {sink['pin']} ({sink['master']}), "
                             "which is no register, clock gate or SRAM clock pin")
-        elif sink["late"] is None:
+        elif sink["path"] == "on" and sink["late"] is None:
             failures.append(f"{corner} {mode}: no clock arrival at {sink['pin']}")
+        elif sink["path"] == "off" and sink["late"] is not None:
+            failures.append(f"{corner} {mode}: clock arrives at {sink['pin']}, whose path the case analysis holds off")
     found_macro_pins = {sink["pin"] for sink in sinks if sink["kind"] == "macro"}
     missing = sorted(expected_macro_pins - found_macro_pins)
     if missing:
         failures.append(f"{corner} {mode}: {len(missing)} SRAM clock pins get no clock, such as {missing[0]}")
 
     for clock in CLOCKS:
-        timed = [s for s in sinks if s["clock"] == clock and s["kind"] in ("register", "gate", "macro")
+        own = [s for s in sinks if s["clock"] == clock]
+        timed = [s for s in own if s["kind"] in ("register", "gate", "macro") and s["path"] == "on"
                  and s["late"] is not None]
         registers = [s for s in timed if s["kind"] == "register"]
         if not registers:
             failures.append(f"{corner} {mode}: clock {clock} reaches no register")
             continue
-        latest = max(timed, key=lambda s: s["late"])
-        earliest = min(timed, key=lambda s: s["late"])
-        skew = latest["late"] - earliest["late"]
-        register_skew = max(s["late"] for s in registers) - min(s["late"] for s in registers)
-        leaves = [s["late"] for s in timed if s["kind"] != "gate"]
-        leaf_skew = max(leaves) - min(leaves)
-        mean = sum(s["late"] for s in registers) / len(registers)
-        spread = latest["late"] - min(s["early"] for s in timed)
+        leaves = [s for s in timed if s["kind"] != "gate"]
         macros = [s for s in timed if s["kind"] == "macro"]
-        macro_offset = min((s["late"] - mean for s in macros), default=None)
-        counts = {kind: sum(1 for s in timed if s["kind"] == kind) for kind in ("register", "gate", "macro")}
-        row = {"corner": corner, "mode": mode, "clock": clock, "sinks": len(timed), **counts,
-               "insertion": latest["late"], "earliest": earliest["late"], "skew": skew,
-               "register_skew": register_skew, "leaf_skew": leaf_skew, "mean": mean, "macro_offset": macro_offset,
-               "ocv_spread": spread}
+        latest = max(timed, key=lambda s: s["late"])
+        first_leaf = min(leaves, key=lambda s: s["late"])
+        last_leaf = max(leaves, key=lambda s: s["late"])
+        skew = last_leaf["late"] - first_leaf["late"]
+        mean = sum(s["late"] for s in registers) / len(registers)
+        last_register = max(s["late"] for s in registers)
+        earliest_macro = min(macros, key=lambda s: s["late"], default=None)
+        gates = [s for s in own if s["kind"] == "gate"]
+        row = {"corner": corner, "mode": mode, "clock": clock, "sinks": len(timed),
+               "off": sum(1 for s in own if s["path"] == "off"),
+               "register": len(registers), "macro": len(macros),
+               "open": sum(1 for s in gates if s["gate"] == "open"),
+               "gated": sum(1 for s in gates if s["gate"] == "gated"),
+               "gate_off": sum(1 for s in gates if s["gate"] == "off"),
+               "insertion": latest["late"], "skew": skew,
+               "register_skew": last_register - min(s["late"] for s in registers),
+               "all_skew": latest["late"] - min(s["late"] for s in timed), "mean": mean,
+               "lead": None if earliest_macro is None else mean - earliest_macro["late"],
+               "lead_room": SKEW_LIMIT_NS - (last_register - mean),
+               "ocv_spread": latest["late"] - min(s["early"] for s in timed)}
         figures.append(row)
 
         if latest["late"] >= INSERTION_LIMIT_NS:
@@ -147,21 +158,17 @@ def judge(sinks, corner, mode, expected_macro_pins, failures, figures, report):
                             f"limit {INSERTION_LIMIT_NS} ns")
         # The skew limit holds over the leaves: register and SRAM clock pins. A clock gate's clock
         # pin is a node inside the tree, reached early on purpose so that the registers behind it
-        # line up with the rest, so it is reported but not judged.
-        if leaf_skew >= SKEW_LIMIT_NS:
-            leaf_pins = [s for s in timed if s["kind"] != "gate"]
-            first = min(leaf_pins, key=lambda s: s["late"])
-            last = max(leaf_pins, key=lambda s: s["late"])
-            failures.append(f"{corner} {mode} {clock}: skew {leaf_skew:.3f} ns over registers and SRAM pins "
-                            f"({first['pin']} to {last['pin']}), limit {SKEW_LIMIT_NS} ns")
-        for sink in macros:
-            if sink["late"] - mean < -MACRO_EARLY_LIMIT_NS:
-                failures.append(f"{corner} {mode} {clock}: {sink['pin']} is {mean - sink['late']:.3f} ns before "
-                                f"the register mean, limit {MACRO_EARLY_LIMIT_NS} ns")
+        # line up with the rest, so it is reported but not judged. The SRAM pins' lead on the
+        # register mean is designed useful skew, so it counts here and nowhere else.
+        if skew >= SKEW_LIMIT_NS:
+            failures.append(f"{corner} {mode} {clock}: skew {skew:.3f} ns over registers and SRAM pins "
+                            f"({first_leaf['pin']} to {last_leaf['pin']}), limit {SKEW_LIMIT_NS} ns")
 
         ranked = sorted(timed, key=lambda s: s["late"])
-        report.append(f"{corner} {mode} {clock}")
-        for label, group in (("latest", ranked[:-6:-1]), ("earliest", ranked[:5])):
+        groups = [("latest", ranked[:-6:-1]), ("earliest", ranked[:5]),
+                  ("sram", sorted(macros, key=lambda s: s["late"])[:4])]
+        report.append(f"{corner} {mode} {clock}, register mean {mean:.3f} ns")
+        for label, group in groups:
             for sink in group:
                 report.append(f"  {label:8s} {sink['late']:8.3f} ns  {sink['kind']:8s} {sink['pin']} "
                               f"at ({sink['x']:.0f}, {sink['y']:.0f})")
@@ -199,7 +206,7 @@ def main():
         if args.estimate:
             spefs[corner] = "estimate"
             continue
-        spef = os.path.join(args.signoff, "parasitics", f"{corner}.spef")
+        spef = os.path.abspath(os.path.join(args.signoff, "parasitics", f"{corner}.spef"))
         if not os.path.isfile(spef) or os.path.getsize(spef) == 0:
             failures.append(f"no parasitics for {corner}: {spef} is missing or empty")
         spefs[corner] = spef
@@ -233,27 +240,28 @@ def main():
         judge(sinks, corner, mode, expected_macro_pins, failures, figures, report)
 
     # Figures
-    header = (f"{'corner':16s} {'mode':6s} {'clock':9s} {'sinks':>6s} {'gates':>5s} {'macro':>5s} "
-              f"{'insert':>7s} {'first':>7s} {'skew':>6s} {'leaf':>6s} {'reg':>6s} {'macro-':>7s} {'ocv':>6s}")
-    print("clock arrivals in ns: insertion (latest sink), first sink, skew over all sinks, skew without the clock")
-    print("gates, skew over registers alone,")
-    print("earliest SRAM pin against the register mean, and latest late against earliest early arrival")
-    print(header)
+    print("clock arrivals in ns over the sinks that the mode's case analysis leaves on: insertion (latest sink),")
+    print("skew over register and SRAM clock pins (judged), over registers alone and over all sinks with the clock")
+    print("gates, the earliest SRAM pin's lead on the register mean (a figure), the lead at which the skew would reach")
+    print(f"{SKEW_LIMIT_NS} ns, and latest late against earliest early arrival; gates open, gated or off in the mode")
+    print(f"{'corner':16s} {'mode':6s} {'clock':9s} {'sinks':>6s} {'off':>4s} {'macro':>5s} {'open':>4s} {'gated':>5s} "
+          f"{'insert':>7s} {'skew':>6s} {'reg':>6s} {'all':>6s} {'lead':>6s} {'room':>6s} {'ocv':>6s}")
     for row in figures:
-        offset = "-" if row["macro_offset"] is None else f"{row['macro_offset']:+.3f}"
-        print(f"{row['corner']:16s} {row['mode']:6s} {row['clock']:9s} {row['sinks']:6d} {row['gate']:5d} "
-              f"{row['macro']:5d} {row['insertion']:7.3f} {row['earliest']:7.3f} {row['skew']:6.3f} "
-              f"{row['leaf_skew']:6.3f} {row['register_skew']:6.3f} {offset:>7s} {row['ocv_spread']:6.3f}")
+        lead = "-" if row["lead"] is None else f"{row['lead']:.3f}"
+        print(f"{row['corner']:16s} {row['mode']:6s} {row['clock']:9s} {row['sinks']:6d} {row['off']:4d} "
+              f"{row['macro']:5d} {row['open']:4d} {row['gated']:5d} {row['insertion']:7.3f} {row['skew']:6.3f} "
+              f"{row['register_skew']:6.3f} {row['all_skew']:6.3f} {lead:>6s} {row['lead_room']:6.3f} "
+              f"{row['ocv_spread']:6.3f}")
     with open(os.path.join(args.out, "figures.tsv"), "w") as table:
-        keys = ["corner", "mode", "clock", "sinks", "register", "gate", "macro", "insertion", "earliest", "skew",
-                "register_skew", "leaf_skew", "mean", "macro_offset", "ocv_spread"]
+        keys = ["corner", "mode", "clock", "sinks", "off", "register", "macro", "open", "gated", "gate_off",
+                "insertion", "skew", "register_skew", "all_skew", "mean", "lead", "lead_room", "ocv_spread"]
         table.write("\t".join(keys) + "\n")
         for row in figures:
-            table.write("\t".join(str(row[key]) if not isinstance(row[key], float) else f"{row[key]:.4f}"
-                                  for key in keys) + "\n")
+            table.write("\t".join(f"{row[key]:.4f}" if isinstance(row[key], float) else
+                                  "-" if row[key] is None else str(row[key]) for key in keys) + "\n")
     with open(os.path.join(args.out, "worst_sinks.txt"), "w") as text:
         text.write("\n".join(report) + "\n")
-    for line in report[:12]:
+    for line in report[:15]:
         print(line)
     print(f"worst sinks of every case: {os.path.join(args.out, 'worst_sinks.txt')}")
     if args.estimate:

@@ -82,13 +82,32 @@ proc arrival {pin clock_name} {
     list [dict get $found max] [dict get $found min]
 }
 
+# State of a cell's output under the mode's case analysis
+proc held {inst} {
+    set term [output_term $inst]
+    if {$term eq "NULL"} {
+        return 0
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$term getMTerm] getName]"]
+    expr {$pin ne "NULL" && [sta::pin_sim_logic_value $pin] in {0 1}}
+}
+
+proc pin_value {inst name} {
+    set pin [sta::find_pin "[$inst getName]/$name"]
+    if {$pin eq "NULL"} {
+        return X
+    }
+    sta::pin_sim_logic_value $pin
+}
+
 # Sinks by tracing the clock nets
 # The walk goes through buffers, inverters and clock gates. A gate's clock pin is a sink and
 # its gated output is walked on. Any other load is reported as other, so the check can fail
-# on a clock that reaches logic it does not expect.
+# on a clock that reaches logic it does not expect. A cell whose output the mode's case
+# analysis holds constant passes no clock, so every sink behind it is marked off.
 set reached {}
 set output [open $out_file w]
-puts $output "clock\tkind\tpin\tlate_ns\tearly_ns\tx_um\ty_um\tinversions\tmaster"
+puts $output "clock\tkind\tpin\tlate_ns\tearly_ns\tx_um\ty_um\tinversions\tmaster\tpath\tgate"
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     set nets {}
@@ -97,13 +116,14 @@ foreach clock [all_clocks] {
         if {$port eq "NULL" || [$port getNet] eq "NULL"} {
             error "clock_tree: clock $clock_name has no port net in the layout"
         }
-        lappend nets [list [$port getNet] 0]
+        lappend nets [list [$port getNet] 0 on]
     }
     set seen {}
     set sinks 0
+    set off 0
     while {[llength $nets]} {
         set nets [lassign $nets entry]
-        lassign $entry net inversions
+        lassign $entry net inversions path
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
         foreach term [$net getITerms] {
@@ -112,15 +132,24 @@ foreach clock [all_clocks] {
             set master [[$inst getMaster] getName]
             set pin_name "[$inst getName]/[[$term getMTerm] getName]"
             set kind ""
+            set gate -
             if {[[$inst getMaster] isBlock]} {
                 set kind macro
             } elseif {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
                 set kind gate
-                lappend nets [list [[$inst findITerm GCLK] getNet] $inversions]
+                if {$path eq "off" || [held $inst]} {
+                    set gate off
+                } elseif {"1" in [list [pin_value $inst GATE] [pin_value $inst SCE]]} {
+                    set gate open
+                } else {
+                    set gate gated
+                }
+                lappend nets [list [[$inst findITerm GCLK] getNet] $inversions [expr {$gate eq "off" ? "off" : $path}]]
             } elseif {[is_buffer $master]} {
                 set driven [output_term $inst]
                 if {$driven ne "NULL"} {
-                    lappend nets [list [$driven getNet] [expr {$inversions + [string match *inv* $master]}]]
+                    set next_path [expr {[held $inst] ? "off" : $path}]
+                    lappend nets [list [$driven getNet] [expr {$inversions + [string match *inv* $master]}] $next_path]
                 }
                 continue
             } elseif {[[$term getMTerm] getName] eq "CLK"} {
@@ -142,18 +171,22 @@ foreach clock [all_clocks] {
             }
             dict set reached $pin_name 1
             puts $output [join [list $clock_name $kind $pin_name {*}$times \
-                [format %.2f [expr {$x / double($dbu)}]] [format %.2f [expr {$y / double($dbu)}]] $inversions $master] \t]
+                [format %.2f [expr {$x / double($dbu)}]] [format %.2f [expr {$y / double($dbu)}]] $inversions $master \
+                $path $gate] \t]
             incr sinks
+            if {$path eq "off"} {
+                incr off
+            }
         }
     }
-    puts "clock_tree: $clock_name $corner $mode: $sinks sinks over [dict size $seen] nets"
+    puts "clock_tree: $clock_name $corner $mode: $sinks sinks over [dict size $seen] nets, $off held off by case analysis"
 }
 
 # Register clock pins that the walk missed
 foreach pin [all_registers -clock_pins] {
     set pin_name [get_full_name $pin]
     if {![dict exists $reached $pin_name]} {
-        puts $output [join [list - unreached $pin_name none none 0 0 0 -] \t]
+        puts $output [join [list - unreached $pin_name none none 0 0 0 - - -] \t]
     }
 }
 puts $output "# end"
