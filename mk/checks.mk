@@ -14,13 +14,39 @@ IR_MAP_DIR ?= $(CHECK_DIR)/ir_maps
 CLOCK_WIRES ?= spef
 CLOCK_FLAGS = $(if $(filter estimate,$(CLOCK_WIRES)),--estimate)
 
-.PHONY: checks check-clock-tree check-hold-buffers check-utilization check-ir ir-maps
+.PHONY: checks check-clock-tree check-clock-tree-fault check-hold-buffers check-utilization check-ir ir-maps
 
 checks: check-clock-tree check-hold-buffers check-utilization check-ir
 
 check-clock-tree:
 	python3 scripts/check_clock_tree.py --def $(LAYOUT_DEF) --signoff $(SIGNOFF_OUT) --out $(CHECK_DIR)/clock \
 		--corners $(CLOCK_CORNERS) --jobs $(CHECK_JOBS) $(CLOCK_FLAGS)
+
+# The clock check on two faulty copies of the sign-off run: one without parasitics, and one whose
+# slow-corner SPEF is cut off halfway, timed in the functional mode alone
+CLOCK_FAULT_DIR = $(CHECK_DIR)/clock_fault
+CLOCK_CHECK = python3 scripts/check_clock_tree.py --def $(LAYOUT_DEF) --jobs 1
+CLOCK_SLOW_SPEF = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+check-clock-tree-fault:
+	@test -f $(CLOCK_SLOW_SPEF) || { echo "clock fault: no $(CLOCK_SLOW_SPEF)"; exit 1; }
+	@rm -rf $(CLOCK_FAULT_DIR) && mkdir -p $(CLOCK_FAULT_DIR)/no_spef $(CLOCK_FAULT_DIR)/cut_spef/parasitics
+	cp $(SIGNOFF_OUT)/report.json $(CLOCK_FAULT_DIR)/no_spef/
+	cp $(SIGNOFF_OUT)/report.json $(CLOCK_FAULT_DIR)/cut_spef/
+	head -c $$(( $$(stat -c %s $(CLOCK_SLOW_SPEF)) / 2 )) $(CLOCK_SLOW_SPEF) \
+		> $(CLOCK_FAULT_DIR)/cut_spef/parasitics/slow_1p08V_125C.spef
+	@$(CLOCK_CHECK) --signoff $(CLOCK_FAULT_DIR)/no_spef --out $(CLOCK_FAULT_DIR)/no_spef/clock \
+		> $(CLOCK_FAULT_DIR)/no_spef.log; echo "exit status $$?" >> $(CLOCK_FAULT_DIR)/no_spef.log
+	@grep -q '^FAIL no parasitics for ' $(CLOCK_FAULT_DIR)/no_spef.log && grep -q '^exit status 1$$' $(CLOCK_FAULT_DIR)/no_spef.log || \
+		{ echo "the run without parasitics was not caught (see $(CLOCK_FAULT_DIR)/no_spef.log)"; exit 1; }
+	@grep -E '^(FAIL|check_clock_tree)' $(CLOCK_FAULT_DIR)/no_spef.log; echo "missing parasitics caught"
+	@$(CLOCK_CHECK) --signoff $(CLOCK_FAULT_DIR)/cut_spef --out $(CLOCK_FAULT_DIR)/cut_spef/clock \
+		--corners slow_1p08V_125C --modes func > $(CLOCK_FAULT_DIR)/cut_spef.log; \
+		echo "exit status $$?" >> $(CLOCK_FAULT_DIR)/cut_spef.log
+	@grep -q '^FAIL slow_1p08V_125C func: timing session failed' $(CLOCK_FAULT_DIR)/cut_spef.log && \
+		grep -q '^exit status 1$$' $(CLOCK_FAULT_DIR)/cut_spef.log || \
+		{ echo "the cut SPEF was not caught (see $(CLOCK_FAULT_DIR)/cut_spef.log)"; exit 1; }
+	@grep -E '^(FAIL|check_clock_tree)' $(CLOCK_FAULT_DIR)/cut_spef.log; \
+		grep -m1 'syntax error' $(CLOCK_FAULT_DIR)/cut_spef/clock/slow_1p08V_125C.func.log; echo "cut SPEF caught"
 
 check-hold-buffers:
 	python3 scripts/check_hold_buffers.py --def $(LAYOUT_DEF) --signoff $(SIGNOFF_OUT)
