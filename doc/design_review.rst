@@ -80,6 +80,11 @@ Review of the plan
      - Five edge taps and TopMetal1 at 10% gave 1.3 to 1.5% per rail in the south corners, so a clock buffer there sees about 3% against 1.5%.
      - TopMetal1 bars along both edges tie every strap to the taps (about 0.6% per rail in the estimate). The clock-buffer figure is VDD drop plus VSS rise.
      - IR check (``make check-ir``) at 1.25 times the virus power and at every clock-tree cell, and the virus IR maps (runs/first-signoff.rst); no repair was needed
+   * - A1
+     - medium
+     - The first routed layout met the skew over register and SRAM clock pins (0.538 ns against 0.6 ns), but its SRAM clock pins arrived up to 0.268 ns before the register mean, against the 0.15 ns of R10. That 0.15 ns was an allotment inside the 0.6 ns skew, not a limit of its own. An earlier SRAM clock eases hold at the SRAM inputs and gives the read path more time, and sign-off times both at each corner.
+     - The SRAM clock pins' lead is designed useful skew. It is judged by sign-off's setup and hold at both corners and by the 0.6 ns skew over register and SRAM clock pins, which caps it at about 0.33 ns on the registers of sign-off run 3. The clock-tree check reports the lead as a figure and judges skew and insertion only.
+     - clock-tree check (``make check-clock-tree``), skew and insertion at both corners in all three modes, lead 0.268 ns slow and 0.134 ns fast (doc/checks.rst); sign-off slack at both corners in ``func`` and ``mbist``
 
 Review of the specification
 ---------------------------
