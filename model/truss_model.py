@@ -353,6 +353,7 @@ class HalfWalk:
         self.all_busy_cycles = 0
         self.busy_lane_cycles = 0
         self.steps_granted = 0
+        self.bank_accesses = 0
         self.listed_reads = []
 
     # Entry access
@@ -549,15 +550,25 @@ class HalfWalk:
         if not self.scan_pending or self.scan_pending[0][0] != cycle:
             return
         _, position, mag, used, direction, neighbours = self.scan_pending.popleft()
-        north, south, west, east = neighbours
-        threshold = self.config.anchor_threshold
-        cross = (west, east) if direction else (north, south)
-        if mag and not used and all(mag - value >= threshold for value in cross):
+        if not used and self.anchor_test(mag, direction, neighbours):
             self.queue.append((position, direction, cycle))
             self.anchors_pushed += 1
             self.log(cycle, f"PUSH {position[0]},{position[1]} dir {direction}")
             if self.record:
                 self.events["push"].append((cycle, position))
+
+    def anchor_test(self, mag, direction, neighbours):
+        north, south, west, east = neighbours
+        cross = (west, east) if direction else (north, south)
+        return mag and all(mag - value >= self.config.anchor_threshold for value in cross)
+
+    def fresh_anchors(self):
+        """Grid positions that pass the anchor test before any walk marks a pixel."""
+        count = 0
+        for x, r in self.grid:
+            neighbours = tuple(self.mag_at((x + dx, r + dr)) for dx, dr in SCAN_NEIGHBOURS)
+            count += bool(self.anchor_test(self.mag[r][x], self.dir[r][x], neighbours))
+        return count
 
     def take_anchor(self, cycle):
         if not self.queue or self.queue[0][2] + DATA_LATENCY > cycle:
@@ -630,6 +641,7 @@ class HalfWalk:
         self.scan_pending.append((cycle + DATA_LATENCY, position, self.mag[r][x], self.used[r][x], self.dir[r][x], neighbours))
         self.scan_grants.append(cycle)
         self.scan_last_grant = cycle
+        self.bank_accesses += 1 + len(SCAN_NEIGHBOURS)
         self.scan_index += 1
         self.scan_present_from = cycle + 1
 
@@ -640,6 +652,7 @@ class HalfWalk:
         lane.pick_cycle = cycle + DATA_LATENCY
         lane.read_used = {position: self.used_at(position) for position in request.reads}
         self.steps_granted += 1
+        self.bank_accesses += len(request.banks)
         if request.mark is not None:
             x, r = request.mark
             self.used[r][x] = 1
@@ -763,15 +776,19 @@ def main():
         print(f"trace written to {trace.name}")
 
     print(f"lanes {lanes}")
-    print("frame height words walked cycles rate grid anchors dropped all_busy")
+    print("frame height words walked cycles rate grid anchors dropped all_busy fresh_share anchor_share lane_busy bank_busy")
     for index, result in enumerate(results):
         rate = result.walked / result.cycles
         grid = sum(len(half.grid) for half in result.halves)
         pushed = sum(half.anchors_pushed for half in result.halves)
         dropped = sum(half.anchors_dropped for half in result.halves)
         all_busy = sum(half.all_busy_cycles for half in result.halves) / result.cycles
+        lane_busy = sum(half.busy_lane_cycles for half in result.halves) / (lanes * result.cycles)
+        bank_busy = sum(half.bank_accesses for half in result.halves) / (BANKS * result.cycles)
+        fresh = sum(half.fresh_anchors() for half in result.halves)
         print(f"{index} {result.config.frame_height} {len(result.words)} {result.walked} {result.cycles} "
-              f"{rate:.3f} {grid} {pushed} {dropped} {all_busy:.3f}")
+              f"{rate:.3f} {grid} {pushed} {dropped} {all_busy:.3f} {fresh / grid:.3f} {pushed / grid:.3f} "
+              f"{lane_busy:.3f} {bank_busy:.3f}")
 
     if args.words:
         expected = read_hex(args.words)
