@@ -80,7 +80,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha
 # Placement and scan chains
 place: $(FLOW_DIR)/3_place.odb
 
-PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(SDC_FILES) flow/lib/place.tcl flow/lib/reports.tcl \
+PLACE_INPUTS = flow/lib/corner_rc.tcl $(FLOW_DIR)/2_floorplan.odb $(SDC_FILES) flow/lib/place.tcl flow/lib/reports.tcl \
 	$(DESIGN_DIR)/setup.tcl $(DESIGN_DIR)/scan.tcl $(DESIGN_DIR)/place.tcl tools/tools.mk
 
 $(FLOW_DIR)/place.sha: $(FLOW_DIR)/2_floorplan.odb FORCE
@@ -93,7 +93,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.sha
 # Clock trees, port budgets against them, setup and hold repair
 cts: $(FLOW_DIR)/4_cts.odb
 
-CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(SDC_FILES) flow/lib/cts.tcl flow/lib/reports.tcl \
+CTS_INPUTS = $(DESIGN_DIR)/bank_inputs.tcl flow/lib/corner_rc.tcl $(FLOW_DIR)/3_place.odb $(SDC_FILES) flow/lib/cts.tcl flow/lib/reports.tcl \
 	$(DESIGN_DIR)/setup.tcl $(DESIGN_DIR)/cts.tcl tools/tools.mk tools/hooks.tcl
 
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/3_place.odb FORCE
@@ -106,7 +106,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sha
 # Global and detailed routing
 route: $(FLOW_DIR)/5_route.odb
 
-ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(SDC_FILES) flow/lib/route.tcl flow/lib/reports.tcl \
+ROUTE_INPUTS = $(DESIGN_DIR)/bank_inputs.tcl flow/lib/corner_rc.tcl flow/lib/extract.tcl $(FLOW_DIR)/4_cts.odb $(SDC_FILES) flow/lib/route.tcl flow/lib/reports.tcl \
 	$(DESIGN_DIR)/setup.tcl $(DESIGN_DIR)/route.tcl tools/tools.mk tools/hooks.tcl
 
 $(FLOW_DIR)/route.sha: $(FLOW_DIR)/4_cts.odb FORCE
@@ -119,7 +119,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sha
 # Timing ECO on the routed database and the final views
 final: $(FLOW_DIR)/6_final.odb
 
-FINAL_INPUTS = $(FLOW_DIR)/5_route.odb $(SDC_FILES) flow/lib/final.tcl flow/lib/reports.tcl \
+FINAL_INPUTS = $(DESIGN_DIR)/bank_inputs.tcl flow/lib/corner_rc.tcl flow/lib/extract.tcl $(FLOW_DIR)/5_route.odb $(SDC_FILES) flow/lib/final.tcl flow/lib/reports.tcl \
 	$(DESIGN_DIR)/setup.tcl $(DESIGN_DIR)/final.tcl tools/tools.mk tools/hooks.tcl
 
 $(FLOW_DIR)/final.sha: $(FLOW_DIR)/5_route.odb FORCE

@@ -16,7 +16,8 @@ foreach lib $fast_libs {
 }
 read_db $out/3_place.odb
 read_sdc $design_sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/lib/corner_rc.tcl
+set_corner_layer_rc $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
 
 source flow/lib/reports.tcl

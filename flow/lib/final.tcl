@@ -17,7 +17,8 @@ read_db $out/5_route.odb
 set ::clock_tree_built 1
 read_sdc $design_sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/lib/corner_rc.tcl
+set_corner_layer_rc $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
 
 source flow/lib/reports.tcl

@@ -6,12 +6,15 @@ set reports $out/reports
 file mkdir $reports
 set_thread_count $::env(THREADS)
 
+# Setup is repaired here at the slow corner alone
+define_corners slow
 foreach lib $slow_libs {
-    read_liberty $lib
+    read_liberty -corner slow $lib
 }
 read_db $out/2_floorplan.odb
 read_sdc $design_sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/lib/corner_rc.tcl
+set_corner_layer_rc $::env(PLATFORM_DIR)/setRC.tcl slow
 set_dont_use $dont_use_cells
 
 source flow/lib/reports.tcl

@@ -47,13 +47,17 @@ set ::clock_tree_built 1
 read_sdc $design_sdc
 set_propagated_clock [all_clocks]
 
+# Store branches of the bank inputs
+source $::env(DESIGN_DIR)/bank_inputs.tcl
+insert_store_delays
+
 # Setup and hold repair
 # Hold into the SRAMs is repaired with 0.1 ns in hand, since their hold figures at the slow
 # corner leave little for routing.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_hold_off_bank_inputs -hold_margin 0.1
 detailed_placement
 global_connect
 check_placement

@@ -1,12 +1,33 @@
 # Routed ECO of truss_lse
 
 # Timing repair on extracted wires
-# Extraction here is nominal, and sign-off's slow corner reads 12% more capacitance, which
-# cost the worst lane-to-bank address path 0.34 ns in the first sign-off run. Setup is
-# therefore repaired with 0.35 ns in hand.
+# Each round reads the corners' parasitics as sign-off extracts them, repairs setup at the
+# slow corner and hold at the fast one, and routes what changed. The flow's routed timing
+# agrees with sign-off's within a few picoseconds, so only that much is kept in hand.
+source $::env(DESIGN_DIR)/bank_inputs.tcl
 set rcx_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed $rcx_rules 0.35 0.05
-global_connect
+set eco_setup_margin 0.02
+set eco_hold_margin 0.01
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+read_corner_parasitics $rcx_rules $out/parasitics
+for {set round 1} {$round <= 3} {incr round} {
+    set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+    set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
+    puts [format "final: round %d from setup %.3f ns, hold %.3f ns" $round $setup_slack $hold_slack]
+    if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} break
+
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_hold_off_bank_inputs -hold_margin $eco_hold_margin
+    remove_fillers
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 0
+    filler_placement $fillers
+    global_connect
+    read_corner_parasitics $rcx_rules $out/parasitics
+}
 
 # Final checks
 check_placement
@@ -24,7 +45,6 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -11,13 +11,13 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_congestion.rpt
 
 # Repair on global routes
-# The flow extracts with nominal capacitance, and sign-off's slow corner takes it 12% higher.
-# On the long lane-to-bank address wires that cost 0.34 ns in the first sign-off run, so
-# setup is repaired here with 0.3 ns in hand.
+# Estimates carry each corner's capacitance. Setup keeps 0.3 ns in hand, since extracted
+# wires on the long crossbar paths read up to 0.2 ns worse than their global routes.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0.3
-repair_timing -hold -hold_margin 0.1
+source $::env(DESIGN_DIR)/bank_inputs.tcl
+repair_hold_off_bank_inputs -hold_margin 0.05
 detailed_placement
 global_connect
 check_placement
@@ -43,8 +43,8 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -output_drc $reports/5_route_drc.rpt -verbose 1
 check_antennas -report_file $reports/5_antenna.rpt
 
-# Routed timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Routed timing on extracted wires, per corner as sign-off extracts them
+read_corner_parasitics $::env(PLATFORM_DIR)/rcx_patterns.rules $out/parasitics_route
 report_worst_slack -max
 report_tns
 report_worst_slack -min
