@@ -85,6 +85,11 @@ Review of the plan
      - The first routed layout met the skew over register and SRAM clock pins (0.538 ns against 0.6 ns), but its SRAM clock pins arrived up to 0.268 ns before the register mean, against the 0.15 ns of R10. That 0.15 ns was an allotment inside the 0.6 ns skew, not a limit of its own. An earlier SRAM clock eases hold at the SRAM inputs and gives the read path more time, and sign-off times both at each corner.
      - The SRAM clock pins' lead is designed useful skew. It is judged by sign-off's setup and hold at both corners and by the 0.6 ns skew over register and SRAM clock pins, which caps it at about 0.33 ns on the registers of sign-off run 3. The clock-tree check reports the lead as a figure and judges skew and insertion only.
      - clock-tree check (``make check-clock-tree``), skew and insertion at both corners in all three modes, lead 0.268 ns slow and 0.134 ns fast (doc/checks.rst); sign-off slack at both corners in ``func`` and ``mbist``
+   * - A2
+     - high
+     - Each bank's A_ADDR, A_DIN and A_BM pin is a 2:1 mux of the crossbar's request and the band writer's store register. Hold repair could pad the mux output for the short store branch, and the crossbar's long branch then carried the same padding. On the first layouts of the closure runs, hold buffers sat on 70 bank address and mask pins of run 3 and on the worst failing pin of the first corner-parasitic layout (two ``buf_1`` cells, 0.28 ns).
+     - Every store register (``store_addr``, ``store_slot``, ``store_data``, 320 in all) drives its bank through one ``dlygate4sd3_1`` placed beside it, and hold repair is kept off the nets between the bank muxes and the pins in every stage. The flow also times every stage with each sign-off corner's parasitics, which is what left the 0.055 ns miss of run 3 unseen.
+     - min and max paths to the bank pins at both corners in runs/closure-setup.rst: no delay cell between any mux and its A_ADDR or A_BM pin, worst bank-input setup +0.149 ns and hold +0.083 ns (from a store register) on layout r5; sign-off slack
 
 Review of the specification
 ---------------------------

@@ -19,3 +19,6 @@ signoff-run1,872d566 (flow a5a322f),whole sign-off,-0.310,-2.750,0.028,,0,173523
 signoff-run2,872d566 (flow d0bc30d),whole sign-off,0.090,0.000,0.027,,0,1746150,first-signoff.rst
 cts-sram-buffers,872d566,routed ECO (trial; -0.094 with slow capacitance),0.182,0.000,0.061,,0,1750845,first-signoff.rst
 signoff-run3,872d566 (flow db354e1),whole sign-off,-0.055,-0.086,0.037,,0,1747331,first-signoff.rst
+route-corner-rc,872d566 (flow of the working tree before 60d28a4),routed ECO (trial; no store delays),-0.212,,0.052,0 (over adjusted capacity only),0,,closure-setup.rst
+r5,872d566 (flow 60d28a4),routed ECO,0.069,0.000,0.058,0 (6861 tracks over the adjusted capacity),0,1779613,closure-setup.rst
+r5-slack,872d566 (flow 60d28a4),sign-off slack electrical clocks,0.070,0.000,0.058,,,1779613,closure-setup.rst
