@@ -6,13 +6,6 @@ proc build_clock_trees {max_skew args} {
     clock_tree_synthesis {*}$args -max_skew $max_skew
 }
 
-# Timing repair on extracted wires: each round resizes or buffers, routes the touched nets
-# again and extracts; rounds that lose are taken back.
-proc repair_routed {rules setup_margin hold_margin} {
-    repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules]
-}
-
 # Router DRC markers, written to the report, and faults of the wiring by metal alone
 proc count_route_faults {report} {
     detailed_route -check_only -output_drc $report
