@@ -178,13 +178,13 @@ ci-flow:
 	$(MAKE) -j1 check-floorplan early final check-flow check-logic scan-flush reset-x equiv
 
 # Whole sign-off: every stage to GDS, the sign-off command with its record, then the project's
-# own checks and the hand-off views. Every check runs even when one before it fails, and the
+# own checks, the flow-against-sign-off timing and the hand-off views. Every check runs even when one before it fails, and the
 # target fails if any did.
 SIGNOFF_OUT = $(BUILD)/signoff/full
 signoff: $(FLOW_DIR)/6_final.gds
 	status=0; \
 	signoff run signoff/$(TOP).toml --record --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k scan-flush reset-x checks ir-maps views SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k check-floorplan scan-flush reset-x checks timing-agreement ir-maps views SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 clean:
