@@ -181,8 +181,8 @@ module truss_lse_queue_tb;
 
     case (test_name)
       "ready": ready_percent = 100;
-      // m_seg_tready held low for 1,500 cycles in every 3,000 and high in half of the others, so the
-      // output fills and the walk engine freezes, also while the queue is full. No result may change.
+      // m_seg_tready low for 1,500 cycles in every 3,000 and high in half of the others, so the
+      // output fills and the walk engine freezes. No result may change.
       "pressure": begin
         ready_percent = 50;
         ready_hold = 1500;
