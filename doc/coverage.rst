@@ -41,6 +41,11 @@ Results
      - top-level testbench, 12 runs
      - 99.9%
      - 99.4%
+   * - Bench, coverage and mutant checks at commit 49270fa, run verif_5
+     - top-level testbench, 12 runs, ``truss_lse_ports_tb``, 2 runs,
+       ``truss_lse_mbist_tb``, 4 runs, and ``truss_lse_queue_tb``, 2 runs
+     - 1,445 of 1,445 (100%)
+     - 527 of 527 (100%)
 
 The runs were made with ``signoff run signoff/truss_lse.toml -j 2 --only
 coverage`` (before) and ``--only bench,coverage`` (after). The run at 14bc445 used
@@ -162,21 +167,37 @@ repository: the first when the beat counter wraps (48 segment words against
 the case's 26), the second when ``reset_sync`` ignores ``test_mode`` (the zero
 trailer four edges after the release in both modes).
 
-We keep the unit benches of tests/unit out of the checks. The mutant check
+Two more port-level benches are registered the same way. ``truss_lse_mbist_tb``
+runs the memory BIST with one stuck cell in a band bank, a smoothed line buffer
+or the anchor queue memory, and once with good memories, on test-only SRAM
+models that stand in for the kit's. ``truss_lse_queue_tb`` sends the ``queue``
+case, whose anchors fill the anchor queue to 512 at six lanes, and compares it
+exactly, once with ``m_seg_tready`` high and once with long holds. Both are
+described in tests/unit/README.rst. Neither adds a covered point, since the
+other runs already reach every line and branch.
+
+We keep the other unit benches of tests/unit out of the checks. The mutant check
 plants its mutants only in the flattened ``truss_lse``, so a bench of a single
 unit would catch none of them and still be run once for every mutant.
 
 Mutants
 -------
 
-The port-level bench takes part in the mutant check too. At commit f4c0162
+The port-level benches take part in the mutant check too. At commit f4c0162
 (``--only mutants``, 20 minutes on two cores) the check passed with 27 of 30
 mutants caught over all modules and 18 of 20 in control logic, one more being
-proved equal (bars 85% and 70%). The top-level testbench alone catches the
-same mutants, because this draw holds none in the code that only the
-port-level bench reaches. Five mutants survive: ``mbist_controller.sv`` line
-295, ``walk_engine.sv`` line 122, ``line_fitter.sv`` line 54, ``front_end.sv``
-line 398 and ``band_buffer.sv`` line 116.
+proved equal (bars 85% and 70%). The BIST controller's read-check flag stuck
+at 0 (``mbist_controller.sv`` line 295) survived there, because good memories
+never show a mismatch. In run verif_5 (``signoff run signoff/truss_lse.toml
+--only bench,coverage,mutants -j 4``, in the working copy at commit 49270fa with the
+three extra benches of signoff/coverage.toml, and with an uncommitted rewrite
+of the virus case at scan interval 1) the check passed with 28 of 30 and 18 of
+20.
+The BIST bench's stuck cell in the anchor queue memory caught that mutant.
+Four mutants survive, ``walk_engine.sv`` line 122, ``line_fitter.sv`` line 54,
+``front_end.sv`` line 398 and ``band_buffer.sv`` line 116, and the
+testbench's README shows from the RTL that none of them can change an output.
+The top-level testbench alone catches 27 and 18 (90% in both draws).
 
 Not measured
 ------------
@@ -184,7 +205,6 @@ Not measured
 The check counts lines and branches, not conditions, toggles or state
 transitions, so a covered ``if`` says nothing about which terms of its
 condition were seen. Instances count as one, so a line of the fitter that
-one lane reaches counts for all six. Two behaviours count as
-covered although no run at the ports shows them: the anchor queue reaching its
-512 limit, which only the walk engine's unit bench at two lanes reaches, and
-the words of a frame cut by a reset, which no bench compares.
+one lane reaches counts for all six. One behaviour counts as
+covered although no run at the ports shows it: the words of a frame cut by a
+reset, which no bench compares.
