@@ -3,11 +3,14 @@
 
 Prints one line a finding, 'ok AREA: ...' or 'FAIL AREA: ...', and 'VIEWS PASS' or 'VIEWS FAIL'
 last. A missing file, an unread line or a crash is a failure, never a pass. `make views-fault`
-shows it failing on a LEF with one pin taken out and on the slow model handed over as the fast one.
+shows it failing on a LEF with one pin taken out, on the slow model handed over as the fast one
+and on the nominal SPEF handed over as the slow one.
 """
 
 import argparse
 import csv
+import hashlib
+import os
 import re
 import sys
 
@@ -15,6 +18,8 @@ import sys
 # output load of the port budgets.
 CLOCK_SLEW_NS = 0.1
 OUTPUT_LOAD_PF = 0.015
+SUPPLY_LAYER = "TopMetal1"
+CLOSED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 
 class Problems:
@@ -46,6 +51,17 @@ def bits(name, msb, lsb):
     return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
 
 
+def pairs(values, fields):
+    """Split NAME=...=PATH arguments into tuples of the given field count."""
+    found = []
+    for value in values:
+        parts = value.split("=", fields - 1)
+        if len(parts) != fields or not all(parts):
+            raise ValueError(f"argument {value!r} is not {'='.join(['X'] * fields)}")
+        found.append(tuple(parts))
+    return found
+
+
 # Verilog
 
 def read_ports(path, design):
@@ -57,16 +73,14 @@ def read_ports(path, design):
     ports = {}
     declaration = re.compile(r"\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);")
     body = text[start.start():]
-    header_end = body.index(");") + 2
-    position = header_end
+    position = body.index(");") + 2
     while True:
         match = declaration.match(body, position)
         if not match:
             break
         direction, msb, lsb, names = match.groups()
         for name in names.split(","):
-            name = name.strip()
-            for bit in bits(name, int(msb) if msb else None, int(lsb) if lsb else None):
+            for bit in bits(name.strip(), int(msb) if msb else None, int(lsb) if lsb else None):
                 ports[bit] = direction
         position = match.end()
     if not ports:
@@ -111,7 +125,7 @@ def read_lef(path):
     macro = None
     size = None
     pins = {}
-    obstructions = set()
+    obstructions = {}
     current = None
     layer = None
     in_obs = False
@@ -135,13 +149,17 @@ def read_lef(path):
             current[key] = True
         elif key == "LAYER":
             layer = words[1]
+        elif key == "RECT":
+            box = tuple(round(float(value), 3) for value in words[1:5])
             if in_obs:
-                obstructions.add(layer)
-        elif key == "RECT" and current is not None and not in_obs:
-            current["shapes"].append((layer, tuple(round(float(value), 3) for value in words[1:5])))
+                obstructions.setdefault(layer, []).append(box)
+            elif current is not None:
+                current["shapes"].append((layer, box))
         elif key == "OBS":
             in_obs = True
             current = None
+        elif key == "END" and len(words) > 1 and words[1] == macro:
+            in_obs = False
         elif key == "END" and len(words) > 1 and current is not None and words[1] in pins:
             current = None
     if macro is None or size is None:
@@ -152,44 +170,90 @@ def read_lef(path):
 # DEF
 
 def read_def(path):
+    """Die, pins, net count, masters' instance counts, supply shapes on the supply layer, and
+    whether any signal net is routed on it."""
     scale = None
     die = None
     pins = {}
     nets = None
-    in_pins = False
+    masters = {}
+    supply_shapes = set()
+    signal_on_supply_layer = 0
+    section = None
     pin = None
     shape = None
+    route = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)(?:\s+\+\s+SHAPE\s+\S+)?\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)")
     for line in open(path):
         words = line.split()
         if not words:
             continue
-        if words[0] == "UNITS":
-            scale = float(words[3])
-        elif words[0] == "DIEAREA":
-            numbers = [float(word) / scale for word in words if re.match(r"^-?\d+$", word)]
-            die = tuple(numbers[:4])
-        elif words[0] == "PINS":
-            in_pins = True
-        elif words[:2] == ["END", "PINS"]:
-            in_pins = False
-        elif words[0] == "NETS":
-            nets = int(words[1])
-            break
-        elif in_pins and words[0] == "-":
+        if words[0] in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS") and words[-1] == ";":
+            section = words[0]
+            if section == "NETS":
+                nets = int(words[1])
+            continue
+        if words[0] == "END" and len(words) > 1 and words[1] == section:
+            section = None
+            continue
+        if section is None:
+            if words[0] == "UNITS":
+                scale = float(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [float(word) / scale for word in words if re.match(r"^-?\d+$", word)]
+                die = tuple(numbers[:4])
+        elif section == "COMPONENTS" and words[0] == "-":
+            masters[words[2]] = masters.get(words[2], 0) + 1
+        elif section == "PINS" and words[0] == "-":
             pin = words[1]
             direction = words[words.index("DIRECTION") + 1].lower() if "DIRECTION" in words else None
             pins[pin] = {"direction": direction, "shapes": []}
-        elif in_pins and words[:2] == ["+", "LAYER"]:
+        elif section == "PINS" and words[:2] == ["+", "LAYER"]:
             shape = (words[2], [float(words[i]) / scale for i in (4, 5, 8, 9)])
-        elif in_pins and words[0] == "+" and words[1] in ("PLACED", "FIXED"):
+        elif section == "PINS" and words[0] == "+" and words[1] in ("PLACED", "FIXED"):
             if words[6] != "N":
                 raise ValueError(f"{path}: pin {pin} has orientation {words[6]}, which this check does not read")
             x, y = float(words[3]) / scale, float(words[4]) / scale
             layer, (x0, y0, x1, y1) = shape
             pins[pin]["shapes"].append((layer, (round(x + x0, 3), round(y + y0, 3), round(x + x1, 3), round(y + y1, 3))))
-    if die is None or nets is None or not pins:
-        raise ValueError(f"{path}: DIEAREA, PINS or NETS not found")
-    return die, pins, nets
+        elif section == "SPECIALNETS" and SUPPLY_LAYER in words:
+            match = route.search(line)
+            if not match or match.group(1) != SUPPLY_LAYER:
+                raise ValueError(f"{path}: unread {SUPPLY_LAYER} wire: {line.strip()}")
+            half = int(match.group(2)) / 2
+            x0, y0 = float(match.group(3)), float(match.group(4))
+            x1 = x0 if match.group(5) == "*" else float(match.group(5))
+            y1 = y0 if match.group(6) == "*" else float(match.group(6))
+            if x0 != x1 and y0 != y1:
+                raise ValueError(f"{path}: diagonal {SUPPLY_LAYER} wire: {line.strip()}")
+            if x0 == x1:
+                box = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
+            else:
+                box = (min(x0, x1), y0 - half, max(x0, x1), y0 + half)
+            supply_shapes.add(tuple(round(value / scale, 3) for value in box))
+        elif section == "NETS" and SUPPLY_LAYER in words:
+            signal_on_supply_layer += 1
+    if die is None or nets is None or not pins or not masters:
+        raise ValueError(f"{path}: DIEAREA, COMPONENTS, PINS or NETS not found")
+    return {"die": die, "pins": pins, "nets": nets, "masters": masters, "supply_shapes": supply_shapes,
+            "signal_on_supply_layer": signal_on_supply_layer}
+
+
+# GDS
+
+def read_gds(path):
+    import klayout.db
+    layout = klayout.db.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise ValueError(f"{path}: {len(tops)} top cells")
+    top = tops[0]
+    counts = {}
+    for instance in top.each_inst():
+        name = layout.cell(instance.cell_index).name
+        counts[name] = counts.get(name, 0) + (instance.size() if instance.is_regular_array() else 1)
+    box = top.dbbox()
+    return top.name, (box.left, box.bottom, box.right, box.top), counts
 
 
 # Liberty
@@ -271,12 +335,11 @@ def floats(args):
 
 def read_liberty(path):
     stream = tokens(open(path).read())
-    name = next(stream)
-    if name != "library":
+    if next(stream) != "library" or next(stream) != "(":
         raise ValueError(f"{path}: does not start with a library group")
-    assert next(stream) == "("
     library_name = next(stream)
-    assert next(stream) == ")" and next(stream) == "{"
+    if next(stream) != ")" or next(stream) != "{":
+        raise ValueError(f"{path}: unread library header")
     library = parse_group(stream)
     templates = {}
     cells = {}
@@ -311,13 +374,12 @@ def liberty_pins(cell):
 
 
 def arcs(pin):
-    """[(timing_type, related_pin, early, body)] of a pin's timing groups."""
+    """[(timing_type, related_pin, body)] of a pin's timing groups."""
     found = []
     for item in pin:
         if item[0] == "timing" and item[2] is not None:
             body = item[2]
-            found.append((attribute(body, "timing_type") or "combinational", attribute(body, "related_pin"),
-                          attribute(body, "sdf_cond") is not None, body))
+            found.append((attribute(body, "timing_type") or "combinational", attribute(body, "related_pin"), body))
     return found
 
 
@@ -350,7 +412,7 @@ def table_value(templates, table, slew, load):
 
     if len(axes) == 1:
         i0, i1, fraction = locate(*axes[0])
-        row = values[0]
+        row = values[0] if len(values) == 1 else [row[0] for row in values]
         return row[i0] * (1 - fraction) + row[i1] * fraction
     (i0, i1, fraction_1), (j0, j1, fraction_2) = locate(*axes[0]), locate(*axes[1])
     low = values[i0][j0] * (1 - fraction_2) + values[i0][j1] * fraction_2
@@ -358,40 +420,49 @@ def table_value(templates, table, slew, load):
     return low * (1 - fraction_1) + high * fraction_1
 
 
-def clock_to_output(templates, pin):
-    """{(early, table name): delay in ns} at the comparison point, from the edge arcs of an output."""
+def edge_delays(templates, pin, kinds):
+    """{(related, timing type, table): delay in ns} at the comparison point."""
     delays = {}
-    for timing_type, related, early, body in arcs(pin):
-        if timing_type not in ("rising_edge", "falling_edge"):
+    for timing_type, related, body in arcs(pin):
+        if timing_type not in kinds:
             continue
         for table in body:
             if table[0] in ("cell_rise", "cell_fall") and table[2] is not None:
-                key = (related, timing_type, early, table[0])
-                delays[key] = table_value(templates, table, CLOCK_SLEW_NS, OUTPUT_LOAD_PF)
+                delays[(related, timing_type, table[0])] = table_value(templates, table, CLOCK_SLEW_NS, OUTPUT_LOAD_PF)
     return delays
 
 
 # SPEF
 
 def read_spef(path):
+    """Design, ports, net count, C_UNIT and a digest of everything after the header."""
     design = None
     names = {}
     ports = {}
+    units = {}
     nets = 0
     section = None
-    with open(path) as spef:
-        for line in spef:
-            if line.startswith("*D_NET"):
+    digest = hashlib.sha256()
+    header = True
+    with open(path, "rb") as spef:
+        for raw in spef:
+            if header and raw.startswith((b"*NAME_MAP", b"*PORTS", b"*D_NET")):
+                header = False
+            if not header:
+                digest.update(raw)
+            if raw.startswith(b"*D_NET"):
                 nets += 1
                 section = None
                 continue
             if nets:
                 continue
-            words = line.split()
+            words = raw.decode().split()
             if not words:
                 continue
             if words[0] == "*DESIGN":
                 design = words[1].strip('"')
+            elif words[0] in ("*T_UNIT", "*C_UNIT", "*R_UNIT"):
+                units[words[0][1:]] = (float(words[1]), words[2])
             elif words[0] == "*NAME_MAP":
                 section = "names"
             elif words[0] == "*PORTS":
@@ -403,39 +474,72 @@ def read_spef(path):
             elif section == "ports":
                 name = names.get(words[0], words[0])
                 ports[name.replace("\\", "")] = {"I": "input", "O": "output", "B": "inout"}.get(words[1], words[1])
-    if design is None or not ports:
-        raise ValueError(f"{path}: no *DESIGN or *PORTS")
-    return design, ports, nets
+    if design is None or not ports or "C_UNIT" not in units:
+        raise ValueError(f"{path}: no *DESIGN, *C_UNIT or *PORTS")
+    return design, ports, nets, units, digest.hexdigest()
 
 
 # SDC
 
-def sdc_clock_ports(path):
-    ports = set()
+def read_sdc(path):
+    clocks = {}
+    cases = {}
+    references = set()
+    driving = False
     for line in open(path):
         if line.startswith("create_clock"):
-            match = re.search(r"get_ports\s+\{?([^}\]]+)\}?\]", line)
+            name = re.search(r"-name\s+\{?(\S+?)\}?\s", line)
+            period = re.search(r"-period\s+(\S+)", line)
+            port = re.search(r"get_ports\s+\{?([^}\]]+)\}?\]", line)
+            if not (name and period and port):
+                raise ValueError(f"{path}: unread create_clock: {line.strip()}")
+            clocks[name.group(1)] = (float(period.group(1)), port.group(1).strip())
+        elif line.startswith("set_case_analysis"):
+            match = re.match(r"set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^}\]]+)\}?\]", line)
             if not match:
-                raise ValueError(f"{path}: create_clock without a port: {line.strip()}")
-            ports.update(match.group(1).split())
-    return ports
+                raise ValueError(f"{path}: unread set_case_analysis: {line.strip()}")
+            cases[match.group(2).strip()] = match.group(1)
+        elif line.startswith("set_driving_cell"):
+            driving = True
+        for match in re.finditer(r"-reference_pin\s+\[get_pins\s+\{([^}]+)\}\]", line):
+            references.add(match.group(1))
+    return {"clocks": clocks, "cases": cases, "references": references, "driving": driving}
+
+
+def instance_names(text):
+    names = set()
+    for match in re.finditer(r"^\s*\w+\s+(\\\S+|\w+)\s*\(", text, re.M):
+        names.add(match.group(1).lstrip("\\"))
+    return names
+
+
+def read_figures(path):
+    figures = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) != 2:
+            raise ValueError(f"{path}: unread line {line.strip()!r}")
+        figures[words[0]] = float(words[1])
+    return figures
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--design", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--gds", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--liberty", nargs=2, required=True, metavar=("SLOW", "FAST"))
-    parser.add_argument("--spef", nargs=2, required=True, metavar=("SLOW", "FAST"))
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--power-netlist", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pins", required=True)
-    parser.add_argument("--sdc", required=True)
-    parser.add_argument("--static-inputs", nargs="*", default=[])
+    parser.add_argument("--sdc", nargs="+", required=True, metavar="MODE=PATH")
+    parser.add_argument("--spef", nargs="+", required=True, metavar="CORNER=C_UNIT=PATH",
+                        help="slowest corner first, fastest last")
+    parser.add_argument("--liberty", nargs="+", required=True, metavar="MODE:CORNER=PATH")
+    parser.add_argument("--figures", nargs="+", required=True, metavar="MODE:CORNER=PATH")
+    parser.add_argument("--ir", required=True, help="folder with the IR reports and maps")
     parser.add_argument("--async-inputs", nargs="*", default=[])
     parser.add_argument("--constant-outputs", nargs="*", default=[])
-    parser.add_argument("--supply-layer", default="TopMetal1")
     args = parser.parse_args()
     problems = Problems()
     try:
@@ -450,6 +554,22 @@ def main():
 
 
 def check(args, problems):
+    sdc_paths = dict(pairs(args.sdc, 2))
+    spef_args = pairs(args.spef, 3)
+    corners = [corner for corner, _, _ in spef_args]
+    modes = list(sdc_paths)
+    views = {}
+    for key, path in pairs(args.liberty, 2):
+        mode, _, corner = key.partition(":")
+        views[(mode, corner)] = path
+    figure_paths = {}
+    for key, path in pairs(args.figures, 2):
+        mode, _, corner = key.partition(":")
+        figure_paths[(mode, corner)] = path
+    wanted = {(mode, corner) for mode in modes for corner in corners}
+    if set(views) != wanted or set(figure_paths) != wanted:
+        raise ValueError(f"models and figures must cover modes {' '.join(modes)} at corners {' '.join(corners)}")
+
     # Netlists
     ports, text = read_ports(args.netlist, args.design)
     power_ports, _ = read_ports(args.power_netlist, args.design)
@@ -460,10 +580,8 @@ def check(args, problems):
     if all(power_ports.get(port) == direction for port, direction in ports.items()) and supplies:
         problems.ok("netlist", f"the copy with supply pins has the same ports and {' '.join(supplies)}")
     else:
-        problems.fail("netlist", f"the copy with supply pins differs in its signal ports or has no supply port")
-
-    listed = set(args.static_inputs) | set(args.async_inputs) | set(args.constant_outputs)
-    unknown = sorted(listed - set(ports))
+        problems.fail("netlist", "the copy with supply pins differs in its signal ports or has no supply port")
+    unknown = sorted((set(args.async_inputs) | set(args.constant_outputs)) - set(ports))
     if unknown:
         problems.fail("netlist", f"listed ports that the netlist lacks: {' '.join(unknown)}")
     ties = constant_drivers(text, args.constant_outputs)
@@ -474,7 +592,8 @@ def check(args, problems):
         problems.ok("netlist", f"{len(ties)} constant outputs are driven from tie cells through buffers and inverters")
 
     # DEF
-    die, def_pins, def_nets = read_def(args.def_file)
+    layout = read_def(args.def_file)
+    die, def_pins = layout["die"], layout["pins"]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     signal_def = {name: pin for name, pin in def_pins.items() if name not in supplies}
     if problems.compare("def", "ports", ports, signal_def):
@@ -483,6 +602,22 @@ def check(args, problems):
             problems.fail("def", f"{len(wrong)} pins with another direction than in the netlist: {' '.join(wrong[:8])}")
         else:
             problems.ok("def", f"die {die_width:.2f} x {die_height:.2f} um, every port a pin with its direction")
+    if layout["signal_on_supply_layer"]:
+        problems.fail("def", f"{layout['signal_on_supply_layer']} signal wires on {SUPPLY_LAYER}")
+
+    # GDS
+    top, box, counts = read_gds(args.gds)
+    if top != args.design:
+        problems.fail("gds", f"top cell {top}, not {args.design}")
+    if any(abs(a - b) > 0.0005 for a, b in zip(box, die)):
+        problems.fail("gds", f"top cell extent {box}, the die {die}")
+    differ = sorted(master for master, count in layout["masters"].items() if counts.get(master, 0) != count)
+    if differ:
+        listed = ", ".join(f"{master} {counts.get(master, 0)} against {layout['masters'][master]}" for master in differ[:4])
+        problems.fail("gds", f"{len(differ)} cells placed other than in the DEF: {listed}")
+    if top == args.design and not differ:
+        problems.ok("gds", f"top cell {top} on the die, {sum(layout['masters'].values())} instances of "
+                           f"{len(layout['masters'])} cells and SRAMs as in the DEF")
 
     # LEF
     macro, size, lef_pins, obstructions = read_lef(args.lef)
@@ -501,7 +636,8 @@ def check(args, problems):
         if moved:
             problems.fail("lef", f"{len(moved)} pins whose shapes differ from the DEF: {' '.join(moved[:8])}")
         if not wrong and not moved:
-            problems.ok("lef", f"{len(signal_lef)} signal pins with the netlist's directions and the DEF's shapes")
+            layers = sorted({layer for pin in signal_lef.values() for layer, _ in pin["shapes"]})
+            problems.ok("lef", f"{len(signal_lef)} signal pins on {' '.join(layers)} with the netlist's directions and the DEF's shapes")
         bare = [name for name, pin in signal_lef.items()
                 if not pin.get("ANTENNAGATEAREA" if pin["direction"] == "input" else "ANTENNADIFFAREA")]
         if bare:
@@ -513,65 +649,109 @@ def check(args, problems):
         problems.fail("lef", f"supply pins {' '.join(sorted(supply_lef))}, the netlist has {' '.join(supplies)}")
     for name, pin in sorted(supply_lef.items()):
         layers = {layer for layer, _ in pin["shapes"]}
-        if layers != {args.supply_layer} or sorted(pin["shapes"]) != sorted(def_pins.get(name, {}).get("shapes", [])):
+        if layers != {SUPPLY_LAYER} or sorted(pin["shapes"]) != sorted(def_pins.get(name, {}).get("shapes", [])):
             problems.fail("lef", f"supply pin {name} on {' '.join(sorted(layers))}, or its shapes differ from the DEF")
-        else:
-            problems.ok("lef", f"supply pin {name} ({pin['use'].lower()}): {len(pin['shapes'])} shapes on {args.supply_layer}")
-    if obstructions:
-        problems.ok("lef", f"obstructions on {' '.join(sorted(obstructions))}")
-    else:
-        problems.fail("lef", "no obstructions")
+            continue
+        sides = {"north": 0, "south": 0}
+        for _, (x0, y0, x1, y1) in pin["shapes"]:
+            sides["north" if (y0 + y1) / 2 > (die[1] + die[3]) / 2 else "south"] += 1
+        problems.ok("lef", f"supply pin {name} ({pin['use'].lower()}): {len(pin['shapes'])} taps on {SUPPLY_LAYER}, "
+                           f"{sides['north']} north and {sides['south']} south, as in the DEF")
+    whole = (0.0, 0.0, round(die_width, 3), round(die_height, 3))
+    closed = [layer for layer in CLOSED_LAYERS if obstructions.get(layer) == [whole]]
+    grid = set(obstructions.get(SUPPLY_LAYER, []))
+    others = sorted(set(obstructions) - set(CLOSED_LAYERS) - {SUPPLY_LAYER})
+    if closed != CLOSED_LAYERS:
+        problems.fail("lef", f"only {' '.join(closed) or 'no layer'} of {' '.join(CLOSED_LAYERS)} closed over the whole die")
+    if not grid or grid != layout["supply_shapes"] or len(obstructions[SUPPLY_LAYER]) != len(grid):
+        problems.fail("lef", f"{len(obstructions.get(SUPPLY_LAYER, []))} obstructions on {SUPPLY_LAYER}, "
+                             f"the DEF has {len(layout['supply_shapes'])} supply shapes there")
+    if others:
+        problems.fail("lef", f"obstructions on other layers: {' '.join(others)}")
+    if closed == CLOSED_LAYERS and grid == layout["supply_shapes"] and not others:
+        problems.ok("lef", f"{' '.join(CLOSED_LAYERS)} closed over the die, {len(grid)} obstructions on "
+                           f"{SUPPLY_LAYER} equal to the DEF's supply shapes, and no signal wire there")
 
     # Pin list
     with open(args.pins) as table:
         rows = list(csv.DictReader(table))
-    if not rows or set(rows[0]) != {"name", "direction", "layer", "edge", "x_um", "y_um"}:
-        problems.fail("pins", "not a pin list with name, direction, layer, edge, x_um and y_um")
+    columns = ["name", "direction", "side", "layer", "offset_um", "x_um", "y_um"]
+    if not rows or list(rows[0]) != columns:
+        problems.fail("pins", f"not a pin list with the columns {', '.join(columns)}")
     else:
         listed_pins = {}
         faults = []
+        order = []
         for row in rows:
             name = row["name"]
             listed_pins.setdefault(name, []).append(row)
             expected = ports.get(name, "inout" if name in supplies else None)
             centres = [((shape[0] + shape[2]) / 2, (shape[1] + shape[3]) / 2, layer)
                        for layer, shape in def_pins.get(name, {}).get("shapes", [])]
-            x, y = float(row["x_um"]), float(row["y_um"])
+            x, y, offset = float(row["x_um"]), float(row["y_um"]), float(row["offset_um"])
             if row["direction"] != expected or not any(
                     abs(x - cx) < 0.0015 and abs(y - cy) < 0.0015 and layer == row["layer"] for cx, cy, layer in centres):
                 faults.append(name)
                 continue
             gaps = {"north": die[3] - y, "south": y - die[1], "east": die[2] - x, "west": x - die[0]}
-            if min(gaps, key=gaps.get) != row["edge"]:
+            side = row["side"]
+            along = x - die[0] if side in ("north", "south") else y - die[1]
+            if min(gaps, key=gaps.get) != side or abs(offset - along) > 0.0015:
                 faults.append(name)
+                continue
+            rank = ["north", "east", "south", "west"].index(side)
+            order.append((rank, {"north": x, "east": -y, "south": -x, "west": y}[side]))
         shape_count = sum(len(pin["shapes"]) for pin in def_pins.values())
         if faults:
             problems.fail("pins", f"{len(faults)} rows disagree with the DEF: {' '.join(faults[:8])}")
         if set(listed_pins) != set(ports) | set(supplies) or len(rows) != shape_count:
             problems.fail("pins", f"{len(rows)} rows for {len(listed_pins)} pins, the DEF has {shape_count} shapes")
-        if not faults and len(rows) == shape_count:
-            edges = {}
+        if order != sorted(order):
+            problems.fail("pins", "rows are not in order clockwise round the die from its north-west corner")
+        if not faults and len(rows) == shape_count and order == sorted(order):
+            sides = {}
             for row in rows:
-                edges[row["edge"]] = edges.get(row["edge"], 0) + 1
-            problems.ok("pins", f"{len(rows)} rows agree with the DEF ({', '.join(f'{edge} {count}' for edge, count in sorted(edges.items()))})")
+                sides[row["side"]] = sides.get(row["side"], 0) + 1
+            problems.ok("pins", f"{len(rows)} rows agree with the DEF, clockwise from the north-west corner "
+                                f"({', '.join(f'{side} {count}' for side, count in sorted(sides.items()))})")
 
-    # SDC
-    clocks = sdc_clock_ports(args.sdc)
-    if clocks and clocks <= set(inputs):
-        problems.ok("sdc", f"clocks on {' '.join(sorted(clocks))}")
-    else:
-        problems.fail("sdc", f"clock ports {' '.join(sorted(clocks)) or 'none'} are not all inputs of the netlist")
+    # Constraints of each mode
+    instances = instance_names(text)
+    constraints = {}
+    for mode, path in sdc_paths.items():
+        sdc = read_sdc(path)
+        constraints[mode] = sdc
+        area = f"sdc {mode}"
+        clock_ports = {port for _, port in sdc["clocks"].values()}
+        faults = []
+        if not sdc["clocks"] or not clock_ports <= set(inputs):
+            faults.append(f"clock ports {' '.join(sorted(clock_ports)) or 'none'} are not all inputs")
+        if not set(sdc["cases"]) <= set(inputs):
+            faults.append(f"case analysis on {' '.join(sorted(set(sdc['cases']) - set(inputs)))}, not inputs")
+        lost = sorted({pin.rsplit("/", 1)[0] for pin in sdc["references"]} - instances)
+        if not sdc["references"] or lost:
+            faults.append(f"reference pins on instances the netlist lacks: {' '.join(lost[:4])}" if lost else "no reference pin")
+        if not sdc["driving"]:
+            faults.append("no set_driving_cell")
+        if faults:
+            problems.fail(area, "; ".join(faults))
+        else:
+            clocks = ", ".join(f"{name} {period:g} ns" for name, (period, _) in sorted(sdc["clocks"].items()))
+            cases = " ".join(f"{port}={value}" for port, value in sorted(sdc["cases"].items()))
+            problems.ok(area, f"{clocks}; {cases}; budgets from {len(sdc['references'])} reference pins of the netlist")
+    case_sets = {mode: tuple(sorted(sdc["cases"].items())) for mode, sdc in constraints.items()}
+    if len(set(case_sets.values())) != len(case_sets):
+        problems.fail("sdc", "two modes hold the same case analysis")
 
-    # Liberty views
-    delays = []
-    kinds = []
-    for corner, path in zip(("slow", "fast"), args.liberty):
-        area = f"liberty {corner}"
+    # Timing models
+    delays = {}
+    kinds = {}
+    for (mode, corner), path in sorted(views.items()):
+        area = f"liberty {mode} {corner}"
+        sdc = constraints[mode]
         library_name, templates, cells = read_liberty(path)
         if args.design not in cells:
             problems.fail(area, f"{path} has no cell {args.design}")
-            delays.append({})
-            kinds.append({})
             continue
         pins, pg_pins = liberty_pins(cells[args.design])
         directions = {name: attribute(pin, "direction") for name, pin in pins.items()}
@@ -582,22 +762,27 @@ def check(args, problems):
         if sorted(pg_pins) != supplies:
             problems.fail(area, f"supply pins {' '.join(sorted(pg_pins))}, the netlist has {' '.join(supplies)}")
         found = {name: arcs(pin) for name, pin in pins.items()}
-        kinds.append({name: sorted({(kind, related) for kind, related, _, _ in pin_arcs}) for name, pin_arcs in found.items()})
+        kinds[(mode, corner)] = {name: sorted({(kind, related) for kind, related, _ in pin_arcs})
+                                 for name, pin_arcs in found.items()}
+        clocks = {port for _, port in sdc["clocks"].values()}
         clock_pins = {name for name, pin in pins.items() if attribute(pin, "clock") == "true"}
         if clock_pins != clocks:
-            problems.fail(area, f"clock pins {' '.join(sorted(clock_pins))}, the SDC clocks {' '.join(sorted(clocks))}")
+            problems.fail(area, f"clock pins {' '.join(sorted(clock_pins))}, the SDC's clocks {' '.join(sorted(clocks))}")
+        tree = {}
         for name in sorted(clock_pins):
-            tree = {kind for kind, _, _, _ in found.get(name, [])}
-            if not {"min_clock_tree_path", "max_clock_tree_path"} <= tree:
+            tree[name] = edge_delays(templates, pins[name], ("min_clock_tree_path", "max_clock_tree_path"))
+            if not {key[1] for key in tree[name]} >= {"min_clock_tree_path", "max_clock_tree_path"}:
                 problems.fail(area, f"clock pin {name} has no clock tree delay")
         faults = []
+        held = set(sdc["cases"])
         for name in inputs:
             if name in clocks or name not in found:
                 continue
-            checks = {kind for kind, related, _, _ in found[name] if related in clocks}
-            if name in args.static_inputs:
-                continue
-            if name in args.async_inputs:
+            checks = {kind for kind, related, _ in found[name] if related in clocks}
+            if name in held:
+                if found[name]:
+                    faults.append(f"{name} (held by case analysis, has arcs)")
+            elif name in args.async_inputs:
                 if not checks & {"setup_rising", "setup_falling", "recovery_rising", "recovery_falling"}:
                     faults.append(f"{name} (no setup or recovery)")
             elif not (checks & {"setup_rising", "setup_falling"} and checks & {"hold_rising", "hold_falling"}):
@@ -610,59 +795,128 @@ def check(args, problems):
                 if found[name]:
                     faults.append(f"{name} (listed as constant, has arcs)")
                 continue
-            timed[name] = clock_to_output(templates, pins[name])
+            timed[name] = edge_delays(templates, pins[name], ("rising_edge", "falling_edge"))
             if not timed[name]:
                 faults.append(f"{name} (no clock-to-output arc)")
-        delays.append(timed)
+        delays[(mode, corner)] = (timed, tree)
         if faults:
             problems.fail(area, f"{len(faults)} pins without their arcs: {', '.join(faults[:8])}")
         else:
-            worst = max((max(values.values()) for values in timed.values() if values), default=0.0)
-            problems.ok(area, f"{library_name}: {len(pins)} pins, clocks {' '.join(sorted(clock_pins))}, "
-                              f"setup and hold on {len(inputs) - len(clocks) - len(args.static_inputs) - len(args.async_inputs)} inputs, "
-                              f"clock-to-output on {len(timed)} outputs, latest {worst:.3f} ns")
+            latest = max((max(values.values()) for values in timed.values() if values), default=0.0)
+            checked = len(inputs) - len(clocks) - len(held) - len(args.async_inputs)
+            problems.ok(area, f"{library_name}: {len(pins)} pins, setup and hold on {checked} inputs, "
+                              f"clock-to-output on {len(timed)} outputs, latest {latest:.3f} ns")
 
     # Corners
-    slow, fast = delays
-    if kinds[0] != kinds[1]:
-        differ = sorted(name for name in set(kinds[0]) | set(kinds[1]) if kinds[0].get(name) != kinds[1].get(name))
-        problems.fail("corners", f"{len(differ)} pins have other arcs in the two views: {' '.join(differ[:8])}")
-    compared = 0
-    slower = []
-    ratios = []
-    for name in sorted(set(slow) & set(fast)):
-        for key, value in slow[name].items():
-            if key not in fast[name]:
-                slower.append(f"{name} (no fast arc)")
-                continue
-            compared += 1
-            ratios.append(fast[name][key] / value)
-            if fast[name][key] >= value:
-                slower.append(f"{name} {key[3]} {fast[name][key]:.3f} >= {value:.3f} ns")
-    if slower:
-        problems.fail("corners", f"{len(slower)} fast clock-to-output delays are not below the slow ones: {'; '.join(slower[:4])}")
-    elif compared:
-        problems.ok("corners", f"{compared} clock-to-output delays, fast/slow between {min(ratios):.2f} and {max(ratios):.2f} "
-                               f"(clock slew {CLOCK_SLEW_NS} ns, load {OUTPUT_LOAD_PF} pF)")
-    else:
-        problems.fail("corners", "no clock-to-output delay to compare")
+    # Within each mode the same arcs, and every clock-to-output and tree delay shorter at each
+    # faster corner.
+    for mode in modes:
+        area = f"corners {mode}"
+        if any((mode, corner) not in delays for corner in corners):
+            problems.fail(area, "a model could not be read")
+            continue
+        reference = kinds[(mode, corners[0])]
+        differ = sorted({name for corner in corners[1:] for name in set(reference) | set(kinds[(mode, corner)])
+                         if reference.get(name) != kinds[(mode, corner)].get(name)})
+        if differ:
+            problems.fail(area, f"{len(differ)} pins have other arcs at another corner: {' '.join(differ[:8])}")
+        slower = []
+        ratios = []
+        for slow_corner, fast_corner in zip(corners, corners[1:]):
+            for index in (0, 1):
+                slow, fast = delays[(mode, slow_corner)][index], delays[(mode, fast_corner)][index]
+                for name in sorted(set(slow) & set(fast)):
+                    for key, value in slow[name].items():
+                        if key not in fast[name]:
+                            slower.append(f"{name} (no {fast_corner} arc)")
+                        elif fast[name][key] >= value:
+                            slower.append(f"{name} {key[2]} {fast_corner} {fast[name][key]:.3f} >= {slow_corner} {value:.3f} ns")
+                        elif index == 0 and fast_corner == corners[-1] and slow_corner == corners[-2]:
+                            ratios.append(fast[name][key] / delays[(mode, corners[0])][0][name][key])
+        if slower:
+            problems.fail(area, f"{len(slower)} delays are not shorter at the faster corner: {'; '.join(slower[:4])}")
+        elif ratios:
+            problems.ok(area, f"{len(ratios)} clock-to-output delays fall from {' to '.join(corners)}, "
+                              f"{corners[-1]}/{corners[0]} between {min(ratios):.2f} and {max(ratios):.2f} "
+                              f"(clock slew {CLOCK_SLEW_NS} ns, load {OUTPUT_LOAD_PF} pF)")
+        else:
+            problems.fail(area, "no clock-to-output delay to compare")
+
+    # Session figures: periods as in the SDC, latencies inside the model's tree delays and
+    # falling from corner to corner
+    for mode in modes:
+        area = f"figures {mode}"
+        sdc = constraints[mode]
+        rows = []
+        faults = []
+        previous = None
+        for corner in corners:
+            figures = read_figures(figure_paths[(mode, corner)])
+            latencies = {}
+            for clock, (period, port) in sorted(sdc["clocks"].items()):
+                if abs(figures.get(f"{clock}_period_ns", -1) - period) > 0.0005:
+                    faults.append(f"{corner} {clock} period {figures.get(f'{clock}_period_ns')} against {period:g} ns")
+                latency = figures.get(f"{clock}_mean_latency_ns")
+                tree = delays.get((mode, corner), ({}, {}))[1].get(port, {})
+                low = min((value for key, value in tree.items() if key[1] == "min_clock_tree_path"), default=None)
+                high = max((value for key, value in tree.items() if key[1] == "max_clock_tree_path"), default=None)
+                if latency is None or low is None or high is None or not low - 0.05 <= latency <= high + 0.05:
+                    bounds = "none" if low is None or high is None else f"{low:.3f} to {high:.3f} ns"
+                    faults.append(f"{corner} {clock} latency {latency} ns outside the model's tree delays, {bounds}")
+                    continue
+                if previous and latency >= previous[clock]:
+                    faults.append(f"{clock} latency {latency:.3f} ns at {corner} is not below {previous[clock]:.3f} ns")
+                latencies[clock] = latency
+            if "setup_wns_ns" not in figures or "hold_wns_ns" not in figures:
+                faults.append(f"{corner} without its slack")
+            previous = latencies
+            rows.append(f"{corner} " + " ".join(f"{clock} {value:.3f}" for clock, value in latencies.items())
+                        + f" (setup {figures.get('setup_wns_ns', float('nan')):+.3f}, hold {figures.get('hold_wns_ns', float('nan')):+.3f})")
+        if faults:
+            problems.fail(area, "; ".join(faults[:4]))
+        else:
+            problems.ok(area, "mean port-register latency in ns, " + ", ".join(rows))
 
     # Parasitics
-    net_counts = []
-    for corner, path in zip(("slow", "fast"), args.spef):
-        design, spef_ports, nets = read_spef(path)
-        net_counts.append(nets)
+    digests = set()
+    for corner, scale, path in spef_args:
         area = f"spef {corner}"
+        design, spef_ports, nets, units, digest = read_spef(path)
+        digests.add(digest)
         if design != args.design:
             problems.fail(area, f"design {design}, not {args.design}")
         if problems.compare(area, "ports", ports, {name: d for name, d in spef_ports.items() if name not in supplies}):
             wrong = [name for name in ports if spef_ports[name] != ports[name]]
             if wrong:
                 problems.fail(area, f"{len(wrong)} ports with another direction: {' '.join(wrong[:8])}")
-        if nets != def_nets:
-            problems.fail(area, f"{nets} nets, the DEF has {def_nets}")
+        if units["C_UNIT"] != (float(scale), "PF") or units.get("R_UNIT") != (1.0, "OHM"):
+            problems.fail(area, f"C_UNIT {units['C_UNIT']} and R_UNIT {units.get('R_UNIT')}, not {scale} PF and 1 OHM")
+        elif nets != layout["nets"]:
+            problems.fail(area, f"{nets} nets, the DEF has {layout['nets']}")
         else:
-            problems.ok(area, f"{nets} nets, every net of the DEF")
+            problems.ok(area, f"{nets} nets, every net of the DEF, capacitance unit {scale} pF")
+    if len(digests) != 1:
+        problems.fail("spef", "the corners' SPEF files differ beyond their header")
+    else:
+        problems.ok("spef", f"the {len(spef_args)} corners differ only in C_UNIT")
+
+    # IR reports and maps
+    rails = sorted(supplies)
+    missing = [name for rail in rails for name in (f"{rail}.png", f"{rail}.log")
+               if not os.path.isfile(os.path.join(args.ir, name))]
+    verdicts = []
+    for name, word in (("check_ir.txt", "check_ir"), ("ir_map.txt", "ir_map")):
+        path = os.path.join(args.ir, name)
+        lines = open(path).read().splitlines() if os.path.isfile(path) else []
+        verdict = [line for line in lines if line.startswith(f"{word}: ")]
+        if len(verdict) != 1 or not re.match(rf"{word}: (PASS|FAIL) ", verdict[0]):
+            missing.append(name)
+        else:
+            verdicts.append(verdict[0])
+    if missing:
+        problems.fail("ir", f"missing or unread: {' '.join(missing)}")
+    else:
+        problems.ok("ir", f"maps and analysis logs of {' '.join(rails)}; {'; '.join(verdicts)}")
 
 
 if __name__ == "__main__":
