@@ -155,7 +155,7 @@ Sizing
 
 A lane takes at most one pixel per four-cycle step, so ``LANES`` lanes can walk at most ``LANES/4`` pixels a cycle. The goal is half of that, ``LANES/8`` edge pixels per walk cycle on the 48-line dense-texture frame, which leaves room for refused and repeated requests, anchor dispatch and the scanner. A model of the arbiters alone (saturated lanes, store slot taken) gave about 1.25 steps a cycle at six lanes and 1.39 at seven, against goals of 0.75 and 0.875. That is an early estimate without anchor dispatch or the scanner. The figures that decide ``LANES`` come from the reference model on the dense-texture frame.
 
-The walk must also keep pace with the store. Filling a half takes 16 x 640 = 10,240 pixels, which at the full pixel rate of 100 MHz is 102.4 us or 13,312 core cycles. At the goal rate of six lanes (0.75) a half can hold up to 0.75 x 13,312 = 9,984 edge pixels before its walk outlasts the next half's store. A dense half of about 4,000 edge pixels (estimate) takes about 5,300 walk cycles. The power virus makes nearly every pixel an edge pixel, and its walk still takes about 5,300 walk cycles a half, inside the store's time. Where a walk does outlast the store, ``s_pix_tready`` slows the source, which is allowed because no result depends on it.
+The walk must also keep pace with the store. Filling a half takes 16 x 640 = 10,240 pixels, which at the full pixel rate of 100 MHz is 102.4 us or 13,312 core cycles. At the goal rate of six lanes (0.75) a half can hold up to 0.75 x 13,312 = 9,984 edge pixels before its walk outlasts the next half's store. A dense half of about 4,000 edge pixels (estimate) takes about 5,300 walk cycles. The power virus scans every pixel, and its walk takes 12,800 to 13,300 walk cycles a half, about the store's time. Where a walk does outlast the store, ``s_pix_tready`` slows the source, which is allowed because no result depends on it.
 
 The dense-texture frame is 48 lines of plates, boxes, bars, wires and holes at random places, angles and grey levels over an uneven background, with a little sensor noise. It is walked with ``grad_threshold`` 6, ``anchor_threshold`` 2, ``scan_interval`` 4, ``fit_error`` 4 and ``min_length`` 10. About 70% of its pixels are edge pixels, because the Gaussian widens every edge, and the walks take about 6,000 of them, 1,200 to 2,500 a half.
 
@@ -209,7 +209,7 @@ Every count from two to seven lanes meets the goal on this frame, so the walk ra
 
 The rate depends more on ``scan_interval`` than on the lanes, because the scanner needs at least one walk cycle for each grid position. At six lanes the same frame gives 0.359 at ``scan_interval`` 1, where the scan alone takes 10,240 walk cycles a half, 0.730 at 2, 0.936 at 3 and 1.023 at 5. The goal holds for a scan interval of 3 or more on this frame.
 
-The power virus is a 48-line frame of pixels that are 0 or 255 at random, walked with ``grad_threshold`` 1, ``anchor_threshold`` 0, ``scan_interval`` 3, ``fit_error`` 2 and ``min_length`` 3. Nearly every pixel is an edge pixel, but only 37% of the grid pixels of a freshly stored half pass the anchor test, because an anchor must be a maximum across its edge, and 20% are pushed, because walks mark many grid pixels before the scanner reaches them. Every lane is busy in 98% of the walk cycles, and the crossbar grants 1.14 steps a cycle. A half takes about 5,300 walk cycles, so the walk engine keeps up with the store, and at the full pixel rate it is active for about a third of the time that the frame takes to arrive.
+The power virus is a 48-line frame of pixels that are 0 or 255 at random, walked with ``grad_threshold`` 1, ``anchor_threshold`` 0, ``scan_interval`` 1, ``fit_error`` 2 and ``min_length`` 3. Nearly every pixel is an edge pixel, and with a scan interval of 1 every pixel is also a grid pixel. The scanner reads five banks for each of the 10,240 pixels of a half and needs at least that many walk cycles, so a half takes 12,800 to 13,300 walk cycles and the walk engine is active for about two thirds of the frame. Each bank is enabled in about a third of the frame's cycles, twice as often as with an interval of 3. Only 37% of the grid pixels of a freshly stored half pass the anchor test, because an anchor must be a maximum of the gradient across its edge, and on random noise only about a third of the pixels are. Walks mark most pixels before the scanner reaches them, so 8.8% of the grid pixels are pushed. The lanes are busy in 76% of the walk cycles and the crossbar grants 0.67 steps a cycle, because the scanner goes first whenever the anchor queue runs low. An interval of 3 pushes 20% of its grid and keeps the lanes busy in 99% of the walk cycles, and a noise grain of 4 pixels on a grid of 4 pushes 28%, but both give less power, since the walk engine then idles for two thirds of the frame or more (runs/power-virus.rst).
 
 The logic cell count of each ``LANES`` at first synthesis is recorded in the run records, and the choice is made there.
 
@@ -475,6 +475,8 @@ Until the virus run measures it, we estimate the virus power at about 185 mW at 
    * - SRAMs
      - about seven bank accesses a cycle at about 38 pJ, line buffers at 300 million accesses a second at about 30 pJ, anchor queue about 2 mW (``A_CLK`` internal power)
      - 46
+
+Sign-off's power check measures 80.5 mW on the virus run, from its first beat to its trailer. Of that, 37.4 mW is in the registers, 16.6 mW in the clock network, 16.4 mW in the other gates and 10.1 mW in the SRAMs, so the estimate is more than twice the measurement and the grid below has room. The memory BIST run draws 138.7 mW, more than the virus, because it accesses all 23 SRAMs in nearly every cycle (runs/power-virus.rst).
 
 At 1.25 times 185 mW each rail carries 231 mW / 1.2 V = 193 mA, so the worst point of each rail needs an effective resistance under 24 mV / 193 mA = 0.124 ohm from the taps. We split the 24 mV as 8 mV for the edge bars, 6 mV for the TopMetal1 straps and 10 mV for Metal5, the vias and the Metal1 rails. At TopMetal1's 0.021 ohm per square (the kit's technology LEF):
 

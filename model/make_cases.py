@@ -295,7 +295,10 @@ def case_dense():
 
 
 def case_virus():
-    return [Frame(model.Config(1, 0, 3, 2, 3, 48), noise_frame(48, 3))]
+    # Scan interval 1 makes every pixel a grid pixel, so the scanner reads five banks for each of them and the walk
+    # engine stays busy through about two thirds of the frame. It gives more power than any grid that raises the
+    # anchor share.
+    return [Frame(model.Config(1, 0, 1, 2, 3, 48), noise_frame(48, 3))]
 
 
 def case_headon():
