@@ -1,170 +1,172 @@
 Truss-LSE hand-off views
 ========================
 
-The chip places ``truss_lse`` as one hard block, and it needs the block's outline and pins, a timing model for each corner, the netlist with its parasitics, the constraints the block was built to, and the pin order. ``make views`` writes all of these from the final routed database, ``build/flow/6_final.odb``, into ``build/views`` (``VIEWS_DIR``). It only reads the database, with the SDC and DEF that the final stage wrote beside it, and never reruns a stage of the flow. ``VIEWS_ODB=build/snap/r1/6_final.odb`` builds the views of a saved copy instead.
+The chip places ``truss_lse`` as one hard block. To do that it needs the block's layout, outline and pins, a timing model for each corner and mode, the netlist with its parasitics, the constraints the block was built to, the pin order, and the IR reports. ``make views`` writes all of these from a finished layout into ``build/views`` (``VIEWS_DIR``). It only reads the layout and never reruns a stage of the flow. The layout is named by ``VIEWS_LAYOUT`` without its suffix, ``build/flow/6_final`` by default, and its ``.odb``, ``.def`` and ``.gds`` must all be there. The IR reports come from the sign-off run that judged the same layout, ``build/signoff/full`` by default (``SIGNOFF_OUT``), which ``make signoff`` leaves before it calls ``make views``. To build the views of the saved layout of sign-off run 3 with the IR run below:
 
-The target runs three router sessions of two threads each (``VIEWS_THREADS``), one after the other, and then the check described below. A stamp of the database and the scripts keeps a second call from doing the work again. The GDS is not copied here. It is the output of ``make gds`` beside the database.
+.. code-block:: text
+
+   make views VIEWS_LAYOUT=build/snap/base/6_final SIGNOFF_OUT=build/signoff/views_1
+
+A stamp of the layout and the corner settings keeps a second call from redoing the work. The sessions run two at a time (``VIEWS_JOBS``) with four threads each (``VIEWS_THREADS``).
 
 Views
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 22 14
+   :widths: 32 40 28
 
    * - File
      - Content
      - Made by
-     - Corner
+   * - ``truss_lse.gds``
+     - the merged layout with cells and SRAMs
+     - copy of the layout's GDS
    * - ``truss_lse.lef``
-     - abstract: size, signal pins with their shapes and antenna areas, supply pins, obstructions
-     - ``write_abstract_lef -bloat_occupied_layers``
-     - none
-   * - ``truss_lse_slow_1p08V_125C.lib``
-     - timing model, functional mode
-     - ``write_timing_model`` in a session with only the slow libraries
-     - slow, 1.08 V, 125 C
-   * - ``truss_lse_fast_1p32V_m40C.lib``
-     - timing model, functional mode
-     - ``write_timing_model`` in a session with only the fast libraries
-     - fast, 1.32 V, -40 C (SRAMs -55 C)
-   * - ``truss_lse_slow_1p08V_125C.spef``, ``truss_lse_fast_1p32V_m40C.spef``
-     - parasitics of every net
-     - ``extract_parasitics`` in the session of that corner
-     - nominal RC in both (see Known limits)
+     - abstract: size, signal pins with their antenna areas, supply taps, obstructions
+     - ``write_abstract_lef``, then the TopMetal1 obstruction replaced by the grid's shapes
+   * - ``truss_lse_MODE_CORNER.lib``
+     - timing model, one for each of ``func``, ``shift`` and ``mbist`` at each corner
+     - ``write_timing_model``, one session each
+   * - ``truss_lse_CORNER.spef``
+     - parasitics of every net at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+     - one extraction, scaled per corner as sign-off scales it
    * - ``truss_lse.v``
      - routed netlist without supply pins, spacer cells left out
      - ``write_verilog``
-     - none
    * - ``truss_lse_power.v``
      - routed netlist with ``VDD`` and ``VSS``, every cell
      - ``write_verilog -include_pwr_gnd``
-     - none
-   * - ``truss_lse.sdc``
-     - functional constraints as the final stage wrote them
-     - copy of ``6_final.sdc``
-     - none
+   * - ``truss_lse_MODE.sdc``
+     - constraints of each mode, resolved to plain SDC
+     - ``write_sdc`` in the mode's slow session
    * - ``truss_lse_pins.csv``
-     - pin order: name, direction, layer, edge, x and y in um
+     - pin order: name, direction, side, layer, offset along the side, x and y in um
      - ``flow/lib/views.tcl`` from the database's pins
-     - none
+   * - ``ir/``
+     - static drop maps (``VDD.png``, ``VSS.png``) at 1.25 times the virus power, sign-off's analysis logs, and the output of ``make check-ir``
+     - ``scripts/ir_map.py`` and ``scripts/check_ir.py`` on the sign-off run
 
-Each corner also leaves a ``.figures`` file with its slack and the mean clock latency to the port registers, and every step a ``.time`` file with its wall time and peak memory.
+Every timing session also leaves a ``.figures`` file with its worst setup and hold slack, each clock's period and the mean clock latency to the port registers. Each step leaves its wall time and peak memory in ``time/``, and the logs and intermediate files are in ``work/``.
 
 Abstract
 --------
 
-The LEF is a ``CLASS BLOCK`` macro of exactly the die's size, with its origin at the die's lower left corner. Every port is a pin with the shape, layer and direction that the DEF gives it, and carries its antenna gate area (inputs) or diffusion area (outputs), so the chip's antenna check sees the block's side of each net. ``VDD`` and ``VSS`` have five shapes each on TopMetal1, three at the north edge and two at the south edge, where the chip's TopMetal2 grid lands on them.
+The LEF is a ``CLASS BLOCK`` macro of exactly the die's size, with its origin at the die's lower left corner. Every port is a pin with the shape, layer and direction that the DEF gives it, and carries its antenna gate area (inputs) or diffusion area (outputs), so the chip's antenna check sees the block's side of each net. ``VDD`` and ``VSS`` have five taps each on TopMetal1, three at the north edge and two at the south edge, where the chip's TopMetal2 grid lands on them.
 
-Every layer from Metal1 to TopMetal1 is obstructed over the whole die. The chip can therefore cross the block only on TopMetal2, and reaches the supply taps from there. The signal pins sit on Metal2 to Metal5 at the die's edge.
+Metal1 to Metal5 are obstructed over the whole die, since the block's cells and signal wires fill them. TopMetal1 carries only the supply grid, so there the obstructions are exactly the grid's shapes (its straps and the bars along both edges), and the chip may use the gaps between them. The Truss-LSE integration notes give the figures.
+
+Parasitics
+----------
+
+Sign-off reads the DEF into OpenROAD, gives each cut layer its own resistance (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm), extracts once with the platform's ``rcx_patterns.rules`` (model 0), and writes one SPEF. Its corners are that file with ``*C_UNIT`` set to 1.12 pF at the slow corner, 0.88 pF at the fast corner and 1 pF at the typical one. Resistance is not scaled. ``flow/lib/views_parasitics.tcl`` does the same in OpenROAD, and ``make`` writes the three corner files from it with ``sed``. We use OpenROAD here and not the router, whose own extraction gave 3% more capacitance on the same layout.
 
 Timing models
 -------------
 
-Each model is written in a router session that has only its own corner's libraries loaded: the kit's ``sg13g2_stdcell_slow_1p08V_125C.lib`` and the SRAMs' ``*_slow_1p08V_125C.lib`` for the slow view, and ``sg13g2_stdcell_fast_1p32V_m40C.lib`` with the SRAMs' ``*_fast_1p32V_m55C.lib`` for the fast one. With both corners in one session, the fast view would get the slow corner's clock-to-output and hide hold misses at the chip level.
+Each model is written in a router session of its own, with only its corner's libraries loaded: the kit's ``sg13g2_stdcell_CORNER.lib`` and the three SRAM views of the same corner (``*_fast_1p32V_m55C.lib`` for the fast one). With several corners in one session the fast model would get the slow corner's clock-to-output, which hides hold misses at the chip. The kit has typical views of every standard cell and SRAM in the design, and each session stops if a cell has no view at its corner.
 
-The session extracts the routed wires with the platform's ``rcx_patterns.rules``, writes the SPEF and reads it back, and then reads ``func_model.sdc``. That file is made by ``make`` from ``constraints/func.sdc`` with the shared constraints inlined and the ``set_driving_cell`` line left out, because the driving cell would otherwise be counted into every arc. The block's clocks are propagated through the routed tree.
+A session reads the database and its corner's SPEF, then the mode's constraints (``work/MODE_model.sdc``). That file is ``constraints/MODE.sdc`` with ``constraints/common.tcl`` inlined and the ``set_driving_cell`` line left out, because ``write_timing_model`` would otherwise count the driving cell into every arc. Clocks are propagated through the routed tree.
 
-The arcs are counted from the block's clock pins, so the tree latency is inside them. Each clock pin also has its minimum and maximum tree delay, its minimum period and pulse width. The 5% derate of the constraints is applied to the block's own cells and wires, and clock uncertainty is not in the arcs, so the chip's own uncertainty applies on top. The model covers the functional mode only:
+The arcs are counted from the block's clock pins, so the tree latency is inside them. Each clock pin also has its minimum and maximum tree delay, its minimum period and pulse width. The 5% derate of the constraints is applied to the block's own cells and wires. Clock uncertainty is not in the arcs, so the chip's own uncertainty applies on top. In every mode the ports are timed as follows:
 
-* ``test_mode``, ``scan_en`` and ``mbist_en`` are held by case analysis and have no arcs. Scan shift and memory BIST timing are not modelled.
-* ``rst_core_n`` and ``rst_pix_n`` have a setup arc only, because the constraints bound them with a maximum delay and no hold check.
+* ``test_mode``, ``scan_en`` and ``mbist_en`` are held by the mode's case analysis and have no arcs.
+* ``rst_core_n`` and ``rst_pix_n`` have setup arcs only, because the constraints bound them with a maximum delay and no hold check. In ``shift`` each has setup arcs to both clocks, since ``test_mode`` takes the reset synchronizers out of the path.
 * ``m_seg_tdata[61:51]`` are tied low in the netlist (Truss-LSE interface specification, Output stream) and have no arcs.
 * Every other input has setup and hold arcs, and every other output a clock-to-output arc with an early and a late table.
 
-The router warns that ``write_timing_model`` leaves out path exceptions with ``-through`` or ``-to``. The only such exceptions are the clock crossings of the pixel FIFO, and no port has arcs to both clocks in either view, so none of the model's arcs comes from a crossing.
+The three modes give models with the same pins and kinds of arcs but other values. In ``shift`` every clock gate is open and the scan paths are active, and in ``mbist`` the BIST controller drives the SRAMs. The chip should time each of its own modes with the block's model of that mode, so all three are handed over.
 
-.. list-table:: Figures of each corner's session (first run below)
-   :header-rows: 1
+The router warns that ``write_timing_model`` leaves out path exceptions with ``-through`` or ``-to``. The only such exceptions are the clock crossings of the pixel FIFO, and no port has arcs to both clocks except the resets in ``shift``, which have no such exception, so none of the models' arcs comes from a crossing.
 
-   * - Figure
-     - Slow
-     - Fast
-   * - Setup WNS, functional mode
-     - +0.049 ns
-     - +2.583 ns
-   * - Hold WNS, functional mode
-     - +0.087 ns
-     - +0.030 ns
-   * - Mean clock latency to the port registers, ``clk_core``
-     - 1.959 ns
-     - 0.863 ns
-   * - Mean clock latency to the port registers, ``clk_pix``
-     - 0.607 ns
-     - 0.268 ns
-   * - Clock tree delay in the model, ``clk_core``, 0 ns clock slew (min, max)
-     - 1.737, 2.098 ns
-     - 0.778, 0.950 ns
-   * - Minimum period in the model, ``clk_core``
-     - 7.643 ns
-     - 3.275 ns
-   * - Latest clock-to-output at 0.1 ns clock slew and 15 fF
-     - 4.362 ns
-     - 1.850 ns
+Constraints and pin list
+------------------------
 
-Note that the fast hold figure (+0.030 ns) is smaller than the final stage's +0.056 ns, which that stage reports with both corners loaded in one session.
+``truss_lse_MODE.sdc`` is the mode's SDC as ``write_sdc`` resolves it in the slow session, with the clocks, case analysis, derates, exceptions and loads, and with the port delays counted from a register pin near the mean clock arrival (``-reference_pin``), as the Truss-LSE integration notes (Clock balancing) describe. The ``set_driving_cell`` line of the port budgets, which the session left out, is put back at the end.
 
-Parasitics, netlists, constraints and pin list
-----------------------------------------------
+The pin list has one row for each pin shape, in order round the die clockwise from its north-west corner. The offset runs along the side from its west or south end.
 
-The SPEF of each corner holds all 125,405 nets of the DEF, with their coupling capacitances. Both are the platform's nominal extraction, as explained under Known limits.
+IR reports
+----------
 
-``truss_lse.v`` leaves out every spacer cell (fillers and decaps), since they carry no signal. ``truss_lse_power.v`` keeps every cell and adds ``VDD`` and ``VSS`` as ports, for LVS and power tools.
+The ``ir/`` folder holds the drop maps that ``scripts/ir_map.py`` draws from sign-off's ``ir`` check, sign-off's analysis log of each rail, and the output of ``scripts/check_ir.py``, which scales the drop to 1.25 times the virus power and adds the drop at the clock-tree cells. Both scripts refuse a sign-off run that judged another DEF, and ``make views`` stops then. A drop over its limit is handed over as measured, because ``make check-ir`` judges it. No repair was needed, so there are no maps from before a repair.
 
-``truss_lse.sdc`` is the functional SDC that the final stage wrote. The port delays in it are taken from a register pin whose clock arrival is nearest the mean (``-reference_pin``), as the Truss-LSE integration notes (Clock balancing) describe, and the driving cell and output loads of the port budgets are kept.
+The check
+---------
 
-The pin list has one row for each pin shape, 418 rows for 408 ports and ten supply taps, in order round the die clockwise from its north-west corner. The edge is the one nearest the shape, so the supply taps, which sit just inside the die, are listed at the north or south edge.
+``scripts/views_check.py`` reads every view and the DEF and prints one line a finding:
 
-.. code-block:: text
+* the two netlists have the same ports, and the constant outputs are driven from tie cells;
+* the GDS has one top cell on the die, with as many instances of every cell and SRAM as the DEF;
+* the LEF has the die's size, every port with the netlist's direction, the DEF's shapes and its antenna area, the supply taps of the DEF, Metal1 to Metal5 closed, and TopMetal1 obstructions equal to the DEF's supply shapes on that layer, where no signal wire runs;
+* the pin list agrees with the DEF in every row and is in order;
+* each mode's SDC has its clocks, case analysis and driving cell, and its reference pins are on instances of the netlist;
+* each model has the netlist's pins and the SDC's clocks, and the arcs listed above;
+* within each mode, every model has the same arcs, and every clock-to-output and clock tree delay is shorter at each faster corner;
+* each session's clock periods are the SDC's, and its mean latency lies inside its model's tree delays and falls from corner to corner;
+* each SPEF has every net and port of the DEF and its corner's ``C_UNIT``, and the three differ in nothing else;
+* the IR folder has both maps and logs, and the two scripts' verdicts.
 
-   name,direction,layer,edge,x_um,y_um
-   VDD,inout,TopMetal1,north,471.120,1877.440
-   VSS,inout,TopMetal1,north,487.080,1863.440
-   rst_pix_n,input,Metal2,north,1357.920,1893.420
-   s_pix_tdata[0],input,Metal4,north,1367.040,1893.420
-
-Check
------
-
-``scripts/views_check.py`` runs at the end of ``make views`` and fails the target on any disagreement. It reads the netlist's module header as the reference for ports and directions, and checks:
-
-* the copy of the netlist with supply pins has the same signal ports, plus ``VDD`` and ``VSS``;
-* every port is a pin of the DEF, of the LEF and of both Liberty views, with the same direction, and none of them has a signal pin more;
-* the LEF's size equals the DEF's die area, its pins have the DEF's shapes and each an antenna area, its supply pins lie on TopMetal1 only, and it has obstructions;
-* every row of the pin list matches a pin shape of the DEF in name, direction, layer and centre, and names the nearest edge;
-* the SDC's clocks are the Liberty views' clock pins, and each clock pin has its tree delays;
-* in each Liberty view every input has setup and hold arcs and every output a clock-to-output arc, except the ports listed in ``mk/views.mk`` (the three mode pins, the two resets with setup only, and the constant outputs, which are traced in the netlist to a tie cell);
-* both views have the same arcs on every pin, and every fast clock-to-output delay is below the slow one, compared at 0.1 ns clock slew and 15 fF;
-* each SPEF names the design, lists every port with its direction and holds as many nets as the DEF.
-
-A file that is missing or cannot be read, or a line that the parsers do not expect, fails the check. ``make views-fault`` runs it on two faulty inputs and fails unless both are caught. The first is the LEF with the pin ``feed_in[17]`` removed, and the second hands the slow model over as the fast one.
+A missing file, an unread line or a crash is a failure. ``make views-fault`` runs the check on three bad inputs, each with the other views as built, and fails unless each is caught:
 
 .. code-block:: text
 
    FAIL lef: 1 ports missing: feed_in[17]
    VIEWS FAIL: 1 problem
-   faulty LEF caught
-   FAIL corners: 872 fast clock-to-output delays are not below the slow ones: feed_out[0] cell_rise 4.169 >= 4.169 ns; ...
+   no_pin: caught
+   FAIL corners func: 444 delays are not shorter at the faster corner: feed_out[0] cell_rise fast_1p32V_m40C 4.487 >= typ_1p20V_25C 2.809 ns; ...
+   FAIL figures func: fast_1p32V_m40C clk_core latency 0.916 ns outside the model's tree delays, 1.839 to 2.382 ns; ...
+   VIEWS FAIL: 2 problems
+   slow_as_fast: caught
+   FAIL spef slow_1p08V_125C: C_UNIT (1.0, 'PF') and R_UNIT (1.0, 'OHM'), not 1.12 PF and 1 OHM
    VIEWS FAIL: 1 problem
-   slow model as the fast one caught
+   nominal_as_slow: caught
 
-As a one-off, we also read both Liberty views into OpenSTA and the LEF into OpenROAD with the kit's technology LEF. Both read without error (one cell of 410 pins, 2,826.72 x 1,893.78 um). This is not part of ``make views``.
+Views of sign-off run 3
+-----------------------
 
-First run
----------
-
-The views were built by ``make views`` into an empty folder, with the scripts of commit ``f4c0162``, from the routed database of the run ``route-final`` (Truss-LSE run record, First clock tree and route), whose RTL is that of ``946016d``. The saved copy in ``build/snap/r1`` is identical to it. The check passed:
+The views below were built by ``make views`` into an empty folder with the scripts of commit ``32433ca``, from ``build/snap/base/6_final``, which equals the layout of whole sign-off run 3 at ``db354e1`` (runs/first-signoff.rst). The IR reports come from ``signoff run signoff/truss_lse.toml --only power,ir -D final=build/snap/base/6_final --out build/signoff/views_1``, which passed both checks (72.35 mW, worst drop 0.66% on VDD). The check passed:
 
 .. code-block:: text
 
-   ok pins: 418 rows agree with the DEF (east 144, north 20, south 110, west 144)
-   ok liberty slow: truss_lse_slow_1p08V_125C: 408 pins, clocks clk_core clk_pix, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 4.362 ns
-   ok liberty fast: truss_lse_fast_1p32V_m40C: 408 pins, clocks clk_core clk_pix, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 1.850 ns
-   ok corners: 872 clock-to-output delays, fast/slow between 0.42 and 0.44 (clock slew 0.1 ns, load 0.015 pF)
-   ok spef slow: 125405 nets, every net of the DEF
+   ok netlist: 408 ports, 179 inputs and 229 outputs
+   ok netlist: the copy with supply pins has the same ports and VDD VSS
+   ok netlist: 11 constant outputs are driven from tie cells through buffers and inverters
+   ok def: die 2826.72 x 1893.78 um, every port a pin with its direction
+   ok gds: top cell truss_lse on the die, 303813 instances of 63 cells and SRAMs as in the DEF
+   ok lef: size 2826.72 x 1893.78 um equals the die
+   ok lef: 408 signal pins on Metal2 Metal3 Metal4 Metal5 with the netlist's directions and the DEF's shapes
+   ok lef: every input has its gate area and every output its diffusion area for antenna checks
+   ok lef: supply pin VDD (power): 5 taps on TopMetal1, 3 north and 2 south, as in the DEF
+   ok lef: supply pin VSS (ground): 5 taps on TopMetal1, 3 north and 2 south, as in the DEF
+   ok lef: Metal1 Metal2 Metal3 Metal4 Metal5 closed over the die, 214 obstructions on TopMetal1 equal to the DEF's supply shapes, and no signal wire there
+   ok pins: 418 rows agree with the DEF, clockwise from the north-west corner (east 144, north 20, south 110, west 144)
+   ok sdc func: clk_core 7.692 ns, clk_pix 10 ns; mbist_en=0 scan_en=0 test_mode=0; budgets from 2 reference pins of the netlist
+   ok sdc shift: clk_core 40 ns, clk_pix 40 ns; mbist_en=0 scan_en=1 test_mode=1; budgets from 2 reference pins of the netlist
+   ok sdc mbist: clk_core 7.692 ns, clk_pix 10 ns; mbist_en=1 scan_en=0 test_mode=0; budgets from 2 reference pins of the netlist
+   ok liberty func fast_1p32V_m40C: truss_lse_func_fast_1p32V_m40C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 1.977 ns
+   ok liberty func slow_1p08V_125C: truss_lse_func_slow_1p08V_125C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 4.801 ns
+   ok liberty func typ_1p20V_25C: truss_lse_func_typ_1p20V_25C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 3.003 ns
+   ok liberty mbist fast_1p32V_m40C: truss_lse_mbist_fast_1p32V_m40C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 1.977 ns
+   ok liberty mbist slow_1p08V_125C: truss_lse_mbist_slow_1p08V_125C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 4.801 ns
+   ok liberty mbist typ_1p20V_25C: truss_lse_mbist_typ_1p20V_25C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 3.003 ns
+   ok liberty shift fast_1p32V_m40C: truss_lse_shift_fast_1p32V_m40C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 1.977 ns
+   ok liberty shift slow_1p08V_125C: truss_lse_shift_slow_1p08V_125C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 4.801 ns
+   ok liberty shift typ_1p20V_25C: truss_lse_shift_typ_1p20V_25C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 3.003 ns
+   ok corners func: 436 clock-to-output delays fall from slow_1p08V_125C to typ_1p20V_25C to fast_1p32V_m40C, fast_1p32V_m40C/slow_1p08V_125C between 0.40 and 0.47 (clock slew 0.1 ns, load 0.015 pF)
+   ok corners shift: 436 clock-to-output delays fall from slow_1p08V_125C to typ_1p20V_25C to fast_1p32V_m40C, fast_1p32V_m40C/slow_1p08V_125C between 0.40 and 0.47 (clock slew 0.1 ns, load 0.015 pF)
+   ok corners mbist: 436 clock-to-output delays fall from slow_1p08V_125C to typ_1p20V_25C to fast_1p32V_m40C, fast_1p32V_m40C/slow_1p08V_125C between 0.40 and 0.47 (clock slew 0.1 ns, load 0.015 pF)
+   ok figures func: mean port-register latency in ns, slow_1p08V_125C clk_core 2.067 clk_pix 0.636 (setup -0.056, hold +0.148), typ_1p20V_25C clk_core 1.334 clk_pix 0.413 (setup +1.810, hold +0.093), fast_1p32V_m40C clk_core 0.916 clk_pix 0.283 (setup +2.505, hold +0.037)
+   ok figures shift: mean port-register latency in ns, slow_1p08V_125C clk_core 2.067 clk_pix 0.636 (setup +0.310, hold +0.148), typ_1p20V_25C clk_core 1.334 clk_pix 0.413 (setup +3.173, hold +0.093), fast_1p32V_m40C clk_core 0.916 clk_pix 0.283 (setup +4.748, hold +0.037)
+   ok figures mbist: mean port-register latency in ns, slow_1p08V_125C clk_core 2.067 clk_pix 0.636 (setup -0.056, hold +0.148), typ_1p20V_25C clk_core 1.334 clk_pix 0.413 (setup +1.810, hold +0.093), fast_1p32V_m40C clk_core 0.916 clk_pix 0.283 (setup +2.505, hold +0.037)
+   ok spef slow_1p08V_125C: 127178 nets, every net of the DEF, capacitance unit 1.12 pF
+   ok spef typ_1p20V_25C: 127178 nets, every net of the DEF, capacitance unit 1 pF
+   ok spef fast_1p32V_m40C: 127178 nets, every net of the DEF, capacitance unit 0.88 pF
+   ok spef: the 3 corners differ only in C_UNIT
+   ok ir: maps and analysis logs of VDD VSS; check_ir: PASS (0 misses); ir_map: PASS (2 pictures)
    VIEWS PASS
 
-.. list-table:: Steps of the first run
+.. list-table:: Steps
    :header-rows: 1
 
    * - Step
@@ -172,30 +174,66 @@ The views were built by ``make views`` into an empty folder, with the scripts of
      - Wall time
      - Peak memory
    * - Abstract session
-     - LEF (170 kB), netlists (15.6 MB and 29.6 MB), pin list (20 kB)
-     - 1.7 s
-     - 0.66 GB
-   * - Slow session
-     - Liberty (1.24 MB), SPEF (217 MB)
-     - 43 s
-     - 1.13 GB
-   * - Fast session
-     - Liberty (1.24 MB), SPEF (217 MB)
-     - 43 s
-     - 1.13 GB
+     - LEF (176 kB), netlists (15.7 MB and 29.9 MB), pin list (24 kB)
+     - 1.3 s
+     - 0.68 GB
+   * - Extraction (OpenROAD)
+     - nominal SPEF (149 MB)
+     - 76 s
+     - 0.58 GB
+   * - Nine timing sessions, two at a time
+     - Liberty (1.25 MB each), SDC (159 kB each)
+     - 10 to 15 s each
+     - 1.07 GB each
    * - Check
      - ``check.log``
-     - 7.4 s
-     - 0.14 GB
+     - 16 s
+     - 0.50 GB
 
-The whole target took 96 s from an empty folder, the SDC copy (191 kB) included.
+The whole target took 157 s from an empty folder, with the GDS copy (172 MB), the three corner SPEF files and the IR reports, while a whole sign-off run shared the machine. ``make views-fault`` took 59 s.
+
+Two comparisons with sign-off were made once by hand. The three SPEF files equal those of sign-off's slack run on the same layout (``build/signoff/base_slack/parasitics``) line for line, apart from the date. The sessions' slack is close to sign-off's:
+
+.. list-table:: Worst slack in ns, sessions of make views against sign-off's slack run on the same layout
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, views
+     - Setup, sign-off
+     - Hold, views
+     - Hold, sign-off
+   * - func, slow
+     - -0.056
+     - -0.055
+     - +0.148
+     - +0.147
+   * - func, typical
+     - +1.810
+     - +1.855
+     - +0.093
+     - +0.093
+   * - func, fast
+     - +2.505
+     - +2.574
+     - +0.037
+     - +0.037
+   * - shift, slow
+     - +0.310
+     - +0.256
+     - +0.148
+     - +0.147
+   * - mbist, typical
+     - +1.810
+     - +1.912
+     - +0.093
+     - +0.093
+
+Hold, and setup at the slow corner in ``func`` and ``mbist``, agree within a picosecond. The other setup figures differ by up to 0.1 ns. At ``func`` fast the worst path ends at ``feed_out``. OpenROAD, on a database read from the same DEF with the same SPEF and the full constraints, reads sign-off's +2.574 ns there, and the router reads +2.505 ns with the driving cell put back, so the difference lies in how the router's timer applies the port budgets' reference pin. We have not traced the other rows. The models' arcs are counted from the clock pins and do not use the port budgets.
 
 Known limits
 ------------
 
-* The platform's extraction rules hold one process model, so both SPEF files, and the wire part of both models, are nominal. Sign-off times the slow corner with maximum RC and the fast one with minimum RC, about 11% either side of nominal, so the slow model is slightly optimistic on its wires and the fast one slightly pessimistic.
-* Only the functional mode is modelled, and only ``func`` constraints are handed over. The chip has no model of scan shift or memory BIST timing through the block, and the ``shift`` and ``mbist`` SDC are not resolved here.
-* There is no typical-corner view, although the Truss-LSE integration notes list one.
+* The corners' parasitics are one nominal extraction with the capacitance scaled by 1.12 and 0.88, as sign-off does. The platform's rules hold one process model, so wire resistance is nominal at every corner, and the views are no truer than sign-off's own corners.
 * The model's arcs include the block's 5% derate. If the chip derates the model's arcs as well, the block is counted twice.
-* The ``area`` of the Liberty cell (5,017,587 um2) is not the die area (5,353,225 um2). The LEF's size is the one to use.
-* The check compares views with each other, with the DEF and with the tables' own values. It does not time the chip with the models against flat timing, and it does not look at the GDS.
+* The ``area`` of the Liberty cell (about 5,017,000 um2) is the cells' area, not the die area (5,353,225 um2). The LEF's size is the one to use.
+* The check compares the views with each other, with the DEF and with their own tables. It does not time the chip with the models against flat timing, run DRC or LVS on the GDS, or compare the models with sign-off's slack. The comparisons above were made once, by hand.
