@@ -1,45 +1,39 @@
 Truss-LSE integration notes
 ===========================
 
-Truss-LSE is delivered as one hard block, ``truss_lse``, in IHP SG13G2. It is a 3:2 rectangle with the long side east to west, about 2,955 x 1,977 um if the cells come in at the planned 1.9 mm2 (the final outline comes from the first floorplan and is never above 7 mm2). Pixels come in on the north edge, segments leave on the south edge, and a neighbour's 144-bit bus passes through from the west edge to the east edge. The chip reaches the block only through these pins, two clocks, two resets, the test pins and five supply taps per rail. The behaviour at the ports is given in the Truss-LSE interface specification, and the floorplan and budgets behind these notes in the Truss-LSE plan.
+Truss-LSE is delivered as one hard block, ``truss_lse``, in IHP SG13G2. It is a rectangle of 2,826.72 x 1,893.78 um (5.35 mm2) with the long side east to west and its origin at the lower left corner. Pixels come in on the north edge, segments leave on the south edge, and a neighbour's 144-bit bus passes through from the west edge to the east edge. The chip reaches the block only through its pins: two clocks, two resets, the test pins and five supply taps per rail. The behaviour at the ports is given in the Truss-LSE interface specification, and the floorplan and budgets behind these notes in the Truss-LSE plan.
+
+Every coordinate and timing figure below comes from ``make views`` on ``build/snap/base/6_final``, which equals the layout of whole sign-off run 3 at ``db354e1`` (runs/first-signoff.rst), as the Truss-LSE hand-off views document records. The block is not signed off on that layout, which misses setup by 0.055 ns at three SRAM address pins inside the block. The figures will change with the layout that is finally handed over, and the chip must be built against the views handed over with that GDS.
 
 Pins
 ----
 
-.. list-table:: Pins by edge
+.. list-table:: Signal pins by side, in block coordinates
    :header-rows: 1
-   :widths: 10 50 10 30
+   :widths: 10 46 8 36
 
-   * - Edge
+   * - Side
      - Pins
      - Count
-     - Placement
+     - Place and layers
    * - North
      - ``s_pix_tdata[7:0]``, ``s_pix_tvalid``, ``s_pix_tready``, ``s_pix_tlast``, ``s_pix_tuser``, ``clk_pix``, ``rst_pix_n``
      - 14
-     - centre, in the gap of about 435 um between the two rows of line buffers
+     - x = 1,357.9 to 1,469.3 um, Metal2 and Metal4, ``clk_pix`` at x = 1,413.6 um
    * - South
      - ``m_seg_tdata[63:0]``, ``m_seg_tvalid``, ``m_seg_tready``, ``m_seg_tlast``, ``clk_core``, ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, ``mbist_en``, ``mbist_done``, ``mbist_fail``
      - 106
-     - centre
+     - x = 999.4 to 1,826.4 um, Metal2 and Metal4, ``clk_core`` at x = 1,413.6 um
    * - West
      - ``feed_in[143:0]``
      - 144
-     - at the height of the west bank group's bus channel, about 1,210 um above the south core edge in the planned outline
+     - y = 1,094.9 to 1,145.3 um, Metal3 and Metal5
    * - East
      - ``feed_out[143:0]``
      - 144
-     - at the same height on the east edge
-   * - North, TopMetal1
-     - three taps for each supply rail
-     - 6
-     - spread along the edge
-   * - South, TopMetal1
-     - two taps for each supply rail
-     - 4
-     - spread along the edge
+     - y = 1,094.9 to 1,144.9 um, Metal3 and Metal5
 
-The exact coordinates and layers are in the LEF abstract. Signal pins are on Metal5 or below, since no signal in the block routes above Metal5. The pin order list that ``make views`` writes gives every pin with its edge and offset.
+The exact shapes are in the LEF abstract, and ``truss_lse_pins.csv`` lists every pin with its side, layer, offset along the side and centre. The bus pins sit at the height of the bank groups' bus channel, so the neighbours' bus stages should face that height on both sides.
 
 Port budgets
 ------------
@@ -69,7 +63,7 @@ Port budgets
      - 0, 3.8 ns
    * - Scan, in shift mode
      - ``scan_in``, ``scan_out``
-     - shift clock, 40 ns
+     - the chain's clock, 40 ns
      - 0, 10.0 ns
      - 0, 10.0 ns
    * - Test and BIST
@@ -78,14 +72,14 @@ Port budgets
      - 0, 2.0 ns
      - 0, 2.0 ns
 
-Every budget assumes an sg13g2_buf_4 driving each input and a load of 15 fF on each output. An input delay is the time from the clock edge to the arrival of the data at the block's pin, and an output delay is the time that the outside needs after the pin, setup of the receiving register included. The block keeps the rest of the period for itself, for example 7.692 - 3.8 - 0.23 = 3.66 ns from a ``feed_in`` pin to the first bus stage. The resets are not timed against a clock at the pin. They are asserted asynchronously and released inside the block.
+Every budget assumes an sg13g2_buf_4 driving each input and a load of 15 fF on each output. An input delay is the time from the clock edge to the arrival of the data at the block's pin, and an output delay is the time that the outside needs after the pin, setup of the receiving register included. The block keeps the rest of the period for itself, for example 7.692 - 3.8 - 0.23 = 3.66 ns from a ``feed_in`` pin to the first bus stage. The resets are not timed against a clock at the pin. They are bounded to 7.692 ns inside the block.
 
 Clock balancing
 ~~~~~~~~~~~~~~~
 
-The block's port delays are counted from the mean clock arrival at the block's own port registers, not from its clock pins. The clock tree inside the block takes up to 3.0 ns from ``clk_core`` to its registers, and a port budget taken from the pin would lose that much. So the chip must clock every register that launches into or captures from these ports (the pixel source, the segment sink, and the bus's neighbours on both sides) with the same latency as the block's port registers, at every corner. In other words, the chip's clock arrival at those registers must equal its arrival at our clock pin plus the figure in the table below. Sign-off holds the block's port registers close to their mean at every corner, so one figure per clock and corner is enough. Any difference between the two arrivals comes straight out of the budgets above.
+The block's port delays are counted from the mean clock arrival at its own registers, not from its clock pins. The chip must therefore clock every register that launches into or captures from these ports (the pixel source, the segment sink, and the bus stages of the neighbours on both sides) later than the block's clock pin by the latency in the table, at every corner. Any difference between the two arrivals comes straight out of the budgets above.
 
-.. list-table:: Mean clock latency from the clock pin to the port registers
+.. list-table:: Mean clock latency from the clock pin to the block's registers, in ns
    :header-rows: 1
 
    * - Clock
@@ -93,102 +87,160 @@ The block's port delays are counted from the mean clock arrival at the block's o
      - Typical (1.20 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk_core``
-     - 1.917 ns
-     - not written yet
-     - 0.858 ns
+     - 2.067
+     - 1.334
+     - 0.916
    * - ``clk_pix``
-     - 0.617 ns
-     - not written yet
-     - 0.272 ns
+     - 0.636
+     - 0.413
+     - 0.283
 
-The figures are taken from the routed block's timing view of each corner, written from the same database as the Liberty models (``make views`` on the layout of sign-off run 3, runs/first-signoff.rst). They use nominal wire capacitance at both corners, where sign-off takes 12% more at the slow corner and 12% less at the fast one, so they are estimates. They will change with every routed run until the layout is frozen, so the chip's tree should be built against the views that are handed over with the final GDS.
-
-Clocks and resets
------------------
-
-``clk_core`` runs at 130 MHz (7.692 ns) and ``clk_pix`` at 100 MHz (10.0 ns). The two are asynchronous, and the block makes no assumption about their phase or ratio beyond these periods. In scan shift both run at 25 MHz.
-
-``rst_core_n`` and ``rst_pix_n`` are active low and may come from one source or from two. Each is asserted asynchronously and released through a two-flop synchronizer in its own domain. A reset must be held low for at least 16 ``clk_pix`` cycles (160 ns), and both clocks must run while it is held, because the pixel FIFO is emptied through a handshake between the two domains. Either reset alone leaves the other domain running in a defined state, as the Truss-LSE interface specification (Resets) describes. The two points that a chip designer tends to miss are these:
-
-* After every release of ``rst_core_n``, power-up included, the first word on ``m_seg`` is a trailer with zero counts and the cut-short bit set (``m_seg_tdata`` = 0x8001_0000_0000_0000 with ``m_seg_tlast`` high). The segment sink must accept it.
-* While ``rst_core_n`` is low, ``s_pix_tready`` falls within 4 ``clk_pix`` cycles, and beats accepted in those cycles are lost. The pixel source should stop sending or restart its frame after any reset.
-
-With ``test_mode`` high the reset synchronizers are bypassed and the reset pins act directly, so the tester controls the resets.
+The figures are the same to the picosecond in ``func``, ``shift`` and ``mbist``, because the modes change only the case analysis on the test pins and every register keeps its clock path. They are taken with a sharp edge at the clock pin. With a slower edge the timing model of the corner gives the tree delay against the pin's slew (for example 1.84 to 2.38 ns over all registers at 0.1 ns at the slow corner). Sign-off's clocks check holds the registers on port paths close to their mean at every corner, so one figure per clock and corner is enough.
 
 Through bus
 -----------
 
-``feed_out`` in a ``clk_core`` cycle equals ``feed_in`` two cycles earlier, in every mode and through any reset. The two stages have no reset, so ``feed_out`` is unknown for the first two cycles after power-up. Both stages sit at the centre of the block, and the bus crosses each bank group in a channel at the height of its pins. Each side has 3.8 ns of input or output delay, which leaves the block 3.66 ns over about 1.5 mm on each side. Under the power-virus workload every bus bit toggles every cycle.
+``feed_out`` in a ``clk_core`` cycle equals ``feed_in`` exactly two cycles earlier in the functional and memory BIST modes and through any reset of either domain, because the two stages have no reset. After power-up ``feed_out`` is unknown for two cycles. Both stages are on the scan chains, so in scan shift ``feed_out`` carries chain data. The stages sit at the centre of the block, and the bus crosses each bank group in a channel at the height of its pins. Under the power-virus workload every bus bit toggles every cycle.
+
+The models give the bus ports these figures, counted from the edge at the ``clk_core`` pin, at 0.1 ns slew on clock and data and a 15 fF load. They are the same in all three modes.
+
+.. list-table:: Through-bus arcs of the timing models, in ns
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - ``feed_in`` setup, largest
+     - 0.18
+     - -0.02
+     - -0.11
+   * - ``feed_in`` hold, largest
+     - 1.46
+     - 1.04
+     - 0.77
+   * - ``feed_out`` clock to output, range
+     - 4.00 to 4.80
+     - 2.50 to 3.00
+     - 1.68 to 1.98
+
+As an example at the slow corner, a neighbour's register that is clocked 2.067 ns after our pin sees ``feed_out`` settle 4.80 - 2.07 = 2.73 ns after its own edge, inside the 7.692 - 3.8 = 3.89 ns that the budget gives the block. The large hold figure of ``feed_in`` is the block's tree latency, and it is met by the same balancing, since the west neighbour launches 2.067 ns after our pin.
 
 Power
 -----
 
-The block has two supply nets, VDD and VSS. Each rail has five pins on TopMetal1, three on the north edge and two on the south edge, and these are the only supply connections. The chip's TopMetal2 grid must land on every one of them with via arrays of its own. Inside, TopMetal1 bars along the north and south edges tie every TopMetal1 strap to the taps, and Metal5 straps feed the rows and the SRAMs' Metal4 supply pins. The block uses no layer above TopMetal1.
+The block has two supply nets, ``VDD`` and ``VSS``, and uses no layer above TopMetal1. Each rail has five taps on TopMetal1, three on the north edge and two on the south edge, and these are the only supply connections. Every tap is 20 x 10 um.
 
-The block is signed off for static IR at 1.25 times its power-virus power with 2% drop per rail and 1.5% at any clock buffer (VDD drop plus VSS rise), measured with its own taps held at the supply. In the chip the drops of the levels add, so this is the block's own share. The drop of the chip's TopMetal2 grid and of the package down to the taps comes on top, and the chip's IR budget has to be split between the chip level and the block. The block's virus power is estimated at about 185 mW at the typical corner, which at 1.25 times is about 193 mA a rail, or about 39 mA a tap if the taps share it evenly. The measured figure comes from the virus run's power report, and the IR reports before and after repair are handed over with the views.
-
-Test
-----
-
-.. list-table:: Test pins
+.. list-table:: Supply taps on TopMetal1, in block coordinates (um)
    :header-rows: 1
 
-   * - Pin
-     - Use
-   * - ``test_mode``
-     - static, high for scan test, bypasses the reset synchronizers
-   * - ``scan_en``
-     - high to shift, low to capture, and opens every clock gate while high
-   * - ``scan_in[i]``, ``scan_out[i]``
-     - chain ``i``, chains 0 to 14 in ``clk_core`` and chain 15 in ``clk_pix``
-   * - ``mbist_en``
-     - static, high for memory BIST
-   * - ``mbist_done``, ``mbist_fail``
-     - BIST finished, and a mismatch found
+   * - Rail
+     - Edge
+     - x of each tap
+     - y
+   * - ``VDD``
+     - north
+     - 461.12 to 481.12, 1,403.36 to 1,423.36, 2,357.08 to 2,377.08
+     - 1,872.44 to 1,882.44
+   * - ``VSS``
+     - north
+     - 477.08 to 497.08, 1,403.08 to 1,423.08, 2,345.60 to 2,365.60
+     - 1,858.44 to 1,868.44
+   * - ``VDD``
+     - south
+     - 696.68 to 716.68, 2,117.08 to 2,137.08
+     - 25.34 to 35.34
+   * - ``VSS``
+     - south
+     - 683.08 to 703.08, 2,110.04 to 2,130.04
+     - 11.34 to 21.34
 
-There are 16 scan chains, shifted at 25 MHz on both clocks. The core chains are balanced by location at about 1,000 flops each (an estimate, the lengths are given when the chains are stitched), so a full load takes about 40 us. ``test_mode`` and ``mbist_en`` must be set before the resets are released and held while the mode lasts. With ``mbist_en`` high the memory BIST runs once after ``rst_core_n`` is released, over all 23 SRAMs at once with a March C- sequence and two data backgrounds. That is at least 10 x 512 x 2 = 10,240 core cycles (about 79 us), and the memory BIST run gives the exact count. ``mbist_done`` then stays high until the next reset, with ``mbist_fail`` high if any read differed. In BIST mode ``s_pix_tready`` and ``m_seg_tvalid`` stay low.
+The chip's TopMetal2 grid must land on every tap with a via array of its own. The taps of one rail on one edge share a row, and the ``VDD`` and ``VSS`` rows are 4 um apart. The two rails' taps near x = 480 um and x = 1,413 um overlap in x, so one north-south TopMetal2 strap cannot reach both rails there. TopMetal2 straps that run east to west along the rows reach every tap: ``VDD`` centred at y = 1,877.44 um and ``VSS`` at y = 1,863.44 um on the north edge, and ``VDD`` at y = 30.34 um and ``VSS`` at y = 16.34 um on the south edge.
+
+Inside, TopMetal1 bars along the north and south edges tie every TopMetal1 strap to the taps, and Metal5 straps feed the rows and the SRAMs' Metal4 supply pins. The block is signed off for static IR at 1.25 times its power-virus power with 2% drop per rail and 1.5% at any clock buffer (VDD drop plus VSS rise), measured with its own taps held at the supply. At sign-off's 72.35 mW (typical corner, virus run) the drop at 1.25 times that power is 0.828% on ``VDD``, 0.649% on ``VSS`` and 1.093% at the worst clock-tree cell. In the chip the drops of the levels add, so the drop of the chip's grid and package down to the taps comes on top, and the chip's IR budget has to be split between the chip level and the block. At 1.25 times 72.35 mW the block draws about 75 mA on each rail, or about 15 mA a tap if the taps share it evenly. The maps and reports are in the views' ``ir/`` folder.
+
+Routing over the block
+----------------------
+
+Metal1 to Metal5 are closed over the whole block, so no chip wire may run there. On TopMetal1 the block has 70 north-south straps, 10 um wide, full height, at a 40 um pitch (west edges at x = 25.08 + 80 k um for ``VSS`` and 65.08 + 80 k um for ``VDD``, k = 0 to 34), and the four rows of bars along the north and south edges given above. The gaps of 30 um between the straps are free between the bar rows, from y = 35.34 um to y = 1,858.44 um, but they can be reached only from TopMetal2, so we expect the chip to cross the block on TopMetal2. TopMetal2 is free over the whole block apart from the chip's own supply grid.
+
+Clocks, resets and modes
+------------------------
+
+``clk_core`` runs at 130 MHz (7.692 ns) and ``clk_pix`` at 100 MHz (10.0 ns). The two are asynchronous, and the block makes no assumption about their phase or ratio beyond these periods. In scan shift both run at 25 MHz (40 ns).
+
+The Truss-LSE interface specification (Resets, Test modes) states what each reset and mode does. The chip must keep to these rules:
+
+* ``rst_core_n`` and ``rst_pix_n`` are active low, may come from one source or two, and are asserted asynchronously. Each must be held low for at least 16 ``clk_pix`` cycles (160 ns) with both clocks running, because the pixel FIFO is emptied through a handshake between the two domains.
+* After every release of ``rst_core_n``, power-up included, the first word on ``m_seg`` is a trailer with zero counts and the cut-short bit set (``m_seg_tdata`` = 0x8001_0000_0000_0000 with ``m_seg_tlast`` high). The segment sink must accept it.
+* While ``rst_core_n`` is low, ``s_pix_tready`` falls within 4 ``clk_pix`` cycles, and beats accepted in those cycles are lost. The pixel source should stop sending or restart its frame after any reset.
+* ``test_mode`` and ``mbist_en`` are static. They must be set before the resets are released and held while the mode lasts, and ``mbist_en`` may change only while ``rst_core_n`` is low.
+* With ``test_mode`` high the reset synchronizers are bypassed and the reset pins act directly, so the tester controls the resets.
+
+.. list-table:: Modes and test pins
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - 7.692 ns and 10.0 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - both 40 ns
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+     - 7.692 ns and 10.0 ns
+
+There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``clk_core`` and chain 15 on ``clk_pix``. At the first placement they held about 700 flops each on ``clk_core`` and 181 on ``clk_pix`` (runs/first-placement.rst), so a full load takes about 700 shifts, 28 us at 25 MHz. With ``scan_en`` high every clock gate is open. With ``mbist_en`` high the memory BIST runs once after ``rst_core_n`` is released, over all 23 SRAMs at once, and then ``mbist_done`` stays high until the next reset, with ``mbist_fail`` high if any read differed. In BIST mode ``s_pix_tready`` and ``m_seg_tvalid`` stay low.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the final routed database.
+``make views`` builds the hand-off views from a finished layout into ``build/views``. The Truss-LSE hand-off views document says how each is made and checked.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
      - File
    * - GDS
-     - merged layout with the SRAM macros
-     - ``build/flow/6_final.gds`` (``make gds``)
+     - ``truss_lse.gds``
    * - LEF abstract
-     - outline, pins, routing obstructions up to TopMetal1, supply pins on TopMetal1
-     - ``build/views/truss_lse.lef``
-   * - Liberty timing model
-     - one per corner (slow, typical, fast), written each in a session of its own, with arcs counted from the clock pins so that the block's clock latency is inside them
-     - ``truss_lse_slow_1p08V_125C.lib`` and ``truss_lse_fast_1p32V_m40C.lib`` in ``build/views``, functional mode only, no typical model yet
+     - ``truss_lse.lef``
+   * - Timing models, one for each mode and corner
+     - ``truss_lse_MODE_CORNER.lib``, with MODE one of ``func``, ``shift``, ``mbist`` and CORNER one of ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
    * - Netlist
-     - routed gate-level netlist with scan and the SRAM instances
      - ``truss_lse.v``, and ``truss_lse_power.v`` with the supply pins
-   * - SPEF
-     - extracted parasitics, max RC for the slow corner, min RC for the fast one, and typical
-     - ``truss_lse_slow_1p08V_125C.spef`` and ``truss_lse_fast_1p32V_m40C.spef``, both nominal so far
-   * - SDC
-     - constraints for each mode (``func``, ``shift``, ``mbist``)
-     - ``truss_lse.sdc`` (functional mode as the flow used it); the three mode files are in constraints/
+   * - Parasitics
+     - ``truss_lse_CORNER.spef``
+   * - Constraints, one for each mode
+     - ``truss_lse_MODE.sdc``
    * - Pin order
-     - every pin with its edge, layer and offset
      - ``truss_lse_pins.csv``
-   * - IR reports
-     - static drop maps at 1.25 times virus power, before and after repair
-     - runs/ir-virus-vdd.png and runs/ir-virus-vss.png (no repair was needed)
+   * - IR reports and drop maps
+     - ``ir/``
+
+Estimates
+---------
+
+These figures rest on estimates, and the chip should leave margin for them:
+
+* The corner parasitics, and with them every latency and arc above, come from one nominal extraction with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off does it. Wire resistance is nominal at every corner.
+* The supply current and the IR figures come from the power of one simulated workload, the power virus, at the typical corner, without glitches, scaled by 1.25. The current per tap assumes that the taps share it evenly.
+* The scan chain lengths are those of the first placement.
 
 Open items for the chip
 -----------------------
 
-* The typical-corner clock latency and timing model, and latencies on sign-off's corner capacitance (table above).
 * The split of the chip's IR budget between the chip level and the block, given the block's 2% per rail and 1.5% at clock buffers.
-* The pin coordinates and the final outline, from the first floorplan.
-* The scan chain lengths, from the first stitched netlist.
-* The file names of the hand-off views.
+* The views of the layout that is finally handed over, which replace every figure above.
