@@ -157,7 +157,7 @@ The block has two supply nets, ``VDD`` and ``VSS``, and uses no layer above TopM
 
 The chip's TopMetal2 grid must land on every tap with a via array of its own. The taps of one rail on one edge share a row, and the ``VDD`` and ``VSS`` rows are 4 um apart. The two rails' taps near x = 480 um and x = 1,413 um overlap in x, so one north-south TopMetal2 strap cannot reach both rails there. TopMetal2 straps that run east to west along the rows reach every tap: ``VDD`` centred at y = 1,877.44 um and ``VSS`` at y = 1,863.44 um on the north edge, and ``VDD`` at y = 30.34 um and ``VSS`` at y = 16.34 um on the south edge.
 
-Inside, TopMetal1 bars along the north and south edges tie every TopMetal1 strap to the taps, and Metal5 straps feed the rows and the SRAMs' Metal4 supply pins. The block is signed off for static IR at 1.25 times its power-virus power with 2% drop per rail and 1.5% at any clock buffer (VDD drop plus VSS rise), measured with its own taps held at the supply. At sign-off's 72.35 mW (typical corner, virus run) the drop at 1.25 times that power is 0.828% on ``VDD``, 0.649% on ``VSS`` and 1.093% at the worst clock-tree cell. In the chip the drops of the levels add, so the drop of the chip's grid and package down to the taps comes on top, and the chip's IR budget has to be split between the chip level and the block. At 1.25 times 72.35 mW the block draws about 75 mA on each rail, or about 15 mA a tap if the taps share it evenly. The maps and reports are in the views' ``ir/`` folder.
+Inside, TopMetal1 bars along the north and south edges tie every TopMetal1 strap to the taps, and Metal5 straps feed the rows and the SRAMs' Metal4 supply pins. The block is signed off for static IR at 1.25 times its power-virus power with 2% drop per rail and 1.5% at any clock buffer (VDD drop plus VSS rise), measured with its own taps held at the supply. In sign-off's power and IR run on this layout (``build/signoff/views_1``), the virus run drew 72.35 mW at the typical corner, and the drop at 1.25 times that power is 0.828% on ``VDD``, 0.649% on ``VSS`` and 1.093% at the worst clock-tree cell. The virus frame has since been made denser, which raises sign-off's power to 80.47 mW (commit ``f6a9a18``), so these figures will be taken again with the final views. In the chip the drops of the levels add, so the drop of the chip's grid and package down to the taps comes on top, and the chip's IR budget has to be split between the chip level and the block. At 1.25 times 72.35 mW the block draws about 75 mA on each rail, or about 15 mA a tap if the taps share it evenly. The maps and reports are in the views' ``ir/`` folder.
 
 Routing over the block
 ----------------------
