@@ -125,7 +125,7 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_%_slow_1p08V_125C.lib constraints
 # IR reports and drop maps of the sign-off run that judged this layout
 # A drop over its limit is handed over as measured, since make check-ir judges it. An input
 # that can't be read, or a run of another layout, stops the views.
-$(VIEWS_DIR)/ir/check_ir.txt: $(VIEWS_DIR)/inputs.sha scripts/check_ir.py scripts/ir_map.py
+$(VIEWS_DIR)/ir/check_ir.txt: $(VIEWS_DIR)/inputs.sha scripts/check_ir.py scripts/ir_map.py $(wildcard $(SIGNOFF_OUT)/report.json)
 	@test -f $(SIGNOFF_OUT)/report.json -a -d $(SIGNOFF_OUT)/ir || \
 		{ echo "views: no sign-off run with the ir check in $(SIGNOFF_OUT) (make signoff leaves one, or give SIGNOFF_OUT)"; exit 1; }
 	@mkdir -p $(VIEWS_DIR)/ir
