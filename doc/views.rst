@@ -77,7 +77,7 @@ The arcs are counted from the block's clock pins, so the tree latency is inside 
 
 The three modes give models with the same pins and kinds of arcs but other values. In ``shift`` every clock gate is open and the scan paths are active, and in ``mbist`` the BIST controller drives the SRAMs. The chip should time each of its own modes with the block's model of that mode, so all three are handed over.
 
-The router warns that ``write_timing_model`` leaves out path exceptions with ``-through`` or ``-to``. The only such exceptions are the clock crossings of the pixel FIFO, and no port has arcs to both clocks except the resets in ``shift``, which have no such exception, so none of the models' arcs comes from a crossing.
+``write_timing_model`` does not carry path exceptions that use ``-through`` or ``-to`` into the model. The only such exceptions are the clock crossings of the pixel FIFO, and no port has arcs to both clocks except the resets in ``shift``, which have no such exception, so none of the models' arcs comes from a crossing.
 
 Constraints and pin list
 ------------------------
