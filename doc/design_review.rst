@@ -228,7 +228,7 @@ Review of the changed specification
    * - V2
      - medium
      - The power virus cannot keep every bank busy: a lane uses its four banks in one cycle of its four, so at six lanes at most 12 of 16 banks are busy in a cycle.
-     - None in this schedule. Virus power comes from the activity the testbench records. The plan states the lane use the model measured (98% of walk cycles).
+     - None in this schedule. Virus power comes from the activity the testbench records. The plan states the lane use the model measured (76% of walk cycles on the virus frame at scan interval 1, runs/power-virus.rst).
      - virus, power sign-off
    * - V3
      - high
