@@ -137,22 +137,63 @@ def read_log(path):
     return float(supply[1]), float(worst[1])
 
 
+def check_layout(signoff, def_file, report):
+    """Fails unless the sign-off run judged this DEF."""
+    digest = hashlib.sha256(open(def_file, "rb").read()).hexdigest()
+    if digest in report["inputs"].values():
+        return
+    # A run with --only lists no layout among its inputs. Its export script names the DEF that
+    # it read, which must be this file, unchanged since the run.
+    export = open(os.path.join(signoff, "layout", "export.tcl")).read()
+    named = re.search(r'set ::so::def "([^"]*)"', export)
+    if (not named or not named[1] or os.path.realpath(named[1]) != os.path.realpath(def_file)
+            or os.path.getmtime(def_file) > os.path.getmtime(os.path.join(signoff, "report.json"))):
+        raise ValueError(f"the sign-off run in {signoff} judged another layout than {def_file}")
+
+
+def signoff_power(signoff, report, nets):
+    """The virus power in mW: the power check's figure, or the total in the IR logs of a run without it."""
+    if "power" in report["checks"]:
+        return report["checks"]["power"]["figures"]["power_mw"]["value"]
+    totals = set()
+    for net in nets:
+        total = re.search(r"Total power\s*:\s*(\S+) W", open(os.path.join(signoff, "ir", f"{net}.log")).read())
+        if not total:
+            raise ValueError(f"{net}.log gives no total power")
+        totals.add(float(total[1]))
+    if len(totals) != 1:
+        raise ValueError(f"the IR logs give different powers: {sorted(totals)}")
+    return 1000 * totals.pop()
+
+
+def hot_spots(use, supply, pins, count, apart):
+    """The worst places of a rail, each the worst pin at least apart um from those before it."""
+    ranked = sorted(((supply - volts if use == "POWER" else volts, inst, x, y)
+                     for inst, entries in pins.items() for x, y, volts in entries), reverse=True)
+    spots = []
+    for drop, inst, x, y in ranked:
+        if all(abs(x - other[2]) + abs(y - other[3]) >= apart for other in spots):
+            spots.append((drop, inst, x, y))
+            if len(spots) == count:
+                break
+    return spots
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF")
     parser.add_argument("--signoff", required=True, help="a sign-off run's output folder that holds the ir check")
-    parser.add_argument("--worst", type=int, default=5, help="clock cells to list")
+    parser.add_argument("--worst", type=int, default=5, help="clock cells and hot spots of each rail to list")
+    parser.add_argument("--apart", type=float, default=100.0, help="least distance between hot spots, um")
     args = parser.parse_args()
 
     # Inputs
     try:
         report = json.load(open(os.path.join(args.signoff, "report.json")))
-        digest = hashlib.sha256(open(args.def_file, "rb").read()).hexdigest()
-        if digest not in report["inputs"].values():
-            raise ValueError(f"the sign-off run in {args.signoff} judged another layout than {args.def_file}")
+        check_layout(args.signoff, args.def_file, report)
         signoff_ir = report["checks"]["ir"]
-        power = report["checks"]["power"]["figures"]["power_mw"]["value"]
         layout = read_def(args.def_file)
+        power = signoff_power(args.signoff, report, layout["rails"])
         lef_pins = read_lef_pins(STD_LEF)
         if set(layout["rails"].values()) != {"POWER", "GROUND"}:
             raise ValueError(f"the layout's supply nets are {layout['rails']}, not one power and one ground net")
@@ -192,6 +233,8 @@ def main():
                             f"{1000 * rail['worst_log']:.3f} mV")
         if scaled > RAIL_LIMIT * supply:
             failures.append(f"{net} {word} {100 * scaled / supply:.3f}% at 1.25 times the power, limit {100 * RAIL_LIMIT:.0f}%")
+        for spot_drop, spot_inst, spot_x, spot_y in hot_spots(rail["use"], rail["supply"], rail["pins"], args.worst, args.apart):
+            print(f"  {1000 * POWER_SCALE * spot_drop:6.2f} mV  {spot_inst} at ({spot_x:.0f}, {spot_y:.0f})")
     item_text = " ".join(item.get("text", "") for item in signoff_ir["items"])
     print(f"sign-off's ir check: {signoff_ir['status']}, {item_text[:160]}")
 

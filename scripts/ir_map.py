@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Pictures of the static drop of each supply rail at 1.25 times the virus power, from sign-off's IR files."""
 import argparse
-import hashlib
 import json
 import os
 import subprocess
@@ -10,8 +9,8 @@ import sys
 import numpy
 
 sys.dont_write_bytecode = True
-from check_ir import CLOCK_CELL_LIMIT, POWER_SCALE, RAIL_LIMIT, STD_LEF, clock_cells, read_def, read_lef_pins, \
-    read_log, read_voltages
+from check_ir import CLOCK_CELL_LIMIT, POWER_SCALE, RAIL_LIMIT, STD_LEF, check_layout, clock_cells, read_def, \
+    read_lef_pins, read_log, read_voltages, signoff_power
 
 MICRONS_PER_PIXEL = 8.0
 SCALE = 3
@@ -38,17 +37,16 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF")
     parser.add_argument("--signoff", required=True, help="a sign-off run's output folder that holds the ir check")
     parser.add_argument("--out", required=True, help="folder for NET.png")
+    parser.add_argument("--label", default="", help="words for the title, such as 'before repair'")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
     # Inputs
     try:
         report = json.load(open(os.path.join(args.signoff, "report.json")))
-        digest = hashlib.sha256(open(args.def_file, "rb").read()).hexdigest()
-        if digest not in report["inputs"].values():
-            raise ValueError(f"the sign-off run in {args.signoff} judged another layout than {args.def_file}")
-        power = report["checks"]["power"]["figures"]["power_mw"]["value"]
+        check_layout(args.signoff, args.def_file, report)
         layout = read_def(args.def_file)
+        power = signoff_power(args.signoff, report, layout["rails"])
         rails = {}
         for net, use in layout["rails"].items():
             supply, _ = read_log(os.path.join(args.signoff, "ir", f"{net}.log"))
@@ -106,7 +104,7 @@ def main():
         point_x = SCALE * (worst[1] - die[0]) / MICRONS_PER_PIXEL
         point_y = HEADER_HEIGHT + SCALE * (rows - (worst[2] - die[1]) / MICRONS_PER_PIXEL)
         title = (f"{net} {word} at {POWER_SCALE} x virus power ({POWER_SCALE * power:.1f} mW from sign-off's "
-                 f"{power:.1f} mW at {full:.2f} V)")
+                 f"{power:.1f} mW at {full:.2f} V){', ' + args.label if args.label else ''}")
         rail_line = (f"worst {1000 * worst[0]:.2f} mV ({100 * worst[0] / full:.3f}%) at ({worst[1]:.0f}, {worst[2]:.0f}) um, "
                    f"limit {1000 * limit:.1f} mV ({100 * RAIL_LIMIT:.0f}%)")
         clock_line = "no clock-tree cell found"
