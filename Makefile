@@ -103,13 +103,30 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sha
 	DESIGN_DIR=$(DESIGN_DIR) FLOW_OUT=$(FLOW_DIR) \
 	$(PNR_RUN) flow/lib/cts.tcl > $(FLOW_DIR)/4_cts.log 2>&1 || { tail -20 $(FLOW_DIR)/4_cts.log; exit 1; }
 
+# IR repair: drops at the virus power, local straps, via arrays and spread clock buffers
+.PHONY: ir
+ir: $(FLOW_DIR)/4_ir.odb
+
+export STD_LIB_TYP = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export SRAM_LIBS_TYP = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+
+IR_INPUTS = $(FLOW_DIR)/4_cts.odb $(SDC_FILES) flow/lib/ir_repair.tcl flow/lib/reports.tcl \
+	$(DESIGN_DIR)/setup.tcl $(DESIGN_DIR)/ir_repair.tcl tools/tools.mk
+
+$(FLOW_DIR)/ir.sha: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call stamp,$(IR_INPUTS),$(THREADS))
+
+$(FLOW_DIR)/4_ir.odb: $(FLOW_DIR)/ir.sha
+	DESIGN_DIR=$(DESIGN_DIR) FLOW_OUT=$(FLOW_DIR) \
+	$(PNR_RUN) flow/lib/ir_repair.tcl > $(FLOW_DIR)/4_ir.log 2>&1 || { tail -20 $(FLOW_DIR)/4_ir.log; exit 1; }
+
 # Global and detailed routing
 route: $(FLOW_DIR)/5_route.odb
 
-ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(SDC_FILES) flow/lib/route.tcl flow/lib/reports.tcl \
+ROUTE_INPUTS = $(FLOW_DIR)/4_ir.odb $(SDC_FILES) flow/lib/route.tcl flow/lib/reports.tcl \
 	$(DESIGN_DIR)/setup.tcl $(DESIGN_DIR)/route.tcl tools/tools.mk tools/hooks.tcl
 
-$(FLOW_DIR)/route.sha: $(FLOW_DIR)/4_cts.odb FORCE
+$(FLOW_DIR)/route.sha: $(FLOW_DIR)/4_ir.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(THREADS))
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sha

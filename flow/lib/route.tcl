@@ -13,7 +13,7 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
     read_liberty -corner fast $lib
 }
-read_db $out/4_cts.odb
+read_db $out/4_ir.odb
 set ::clock_tree_built 1
 read_sdc $design_sdc
 set_propagated_clock [all_clocks]
