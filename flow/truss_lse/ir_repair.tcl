@@ -44,6 +44,8 @@ set strap_width 10.0
 set strap_least_width 4.0
 set strap_spacing 2.0
 set strap_reach 80.0
+set strap_reach_y 240.0
+set straps_joined_most 4
 set edge_band 40.0
 set clock_spread 10.0
 set clock_moves_most 40
@@ -227,8 +229,8 @@ proc on_grid {value} {
 }
 
 proc add_local_strap {net_name spot} {
-    global block dbu core tech strap_width strap_least_width strap_spacing strap_reach edge_band \
-        strap_count local_straps
+    global block dbu core tech strap_width strap_least_width strap_spacing strap_reach strap_reach_y \
+        straps_joined_most edge_band strap_count local_straps
     lassign $spot drop hot_x hot_y xmin ymin xmax ymax
     set net [$block findNet $net_name]
     set hot_x [expr {int($hot_x * $dbu)}]
@@ -241,15 +243,16 @@ proc add_local_strap {net_name spot} {
         }
     }
     set reach [expr {int($strap_reach * $dbu)}]
-    set low [expr {max(int($ymin * $dbu) - $reach, [$core yMin] + int($edge_band * $dbu))}]
-    set high [expr {min(int($ymax * $dbu) + $reach, [$core yMax] - int($edge_band * $dbu))}]
+    set reach_y [expr {int($strap_reach_y * $dbu)}]
+    set low [expr {max(int($ymin * $dbu) - $reach_y, [$core yMin] + int($edge_band * $dbu))}]
+    set high [expr {min(int($ymax * $dbu) + $reach_y, [$core yMax] - int($edge_band * $dbu))}]
 
     # Gap and reach
     # In each gap within reach the strap may sit at the spot, against either side, or just
     # over the end of a Metal5 strap of the net. Of the places that cross a rail of the net in
-    # the spot, the one that reaches most Metal5 straps wins, then the one nearest the spot.
-    # Metal5 straps count where they are long and over no rail of the net, which leaves out
-    # via pads.
+    # the spot, the one that reaches most Metal5 straps (up to straps_joined_most, the nearest)
+    # wins, then the one nearest the spot. Metal5 straps count where they are long and over no
+    # rail of the net, which leaves out via pads.
     set taken [list [list -1 [$core xMin]] [list [$core xMax] [expr {[$core xMax] + 1}]]]
     foreach shape [supply_shapes {VDD VSS} TopMetal1 [list [$core xMin] $low [$core xMax] $high]] {
         lappend taken [list [lindex $shape 0] [lindex $shape 2]]
@@ -287,6 +290,9 @@ proc add_local_strap {net_name spot} {
                 expr {min($sx1, $x1) - max($sx0, $x0) < $least_overlap ? "" : [list $shape]}
             }] ""]
             set joined [lmap shape $joined {lindex $shape 0}]
+            set joined [lrange [lsort -command [list apply {{y a b} {
+                expr {abs(([lindex $a 1] + [lindex $a 3]) / 2 - $y) < abs(([lindex $b 1] + [lindex $b 3]) / 2 - $y) ? -1 : 1}
+            }} [expr {int($hot_y * $dbu)}]] $joined] 0 [expr {$straps_joined_most - 1}]]
             set distance [expr {abs($x0 + $width / 2 - $hot_x)}]
             if {$best eq "" || [llength $joined] > [llength [lindex $best 3]]
                 || ([llength $joined] == [llength [lindex $best 3]] && $distance < [lindex $best 0])} {
@@ -299,7 +305,7 @@ proc add_local_strap {net_name spot} {
     }
     lassign $best distance x0 x1 joined
     if {![llength $joined]} {
-        return [format "no Metal5 strap of the net within %.0f um" $::strap_reach]
+        return [format "no Metal5 strap of the net within %.0f um" $strap_reach_y]
     }
     set y0 [on_grid [expr {($ymin - 10) * $dbu}]]
     set y1 [on_grid [expr {($ymax + 10) * $dbu}]]
@@ -315,11 +321,15 @@ proc add_local_strap {net_name spot} {
     dict lappend local_straps $net_name [list $x0 $y0 $x1 $y1]
     incr strap_count
 
-    # Via stacks to the rails and arrays to the Metal5 straps
+    # Via stacks to the rails of the spot and arrays to the Metal5 straps
+    # Rails that the strap only passes on its way to the SRAM grid get no stack, which keeps
+    # the router's tracks there.
     set rails 0
-    foreach shape [supply_shapes $net_name Metal1 [list $x0 $y0 $x1 $y1]] {
+    set spot_low [on_grid [expr {($ymin - 10) * $dbu}]]
+    set spot_high [on_grid [expr {($ymax + 10) * $dbu}]]
+    foreach shape [supply_shapes $net_name Metal1 [list $x0 $spot_low $x1 $spot_high]] {
         lassign $shape sx0 sy0 sx1 sy1
-        if {$sy0 < $y0 || $sy1 > $y1 || min($sx1, $x1) - max($sx0, $x0) < $least_overlap} continue
+        if {$sy0 < $spot_low || $sy1 > $spot_high || min($sx1, $x1) - max($sx0, $x0) < $least_overlap} continue
         via_stack $swire [list [expr {max($sx0, $x0)}] $sy0 [expr {min($sx1, $x1)}] $sy1]
         incr rails
     }
