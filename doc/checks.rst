@@ -67,7 +67,7 @@ Four targets of the Truss-LSE requirements are not measured by the sign-off comm
      - ``build/checks``, ``build/checks/ir_maps``
      - where the sessions, lists and pictures go
 
-Every script compares the SHA-256 of ``LAYOUT_DEF`` with the inputs listed in the sign-off run's ``report.json``, and fails if the run judged another layout. The parasitics, power and IR files of a run therefore always belong to the layout that is judged.
+Every script compares the SHA-256 of ``LAYOUT_DEF`` with the inputs listed in the sign-off run's ``report.json``, and fails if the run judged another layout. The parasitics, power and IR files of a run therefore always belong to the layout that is judged. A run made with ``--only`` lists no layout among its inputs. For such a run the IR scripts accept the layout only if it is the DEF named in the run's ``layout/export.tcl`` and the file has not changed since the run.
 
 Clock tree
 ----------
@@ -107,9 +107,16 @@ Sign-off's ``ir`` check computes the static drop of each supply net at the power
    * - ``NET.log``
      - the analysis report, with the supply (0 V for VSS), the worst-case drop and the total power
 
-``scripts/check_ir.py`` reads the power rail and the ground rail from the DEF's special nets, takes the worst VDD drop below the supply and the worst VSS rise above 0 V from the voltage files, and multiplies them by 1.25, since static drop scales with current. Each must stay under 2% of the supply (24 mV). The worst drop from the pins must agree with the log's within 0.05 mV. The clock-tree cells are found by walking the clocks from their ports, and from every net that the DEF marks ``USE CLOCK``, through buffers, inverters, delay cells and clock gates. For each one the VDD drop and the VSS rise at its own supply pins are added and scaled, and must stay under 1.5% (18 mV). A clock-tree cell without a supply pin in the files is a miss.
+``scripts/check_ir.py`` reads the power rail and the ground rail from the DEF's special nets, takes the worst VDD drop below the supply and the worst VSS rise above 0 V from the voltage files, and multiplies them by 1.25, since static drop scales with current. Each must stay under 2% of the supply (24 mV). The worst drop from the pins must agree with the log's within 0.05 mV. Under each rail the script lists its hot spots, the worst pins at least 100 um apart (``--worst`` and ``--apart`` change that). The clock-tree cells are found by walking the clocks from their ports, and from every net that the DEF marks ``USE CLOCK``, through buffers, inverters, delay cells and clock gates. For each one the VDD drop and the VSS rise at its own supply pins are added and scaled, and must stay under 1.5% (18 mV). A clock-tree cell without a supply pin in the files is a miss.
 
-``scripts/ir_map.py`` draws ``NET.png`` for each rail from the same files: the worst drop in every 8 um square at 1.25 times the power, on a colour scale from 0 to the 24 mV limit that is the same in every picture, so that maps from before and after a repair compare. Grey is where no pin lies (the SRAMs, the supply bands). The worst point is circled, and the worst rail and clock-tree figures are written above the map.
+The virus power is the ``power_mw`` figure of sign-off's power check. A run made with ``--only ir,grid`` has no power check, and then the total power in the IR logs is taken. Both logs must give the same total.
+
+``scripts/ir_map.py`` draws ``NET.png`` for each rail from the same files: the worst drop in every 8 um square at 1.25 times the power, on a colour scale from 0 to the 24 mV limit that is the same in every picture, so that maps from before and after a repair compare. Grey is where no pin lies (the SRAMs, the supply bands). The worst point is circled, and the worst rail and clock-tree figures are written above the map. ``IR_MAP_LABEL`` adds words to the title, such as ``before repair``.
+
+Repair in the flow
+~~~~~~~~~~~~~~~~~~
+
+The flow cannot wait for sign-off, so its IR repair stage (``make ir``, between the clock tree and routing) makes drop files of its own with the same solver, from an estimate of the virus activity scaled to the virus power of sign-off run 3. They have the columns of ``NET.voltage.csv`` and lie in ``build/flow/reports``: ``4_ir_before_NET.csv`` and ``4_ir_after_NET.csv``, with the places that the stage repaired in ``4_ir_spots.rpt`` and its figures in ``4_ir.figures``. These are the flow's own estimate and never stand in for the check above, which judges only sign-off's files. runs/ir-repair.rst describes the stage and compares the two.
 
 Failing on a bad input
 ----------------------
@@ -147,6 +154,9 @@ Each script was run once on a bad input, with these results:
    * - IR
      - the placed layout's sign-off run, whose power check found no routed net
      - ``cannot read an input: KeyError('power_mw')``, exit 1
+   * - IR (``make check-ir-fault``)
+     - a copy of the ``--only ir,grid`` run on the layout of sign-off run 3, with ``VDD.voltage.csv`` cut after 5,000,000 bytes
+     - ``line 91632: 1 fields, not 6``, exit 1, so the target passes
 
 Last run
 --------
