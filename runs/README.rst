@@ -24,6 +24,10 @@ Runs
      - The first whole sign-off runs. Repairs keep margin for sign-off's slow capacitance, the scan port buffers are kept, and a later clock for the SRAMs was tried and dropped. Holds the IR maps of the virus run (``ir-virus-vdd.png``, ``ir-virus-vss.png``).
    * - ``closure-setup.rst``
      - The flow times every stage with sign-off's corner parasitics and repairs the routed layout on OpenROAD's extraction, and the bank store registers carry their hold delay ahead of the muxes. Setup into the bank addresses is met.
+   * - ``ir-repair.rst``
+     - The IR repair stage between the clock tree and routing: local straps with via arrays to the SRAM grids and spread clock buffers, and the before and after maps of both rails (``ir-virus-*-before.png``, ``ir-virus-*-after.png``).
+   * - ``power-virus.rst``
+     - The power virus is walked at scan interval 1, which gave the most power of three attempts (80.47 mW). The memory BIST run draws more (138.67 mW).
    * - ``rtl-freeze.rst``
      - The RTL is frozen at 872d566.
 

@@ -22,3 +22,5 @@ signoff-run3,872d566 (flow db354e1),whole sign-off,-0.055,-0.086,0.037,,0,174733
 route-corner-rc,872d566 (flow of the working tree before 60d28a4),routed ECO (trial; no store delays),-0.212,,0.052,0 (over adjusted capacity only),0,,closure-setup.rst
 r5,872d566 (flow 60d28a4),routed ECO,0.069,0.000,0.058,0 (6861 tracks over the adjusted capacity),0,1779613,closure-setup.rst
 r5-slack,872d566 (flow 60d28a4),sign-off slack electrical clocks,0.070,0.000,0.058,,,1779613,closure-setup.rst
+ir-repair,872d566 (flow 2949cae on the flow of db354e1),routed ECO with sign-off slack,0.047,0.000,0.023,0 (10071 tracks over the adjusted capacity),0,1756027,ir-repair.rst
+signoff-r5,872d566 (flow 60d28a4),whole sign-off (trial; record not rewritten),0.070,0.000,0.058,,0,1779613,closure-setup.rst
