@@ -114,3 +114,16 @@ Agreement with sign-off
    func   fast   hold      0.0585    +0.0041    0.0846  over
 
 ``make timing-agreement-fault`` shifts the flow's slow-corner setup figures by 30 ps and the comparison fails, as it must.
+
+Whole sign-off on r5
+--------------------
+
+A whole run of ``signoff run signoff/truss_lse.toml`` on a copy of r5 (``build/signoff/full_r5``, 29 minutes) passed 29 checks, DRC, LVS, antennas, IR, equivalence, the gate-level runs, crossings, clocks and slack among them. It failed only the record check, because the virus frame had been made denser since the recorded run (runs/power-virus.rst) and the power and the virus window moved with it:
+
+.. code-block:: text
+
+   fail bench_virus_end_ns: 4.2941e+05, recorded as 3.6395e+05 (within 7.28e+03)
+   fail power_mw: 81.041, recorded as 72.349 (within 1.45)
+   SIGNOFF FAIL truss_lse (not signed off): 29 passed; failed: record
+
+The closing run records the new figures with ``--record``.
