@@ -14,3 +14,9 @@ proc count_route_faults {report} {
     close $file
     return [list $markers [check_wiring]]
 }
+
+# Rings of wire and other faults of the wiring left after routing, mended by the router;
+# returns the count of markers that remain
+proc mend_wiring {} {
+    return [finish_route]
+}
