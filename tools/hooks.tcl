@@ -15,8 +15,12 @@ proc count_route_faults {report} {
     return [list $markers [check_wiring]]
 }
 
-# Rings of wire and other faults of the wiring left after routing, mended by the router;
-# returns the count of markers that remain
-proc mend_wiring {} {
-    return [finish_route]
+# Nets that the wiring check finds closed on themselves, each as {net x y} in microns
+proc wiring_rings {} {
+    sta::with_output_to_variable report {check_wiring -verbose}
+    set rings {}
+    foreach {line net x y} [regexp -all -inline -line {^Loop (\S+) \S+ \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+        lappend rings [list $net $x $y]
+    }
+    return $rings
 }
