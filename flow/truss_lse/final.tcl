@@ -29,6 +29,55 @@ for {set round 1} {$round <= 3} {incr round} {
     read_corner_parasitics $rcx_rules $out/parasitics
 }
 
+# Rings of wire
+# Detailed routing can close a net on itself through the pins of two abutting cells (seen once
+# on Metal1 after the IR repair stage), which the wiring check counts as a fault. Routing the
+# net again gives the same ring, so the load nearest the ring is moved by legal placement and
+# its nets are routed again.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+for {set round 1} {$round <= 3} {incr round} {
+    set rings [wiring_rings]
+    if {![llength $rings]} break
+    puts "final: [llength $rings] rings of wire, round $round"
+
+    global_route -start_incremental
+    remove_fillers
+    set moved {}
+    foreach ring $rings {
+        lassign $ring net_name x y
+        set nearest NULL
+        set best 1e30
+        foreach pin [[$block findNet $net_name] getITerms] {
+            if {![$pin isInputSignal]} continue
+            lassign [[$pin getInst] getLocation] pin_x pin_y
+            set distance [expr {hypot($pin_x / double($dbu) - $x, $pin_y / double($dbu) - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest [$pin getInst]
+            }
+        }
+        if {$nearest eq "NULL"} continue
+        lassign [$nearest getLocation] cell_x cell_y
+        $nearest setLocation [expr {$cell_x + [[$nearest getMaster] getWidth]}] $cell_y
+        lappend moved $nearest
+    }
+    detailed_placement
+    foreach inst $moved {
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 0
+    filler_placement $fillers
+    global_connect
+    read_corner_parasitics $rcx_rules $out/parasitics
+}
+
 # Final checks
 check_placement
 set antenna_count [check_antennas -report_file $reports/6_antenna.rpt]
