@@ -1,5 +1,10 @@
 # Flow against sign-off: the worst endpoints of each mode, corner and side
 
+# Defaults as in checks.mk, which is read after this file, since the rules below need them
+# when they are read
+CHECK_DIR ?= $(BUILD)/checks
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+
 AGREEMENT_ODB ?= $(FLOW_DIR)/6_final.odb
 AGREEMENT_SPEF ?= $(FLOW_DIR)/parasitics
 AGREEMENT_DIR ?= $(CHECK_DIR)/agreement
