@@ -22,6 +22,8 @@ Runs
      - The clock tree is built from the ports with the hand-built trunk kept, and the north and south pins are spread, so that the block routes with no router DRC violation.
    * - ``first-signoff.rst``
      - The first whole sign-off runs. Repairs keep margin for sign-off's slow capacitance, the scan port buffers are kept, and a later clock for the SRAMs was tried and dropped. Holds the IR maps of the virus run (``ir-virus-vdd.png``, ``ir-virus-vss.png``).
+   * - ``closing-signoff.rst``
+     - The closing run, ``make signoff`` from a clean clone at 21b2688: SIGNOFF PASS, every own check passing but the timing agreement at the output ports, and memory BIST on the final netlist.
    * - ``closure-setup.rst``
      - The flow times every stage with sign-off's corner parasitics and repairs the routed layout on OpenROAD's extraction, and the bank store registers carry their hold delay ahead of the muxes. Setup into the bank addresses is met.
    * - ``ir-repair.rst``
@@ -31,4 +33,4 @@ Runs
    * - ``rtl-freeze.rst``
      - The RTL is frozen at 872d566.
 
-``signoff.csv`` holds the figures that the whole sign-off run writes with ``--record`` (run 3 of first-signoff.rst), and ``final.png`` is the routed layout of that run.
+``signoff.csv`` holds the figures that the whole sign-off run writes with ``--record`` (the closing run of closing-signoff.rst), and ``final.png`` is the routed layout of that run.
