@@ -234,34 +234,61 @@ Each script was run once on a bad input, with these results:
 Last run
 --------
 
-The checks at commit ``bcee332`` were run on the final layout ``build/flow/6_final.def`` of the run recorded as the first clock tree and route (flow of commits d49ee46 to a5a322f, SHA-256 ``4123fce2...``), with the whole sign-off run on that same DEF in ``build/signoff/full_r1``. The sign-off run computed 72.5 mW of virus power, so the IR figures are for 90.7 mW.
+The figures below come from the closing sign-off run at commit 21b2688, a ``make signoff`` in a clean clone of the repository with an empty build folder (runs/closing-signoff.rst). After the whole sign-off had passed, the run called
 
-.. list-table:: Clock tree, clk_core (ns)
+.. code-block:: text
+
+   make -k check-floorplan scan-flush reset-x checks timing-agreement ir-maps views SIGNOFF_OUT=build/signoff/full
+
+The four scripts of this document judged the final layout ``build/flow/6_final.def`` (SHA-256 ``36e13110...``) against the sign-off run on that same DEF in ``build/signoff/full``. Sign-off computed 81.20 mW of virus power, so the IR figures are for 101.5 mW. Every check passed except the timing agreement, which is described at the end of this section.
+
+.. list-table:: Clock tree, identical in func, shift and mbist (ns)
    :header-rows: 1
 
    * - Corner
+     - Clock
      - Insertion
-     - Skew, all sinks
-     - Skew without gates
+     - Skew, register and SRAM pins
      - Skew, registers
-     - Earliest SRAM against the mean
-     - Verdict
+     - Skew, all sinks
+     - SRAM lead on the register mean
+     - Lead at 0.6 ns skew
    * - slow_1p08V_125C
-     - 2.453
-     - 1.598
-     - 0.397
-     - 0.303
-     - -0.202
-     - skew and 16 SRAM pins miss
+     - clk_core
+     - 2.582
+     - 0.464
+     - 0.348
+     - 1.706
+     - 0.274
+     - 0.410
    * - fast_1p32V_m40C
-     - 1.088
-     - 0.704
-     - 0.210
-     - 0.185
-     - -0.101
-     - skew misses
+     - clk_core
+     - 1.133
+     - 0.220
+     - 0.181
+     - 0.744
+     - 0.118
+     - 0.498
+   * - slow_1p08V_125C
+     - clk_pix
+     - 0.762
+     - 0.035
+     - 0.035
+     - 0.393
+     - no SRAM
+     - 0.584
+   * - fast_1p32V_m40C
+     - clk_pix
+     - 0.323
+     - 0.013
+     - 0.013
+     - 0.169
+     - no SRAM
+     - 0.595
 
-The three modes give the same figures to the picosecond, since no case analysis touches the clock network. ``clk_pix`` (214 sinks, 33 of them clock gates) has 0.801 ns of insertion and 0.416 ns of skew at the slow corner, 0.339 and 0.178 ns at the fast one, and passes. At the slow corner the earliest ``clk_core`` sink is the BIST capture gate (``u_mbist.u_capture_gate.u_cell/CLK``, 0.855 ns), and the latest are BIST registers (``u_mbist.bank_data[457]``, 2.453 ns at x = 2,082, y = 873 um). The other gates arrive from 1.30 ns. Eight of the 23 SRAMs (three line buffers, four banks and the anchor queue) have clock pins 0.177 to 0.202 ns before the register mean of 2.258 ns, 16 pins in all. The check ends with ``check_clock_tree: FAIL (57 misses over 6 corner and mode cases)``. For comparison, sign-off's clocks check gives a mean register latency of 2.15 ns and a register skew of 0.289 ns at the slow corner, from the midway between early and late arrival.
+The check ended with ``check_clock_tree: PASS (0 misses over 6 corner and mode cases)``. The three modes give the same figures to the picosecond, and no sink is held off in any of them. In ``shift`` all 65 clock gates are open, and in ``func`` and ``mbist`` they are gated by their enables. ``clk_core`` has 10,653 sinks (10,573 registers, 32 clock gates and 48 SRAM pins) and ``clk_pix`` 214 (181 registers and 33 gates).
+
+At the slow corner the register mean of ``clk_core`` is 2.392 ns. The latest sinks are BIST data registers at the east bank group (``u_mbist.bank_data[431]`` at x = 2,598, y = 885 um, 2.582 ns), and the earliest SRAM pins are those of the two smoothed line buffers at 2.118 ns. The BIST capture gate (``u_mbist.u_capture_gate.u_cell/CLK``) arrives first of all sinks at 0.876 ns, 0.389 ns at the fast corner, and it sets the skew over all sinks, which is printed but not judged. The latest late arrival against the earliest early one over all sinks is 1.790 ns at the slow corner and 0.781 ns at the fast one.
 
 .. list-table:: Hold buffers, utilization and IR
    :header-rows: 1
@@ -270,37 +297,162 @@ The three modes give the same figures to the picosecond, since no case analysis 
      - Result
      - Limit
    * - Hold cells
-     - 2,427 (2,404 named by repair, 23 other delay cells), 23,841 um2, 1.374% of 1,735,236 um2
+     - 2,033 (1,704 named by repair, 329 other delay cells), 19,122 um2, 1.063% of 1,798,629 um2
      - under 2%
    * - Die
      - 2,826.7 x 1,893.8 um, 5.353 mm2, aspect 1.493
      - 7 mm2, 3:2
    * - Starting utilization
-     - 61.9% (107,417 synthesized cells)
+     - 61.9% (107,417 synthesized cells, over the drawn core of 5,259,176 um2)
      - 62%
    * - Core utilization
-     - 66.8% over the rows' core (sign-off 66.8%), 64.6% over the drawn core
+     - 68.1% over the rows' core (sign-off 68.1%), 65.8% over the drawn core
      - figure only
-   * - South band
-     - 620 um high, 51.4% density
-     - estimates 765 um and 53%
-   * - Other regions
-     - front-end band 51.0%, centre 51.7%, bank groups 56.1% and 57.4% (their channels), north strip 51.2%
-     - figures only
    * - VDD drop at 1.25 times the power
-     - 10.37 mV (0.864%) at (12, 1,126) um, the west end of the bus channel
+     - 8.07 mV (0.672%) at (1,622, 1,134) um, in the centre
      - 24 mV (2%)
    * - VSS rise at 1.25 times the power
-     - 7.79 mV (0.650%) at (1,489, 1,138) um, in the centre
+     - 7.65 mV (0.638%) at (1,594, 1,138) um, in the centre
      - 24 mV (2%)
    * - VDD drop plus VSS rise at a clock-tree cell
-     - 13.20 mV (1.100%) at ``clkbuf_leaf_1220_clk_core_trunk033101``, (964, 1,157) um, over 3,910 cells
+     - 14.04 mV (1.170%) at ``clkbuf_8_90_0_clk_core_trunk031165`` (sg13g2_buf_8), (982, 1,088) um, over 3,940 cells
      - 18 mV (1.5%)
 
-The hold-buffer, utilization and IR checks pass, and the clock check fails.
+The hold cells are 1,517 sg13g2_buf_1, 44 sg13g2_buf_2, one sg13g2_buf_4, one sg13g2_buf_8 and 470 sg13g2_dlygate4sd3_1. Our standard-cell area is the same as that of sign-off's placement check. The utilization script gave each region of the floorplan these figures:
+
+.. list-table:: Regions of the final layout
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Standard-cell density
+     - Cells and SRAMs over the region
+   * - North strip
+     - 10 to 2,817
+     - 1,761 to 1,852
+     - 51.6%
+     - 94.4%
+   * - Front-end band
+     - 10 to 2,817
+     - 1,579 to 1,761
+     - 52.8%
+     - 49.7%
+   * - West bank group, with its channels
+     - 10 to 853
+     - 662 to 1,579
+     - 55.2%
+     - 89.3%
+   * - Centre
+     - 853 to 1,974
+     - 662 to 1,579
+     - 52.7%
+     - 56.2%
+   * - East bank group, with its channels
+     - 1,974 to 2,817
+     - 662 to 1,579
+     - 53.3%
+     - 89.0%
+   * - South band
+     - 10 to 2,817
+     - 42 to 662
+     - 54.3%
+     - 53.9%
+
+The south band is 620 um high, against the architecture's estimate of 765 um. Its density of 54.3% is close to the 53% estimated at the start and far from the 88% of the design review's failing case.
+
+At sign-off's own power the worst VDD drop is 6.45 mV and the worst VSS rise 6.12 mV, which are sign-off's ``ir`` figures of 0.538% and 0.510% of the supply. The hot spots of both rails lie in the centre, around the through bus's second stage (``u_feed.stage2``, near x = 950 to 1,060 um) and a few buffers near x = 1,600 um. The worst clock-tree cell stands among the bus registers, and no clock-tree cell is over 18 mV. ``make ir-maps`` drew ``VDD.png`` and ``VSS.png`` in ``build/checks/ir_maps`` and ended with ``ir_map: PASS (2 pictures)``.
+
+The floorplan check and the two gate-level runs (tests/gate/README.rst) passed as well:
+
+.. list-table:: Floorplan, scan and reset
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Check
+     - Input
+     - Result
+   * - Floorplan and scan targets (``make check-floorplan``)
+     - placed layout ``build/flow/3_place.def``
+     - ``check_floorplan: PASS (0 failures)``, die 2,826.7 x 1,893.8 um, core 2,806.6 x 1,871.1 um, 63.6% of the core in cells and SRAMs, 15 chains of 704 or 705 flops on ``clk_core`` and one of 181 flops on ``clk_pix``
+   * - Scan flush (``make scan-flush``)
+     - routed netlist ``build/flow/6_final.v``
+     - ``SCAN FLUSH PASS: 16 chains, 10754 flops, 1538 shift cycles``, every chain as long as the netlist's
+   * - Four-state reset (``make reset-x``)
+     - routed netlist ``build/flow/6_final.v``
+     - ``RESET X PASS: no control output unknown in 2000 core cycles after release``
+
+In the reset run every control output was unknown before reset. Both resets were asserted at 40.37 ns and released at 200.37 ns (16 ``clk_pix`` cycles). After the release no sample of ``m_seg_tvalid``, ``m_seg_tlast``, ``s_pix_tready``, ``mbist_done``, ``mbist_fail``, ``feed_out``, the scan outputs or the SRAM enables and addresses was unknown, and neither was ``m_seg_tdata`` in its one sample with ``m_seg_tvalid`` high.
+
+Timing agreement
+~~~~~~~~~~~~~~~~
+
+``make timing-agreement`` times each mode and corner of the final database in a session of the router on the flow's own SPEF files, and compares the 20 worst setup and the 20 worst hold endpoints of each sign-off list with those figures, within 25 ps. In ``make signoff`` the target failed before comparing anything, because make read the agreement rules before the check folder had a value, so the sessions tried to write to ``/agreement``. Commit 7fbc2d2 gives the rules their own defaults. The figures below come from the target run again by hand in the closing clone on the same layout, and ``build/checks/agreement/endpoints.csv`` holds every endpoint. Differences are the flow's slack less sign-off's, and ``func`` and ``mbist`` gave the same endpoints and figures, so they share their rows.
+
+.. list-table:: Flow against sign-off, worst 20 endpoints of each list
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - Worst slack at sign-off
+     - Mean difference
+     - Largest difference
+   * - func and mbist
+     - slow
+     - setup
+     - +0.224 ns
+     - -0.8 ps
+     - 2.4 ps
+   * - func and mbist
+     - slow
+     - hold
+     - +0.206 ns
+     - +0.1 ps
+     - 0.7 ps
+   * - func and mbist
+     - fast
+     - setup
+     - +2.672 ns
+     - -53.7 ps
+     - 54.7 ps, over
+   * - func and mbist
+     - fast
+     - hold
+     - +0.046 ns
+     - +0.9 ps
+     - 20.1 ps
+   * - shift
+     - slow
+     - setup
+     - +4.101 ns
+     - 0.0 ps
+     - 0.4 ps
+   * - shift
+     - slow
+     - hold
+     - +0.206 ns
+     - +0.1 ps
+     - 0.7 ps
+   * - shift
+     - fast
+     - setup
+     - +6.334 ns
+     - 0.0 ps
+     - 0.1 ps
+   * - shift
+     - fast
+     - hold
+     - +0.046 ns
+     - +0.9 ps
+     - 20.1 ps
+
+The check fails, with 2 of its 12 lists over 25 ps. Every endpoint of the two fast setup lists is a ``feed_out`` output, and the flow reads them 52.9 to 54.7 ps worse than sign-off, with about 2.6 ns of slack on both sides. Port budgets count from a reference register that sign-off's SDC helper picks for the mean clock arrival, and the helper picks it by another rule in the router's timer than in OpenROAD. The 20.1 ps entry of the fast hold lists is also a port path, the scan flop ``u_walk.g_lane[1].u_fitter.residual_base[27]`` fed from ``scan_in[11]``, which the flow reads better than sign-off (+0.069 ns against +0.049 ns). Every other endpoint of the lists agrees within 2.4 ps. The miss stands in signoff/pending as ``timing_agreement``.
 
 Earlier layouts
 ~~~~~~~~~~~~~~~
+
+At commit bcee332 the checks judged the final layout of the first clock tree and route, with the whole sign-off run on it in ``build/signoff/full_r1`` (72.5 mW of virus power). Hold cells took 1.374% there, the core utilization was 66.8%, and the worst clock-tree cell saw 13.20 mV (1.100%) at 1.25 times the power. The clock check failed with 57 misses, on the skew over all sinks with the clock gates (1.598 ns at the slow corner and 0.704 ns at the fast one) and on 16 early SRAM clock pins, which the check judged at that time.
 
 The scripts were first run on the placed layout of the flow at ecbd4a6. There the clock tree is not built, so with estimated wires the check gave 64.5 ns of insertion and failed as it should, the hold check found the 33 hold buffers of the placement's repair (0.016%), and utilization was 65.6% with a south band at 50.1%. Sign-off's power check finds no routed net in a placed layout, so no IR files exist for it. On the clock-tree stage's layout, with estimated wires, insertion was 3.070 ns at the slow corner, and hold cells took 0.456%.
 
