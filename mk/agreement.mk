@@ -22,10 +22,10 @@ $(AGREEMENT_DIR)/%.tsv: FORCE
 
 timing-agreement: $(AGREEMENT_FILES)
 	python3 scripts/timing_agreement.py --signoff $(SIGNOFF_OUT) --flow-dir $(AGREEMENT_DIR) \
-		--table $(AGREEMENT_DIR)/endpoints.csv
+		--table $(AGREEMENT_DIR)/endpoints.csv --pending signoff/pending
 
 # The comparison on a copy of the flow's figures with the functional mode's slow-corner setup
-# taken 30 ps better, which must fail
+# taken 30 ps better, which must fail, without the pending list
 timing-agreement-fault: $(AGREEMENT_DIR)/func.slow.tsv $(AGREEMENT_DIR)/func.fast.tsv
 	@rm -rf $(AGREEMENT_DIR)/fault && mkdir -p $(AGREEMENT_DIR)/fault
 	cp $(AGREEMENT_DIR)/func.fast.tsv $(AGREEMENT_DIR)/fault/

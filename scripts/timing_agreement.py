@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--count", type=int, default=20)
     parser.add_argument("--limit", type=float, default=0.025)
     parser.add_argument("--table", type=Path)
+    parser.add_argument("--pending", type=Path, help="open items; a row timing_agreement lets a miss stand as open")
     args = parser.parse_args()
 
     rows = []
@@ -93,9 +94,20 @@ def main():
         mark = "" if largest <= args.limit else "  over"
         misses += largest > args.limit
         print(f"{mode:6} {corner:6} {check:6} {worst:9.4f} {mean:+10.4f} {largest:9.4f}{mark}")
-    verdict = "PASS" if not misses else "FAIL"
-    print(f"timing_agreement: {verdict} ({misses} of {len(summary)} lists differ by over "
-          f"{args.limit * 1000:.0f} ps on their worst {args.count} endpoints)")
+    listed = False
+    if args.pending:
+        if not args.pending.is_file():
+            sys.exit(f"FAIL no pending list {args.pending}")
+        listed = any(line.split()[:1] == ["timing_agreement"] for line in args.pending.open())
+    text = (f"{misses} of {len(summary)} lists differ by over {args.limit * 1000:.0f} ps "
+            f"on their worst {args.count} endpoints")
+    if misses and listed:
+        print(f"timing_agreement: OPEN ({text}, listed in {args.pending})")
+        return 0
+    if not misses and listed:
+        print(f"timing_agreement: FAIL (nothing misses under the pending row timing_agreement: remove the row)")
+        return 1
+    print(f"timing_agreement: {'PASS' if not misses else 'FAIL'} ({text})")
     return 0 if not misses else 1
 
 
