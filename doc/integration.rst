@@ -3,7 +3,7 @@ Truss-LSE integration notes
 
 Truss-LSE is delivered as one hard block, ``truss_lse``, in IHP SG13G2. It is a rectangle of 2,826.72 x 1,893.78 um (5.35 mm2) with the long side east to west and its origin at the lower left corner. Pixels come in on the north edge, segments leave on the south edge, and a neighbour's 144-bit bus passes through from the west edge to the east edge. The chip reaches the block only through its pins: two clocks, two resets, the test pins and five supply taps per rail. The behaviour at the ports is given in the Truss-LSE interface specification, and the floorplan and budgets behind these notes in the Truss-LSE plan.
 
-Every coordinate and timing figure below comes from ``make views`` on ``build/snap/base/6_final``, which equals the layout of whole sign-off run 3 at ``db354e1`` (runs/first-signoff.rst), as the Truss-LSE hand-off views document records. The block is not signed off on that layout, which misses setup by 0.055 ns at three SRAM address pins inside the block. The figures will change with the layout that is finally handed over, and the chip must be built against the views handed over with that GDS.
+Every coordinate and timing figure below comes from the closing sign-off run at commit 21b2688 (runs/closing-signoff.rst). That run rebuilt every stage to GDS from a clean checkout, ran the whole sign-off and then ``make views`` on its layout, ``build/flow/6_final``, as the Truss-LSE hand-off views document records. Sign-off passed on that layout in all three modes at both corners, with +0.224 ns worst setup and +0.046 ns worst hold. Of the project's own checks only the agreement between the flow's timing and sign-off's missed, at the output ports, and it stays on the pending list. The chip must be built against the views handed over with the GDS of this layout.
 
 Pins
 ----
@@ -87,15 +87,15 @@ The block's port delays are counted from the mean clock arrival at its own regis
      - Typical (1.20 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk_core``
-     - 2.067
-     - 1.334
-     - 0.916
+     - 2.219
+     - 1.414
+     - 0.961
    * - ``clk_pix``
-     - 0.636
-     - 0.413
-     - 0.283
+     - 0.608
+     - 0.395
+     - 0.270
 
-The figures are the same to the picosecond in ``func``, ``shift`` and ``mbist``, because the modes change only the case analysis on the test pins and every register keeps its clock path. They are taken with a sharp edge at the clock pin. With a slower edge the timing model of the corner gives the tree delay against the pin's slew (for example 1.84 to 2.38 ns over all registers at 0.1 ns at the slow corner). Sign-off's clocks check holds the registers on port paths close to their mean at every corner, so one figure per clock and corner is enough.
+The figures are the same to the picosecond in ``func``, ``shift`` and ``mbist``, because the modes change only the case analysis on the test pins and every register keeps its clock path. They are taken with a sharp edge at the clock pin. With a slower edge the timing model of the corner gives the tree delay against the pin's slew (for example 1.98 to 2.46 ns over all registers at 0.1 ns at the slow corner). Sign-off's clocks check holds the registers on port paths close to their mean at every corner, so one figure per clock and corner is enough.
 
 Through bus
 -----------
@@ -112,19 +112,19 @@ The models give the bus ports these figures, counted from the edge at the ``clk_
      - Typical
      - Fast
    * - ``feed_in`` setup, largest
-     - 0.18
-     - -0.02
-     - -0.11
+     - -0.44
+     - -0.36
+     - -0.30
    * - ``feed_in`` hold, largest
-     - 1.46
-     - 1.04
-     - 0.77
+     - 1.76
+     - 1.13
+     - 0.78
    * - ``feed_out`` clock to output, range
-     - 4.00 to 4.80
-     - 2.50 to 3.00
-     - 1.68 to 1.98
+     - 3.77 to 4.82
+     - 2.35 to 2.97
+     - 1.55 to 1.93
 
-As an example at the slow corner, a neighbour's register that is clocked 2.067 ns after our pin sees ``feed_out`` settle 4.80 - 2.07 = 2.73 ns after its own edge, inside the 7.692 - 3.8 = 3.89 ns that the budget gives the block. The large hold figure of ``feed_in`` is the block's tree latency, and it is met by the same balancing, since the west neighbour launches 2.067 ns after our pin.
+As an example at the slow corner, a neighbour's register that is clocked 2.219 ns after our pin sees ``feed_out`` settle 4.82 - 2.22 = 2.60 ns after its own edge, inside the 7.692 - 3.8 = 3.89 ns that the budget gives the block. The large hold figure of ``feed_in`` comes from the block's tree latency, and it is met by the same balancing, since the west neighbour launches 2.219 ns after our pin.
 
 Power
 -----
@@ -157,12 +157,38 @@ The block has two supply nets, ``VDD`` and ``VSS``, and uses no layer above TopM
 
 The chip's TopMetal2 grid must land on every tap with a via array of its own. The taps of one rail on one edge share a row, and the ``VDD`` and ``VSS`` rows are 4 um apart. The two rails' taps near x = 480 um and x = 1,413 um overlap in x, so one north-south TopMetal2 strap cannot reach both rails there. TopMetal2 straps that run east to west along the rows reach every tap: ``VDD`` centred at y = 1,877.44 um and ``VSS`` at y = 1,863.44 um on the north edge, and ``VDD`` at y = 30.34 um and ``VSS`` at y = 16.34 um on the south edge.
 
-Inside, TopMetal1 bars along the north and south edges tie every TopMetal1 strap to the taps, and Metal5 straps feed the rows and the SRAMs' Metal4 supply pins. The block is signed off for static IR at 1.25 times its power-virus power with 2% drop per rail and 1.5% at any clock buffer (VDD drop plus VSS rise), measured with its own taps held at the supply. In sign-off's power and IR run on this layout (``build/signoff/views_1``), the virus run drew 72.35 mW at the typical corner, and the drop at 1.25 times that power is 0.828% on ``VDD``, 0.649% on ``VSS`` and 1.093% at the worst clock-tree cell. The virus frame has since been made denser, which raises sign-off's power to 80.47 mW (commit ``f6a9a18``), so these figures will be taken again with the final views. In the chip the drops of the levels add, so the drop of the chip's grid and package down to the taps comes on top, and the chip's IR budget has to be split between the chip level and the block. At 1.25 times 72.35 mW the block draws about 75 mA on each rail, or about 15 mA a tap if the taps share it evenly. The maps and reports are in the views' ``ir/`` folder.
+Inside, TopMetal1 bars along the north and south edges tie every TopMetal1 strap to the taps, and Metal5 straps feed the rows and the SRAMs' Metal4 supply pins. The IR repair stage adds short TopMetal1 straps with via arrays at the hot spots, which are listed under Routing over the block. The block is signed off for static IR at 1.25 times its power-virus power with 2% drop per rail and 1.5% at any clock buffer (VDD drop plus VSS rise), measured with its own taps held at the supply. In the closing sign-off run the virus run drew 81.20 mW at the typical corner, and the drop at 1.25 times that power is 0.672% on ``VDD``, 0.638% on ``VSS`` and 1.170% at the worst clock-tree cell (``make check-ir`` in that run). The worst drops of both rails lie near the centre of the block, at about x = 1,600 um and y = 1,135 um, and the worst clock-tree cell sits among the bus stages at about (980, 1,090) um. In the chip the drops of the levels add, so the drop of the chip's grid and package down to the taps comes on top, and the chip's IR budget has to be split between the chip level and the block. At 1.25 times 81.20 mW the block draws about 85 mA on each rail, or about 17 mA a tap if the taps share it evenly. The maps and reports are in the views' ``ir/`` folder.
 
 Routing over the block
 ----------------------
 
-Metal1 to Metal5 are closed over the whole block, so no chip wire may run there. On TopMetal1 the block has 70 north-south straps, 10 um wide, full height, at a 40 um pitch (west edges at x = 25.08 + 80 k um for ``VSS`` and 65.08 + 80 k um for ``VDD``, k = 0 to 34), and the four rows of bars along the north and south edges given above. The gaps of 30 um between the straps are free between the bar rows, from y = 35.34 um to y = 1,858.44 um, but they can be reached only from TopMetal2, so we expect the chip to cross the block on TopMetal2. TopMetal2 is free over the whole block apart from the chip's own supply grid.
+Metal1 to Metal5 are closed over the whole block, so no chip wire may run there. On TopMetal1 the block has 70 north-south straps, 10 um wide, full height, at a 40 um pitch (west edges at x = 25.08 + 80 k um for ``VSS`` and 65.08 + 80 k um for ``VDD``, k = 0 to 34), and the four rows of bars along the north and south edges given above. The gaps of 30 um between the straps are free between the bar rows, from y = 35.34 um to y = 1,858.44 um, apart from 22 local straps that the IR repair stage placed in some of them (10 on ``VDD``, 12 on ``VSS``, 4.7 to 10 um wide).
+
+.. list-table:: Local TopMetal1 straps of the IR repair, in block coordinates (um)
+   :header-rows: 1
+
+   * - Place
+     - Straps
+     - x
+     - y
+   * - West edge, bus channel end included
+     - 14
+     - 12.09 to 143.08, and one at 318.46 to 328.46
+     - 170.00 to 1,442.26
+   * - East side of the west bank group
+     - 2
+     - 837.09 to 857.61
+     - 1,014.42 to 1,250.00
+   * - Centre
+     - 2
+     - 1,566.04 to 1,583.08
+     - 1,110.00 to 1,380.00
+   * - East edge, bus channel end
+     - 4
+     - 2,686.36 to 2,814.64
+     - 1,014.42 to 1,200.34
+
+The LEF gives each of them as an obstruction. The free gaps can be reached only from TopMetal2, so we expect the chip to cross the block on TopMetal2. TopMetal2 is free over the whole block apart from the chip's own supply grid.
 
 Clocks, resets and modes
 ------------------------
@@ -201,7 +227,7 @@ The Truss-LSE interface specification (Resets, Test modes) states what each rese
      - 1
      - 7.692 ns and 10.0 ns
 
-There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``clk_core`` and chain 15 on ``clk_pix``. At the first placement they held about 700 flops each on ``clk_core`` and 181 on ``clk_pix`` (runs/first-placement.rst), so a full load takes about 700 shifts, 28 us at 25 MHz. With ``scan_en`` high every clock gate is open. With ``mbist_en`` high the memory BIST runs once after ``rst_core_n`` is released, over all 23 SRAMs at once, and then ``mbist_done`` stays high until the next reset, with ``mbist_fail`` high if any read differed. In BIST mode ``s_pix_tready`` and ``m_seg_tvalid`` stay low.
+There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``clk_core`` and chain 15 on ``clk_pix``. In the closing sign-off run they hold 704 or 705 flops each on ``clk_core`` and 181 on ``clk_pix``, 10,754 in all, so a full load takes 705 shifts, 28.2 us at 25 MHz. With ``scan_en`` high every clock gate is open. With ``mbist_en`` high the memory BIST runs once after ``rst_core_n`` is released, over all 23 SRAMs at once, and then ``mbist_done`` stays high until the next reset, with ``mbist_fail`` high if any read differed. In BIST mode ``s_pix_tready`` and ``m_seg_tvalid`` stay low.
 
 Hand-off views
 --------------
@@ -237,10 +263,9 @@ These figures rest on estimates, and the chip should leave margin for them:
 
 * The corner parasitics, and with them every latency and arc above, come from one nominal extraction with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off does it. Wire resistance is nominal at every corner.
 * The supply current and the IR figures come from the power of one simulated workload, the power virus, at the typical corner, without glitches, scaled by 1.25. The current per tap assumes that the taps share it evenly.
-* The scan chain lengths are those of the first placement.
 
 Open items for the chip
 -----------------------
 
 * The split of the chip's IR budget between the chip level and the block, given the block's 2% per rail and 1.5% at clock buffers.
-* The views of the layout that is finally handed over, which replace every figure above.
+* Any layout after the closing sign-off run brings its own views, which replace every figure above.
