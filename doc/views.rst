@@ -1,11 +1,11 @@
 Truss-LSE hand-off views
 ========================
 
-The chip places ``truss_lse`` as one hard block. To do that it needs the block's layout, outline and pins, a timing model for each corner and mode, the netlist with its parasitics, the constraints the block was built to, the pin order, and the IR reports. ``make views`` writes all of these from a finished layout into ``build/views`` (``VIEWS_DIR``). It only reads the layout and never reruns a stage of the flow. The layout is named by ``VIEWS_LAYOUT`` without its suffix, ``build/flow/6_final`` by default, and its ``.odb``, ``.def`` and ``.gds`` must all be there. The IR reports come from the sign-off run that judged the same layout, ``build/signoff/full`` by default (``SIGNOFF_OUT``), which ``make signoff`` leaves before it calls ``make views``. To build the views of the saved layout of sign-off run 3 with the IR run below:
+The chip places ``truss_lse`` as one hard block. To do that it needs the block's layout, outline and pins, a timing model for each corner and mode, the netlist with its parasitics, the constraints the block was built to, the pin order, and the IR reports. ``make views`` writes all of these from a finished layout into ``build/views`` (``VIEWS_DIR``). It only reads the layout and never reruns a stage of the flow. The layout is named by ``VIEWS_LAYOUT`` without its suffix, ``build/flow/6_final`` by default, and its ``.odb``, ``.def`` and ``.gds`` must all be there. The IR reports come from the sign-off run that judged the same layout, ``build/signoff/full`` by default (``SIGNOFF_OUT``), which ``make signoff`` leaves before it calls ``make views``. To build the views of a saved layout, name it together with the sign-off run that judged it:
 
 .. code-block:: text
 
-   make views VIEWS_LAYOUT=build/snap/base/6_final SIGNOFF_OUT=build/signoff/views_1
+   make views VIEWS_LAYOUT=build/snap/NAME/6_final SIGNOFF_OUT=build/signoff/RUN
 
 A stamp of the layout and the corner settings keeps a second call from redoing the work. The sessions run two at a time (``VIEWS_JOBS``) with four threads each (``VIEWS_THREADS``).
 
@@ -89,7 +89,7 @@ The pin list has one row for each pin shape, in order round the die clockwise fr
 IR reports
 ----------
 
-The ``ir/`` folder holds the drop maps that ``scripts/ir_map.py`` draws from sign-off's ``ir`` check, sign-off's analysis log of each rail, and the output of ``scripts/check_ir.py``, which scales the drop to 1.25 times the virus power and adds the drop at the clock-tree cells. Both scripts refuse a sign-off run that judged another DEF, and ``make views`` stops then. A drop over its limit is handed over as measured, because ``make check-ir`` judges it. No repair was needed, so there are no maps from before a repair.
+The ``ir/`` folder holds the drop maps that ``scripts/ir_map.py`` draws from sign-off's ``ir`` check, sign-off's analysis log of each rail, and the output of ``scripts/check_ir.py``, which scales the drop to 1.25 times the virus power and adds the drop at the clock-tree cells. Both scripts refuse a sign-off run that judged another DEF, and ``make views`` stops then. A drop over its limit is handed over as measured, because ``make check-ir`` judges it. The maps show the final layout, after the IR repair stage. The maps from before and after that stage are kept with its run record (runs/ir-repair.rst), not in the views.
 
 The check
 ---------
@@ -103,7 +103,7 @@ The check
 * each mode's SDC has its clocks, case analysis and driving cell, and its reference pins are on instances of the netlist;
 * each model has the netlist's pins and the SDC's clocks, and the arcs listed above;
 * within each mode, every model has the same arcs, and every clock-to-output and clock tree delay is shorter at each faster corner;
-* each session's clock periods are the SDC's, and its mean latency lies inside its model's tree delays and falls from corner to corner;
+* each session's clock periods are the SDC's, and its mean latency lies within 50 ps of its model's tree delays and falls from corner to corner;
 * each SPEF has every net and port of the DEF and its corner's ``C_UNIT``, and the three differ in nothing else;
 * the IR folder has both maps and logs, and the two scripts' verdicts.
 
@@ -122,10 +122,12 @@ A missing file, an unread line or a crash is a failure. ``make views-fault`` run
    VIEWS FAIL: 1 problem
    nominal_as_slow: caught
 
-Views of sign-off run 3
------------------------
+The output above is from the views of sign-off run 3's layout. ``make views-fault`` is not part of ``make signoff`` and was not run on the closing layout.
 
-The views below were built by ``make views`` into an empty folder with the scripts of commit ``32433ca``, from ``build/snap/base/6_final``, which equals the layout of whole sign-off run 3 at ``db354e1`` (runs/first-signoff.rst). The IR reports come from ``signoff run signoff/truss_lse.toml --only power,ir -D final=build/snap/base/6_final --out build/signoff/views_1``, which passed both checks (72.35 mW, worst drop 0.66% on VDD). The check passed:
+Views of the closing sign-off run
+---------------------------------
+
+The views below were built by ``make views`` into an empty folder, as the last step of ``make signoff`` in the closing sign-off run at commit 21b2688 (runs/closing-signoff.rst), from that run's ``build/flow/6_final``. The IR reports come from the same run's sign-off (``build/signoff/full``), which passed its power and IR checks (81.20 mW, worst drop 0.54% on VDD at that power). The check passed:
 
 .. code-block:: text
 
@@ -133,35 +135,35 @@ The views below were built by ``make views`` into an empty folder with the scrip
    ok netlist: the copy with supply pins has the same ports and VDD VSS
    ok netlist: 11 constant outputs are driven from tie cells through buffers and inverters
    ok def: die 2826.72 x 1893.78 um, every port a pin with its direction
-   ok gds: top cell truss_lse on the die, 303813 instances of 63 cells and SRAMs as in the DEF
+   ok gds: top cell truss_lse on the die, 301550 instances of 62 cells and SRAMs as in the DEF
    ok lef: size 2826.72 x 1893.78 um equals the die
    ok lef: 408 signal pins on Metal2 Metal3 Metal4 Metal5 with the netlist's directions and the DEF's shapes
    ok lef: every input has its gate area and every output its diffusion area for antenna checks
    ok lef: supply pin VDD (power): 5 taps on TopMetal1, 3 north and 2 south, as in the DEF
    ok lef: supply pin VSS (ground): 5 taps on TopMetal1, 3 north and 2 south, as in the DEF
-   ok lef: Metal1 Metal2 Metal3 Metal4 Metal5 closed over the die, 214 obstructions on TopMetal1 equal to the DEF's supply shapes, and no signal wire there
+   ok lef: Metal1 Metal2 Metal3 Metal4 Metal5 closed over the die, 236 obstructions on TopMetal1 equal to the DEF's supply shapes, and no signal wire there
    ok pins: 418 rows agree with the DEF, clockwise from the north-west corner (east 144, north 20, south 110, west 144)
    ok sdc func: clk_core 7.692 ns, clk_pix 10 ns; mbist_en=0 scan_en=0 test_mode=0; budgets from 2 reference pins of the netlist
    ok sdc shift: clk_core 40 ns, clk_pix 40 ns; mbist_en=0 scan_en=1 test_mode=1; budgets from 2 reference pins of the netlist
    ok sdc mbist: clk_core 7.692 ns, clk_pix 10 ns; mbist_en=1 scan_en=0 test_mode=0; budgets from 2 reference pins of the netlist
-   ok liberty func fast_1p32V_m40C: truss_lse_func_fast_1p32V_m40C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 1.977 ns
-   ok liberty func slow_1p08V_125C: truss_lse_func_slow_1p08V_125C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 4.801 ns
-   ok liberty func typ_1p20V_25C: truss_lse_func_typ_1p20V_25C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 3.003 ns
-   ok liberty mbist fast_1p32V_m40C: truss_lse_mbist_fast_1p32V_m40C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 1.977 ns
-   ok liberty mbist slow_1p08V_125C: truss_lse_mbist_slow_1p08V_125C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 4.801 ns
-   ok liberty mbist typ_1p20V_25C: truss_lse_mbist_typ_1p20V_25C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 3.003 ns
-   ok liberty shift fast_1p32V_m40C: truss_lse_shift_fast_1p32V_m40C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 1.977 ns
-   ok liberty shift slow_1p08V_125C: truss_lse_shift_slow_1p08V_125C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 4.801 ns
-   ok liberty shift typ_1p20V_25C: truss_lse_shift_typ_1p20V_25C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 3.003 ns
-   ok corners func: 436 clock-to-output delays fall from slow_1p08V_125C to typ_1p20V_25C to fast_1p32V_m40C, fast_1p32V_m40C/slow_1p08V_125C between 0.40 and 0.47 (clock slew 0.1 ns, load 0.015 pF)
-   ok corners shift: 436 clock-to-output delays fall from slow_1p08V_125C to typ_1p20V_25C to fast_1p32V_m40C, fast_1p32V_m40C/slow_1p08V_125C between 0.40 and 0.47 (clock slew 0.1 ns, load 0.015 pF)
-   ok corners mbist: 436 clock-to-output delays fall from slow_1p08V_125C to typ_1p20V_25C to fast_1p32V_m40C, fast_1p32V_m40C/slow_1p08V_125C between 0.40 and 0.47 (clock slew 0.1 ns, load 0.015 pF)
-   ok figures func: mean port-register latency in ns, slow_1p08V_125C clk_core 2.067 clk_pix 0.636 (setup -0.056, hold +0.148), typ_1p20V_25C clk_core 1.334 clk_pix 0.413 (setup +1.810, hold +0.093), fast_1p32V_m40C clk_core 0.916 clk_pix 0.283 (setup +2.505, hold +0.037)
-   ok figures shift: mean port-register latency in ns, slow_1p08V_125C clk_core 2.067 clk_pix 0.636 (setup +0.310, hold +0.148), typ_1p20V_25C clk_core 1.334 clk_pix 0.413 (setup +3.173, hold +0.093), fast_1p32V_m40C clk_core 0.916 clk_pix 0.283 (setup +4.748, hold +0.037)
-   ok figures mbist: mean port-register latency in ns, slow_1p08V_125C clk_core 2.067 clk_pix 0.636 (setup -0.056, hold +0.148), typ_1p20V_25C clk_core 1.334 clk_pix 0.413 (setup +1.810, hold +0.093), fast_1p32V_m40C clk_core 0.916 clk_pix 0.283 (setup +2.505, hold +0.037)
-   ok spef slow_1p08V_125C: 127178 nets, every net of the DEF, capacitance unit 1.12 pF
-   ok spef typ_1p20V_25C: 127178 nets, every net of the DEF, capacitance unit 1 pF
-   ok spef fast_1p32V_m40C: 127178 nets, every net of the DEF, capacitance unit 0.88 pF
+   ok liberty func fast_1p32V_m40C: truss_lse_func_fast_1p32V_m40C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 1.931 ns
+   ok liberty func slow_1p08V_125C: truss_lse_func_slow_1p08V_125C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 4.821 ns
+   ok liberty func typ_1p20V_25C: truss_lse_func_typ_1p20V_25C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 2.974 ns
+   ok liberty mbist fast_1p32V_m40C: truss_lse_mbist_fast_1p32V_m40C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 1.931 ns
+   ok liberty mbist slow_1p08V_125C: truss_lse_mbist_slow_1p08V_125C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 4.821 ns
+   ok liberty mbist typ_1p20V_25C: truss_lse_mbist_typ_1p20V_25C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 2.974 ns
+   ok liberty shift fast_1p32V_m40C: truss_lse_shift_fast_1p32V_m40C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 1.931 ns
+   ok liberty shift slow_1p08V_125C: truss_lse_shift_slow_1p08V_125C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 4.821 ns
+   ok liberty shift typ_1p20V_25C: truss_lse_shift_typ_1p20V_25C: 408 pins, setup and hold on 172 inputs, clock-to-output on 218 outputs, latest 2.974 ns
+   ok corners func: 436 clock-to-output delays fall from slow_1p08V_125C to typ_1p20V_25C to fast_1p32V_m40C, fast_1p32V_m40C/slow_1p08V_125C between 0.39 and 0.45 (clock slew 0.1 ns, load 0.015 pF)
+   ok corners shift: 436 clock-to-output delays fall from slow_1p08V_125C to typ_1p20V_25C to fast_1p32V_m40C, fast_1p32V_m40C/slow_1p08V_125C between 0.39 and 0.45 (clock slew 0.1 ns, load 0.015 pF)
+   ok corners mbist: 436 clock-to-output delays fall from slow_1p08V_125C to typ_1p20V_25C to fast_1p32V_m40C, fast_1p32V_m40C/slow_1p08V_125C between 0.39 and 0.45 (clock slew 0.1 ns, load 0.015 pF)
+   ok figures func: mean port-register latency in ns, slow_1p08V_125C clk_core 2.219 clk_pix 0.608 (setup +0.221, hold +0.206), typ_1p20V_25C clk_core 1.414 clk_pix 0.395 (setup +2.002, hold +0.102), fast_1p32V_m40C clk_core 0.961 clk_pix 0.270 (setup +2.598, hold +0.043)
+   ok figures shift: mean port-register latency in ns, slow_1p08V_125C clk_core 2.219 clk_pix 0.608 (setup +0.430, hold +0.206), typ_1p20V_25C clk_core 1.414 clk_pix 0.395 (setup +3.194, hold +0.102), fast_1p32V_m40C clk_core 0.961 clk_pix 0.270 (setup +4.737, hold +0.043)
+   ok figures mbist: mean port-register latency in ns, slow_1p08V_125C clk_core 2.219 clk_pix 0.608 (setup +0.221, hold +0.206), typ_1p20V_25C clk_core 1.414 clk_pix 0.395 (setup +2.002, hold +0.102), fast_1p32V_m40C clk_core 0.961 clk_pix 0.270 (setup +2.598, hold +0.043)
+   ok spef slow_1p08V_125C: 130988 nets, every net of the DEF, capacitance unit 1.12 pF
+   ok spef typ_1p20V_25C: 130988 nets, every net of the DEF, capacitance unit 1 pF
+   ok spef fast_1p32V_m40C: 130988 nets, every net of the DEF, capacitance unit 0.88 pF
    ok spef: the 3 corners differ only in C_UNIT
    ok ir: maps and analysis logs of VDD VSS; check_ir: PASS (0 misses); ir_map: PASS (2 pictures)
    VIEWS PASS
@@ -174,25 +176,25 @@ The views below were built by ``make views`` into an empty folder with the scrip
      - Wall time
      - Peak memory
    * - Abstract session
-     - LEF (176 kB), netlists (15.7 MB and 29.9 MB), pin list (24 kB)
-     - 1.3 s
-     - 0.68 GB
+     - LEF (181 kB), netlists (16.1 MB and 30.1 MB), pin list (24 kB)
+     - 1.5 s
+     - 0.67 GB
    * - Extraction (OpenROAD)
-     - nominal SPEF (149 MB)
-     - 76 s
+     - nominal SPEF (150 MB)
+     - 78 s
      - 0.58 GB
    * - Nine timing sessions, two at a time
-     - Liberty (1.25 MB each), SDC (159 kB each)
-     - 10 to 15 s each
-     - 1.07 GB each
+     - Liberty (1.25 to 1.27 MB each), SDC (162 kB each)
+     - 12 to 14 s each
+     - 1.05 to 1.08 GB each
    * - Check
      - ``check.log``
-     - 16 s
+     - 18 s
      - 0.50 GB
 
-The whole target took 157 s from an empty folder, with the GDS copy (172 MB), the three corner SPEF files and the IR reports, while a whole sign-off run shared the machine. ``make views-fault`` took 59 s.
+The whole target took about 165 s from an empty folder by the times of its files, with the GDS copy (171 MB), the three corner SPEF files and the IR reports.
 
-Two comparisons with sign-off were made once by hand. The three SPEF files equal those of sign-off's slack run on the same layout (``build/signoff/base_slack/parasitics``) line for line, apart from the date. The sessions' slack is close to sign-off's:
+Two comparisons with sign-off were made by hand on the files of the closing run. The three SPEF files equal those of its sign-off run (``build/signoff/full/parasitics``) line for line, apart from the date. The sessions' slack is close to sign-off's:
 
 .. list-table:: Worst slack in ns, sessions of make views against sign-off's slack run on the same layout
    :header-rows: 1
@@ -203,37 +205,37 @@ Two comparisons with sign-off were made once by hand. The three SPEF files equal
      - Hold, views
      - Hold, sign-off
    * - func, slow
-     - -0.056
-     - -0.055
-     - +0.148
-     - +0.147
+     - +0.221
+     - +0.224
+     - +0.206
+     - +0.206
    * - func, typical
-     - +1.810
-     - +1.855
-     - +0.093
-     - +0.093
+     - +2.002
+     - +2.055
+     - +0.102
+     - +0.101
    * - func, fast
-     - +2.505
-     - +2.574
-     - +0.037
-     - +0.037
+     - +2.598
+     - +2.672
+     - +0.043
+     - +0.046
    * - shift, slow
-     - +0.310
-     - +0.256
-     - +0.148
-     - +0.147
+     - +0.430
+     - +0.363
+     - +0.206
+     - +0.206
    * - mbist, typical
-     - +1.810
-     - +1.912
-     - +0.093
-     - +0.093
+     - +2.002
+     - +2.055
+     - +0.102
+     - +0.101
 
-Hold, and setup at the slow corner in ``func`` and ``mbist``, agree within a picosecond. The other setup figures differ by up to 0.1 ns. At ``func`` fast the worst path ends at ``feed_out``. OpenROAD, on a database read from the same DEF with the same SPEF and the full constraints, reads sign-off's +2.574 ns there, and the router reads +2.505 ns with the driving cell put back, so the difference lies in how the router's timer applies the port budgets' reference pin. We have not traced the other rows. The models' arcs are counted from the clock pins and do not use the port budgets.
+Hold, and setup at the slow corner in ``func`` and ``mbist``, agree within 3 ps. The other setup figures differ by up to 0.074 ns. At ``func`` fast the worst path of sign-off ends at ``feed_out``, where sign-off's SDC helper picks the port budgets' reference register by another rule in the router's timer than in OpenROAD (runs/closing-signoff.rst). On the layout of sign-off run 3 we traced that difference by hand in OpenROAD and the router, and on the closing layout we have not. In ``shift`` at the slow corner sign-off's worst path is the recovery of ``rst_core_n``. We have not traced the other rows. The models' arcs are counted from the clock pins and do not use the port budgets.
 
 Known limits
 ------------
 
 * The corners' parasitics are one nominal extraction with the capacitance scaled by 1.12 and 0.88, as sign-off does. The platform's rules hold one process model, so wire resistance is nominal at every corner, and the views are no truer than sign-off's own corners.
 * The model's arcs include the block's 5% derate. If the chip derates the model's arcs as well, the block is counted twice.
-* The ``area`` of the Liberty cell (about 5,017,000 um2) is the cells' area, not the die area (5,353,225 um2). The LEF's size is the one to use.
+* The ``area`` of the Liberty cell (about 5,020,000 um2) is the cells' area, not the die area (5,353,186 um2). The LEF's size is the one to use.
 * The check compares the views with each other, with the DEF and with their own tables. It does not time the chip with the models against flat timing, run DRC or LVS on the GDS, or compare the models with sign-off's slack. The comparisons above were made once, by hand.
