@@ -125,6 +125,19 @@ Sign-off's gate-level check ran ``+test=mbist`` on the routed netlist of this ru
 
 The kit's SRAM models never fail, so the BIST's compare is shown failing only by the port-level bench with stuck-cell models (tests/unit/, ``truss_lse_mbist_tb``).
 
+Release run
+-----------
+
+``signoff run signoff/truss_lse.toml --release`` judged the same layout in the closing clone (``build/signoff/release``, 26 minutes). It passed every release bar and compared the 20 recorded figures with runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 643 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS truss_lse: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+At a release the design's own testbench alone binds for coverage and mutants. The BIST compare mutant (``mbist_controller.sv:295``), which the port-level stuck-cell bench kills, therefore survives there with the four that cannot change an output, and the mutant bars still pass.
+
 Left open
 ---------
 

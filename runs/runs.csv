@@ -25,3 +25,4 @@ r5-slack,872d566 (flow 60d28a4),sign-off slack electrical clocks,0.070,0.000,0.0
 ir-repair,872d566 (flow 2949cae on the flow of db354e1),routed ECO with sign-off slack,0.047,0.000,0.023,0 (10071 tracks over the adjusted capacity),0,1756027,ir-repair.rst
 signoff-r5,872d566 (flow 60d28a4),whole sign-off (trial; record not rewritten),0.070,0.000,0.058,,0,1779613,closure-setup.rst
 closing,872d566 (flow 21b2688),whole sign-off from a clean clone (make signoff),0.224,0.000,0.046,0,0,1798629,closing-signoff.rst
+release,872d566 (flow 21b2688),whole sign-off --release on the closing layout,0.224,0.000,0.046,0,0,1798629,closing-signoff.rst
