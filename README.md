@@ -8,7 +8,7 @@ The picture is the routed block, drawn by `make picture-final` from `scripts/lay
 
 ## Targets and results
 
-The RTL is frozen at 872d566 (runs/rtl-freeze.rst). Every figure below comes from the closing run, `make signoff` in a clean clone at commit 21b2688 (runs/closing-signoff.rst): the whole sign-off of the layout it built and the project's own checks on that layout, unless the row names another run.
+The RTL is frozen at 872d566 (runs/rtl-freeze.rst). Every figure below comes from the closing run, `make signoff` in a clean clone at commit 166ad1f, which passed as a whole in 36 minutes (runs/closing-signoff.rst): the whole sign-off of the layout it built and the project's own checks on that layout, unless the row names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -29,14 +29,14 @@ The RTL is frozen at 872d566 (runs/rtl-freeze.rst). Every figure below comes fro
 | Scan flush, 16 chains | every chain | pass, 10,754 flops | `make scan-flush` |
 | Four-state reset | no control output unknown | pass, 2,000 core cycles | `make reset-x` |
 | Equivalence of the routed netlist with the RTL | proved | sign-off equiv passes; `make equiv` passes in CI | sign-off equiv, CI |
-| Flow timing against sign-off | within about 25 ps on the worst 20 endpoints | within 2.4 ps between registers, 20 ps on hold; output ports 54 ps at the fast corner | `make timing-agreement` |
+| Flow timing against sign-off | within about 25 ps on the worst 20 endpoints | within 2.4 ps between registers, 20 ps on hold; output ports 54 ps at the fast corner, listed as open | `make timing-agreement` |
 | Sign-off in three modes at both corners | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | runs/closing-signoff.rst |
 
 **Sign-off passes, and the block is not fully signed off.** The closing run gave SIGNOFF PASS and every own check of the targets passes. Two requirements on the power virus stay open with their best figures, as signoff/pending lists them: the virus cannot make nearly every scan-grid pixel an anchor (best of three attempts 28%), and the memory BIST run draws more power than the virus, so the IR sign-off at 1.25 times the virus power does not cover BIST mode, where clock buffers at the west edge reach 1.764%.
 
 ## Release 1.0
 
-Release 1.0 is commit 21b2688, the commit of the closing run. The release run of sign-off (`signoff run signoff/truss_lse.toml --release`) on that layout is recorded in runs/closing-signoff.rst.
+Release 1.0 is commit 166ad1f, the commit of the closing run. The release run of sign-off (`signoff run signoff/truss_lse.toml --release`) judged the layout of 21b2688, which is byte for byte the one 166ad1f builds, and gave SIGNOFF PASS with 30 checks, the record compared (runs/closing-signoff.rst). The hand-off views are built by `make views` from that commit (doc/views.rst, doc/integration.rst). The block is released with the open items below.
 
 ## Closed
 
@@ -55,7 +55,6 @@ Release 1.0 is commit 21b2688, the commit of the closing run. The release run of
 - The power virus cannot make nearly every scan-grid pixel an anchor, because an anchor must be a maximum across its edge. The best of three attempts pushed 28% of grid pixels. The kept frame, at scan interval 1, pushes 8.8% but gives the most power, 80.47 mW on the layout of run 3 (runs/power-virus.rst).
 - The memory BIST run draws 138.67 mW against the virus's 80.47 mW on the layout of run 3. At 1.25 times the BIST power the rails pass, but 289 clock buffers at the west edge see up to 1.764% against 1.5%. The IR targets are set on the virus alone.
 - The flow reads the output ports' setup 54 ps worse than sign-off at the fast corner, because sign-off's SDC helper picks the port budgets' reference register by another rule in the router's timer (runs/closing-signoff.rst).
-- The closing run's `make signoff` failed its timing-agreement target for a fault of the make rules, fixed in 7fbc2d2. The figures above come from that target run by hand on the same layout.
 
 ## Use
 
@@ -63,9 +62,9 @@ The test command, which CI runs through `.ci/run` on a clean checkout:
 
     make ci
 
-It runs `signoff run signoff/truss_lse.toml --only lock,design,bench,mutants,coverage` side by side with the flow at full size: synthesis, floorplan, placement, clock tree, IR repair, routing and the routed ECO, then the floorplan and scan check, `signoff run --early` on the placed DEF, the check of the routed stage's DRC and slack against `signoff/pending`, the crossing and structure checks on the final layout, the scan flush, the four-state reset run and the equivalence proof of the routed netlist. It took 17 minutes on a clean clone at 45426f0, and passed.
+It runs `signoff run signoff/truss_lse.toml --only lock,design,bench,mutants,coverage` side by side with the flow at full size: synthesis, floorplan, placement, clock tree, IR repair, routing and the routed ECO, then the floorplan and scan check, `signoff run --early` on the placed DEF, the check of the routed stage's DRC and slack against `signoff/pending`, the crossing and structure checks on the final layout, the scan flush, the four-state reset run and the equivalence proof of the routed netlist. It took 12 minutes on a clean clone at cc70e0d, and passed.
 
-`make signoff` builds every stage to GDS, runs the whole sign-off with its record in runs/signoff.csv, and then the project's own checks, the timing agreement, the drop maps and the hand-off views. It took 40 minutes in the closing run. Other targets: `make synth`, `place`, `cts`, `ir`, `route`, `final`, `gds`, `views`, `checks`, `timing-agreement`, `picture-final`, `make trial LANES=N` (a trial synthesis at another lane count). `python3 model/truss_model.py` and `python3 model/make_cases.py` run the reference model and rewrite the test cases (model/README.rst).
+`make signoff` builds every stage to GDS, runs the whole sign-off with its record in runs/signoff.csv, and then the project's own checks, the timing agreement, the drop maps and the hand-off views. It took 36 minutes in the closing run. Other targets: `make synth`, `place`, `cts`, `ir`, `route`, `final`, `gds`, `views`, `checks`, `timing-agreement`, `picture-final`, `make trial LANES=N` (a trial synthesis at another lane count). `python3 model/truss_model.py` and `python3 model/make_cases.py` run the reference model and rewrite the test cases (model/README.rst).
 
 ## Tools
 
