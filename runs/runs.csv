@@ -26,3 +26,4 @@ ir-repair,872d566 (flow 2949cae on the flow of db354e1),routed ECO with sign-off
 signoff-r5,872d566 (flow 60d28a4),whole sign-off (trial; record not rewritten),0.070,0.000,0.058,,0,1779613,closure-setup.rst
 closing,872d566 (flow 21b2688),whole sign-off from a clean clone (make signoff),0.224,0.000,0.046,0,0,1798629,closing-signoff.rst
 release,872d566 (flow 21b2688),whole sign-off --release on the closing layout,0.224,0.000,0.046,0,0,1798629,closing-signoff.rst
+closing-2,872d566 (flow 166ad1f),whole sign-off from a clean clone (make signoff; exit 0),0.224,0.000,0.046,0,0,1798629,closing-signoff.rst
