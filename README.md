@@ -62,7 +62,7 @@ The test command, which CI runs through `.ci/run` on a clean checkout:
 
     make ci
 
-It runs `signoff run signoff/truss_lse.toml --only lock,design,bench,mutants,coverage` side by side with the flow at full size: synthesis, floorplan, placement, clock tree, IR repair, routing and the routed ECO, then the floorplan and scan check, `signoff run --early` on the placed DEF, the check of the routed stage's DRC and slack against `signoff/pending`, the crossing and structure checks on the final layout, the scan flush, the four-state reset run and the equivalence proof of the routed netlist. It took 12 minutes on a clean clone at cc70e0d, and passed.
+It runs `signoff run signoff/truss_lse.toml --only lock,design,bench,mutants,coverage` side by side with the flow at full size: synthesis, floorplan, placement, clock tree, IR repair, routing and the routed ECO, then the floorplan and scan check, `signoff run --early` on the placed DEF, the check of the routed stage's DRC and slack against `signoff/pending`, the crossing and structure checks on the final layout, the scan flush, the four-state reset run and the equivalence proof of the routed netlist. It took 12 minutes on a clean clone at 0de815d, and passed.
 
 `make signoff` builds every stage to GDS, runs the whole sign-off with its record in runs/signoff.csv, and then the project's own checks, the timing agreement, the drop maps and the hand-off views. It took 36 minutes in the closing run. Other targets: `make synth`, `place`, `cts`, `ir`, `route`, `final`, `gds`, `views`, `checks`, `timing-agreement`, `picture-final`, `make trial LANES=N` (a trial synthesis at another lane count). `python3 model/truss_model.py` and `python3 model/make_cases.py` run the reference model and rewrite the test cases (model/README.rst).
 
