@@ -295,3 +295,43 @@ Review of the changed specification
      - The anchor queue's limit of 512 is never reached at six or seven lanes, so its logic goes untested.
      - A directed case with long walks and dense anchors at two lanes.
      - walk engine unit testbench, queue case (the limit holds for 2,680 walk cycles); no top-level run reaches it at six lanes
+
+Review of memory BIST in groups
+-------------------------------
+
+The memory BIST in groups of release 1.1 was reviewed once, independently, as the plan's section Memory BIST in groups, from the requirements, that section and the released design. Its figures were recomputed by hand from the kit Liberty's energies and the run records, and nothing was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - high
+     - With only ``A_BIST_MEN`` split by group, the shared data registers still toggle every macro's ``A_BIST_DIN`` about 0.8 times a cycle, which the Liberty charges about the same with MEN low, and ``A_BIST_CLK`` costs energy with MEN low while WEN or REN is high. Weighted by duty as sign-off weights them, the Liberty energies reproduce 1.0's 83.16 mW of SRAM power and give about 27 mW a group, so a group's block power comes to about 82 mW, above the virus's 80.47 mW.
+     - Each group has its own enables, address and data registers, and an idle macro's BIST inputs are held still. The anchor queue goes alone with its four banks and two line buffers with each other group, about 21.3 mW of SRAM power and 76.8 mW in all for the worst group. The group count goes to five or more if the worst group measures less than about 5% under the virus.
+     - sign-off power of each group's window on the ECO layout against the virus power (the goals of the ECO configuration)
+   * - B2
+     - high
+     - Sign-off's power averages over its window, and the BIST run marks none, so with four groups every macro averages a quarter of its power whichever group holds it, and the figure and the drop map are the same for any grouping. Banks 4 and 7 could share a group and both open onto the lower west pin channel (y 863 to 913 um), by the hot clock-tree cells, with about 26% more bank drop there than the average shows.
+     - The testbench prints a ``FIGURE`` at each group's start and end, sign-off's power and IR run once per group window, and the worst group is held to the targets. Each group takes exactly one bank from each pin channel.
+     - per-group power and IR runs, with IR judged at 1.25 times each group's power (``make check-ir`` on the ECO layout)
+   * - B3
+     - medium
+     - The compare lands four edges after the access. A group's last reads (element 5 of the second pass, words 508 to 511) are still in flight when the group register steps, so a mask taken from that register skips them and compares the next group's data registers, which hold 0 or an unread output, with 0x55555555. With good memories ``mbist_fail`` rises near cycle 10,246.
+     - A group tag travels with each read through the wait, late and check stages, and the compare mask comes from the tag, never from the current group register.
+     - the top testbench's BIST run with good memories on the patched copy; the stuck-cell bench with a stuck word in the last words of a group, the last group included
+   * - B4
+     - medium
+     - The compare registers sit on the gated capture and first-stage clocks beside the SRAM pins, where the per-group registers would be placed. A new flop taken onto the nearest clock leaf there does not tick in write cycles or in element 0, and equivalence fails. Chain 15, the ``clk_pix`` chain, can be the nearest chain at the north centre.
+     - New flops take a leaf of the ungated ``clk_core`` branch that clocks the controller's state register, and join the nearest ``clk_core`` chain, never chain 15.
+     - sign-off equivalence and crossings on the ECO configuration; the scan flush through every chain on the ECO layout
+   * - B5
+     - medium
+     - The frozen table excepted only the ECO's own cells, but the change removes the shared enable's register and its repeater tree to 18 ``A_BIST_MEN`` pins, changes the compare logic and the sinks of existing clock leaves, and a routed repair may resize 1.0 cells. The placement and clock-tree keeps then fail.
+     - Each removed 1.0 cell and each changed clock leaf is named in the exceptions with its reason, and the repair after the ECO touches only the ECO's cells and nets.
+     - sign-off frozen check on the ECO configuration, with its figures ``cells_added``, ``cells_removed``, ``cells_moved`` and ``nets_rerouted``

@@ -95,7 +95,7 @@ Data flows north to south. The pixel stream enters at the centre of the north ed
    * - Memory BIST
      - ``mbist_controller``
      - ``clk_core``
-     - March C- over all 23 macros through their BIST ports
+     - March C- over all 23 macros through their BIST ports, in four groups from release 1.1
      - 3,000
      - to be measured at first synthesis
    * - Through bus
@@ -476,7 +476,7 @@ Until the virus run measures it, we estimate the virus power at about 185 mW at 
      - about seven bank accesses a cycle at about 38 pJ, line buffers at 300 million accesses a second at about 30 pJ, anchor queue about 2 mW (``A_CLK`` internal power)
      - 46
 
-Sign-off's power check measures 80.5 mW on the virus run, from its first beat to its trailer. Of that, 37.4 mW is in the registers, 16.6 mW in the clock network, 16.4 mW in the other gates and 10.1 mW in the SRAMs, so the estimate is more than twice the measurement and the grid below has room. The memory BIST run draws 138.7 mW, more than the virus, because it accesses all 23 SRAMs in nearly every cycle (runs/power-virus.rst).
+Sign-off's power check measures 80.5 mW on the virus run, from its first beat to its trailer. Of that, 37.4 mW is in the registers, 16.6 mW in the clock network, 16.4 mW in the other gates and 10.1 mW in the SRAMs, so the estimate is more than twice the measurement and the grid below has room. The memory BIST run draws 138.7 mW, more than the virus, because it accesses all 23 SRAMs in nearly every cycle (runs/power-virus.rst). Release 1.1 tests the SRAMs in groups to bring BIST under the virus (Memory BIST in groups, below).
 
 At 1.25 times 185 mW each rail carries 231 mW / 1.2 V = 193 mA, so the worst point of each rail needs an effective resistance under 24 mV / 193 mA = 0.124 ohm from the taps. We split the 24 mV as 8 mV for the edge bars, 6 mV for the TopMetal1 straps and 10 mV for Metal5, the vias and the Metal1 rails. At TopMetal1's 0.021 ohm per square (the kit's technology LEF):
 
@@ -497,3 +497,125 @@ Known risks
 #. The bus stages, the clock root and the virus's hottest logic all land at the centre of the die.
 #. A fitter with its wide sums may come in above its estimate, which moves ``LANES`` down, and the cell estimate as a whole may move the core size by up to a third before the outline binds.
 #. The walk-rate goal rests on the reference model. If the dense-texture frame misses ``LANES/8`` at the lane count that synthesis allows, the sizing rule has no room left.
+
+Memory BIST in groups
+---------------------
+
+Release 1.0 tests all 23 SRAMs at once. On the layout of sign-off run 3 that run draws 138.67 mW, 83.16 mW of it in the SRAMs, against 80.47 mW for the virus, and at 1.25 times its power 289 clock-tree cells at the west edge see 1.764% against the 1.5% target (runs/power-virus.rst). Release 1.1 tests the SRAMs in four groups, one after another, so that no group draws more than the virus and the IR sign-off covers BIST mode too. The groups, their order and their cycle windows are given in the Truss-LSE interface specification (Memory BIST). ``mbist_controller`` gets a group register, its own enable, address and data registers for each group, and a group tag that travels with every read to the compare. An idle macro's BIST inputs are held still. Functional and shift modes do not change. The change is made as an ECO on the 1.0 routed database with its own sign-off configuration. The testbench prints a ``FIGURE`` at the start and end of each group, sign-off's power and IR run once on each group's window, and IR is judged at 1.25 times each group's power as well as the virus's.
+
+BIST power by group
+~~~~~~~~~~~~~~~~~~~
+
+Nearly all of an SRAM's BIST power is the internal energy that the Liberty charges on each rising edge of ``A_BIST_CLK``, which depends on the state of ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN``. ``A_CLK`` shares the net but costs nothing in BIST mode, where the functional enables are low. The figures below are the typical views (1.20 V, 25 C), which sign-off's power check reads: the ``rise_power`` of the ``A_BIST_CLK`` table (``B_BIST_CLK`` for the queue's port B) under each ``when`` condition, and the mean of rise and fall for one ``A_BIST_DIN`` bit. The clock costs nothing with all three enables low, or with ``A_BIST_MEN`` high alone.
+
+.. list-table:: BIST energies in the typical Liberty
+   :header-rows: 1
+
+   * - Per clock edge or toggle
+     - Bank, RM_IHPSG13_1P_512x32_c2_bm_bist
+     - Line buffer, RM_IHPSG13_1P_256x32_c2_bm_bist
+     - Anchor queue, RM_IHPSG13_2P_512x16_c2_bm_bist, each port
+   * - Write, MEN and WEN high (pJ)
+     - 42.32
+     - 33.45
+     - 23.47
+   * - Read, MEN and REN high (pJ)
+     - 36.01
+     - 26.01
+     - 19.57
+   * - MEN, WEN and REN high (pJ)
+     - 47.61
+     - 37.73
+     - 25.70
+   * - MEN low with WEN, REN or both high (pJ)
+     - 0.54, 0.32, 1.22
+     - 0.50, 0.30, 1.14
+     - 0.53, 0.31, 0.76
+   * - ``A_BIST_DIN``, one toggle with MEN high or low (pJ)
+     - 0.082, 0.083
+     - 0.083, 0.083
+     - 0.041, 0.042
+   * - Leakage (nW)
+     - 198
+     - 99
+     - 159 for the macro
+
+Sign-off weights each state's energy by the product of the three pins' duties, as though the pins were independent. In its window a bank has MEN high throughout and WEN and REN each high half the time, so it is charged 0.25 x (42.32 + 47.61 + 36.01) = 31.48 pJ a cycle, a quarter of it for a read-and-write state that never occurs. The March sequence really alternates reads and writes, which would give (42.32 + 36.01) / 2 = 39.16 pJ. We estimate with sign-off's weighting, because the targets are judged on sign-off's figure. With the 1.0 run's own duties (every macro active in 98.8% of the run) this weighting gives each macro's power to within 0.001 mW of what sign-off reported for it, 83.16 mW in all.
+
+Each ``A_BIST_DIN`` bit toggles about 8,184 times in a group's 10,240 cycles (0.80 a cycle), because reads carry the expected word and the polarity changes with every operation of elements 1 to 4. On a 32-bit macro that adds 32 x 0.80 x 0.082 = 2.1 pJ a cycle. Address, enables and leakage add under 0.01 mW a macro. The Liberty charges ``A_BIST_DIN`` about the same with MEN low, and the clock 0.3 to 1.2 pJ with MEN low while WEN or REN is high. An idle bank on shared enables and data registers would therefore still draw 0.35 mW, and the 17 idle macros of a group about 5.7 mW, which is why each group has its own registers. Held still, the 17 draw only their leakage, 0.003 mW.
+
+.. list-table:: BIST power per macro at 130 MHz (estimate from the Liberty energies)
+   :header-rows: 1
+
+   * - Macro
+     - Duty of MEN, WEN, REN in its window
+     - ``A_BIST_CLK`` a cycle (pJ)
+     - Other pins a cycle (pJ)
+     - In its window (mW)
+     - 1.0 run, estimate and sign-off (mW)
+   * - Bank
+     - 1, 0.5, 0.5
+     - 31.48
+     - 2.12
+     - 4.369
+     - 4.280, 4.280
+   * - Line buffer (enabled below address 256)
+     - 0.5, 0.5, 0.5
+     - 12.39
+     - 2.15
+     - 1.890
+     - 1.853, 1.853
+   * - Anchor queue, each port (writes in one pass of two)
+     - 1, 0.25, 0.5
+     - 13.48
+     - 0.54
+     - 3.647 for both ports
+     - 3.568, 3.569
+
+The power in the window is (clock + other pins) x 130 MHz + leakage, for a bank (31.48 + 2.12) x 0.130 = 4.369 mW. A group's block power is estimated as the 1.0 BIST run's power outside the SRAMs, 138.67 - 83.16 = 55.51 mW, plus the group's SRAM power.
+
+.. list-table:: BIST power by group (estimate from the Liberty energies, except where marked)
+   :header-rows: 1
+
+   * - Group
+     - SRAMs
+     - SRAM power (mW)
+     - Block power (mW)
+     - Under the virus's 80.47 mW
+     - Block power, sign-off on the ECO layout (mW)
+   * - 1.0, all at once
+     - all 23
+     - 83.16 (sign-off)
+     - 138.67 (sign-off)
+     - 58.20 mW over
+     - 138.67 on the layout of run 3
+   * - 0
+     - queue and 4 banks
+     - 3.647 + 4 x 4.369 = 21.12
+     - 76.63
+     - 3.84 mW, 4.8%
+     - not yet measured
+   * - 1
+     - 2 line buffers and 4 banks
+     - 2 x 1.890 + 4 x 4.369 = 21.26
+     - 76.77
+     - 3.70 mW, 4.6%
+     - not yet measured
+   * - 2
+     - 2 line buffers and 4 banks
+     - 21.26
+     - 76.77
+     - 3.70 mW, 4.6%
+     - not yet measured
+   * - 3
+     - 2 line buffers and 4 banks
+     - 21.26
+     - 76.77
+     - 3.70 mW, 4.6%
+     - not yet measured
+
+The groups come out even. Groups 1 to 3 lead group 0 by 0.14 mW, less than the estimate can resolve, so the measurement names the worst group, which we expect at about 76.8 mW, 3.7 mW or 4.6% under the virus. The part outside the SRAMs is taken from 1.0 unchanged and is a little high. In 1.0 the shared access and data registers reach all 23 macros through 589 buffers, which with those 17 registers sign-off puts at 1.4 mW. In 1.1 a group's registers reach only its own six macros, while the idle groups' registers (about 45 flops) still take the clock, so we expect that part to fall by up to about 1 mW.
+
+If the first measurement on the ECO layout leaves the worst group less than about 5% under the virus (above about 76.4 mW), the group count goes to five or more. The estimate already lies 0.3 mW above that line, so four groups hold only if the part outside the SRAMs falls as expected. With five groups one group still holds four banks (17.48 mW), and the block comes to about 73.0 mW, 9% under the virus.
+
+Sign-off's weighting lowers the virus more than it lowers BIST. A virus bank is enabled a third of the time and reads (26% of cycles) or writes (6%) in every enabled cycle, so it is charged 0.56 mW where that mix, taken cycle by cycle, gives about 1.6 mW. Taken cycle by cycle, a group's SRAMs would draw about 25.9 mW. The virus's SRAM power would grow far more than that from its 10.05 mW, so the margin in sign-off's terms is the smaller of the two.
