@@ -107,6 +107,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--unstitched", action="store_true", help="the chains are not stitched yet")
+    parser.add_argument("--spread", type=int, default=1,
+                        help="largest difference in length between core chains; an ECO that puts new flops on "
+                             "their nearest chains and takes others out widens it by that many")
     args = parser.parse_args()
 
     sizes = lef_sizes([os.path.join(SRAM_LEF, name + ".lef") for name in (
@@ -253,7 +256,7 @@ def main():
     plain = [name for name, entry in flops.items() if entry[0] in PLAIN_FLOPS]
     check(not plain, f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
     if not args.unstitched:
-        check_chains(design, flops)
+        check_chains(design, flops, args.spread)
 
     for failure in failures:
         print("FAIL", failure)
@@ -261,7 +264,7 @@ def main():
     return 1 if failures else 0
 
 
-def check_chains(design, flops):
+def check_chains(design, flops, spread):
     pins = collections.defaultdict(list)
     for net, connections in design["nets"].items():
         for inst, pin in connections:
@@ -299,8 +302,9 @@ def check_chains(design, flops):
         port_cache[net] = result
         return result
 
-    # The scan inputs and output ports that a net reaches through buffers and inverters, each
-    # with the number of inversions on the way.
+    # The scan inputs and output ports that a net reaches through buffers, delay cells and
+    # inverters, each with the number of inversions on the way. Delay cells appear on the scan
+    # paths of a routed layout, where hold repair puts them.
     def reached(net):
         ends, queue, seen = [], [(net, 0)], set()
         while queue:
@@ -314,7 +318,7 @@ def check_chains(design, flops):
                         ends.append((inst, pin, inversions))
                 elif pin == "SCD":
                     ends.append((inst, pin, inversions))
-                elif pin == "A" and components[inst][0].startswith("sg13g2_buf") and (inst, "X") in net_of:
+                elif pin == "A" and components[inst][0].startswith(("sg13g2_buf", "sg13g2_dlygate")) and (inst, "X") in net_of:
                     queue.append((net_of[(inst, "X")], inversions))
                 elif pin == "A" and components[inst][0].startswith("sg13g2_inv") and (inst, "Y") in net_of:
                     queue.append((net_of[(inst, "Y")], inversions + 1))
@@ -364,7 +368,8 @@ def check_chains(design, flops):
     check(not missing, f"{len(missing)} scan flops are on no chain, such as {missing[:3]}")
     check(not twice, f"{len(twice)} flops are on more than one chain")
     if core_lengths:
-        check(max(core_lengths) - min(core_lengths) <= 1, f"core chains are uneven: {min(core_lengths)} to {max(core_lengths)} flops")
+        check(max(core_lengths) - min(core_lengths) <= spread,
+              f"core chains are uneven: {min(core_lengths)} to {max(core_lengths)} flops")
 
 
 if __name__ == "__main__":
