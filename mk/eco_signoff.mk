@@ -36,5 +36,5 @@ eco-equiv: $(ECO_LAYOUT).odb eco-copy
 
 # The own checks on the ECO layout, each run even when one before it fails
 eco-checks: $(ECO_LAYOUT).gds
-	$(MAKE) -k eco-check-flow eco-floorplan scan-flush reset-x checks timing-agreement ir-maps bist-groups views \
+	$(MAKE) -k -j3 eco-check-flow eco-floorplan scan-flush reset-x checks timing-agreement ir-maps bist-groups views \
 		$(ECO_CHECK_VARS)

@@ -104,6 +104,12 @@ mode = "$power_mode"
 from_ns = "$window_start"
 to_ns = "$window_end"
 
+# Each BIST group's power at or below the power virus's, which is 81.83 mW on the ECO layout
+# (runs/bist-groups-power.rst). The virus run itself meets it by its own figure.
+[[goal]]
+figure = "power_mw"
+max = 81.84
+
 # The main IHP rules run on every pass. The extra rules take over an hour at this die size and
 # run on one core, so they run once, in a run of their own.
 [decks]

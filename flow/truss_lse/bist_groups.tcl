@@ -587,7 +587,7 @@ proc touch_new_nets {} {
 
 hold_all_but_eco
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 touch_new_nets
 hold_all_but_eco
 repair_timing -setup -setup_margin 0.3
@@ -611,7 +611,8 @@ global_connect
 
 # Routed repair
 # As in the 1.0 final stage, each round reads the corners' parasitics as sign-off extracts
-# them, and repair stays on the ECO's nets.
+# them, and repair stays on the ECO's nets. A round also runs while any slew, load or fanout
+# limit is missed.
 # The ECO's own paths are repaired to 0.15 ns, since nothing else can change; the 1.0 layout's
 # worst path has 0.22 ns.
 set eco_setup_margin 0.15
@@ -620,13 +621,21 @@ read_corner_parasitics $rcx_rules $out/parasitics
 for {set round 1} {$round <= 3} {incr round} {
     set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
     set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
-    puts [format "eco: round %d from setup %.3f ns, hold %.3f ns" $round $setup_slack $hold_slack]
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+        + [sta::max_fanout_violation_count]}]
+    puts [format "eco: round %d from setup %.3f ns, hold %.3f ns, %d slew, load and fanout misses" \
+        $round $setup_slack $hold_slack $electrical]
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/7_eco_round${round}_setup.rpt
     report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > $reports/7_eco_round${round}_hold.rpt
-    if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} break
+    if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $electrical == 0} break
 
+    # Long ECO nets route longer than placement foretold, so slew and load are repaired again
+    # on the extracted wires.
     global_route -start_incremental
     remove_fillers
+    hold_all_but_eco
+    repair_design -slew_margin 10 -cap_margin 10
+    touch_new_nets
     hold_all_but_eco
     repair_timing -setup -setup_margin $eco_setup_margin
     touch_new_nets
@@ -638,6 +647,48 @@ for {set round 1} {$round <= 3} {incr round} {
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 0
     filler_placement $fillers
     global_connect
+    read_corner_parasitics $rcx_rules $out/parasitics
+}
+
+# Slew at macro pins
+# A long ECO net into a macro pin can still miss the pin's slew limit after routing, since
+# repair does not cut a routed wire. A buffer beside the pin takes the wire instead, and the
+# pin sees only the buffer's short stub.
+sta::with_output_to_variable violators {report_check_types -max_slew -violators}
+set slew_buffers 0
+foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {![dict exists $touched_nets [$net getName]]} {
+        error "eco: a 1.0 net misses its slew limit at $pin"
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr slew_buffers
+    global_route -start_incremental
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "${prefix}slew_$slew_buffers"]
+    set stub [odb::dbNet_create $block "${prefix}slew_net_$slew_buffers"]
+    $iterm disconnect
+    $iterm connect $stub
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $stub
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    touch $net
+    touch $stub
+    remove_fillers
+    detailed_placement
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 0
+    filler_placement $fillers
+    global_connect
+    puts "eco: buffer in front of $pin for its slew"
+}
+if {$slew_buffers} {
     read_corner_parasitics $rcx_rules $out/parasitics
 }
 release_all
