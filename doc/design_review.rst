@@ -299,7 +299,7 @@ Review of the changed specification
 Review of memory BIST in groups
 -------------------------------
 
-The memory BIST in groups of release 1.1 was reviewed once, independently, as the plan's section Memory BIST in groups, from the requirements, that section and the released design. Its figures were recomputed by hand from the kit Liberty's energies and the run records, and nothing was run.
+The memory BIST in groups of release 1.1 was reviewed once, independently, from the requirements, the plan's section Memory BIST in groups as it stood with four groups, and the released design. Its figures were recomputed by hand from the kit Liberty's energies and the run records, and nothing was run. The fixes are given as they now stand, with the five groups that the first power measurement on the ECO layout led to.
 
 .. list-table::
    :header-rows: 1
@@ -313,12 +313,12 @@ The memory BIST in groups of release 1.1 was reviewed once, independently, as th
    * - B1
      - high
      - With only ``A_BIST_MEN`` split by group, the shared data registers still toggle every macro's ``A_BIST_DIN`` about 0.8 times a cycle, which the Liberty charges about the same with MEN low, and ``A_BIST_CLK`` costs energy with MEN low while WEN or REN is high. Weighted by duty as sign-off weights them, the Liberty energies reproduce 1.0's 83.16 mW of SRAM power and give about 27 mW a group, so a group's block power comes to about 82 mW, above the virus's 80.47 mW.
-     - Each group has its own enables, address and data registers, and an idle macro's BIST inputs are held still. The anchor queue goes alone with its four banks and two line buffers with each other group, about 21.3 mW of SRAM power and 76.8 mW in all for the worst group. The group count goes to five or more if the worst group measures less than about 5% under the virus.
+     - Each group has its own enables, address and data registers, and an idle macro's BIST inputs are held still. With four groups, group 0 measured 78.59 mW on the ECO layout against the virus's 81.83 mW, and groups 1 to 3 lie about 0.13 mW higher, so the worst group is only about 3.8% under the virus, less than the 5% the plan asks for. The test therefore runs in five groups. Groups 0 to 3 hold four banks each, about 75 mW, and group 4 holds the anchor queue and the six line buffers and no bank, about 72.4 mW.
      - sign-off power of each group's window on the ECO layout against the virus power (the goals of the ECO configuration)
    * - B2
      - high
      - Sign-off's power averages over its window, and the BIST run marks none, so with four groups every macro averages a quarter of its power whichever group holds it, and the figure and the drop map are the same for any grouping. Banks 4 and 7 could share a group and both open onto the lower west pin channel (y 863 to 913 um), by the hot clock-tree cells, with about 26% more bank drop there than the average shows.
-     - The testbench prints a ``FIGURE`` at each group's start and end, sign-off's power and IR run once per group window, and the worst group is held to the targets. Each group takes exactly one bank from each pin channel.
+     - The testbench prints a ``FIGURE`` at each group's start and end, sign-off's power and IR run once per group window, and the worst group is held to the targets. Each of the bank groups 0 to 3 takes exactly one bank from each pin channel, and group 4 holds no bank.
      - per-group power and IR runs, with IR judged at 1.25 times each group's power (``make check-ir`` on the ECO layout)
    * - B3
      - medium

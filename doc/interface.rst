@@ -391,7 +391,7 @@ Memory BIST
 
 With ``mbist_en`` high the memory BIST runs once after ``rst_core_n`` is released and tests every SRAM through its BIST port. Each macro gets the March C- sequence ``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)`` over 512 addresses twice, first with all-zero data and then with the checkerboard ``0x55...``. One pass takes 10 x 512 = 5,120 cycles, so the test of a macro takes 10,240. The 256-word line buffers are enabled only at addresses below 256, where every word of theirs gets the same sequence. On the two-port anchor queue the first pass writes through port A and the second through port B, and both ports are read in both passes.
 
-The 23 macros are tested in four groups, one after another, in the order of the table below. Each group takes exactly one bank from each of the four pin channels of the band buffer, so that its current is shared by both bank groups and both channel heights. Banks 0 to 3 open onto the upper pin channel of the west bank group and banks 4 to 7 onto its lower one, and banks 8 to 11 and 12 to 15 do the same in the east group, so group ``g`` takes banks ``g``, ``g + 4``, ``g + 8`` and ``g + 12``. The line buffers go in pairs, one from each side of the north strip at the same distance from the edge. The anchor queue goes alone with the banks of group 0, because its two ports draw about as much as two line buffers. By the kit Liberty's energies the four groups then draw about the same SRAM power, as the Truss-LSE plan (Memory BIST in groups) derives.
+The 23 macros are tested in five groups, one after another, in the order of the table below. Groups 0 to 3 hold the 16 banks of the band buffer, and each of them takes exactly one bank from each of the four pin channels, so that its current is shared by both bank groups and both channel heights. Banks 0 to 3 open onto the upper pin channel of the west bank group and banks 4 to 7 onto its lower one, and banks 8 to 11 and 12 to 15 do the same in the east group, so group ``g`` (0 to 3) takes banks ``g``, ``g + 4``, ``g + 8`` and ``g + 12``. Group 4 holds no bank. It takes the anchor queue and all six line buffers, which together draw less SRAM power than four banks because the line buffers are enabled for only half of each pass. The Truss-LSE plan (Memory BIST in groups) derives each group's power.
 
 Cycle counts are the rising edges of ``clk_core`` after ``rst_core_n`` rises, numbered from 1 as the top testbench counts them. The value of a signal at count ``n`` is the one sampled at that edge, and a macro takes an access at count ``n`` when its BIST pins carry the access at that edge.
 
@@ -399,36 +399,41 @@ Cycle counts are the rising edges of ``clk_core`` after ``rst_core_n`` rises, nu
    :header-rows: 1
 
    * - Group
-     - Line buffers
      - Banks
+     - Line buffers
      - Anchor queue
      - Accesses at counts
    * - 0
-     -
      - 0, 4, 8, 12
-     - both ports
+     -
+     -
      - 5 to 10,244
    * - 1
-     - ``g_raw[0]`` (west outer), ``g_smooth[1]`` (east outer)
      - 1, 5, 9, 13
+     -
      -
      - 10,245 to 20,484
    * - 2
-     - ``g_raw[1]`` (west middle), ``g_smooth[0]`` (east middle)
      - 2, 6, 10, 14
+     -
      -
      - 20,485 to 30,724
    * - 3
-     - ``g_raw[2]`` (west inner), ``g_raw[3]`` (east inner)
      - 3, 7, 11, 15
      -
+     -
      - 30,725 to 40,964
+   * - 4
+     -
+     - all six, ``g_raw[0]`` to ``g_raw[3]``, ``g_smooth[0]`` and ``g_smooth[1]``
+     - both ports
+     - 40,965 to 51,204
 
-The macros are ``u_front.g_raw[i].u_lb.u_ram`` and ``u_front.g_smooth[i].u_lb.u_ram`` (line buffers), ``u_band.g_bank[b].u_bank.u_ram`` (banks) and ``u_walk.u_anchor_fifo.u_ram.u_ram`` (anchor queue). Group ``g`` takes its accesses in the 10,240 counts from ``5 + 10,240 g``, and each group starts at the count after the last access of the one before. The accesses take 4 x 10,240 = 40,960 cycles in all, and ``mbist_done`` is high from count 40,970, about 315 us after the release at 130 MHz.
+The macros are ``u_front.g_raw[i].u_lb.u_ram`` and ``u_front.g_smooth[i].u_lb.u_ram`` (line buffers), ``u_band.g_bank[b].u_bank.u_ram`` (banks) and ``u_walk.u_anchor_fifo.u_ram.u_ram`` (anchor queue). Group ``g`` takes its accesses in the 10,240 counts from ``5 + 10,240 g``, and each group starts at the count after the last access of the one before. The accesses take 5 x 10,240 = 51,200 cycles in all, and ``mbist_done`` is high from count 51,210, about 394 us after the release at 130 MHz.
 
-Outside its group's window a macro's BIST inputs are held still. ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` (and the ``B_BIST`` enables of the queue) are low, and ``A_BIST_ADDR`` and ``A_BIST_DIN`` keep their last values, which before the window are the reset value, zero. ``A_BIST_EN`` is high on every macro throughout the test, and ``A_BIST_BM`` is tied high. Inside its window a line buffer has ``A_BIST_MEN`` low at addresses 256 to 511, while its write and read enables, address and data follow those of its group's banks.
+Outside its group's window a macro's BIST inputs are held still. ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` (and the ``B_BIST`` enables of the queue) are low, and ``A_BIST_ADDR`` and ``A_BIST_DIN`` keep their last values, which before the window are the reset value, zero. ``A_BIST_EN`` is high on every macro throughout the test, and ``A_BIST_BM`` is tied high. Inside its window a line buffer has ``A_BIST_MEN`` low at addresses 256 to 511, while its write and read enables, address and data run through all 512 addresses as they would for a bank.
 
-Every read is compared with the data that the sequence wrote there. A read taken at count ``n`` that differs sets ``mbist_fail`` at the fourth edge after it, so ``mbist_fail`` is high from count ``n + 5``. A read is judged against the macros of the group that issued it, also when the compare falls after the next group has started, as it does for the last four reads of a group. ``mbist_fail`` stays high until the next core reset, through every later group. ``mbist_done`` rises after the last compare of group 3 and stays high until the next reset, and ``mbist_fail`` is final by then. With good memories ``mbist_fail`` never rises.
+Every read is compared with the data that the sequence wrote there. A read taken at count ``n`` that differs sets ``mbist_fail`` at the fourth edge after it, so ``mbist_fail`` is high from count ``n + 5``. A read is judged against the macros of the group that issued it, also when the compare falls after the next group has started, as it does for the last four reads of a group. ``mbist_fail`` stays high until the next core reset, through every later group. ``mbist_done`` rises after the last compare of group 4 and stays high until the next reset, and ``mbist_fail`` is final by then. With good memories ``mbist_fail`` never rises.
 
 The ports and their meaning are the same in both releases, and only the test's length and the order of the macros differ. In BIST mode ``s_pix_tready`` and ``m_seg_tvalid`` stay low and the zero trailer is not sent. ``mbist_en`` may change only while ``rst_core_n`` is low, so leaving BIST mode takes a core reset, after which the zero trailer is sent as usual. Outside BIST mode ``mbist_done`` and ``mbist_fail`` are low.
 

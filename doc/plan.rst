@@ -501,7 +501,7 @@ Known risks
 Memory BIST in groups
 ---------------------
 
-Release 1.0 tests all 23 SRAMs at once. On the layout of sign-off run 3 that run draws 138.67 mW, 83.16 mW of it in the SRAMs, against 80.47 mW for the virus, and at 1.25 times its power 289 clock-tree cells at the west edge see 1.764% against the 1.5% target (runs/power-virus.rst). Release 1.1 tests the SRAMs in four groups, one after another, so that no group draws more than the virus and the IR sign-off covers BIST mode too. The groups, their order and their cycle windows are given in the Truss-LSE interface specification (Memory BIST). ``mbist_controller`` gets a group register, its own enable, address and data registers for each group, and a group tag that travels with every read to the compare. An idle macro's BIST inputs are held still. Functional and shift modes do not change. The change is made as an ECO on the 1.0 routed database with its own sign-off configuration. The testbench prints a ``FIGURE`` at the start and end of each group, sign-off's power and IR run once on each group's window, and IR is judged at 1.25 times each group's power as well as the virus's.
+Release 1.0 tests all 23 SRAMs at once. On the layout of sign-off run 3 that run draws 138.67 mW, 83.16 mW of it in the SRAMs, against 80.47 mW for the virus, and at 1.25 times its power 289 clock-tree cells at the west edge see 1.764% against the 1.5% target (runs/power-virus.rst). Release 1.1 tests the SRAMs in five groups, one after another, so that no group draws more than the virus and the IR sign-off covers BIST mode too. We planned four groups from the Liberty estimate below and went to five after the first measurement on the ECO layout. The groups, their order and their cycle windows are given in the Truss-LSE interface specification (Memory BIST). ``mbist_controller`` gets a group register, its own enable, address and data registers for each group, and a group tag that travels with every read to the compare. An idle macro's BIST inputs are held still. Functional and shift modes do not change. The change is made as an ECO on the 1.0 routed database with its own sign-off configuration. The testbench prints a ``FIGURE`` at the start and end of each group, sign-off's power and IR run once on each group's window, and IR is judged at 1.25 times each group's power as well as the virus's.
 
 BIST power by group
 ~~~~~~~~~~~~~~~~~~~
@@ -542,7 +542,7 @@ Nearly all of an SRAM's BIST power is the internal energy that the Liberty charg
 
 Sign-off weights each state's energy by the product of the three pins' duties, as though the pins were independent. In its window a bank has MEN high throughout and WEN and REN each high half the time, so it is charged 0.25 x (42.32 + 47.61 + 36.01) = 31.48 pJ a cycle, a quarter of it for a read-and-write state that never occurs. The March sequence really alternates reads and writes, which would give (42.32 + 36.01) / 2 = 39.16 pJ. We estimate with sign-off's weighting, because the targets are judged on sign-off's figure. With the 1.0 run's own duties (every macro active in 98.8% of the run) this weighting gives each macro's power to within 0.001 mW of what sign-off reported for it, 83.16 mW in all.
 
-Each ``A_BIST_DIN`` bit toggles about 8,184 times in a group's 10,240 cycles (0.80 a cycle), because reads carry the expected word and the polarity changes with every operation of elements 1 to 4. On a 32-bit macro that adds 32 x 0.80 x 0.082 = 2.1 pJ a cycle. Address, enables and leakage add under 0.01 mW a macro. The Liberty charges ``A_BIST_DIN`` about the same with MEN low, and the clock 0.3 to 1.2 pJ with MEN low while WEN or REN is high. An idle bank on shared enables and data registers would therefore still draw 0.35 mW, and the 17 idle macros of a group about 5.7 mW, which is why each group has its own registers. Held still, the 17 draw only their leakage, 0.003 mW.
+Each ``A_BIST_DIN`` bit toggles about 8,184 times in a group's 10,240 cycles (0.80 a cycle), because reads carry the expected word and the polarity changes with every operation of elements 1 to 4. On a 32-bit macro that adds 32 x 0.80 x 0.082 = 2.1 pJ a cycle. Address, enables and leakage add under 0.01 mW a macro. The Liberty charges ``A_BIST_DIN`` about the same with MEN low, and the clock 0.3 to 1.2 pJ with MEN low while WEN or REN is high. An idle bank on shared enables and data registers would therefore still draw 0.35 mW, and the 19 idle macros of a bank group about 6.4 mW, which is why each group has its own registers. Held still, they draw only their leakage, 0.003 mW.
 
 .. list-table:: BIST power per macro at 130 MHz (estimate from the Liberty energies)
    :header-rows: 1
@@ -572,9 +572,14 @@ Each ``A_BIST_DIN`` bit toggles about 8,184 times in a group's 10,240 cycles (0.
      - 3.647 for both ports
      - 3.568, 3.569
 
-The power in the window is (clock + other pins) x 130 MHz + leakage, for a bank (31.48 + 2.12) x 0.130 = 4.369 mW. A group's block power is estimated as the 1.0 BIST run's power outside the SRAMs, 138.67 - 83.16 = 55.51 mW, plus the group's SRAM power.
+The power in the window is (clock + other pins) x 130 MHz + leakage, for a bank (31.48 + 2.12) x 0.130 = 4.369 mW.
 
-.. list-table:: BIST power by group (estimate from the Liberty energies, except where marked)
+Four groups
+~~~~~~~~~~~
+
+The first plan had four groups: the anchor queue with banks 0, 4, 8 and 12, and two line buffers with the banks of each of the other three. A group's block power was estimated as the 1.0 BIST run's power outside the SRAMs, 138.67 - 83.16 = 55.51 mW, plus the group's SRAM power.
+
+.. list-table:: BIST power in four groups (estimate from the Liberty energies, except where marked)
    :header-rows: 1
 
    * - Group
@@ -594,28 +599,75 @@ The power in the window is (clock + other pins) x 130 MHz + leakage, for a bank 
      - 3.647 + 4 x 4.369 = 21.12
      - 76.63
      - 3.84 mW, 4.8%
-     - not yet measured
+     - 78.59, 21.13 of it in the SRAMs
    * - 1
      - 2 line buffers and 4 banks
      - 2 x 1.890 + 4 x 4.369 = 21.26
      - 76.77
      - 3.70 mW, 4.6%
-     - not yet measured
+     - not measured
    * - 2
      - 2 line buffers and 4 banks
      - 21.26
      - 76.77
      - 3.70 mW, 4.6%
-     - not yet measured
+     - not measured
    * - 3
      - 2 line buffers and 4 banks
      - 21.26
      - 76.77
      - 3.70 mW, 4.6%
+     - not measured
+
+The groups came out even. Groups 1 to 3 led group 0 by 0.14 mW, less than the estimate can resolve, and the worst was expected at about 76.8 mW, 4.6% under the virus. The part outside the SRAMs was taken from 1.0 unchanged, and we expected it to fall by up to about 1 mW. In 1.0 the shared access and data registers reach all 23 macros through 589 buffers, which with those 17 registers sign-off puts at 1.4 mW, while in 1.1 a group's registers reach only its own macros. The group count was to go to five or more if the first measurement on the ECO layout left the worst group less than about 5% under the virus.
+
+Sign-off's power on the layout of an intermediate ECO run, still with four groups, gave 81.83 mW for the virus and 78.59 mW for group 0, 21.13 mW of it in the SRAMs (runs/bist-groups-power.rst). The SRAM part agrees with the estimate of 21.12 mW. The part outside the SRAMs came to 78.59 - 21.13 = 57.46 mW, about 2 mW above the 1.0 figure instead of below it, and the virus itself came out 1.36 mW above its figure on the layout of run 3. Groups 1 to 3 differ from group 0 only in two line buffers (3.78 mW) in place of the queue (3.65 mW), so they come to about 78.72 mW, 3.11 mW or 3.8% under the virus. That is inside the 5% line, so release 1.1 uses five groups.
+
+Five groups
+~~~~~~~~~~~
+
+Groups 0 to 3 now hold only banks, one from each pin channel (banks ``g``, ``g + 4``, ``g + 8`` and ``g + 12``), and group 4 holds the anchor queue and all six line buffers and no bank. We estimate each group's SRAM power from the Liberty energies as before and add the measured 57.46 mW outside the SRAMs. The last column is filled from sign-off's power on the layout of the closing run.
+
+.. list-table:: BIST power in five groups (estimate from the Liberty energies and the four-group measurement)
+   :header-rows: 1
+
+   * - Group
+     - SRAMs
+     - SRAM power (mW)
+     - Block power (mW)
+     - Under the virus's 81.83 mW
+     - Block power, sign-off on the ECO layout (mW)
+   * - 0
+     - banks 0, 4, 8, 12
+     - 4 x 4.369 = 17.48
+     - 57.46 + 17.48 = 74.94
+     - 6.89 mW, 8.4%
+     - not yet measured
+   * - 1
+     - banks 1, 5, 9, 13
+     - 17.48
+     - 74.94
+     - 6.89 mW, 8.4%
+     - not yet measured
+   * - 2
+     - banks 2, 6, 10, 14
+     - 17.48
+     - 74.94
+     - 6.89 mW, 8.4%
+     - not yet measured
+   * - 3
+     - banks 3, 7, 11, 15
+     - 17.48
+     - 74.94
+     - 6.89 mW, 8.4%
+     - not yet measured
+   * - 4
+     - queue and 6 line buffers
+     - 3.647 + 6 x 1.890 = 14.99
+     - 57.46 + 14.99 = 72.45
+     - 9.38 mW, 11.5%
      - not yet measured
 
-The groups come out even. Groups 1 to 3 lead group 0 by 0.14 mW, less than the estimate can resolve, so the measurement names the worst group, which we expect at about 76.8 mW, 3.7 mW or 4.6% under the virus. The part outside the SRAMs is taken from 1.0 unchanged and is a little high. In 1.0 the shared access and data registers reach all 23 macros through 589 buffers, which with those 17 registers sign-off puts at 1.4 mW. In 1.1 a group's registers reach only its own six macros, while the idle groups' registers (about 45 flops) still take the clock, so we expect that part to fall by up to about 1 mW.
+The bank groups are the worst at about 75 mW, and group 4 has the most macros but the least SRAM power, because the line buffers are enabled for only half of each pass. The measured part outside the SRAMs holds four sets of group registers. A fifth set adds a few more idle flops on the clock, which the estimate leaves out. The worst group is held to the virus's power on the closing run's layout, and IR is judged at 1.25 times its power.
 
-If the first measurement on the ECO layout leaves the worst group less than about 5% under the virus (above about 76.4 mW), the group count goes to five or more. The estimate already lies 0.3 mW above that line, so four groups hold only if the part outside the SRAMs falls as expected. With five groups one group still holds four banks (17.48 mW), and the block comes to about 73.0 mW, 9% under the virus.
-
-Sign-off's weighting lowers the virus more than it lowers BIST. A virus bank is enabled a third of the time and reads (26% of cycles) or writes (6%) in every enabled cycle, so it is charged 0.56 mW where that mix, taken cycle by cycle, gives about 1.6 mW. Taken cycle by cycle, a group's SRAMs would draw about 25.9 mW. The virus's SRAM power would grow far more than that from its 10.05 mW, so the margin in sign-off's terms is the smaller of the two.
+Sign-off's weighting lowers the virus more than it lowers BIST. A virus bank is enabled a third of the time and reads (26% of cycles) or writes (6%) in every enabled cycle, so it is charged 0.56 mW where that mix, taken cycle by cycle, gives about 1.6 mW. Taken cycle by cycle, a bank group's SRAMs would draw about 21.5 mW. The virus's SRAM power would grow far more than that from its 10.05 mW, so the margin in sign-off's terms is the smaller of the two.

@@ -8,7 +8,7 @@
 -// with all-zero data and then with the 0x55 checkerboard. The 512-word macros set the address
 -// range, and the 256-word line buffers are enabled only in its lower half. Each read is compared
 -// four cycles after it is issued, and a mismatch anywhere sets mbist_fail until the next reset.
-+// After a reset in BIST mode the controller runs March C- twice over each of four groups of
++// After a reset in BIST mode the controller runs March C- twice over each of five groups of
 +// macros in turn, first with all-zero data and then with the 0x55 checkerboard. Each group has
 +// its own enable, address and data registers, which hold still while another group is tested,
 +// so that only one group's macros switch at a time. The 256-word line buffers are enabled only
@@ -58,44 +58,43 @@
  
    output logic         af_bist_en,
    output logic         af_a_bist_men,
-@@ -54,9 +56,16 @@
+@@ -54,9 +56,15 @@
      DONE
    } state_t;
  
 +  // Groups
-+  // Bank b is in group b mod 4, so every group has one bank in each of the four pin channels.
-+  // Line buffers, in the order raw 0 to 3 and smoothed 0 and 1: the outer pair in group 1, the
-+  // middle pair in group 2 and the inner pair in group 3. The anchor queue is in group 0.
-+  localparam logic [5:0][1:0] LB_GROUP = {2'd1, 2'd2, 2'd3, 2'd3, 2'd2, 2'd1};
++  // Bank b is in group b mod 4, so each of groups 0 to 3 has one bank in every pin channel.
++  // Group 4, the last, holds the anchor queue and all six line buffers and no bank.
++  localparam logic [2:0] LAST_GROUP = 3'd4;
 +
    // March position
    // Elements: 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1), 4 down(r1,w0), 5 up(r0).
    state_t     state;
-+  logic [1:0] group;
++  logic [2:0] group;
    logic       pass;
    logic [2:0] element;
    logic [8:0] address;
-@@ -84,6 +93,7 @@
+@@ -84,6 +92,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        state <= IDLE;
-+      group <= 2'd0;
++      group <= 3'd0;
        pass <= 1'b0;
        element <= 3'd0;
        address <= 9'd0;
-@@ -110,6 +120,11 @@
+@@ -110,6 +119,11 @@
                pass <= 1'b1;
                element <= 3'd0;
                address <= 9'd0;
-+            end else if (group != 2'd3) begin
-+              group <= group + 2'd1;
++            end else if (group != LAST_GROUP) begin
++              group <= group + 3'd1;
 +              pass <= 1'b0;
 +              element <= 3'd0;
 +              address <= 9'd0;
              end else begin
                state <= DRAIN;
              end
-@@ -127,17 +142,15 @@
+@@ -127,17 +141,15 @@
      end
    end
  
@@ -111,11 +110,11 @@
 -  logic [8:0] access_address;
    logic       data_even;
    logic       data_odd;
-+  logic [1:0] access_group;
++  logic [2:0] access_group;
    logic       running;
  
    assign running = state == RUN;
-@@ -146,62 +159,112 @@
+@@ -146,62 +158,112 @@
      if (!rst_n) begin
        bist_enable <= 1'b0;
        access_lb <= 1'b0;
@@ -126,7 +125,7 @@
 -      access_address <= 9'd0;
        data_even <= 1'b0;
        data_odd <= 1'b0;
-+      access_group <= 2'd0;
++      access_group <= 3'd0;
      end else begin
        bist_enable <= mbist_en;
        access_lb <= running && !address[8];
@@ -144,30 +143,32 @@
 +  // Access registers of each group, which drive the macros' BIST pins directly
 +  // The address and data of an idle group hold their last value, because the macros draw
 +  // current for toggling BIST inputs even while A_BIST_MEN is low.
-+  logic [3:0] active;
-+  logic [3:0] group_men;
-+  logic [3:1] group_lb_men;
-+  logic [3:0] group_wen;
-+  logic [3:0] group_ren;
-+  logic [8:0] group_address [4];
-+  logic [3:0] group_data_even;
-+  logic [3:0] group_data_odd;
++  // The line buffers' enable exists for the last group only, which holds all of them. Its
++  // one-entry array keeps the group index in the register name.
++  logic [4:0] active;
++  logic [4:0] group_men;
++  logic       group_lb_men [4:4];
++  logic [4:0] group_wen;
++  logic [4:0] group_ren;
++  logic [8:0] group_address [5];
++  logic [4:0] group_data_even;
++  logic [4:0] group_data_odd;
 +
-+  assign active = running ? 4'b0001 << group : 4'b0000;
++  assign active = running ? 5'b00001 << group : 5'b00000;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      group_men <= '0;
-+      group_lb_men <= '0;
++      group_lb_men[LAST_GROUP] <= 1'b0;
 +      group_wen <= '0;
 +      group_ren <= '0;
-+      for (int g = 0; g < 4; g++) begin
++      for (int g = 0; g < 5; g++) begin
 +        group_address[g] <= 9'd0;
 +      end
 +      group_data_even <= '0;
 +      group_data_odd <= '0;
 +    end else begin
-+      for (int g = 0; g < 4; g++) begin
++      for (int g = 0; g < 5; g++) begin
 +        group_men[g] <= active[g];
 +        group_wen[g] <= active[g] && !is_read;
 +        group_ren[g] <= active[g] && is_read;
@@ -177,9 +178,7 @@
 +          group_data_odd[g] <= polarity;
 +        end
 +      end
-+      for (int g = 1; g < 4; g++) begin
-+        group_lb_men[g] <= active[g] && !address[8];
-+      end
++      group_lb_men[LAST_GROUP] <= active[LAST_GROUP] && !address[8];
 +    end
 +  end
 +
@@ -193,11 +192,11 @@
    assign lb_bist_bm = '1;
  
 +  for (genvar i = 0; i < 6; i++) begin : g_lb_pins
-+    assign lb_bist_men[i] = group_lb_men[LB_GROUP[i]];
-+    assign lb_bist_wen[i] = group_wen[LB_GROUP[i]];
-+    assign lb_bist_ren[i] = group_ren[LB_GROUP[i]];
-+    assign lb_bist_addr[i] = group_address[LB_GROUP[i]][7:0];
-+    assign lb_bist_din[i] = {16{group_data_odd[LB_GROUP[i]], group_data_even[LB_GROUP[i]]}};
++    assign lb_bist_men[i] = group_lb_men[LAST_GROUP];
++    assign lb_bist_wen[i] = group_wen[LAST_GROUP];
++    assign lb_bist_ren[i] = group_ren[LAST_GROUP];
++    assign lb_bist_addr[i] = group_address[LAST_GROUP][7:0];
++    assign lb_bist_din[i] = {16{group_data_odd[LAST_GROUP], group_data_even[LAST_GROUP]}};
 +  end
 +
 +  // Banks
@@ -218,7 +217,7 @@
 +    assign bank_bist_din[b] = {16{group_data_odd[b % 4], group_data_even[b % 4]}};
 +  end
 +
-+  // Anchor queue, in group 0
++  // Anchor queue
 +  // The first pass writes the two-port memory through port A and the second through port B.
    assign af_bist_en = bist_enable;
 -  assign af_a_bist_men = access_all;
@@ -226,22 +225,22 @@
 -  assign af_a_bist_ren = access_read;
 -  assign af_a_bist_addr = access_address;
 -  assign af_a_bist_din = {8{data_odd, data_even}};
-+  assign af_a_bist_men = group_men[0];
-+  assign af_a_bist_wen = group_wen[0] && !write_port_b;
-+  assign af_a_bist_ren = group_ren[0];
-+  assign af_a_bist_addr = group_address[0];
-+  assign af_a_bist_din = {8{group_data_odd[0], group_data_even[0]}};
++  assign af_a_bist_men = group_men[LAST_GROUP];
++  assign af_a_bist_wen = group_wen[LAST_GROUP] && !write_port_b;
++  assign af_a_bist_ren = group_ren[LAST_GROUP];
++  assign af_a_bist_addr = group_address[LAST_GROUP];
++  assign af_a_bist_din = {8{group_data_odd[LAST_GROUP], group_data_even[LAST_GROUP]}};
    assign af_a_bist_bm = '1;
 -  assign af_b_bist_men = access_all;
 -  assign af_b_bist_wen = access_write && write_port_b;
 -  assign af_b_bist_ren = access_read;
 -  assign af_b_bist_addr = access_address;
 -  assign af_b_bist_din = {8{data_odd, data_even}};
-+  assign af_b_bist_men = group_men[0];
-+  assign af_b_bist_wen = group_wen[0] && write_port_b;
-+  assign af_b_bist_ren = group_ren[0];
-+  assign af_b_bist_addr = group_address[0];
-+  assign af_b_bist_din = {8{group_data_odd[0], group_data_even[0]}};
++  assign af_b_bist_men = group_men[LAST_GROUP];
++  assign af_b_bist_wen = group_wen[LAST_GROUP] && write_port_b;
++  assign af_b_bist_ren = group_ren[LAST_GROUP];
++  assign af_b_bist_addr = group_address[LAST_GROUP];
++  assign af_b_bist_din = {8{group_data_odd[LAST_GROUP], group_data_even[LAST_GROUP]}};
    assign af_b_bist_bm = '1;
  
    // Read data arrive in the cycle after the macros take the access
@@ -255,15 +254,15 @@
 +  logic       read_all_wait;
 +  logic       expect_even_wait;
 +  logic       expect_odd_wait;
-+  logic [1:0] read_group_wait;
++  logic [2:0] read_group_wait;
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -209,11 +272,13 @@
+@@ -209,11 +271,13 @@
        read_all_wait <= 1'b0;
        expect_even_wait <= 1'b0;
        expect_odd_wait <= 1'b0;
-+      read_group_wait <= 2'd0;
++      read_group_wait <= 3'd0;
      end else begin
        read_lb_wait <= access_read && access_lb;
        read_all_wait <= access_read;
@@ -273,19 +272,19 @@
      end
    end
  
-@@ -228,6 +293,7 @@
+@@ -228,6 +292,7 @@
    logic        read_all_late;
    logic        expect_even_late;
    logic        expect_odd_late;
-+  logic [1:0]  read_group_late;
++  logic [2:0]  read_group_late;
  
    clock_gate u_first_gate (
      .clk        (clk),
-@@ -252,11 +318,13 @@
+@@ -252,11 +317,13 @@
        read_all_late <= 1'b0;
        expect_even_late <= 1'b0;
        expect_odd_late <= 1'b0;
-+      read_group_late <= 2'd0;
++      read_group_late <= 3'd0;
      end else begin
        read_lb_late <= read_lb_wait;
        read_all_late <= read_all_wait;
@@ -295,19 +294,19 @@
      end
    end
  
-@@ -270,6 +338,7 @@
+@@ -270,6 +337,7 @@
    logic         read_all_check;
    logic         expect_even;
    logic         expect_odd;
-+  logic [1:0]   read_group_check;
++  logic [2:0]   read_group_check;
  
    clock_gate u_capture_gate (
      .clk        (clk),
-@@ -298,19 +367,23 @@
+@@ -298,19 +366,23 @@
        read_all_check <= 1'b0;
        expect_even <= 1'b0;
        expect_odd <= 1'b0;
-+      read_group_check <= 2'd0;
++      read_group_check <= 3'd0;
      end else begin
        read_lb_check <= read_lb_late;
        read_all_check <= read_all_late;
@@ -323,37 +322,34 @@
    logic [5:0]  lb_mismatch;
    logic [15:0] bank_mismatch;
    logic [1:0]  af_mismatch;
-+  logic [1:0]  mismatch_group;
++  logic [2:0]  mismatch_group;
  
    assign expected = {16{expect_odd, expect_even}};
  
-@@ -319,7 +392,9 @@
+@@ -319,7 +391,9 @@
        lb_mismatch <= '0;
        bank_mismatch <= '0;
        af_mismatch <= '0;
-+      mismatch_group <= 2'd0;
++      mismatch_group <= 3'd0;
      end else begin
 +      mismatch_group <= read_group_check;
        for (int i = 0; i < 6; i++) begin
          lb_mismatch[i] <= read_lb_check && lb_data[32*i +: 32] != expected;
        end
-@@ -331,12 +406,27 @@
+@@ -331,12 +405,24 @@
      end
    end
  
-+  logic [5:0]  lb_in_group;
 +  logic [15:0] bank_in_group;
-+  logic        af_in_group;
++  logic        last_in_group;
 +
 +  always_comb begin
-+    for (int i = 0; i < 6; i++) begin
-+      lb_in_group[i] = LB_GROUP[i] == mismatch_group;
-+    end
 +    for (int b = 0; b < 16; b++) begin
-+      bank_in_group[b] = 2'(b) == mismatch_group;
++      bank_in_group[b] = 3'(b % 4) == mismatch_group;
 +    end
-+    af_in_group = mismatch_group == 2'd0;
 +  end
++
++  assign last_in_group = mismatch_group == LAST_GROUP;
 +
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -361,8 +357,8 @@
        mbist_done <= 1'b0;
      end else begin
 -      mbist_fail <= mbist_fail || lb_mismatch != '0 || bank_mismatch != '0 || af_mismatch != '0;
-+      mbist_fail <= mbist_fail || (lb_mismatch & lb_in_group) != '0 || (bank_mismatch & bank_in_group) != '0
-+                    || (af_in_group && af_mismatch != '0);
++      mbist_fail <= mbist_fail || (bank_mismatch & bank_in_group) != '0
++                    || (last_in_group && (lb_mismatch != '0 || af_mismatch != '0));
        mbist_done <= state == DONE;
      end
    end
