@@ -4,7 +4,7 @@
 ECO_CONFIG = signoff/$(TOP)_bist_groups.toml
 ECO_LAYOUT = $(ECO_LAYOUT_DIR)/7_eco
 ECO_SIGNOFF_OUT = $(BUILD)/signoff/eco_full
-BIST_GROUPS = 0 1 2 3
+BIST_GROUPS = 0 1 2 3 4
 
 # Variables that point the own checks and the views at the ECO layout and its sign-off run
 ECO_CHECK_VARS = SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) LAYOUT_DEF=$(ECO_LAYOUT).def GATE_NETLIST=$(ECO_LAYOUT).v \
