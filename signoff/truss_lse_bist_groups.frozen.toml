@@ -668,20 +668,29 @@ except = [
     "remap34851",
     # new registers, each a new sink on one of these clock leaves, which gain no other change:
     #   clknet_leaf_1103_clk_core_trunk031165
+    #   clknet_leaf_1104_clk_core_trunk031165
     #   clknet_leaf_1105_clk_core_trunk031165
-    #   clknet_leaf_1152_clk_core_trunk031165
+    #   clknet_leaf_1137_clk_core_trunk031165
+    #   clknet_leaf_1139_clk_core_trunk031165
+    #   clknet_leaf_1149_clk_core_trunk031165
+    #   clknet_leaf_1217_clk_core_trunk031165
     #   clknet_leaf_1220_clk_core_trunk031165
     #   clknet_leaf_1223_clk_core_trunk031165
-    #   clknet_leaf_1230_clk_core_trunk031165
-    #   clknet_leaf_1232_clk_core_trunk031165
+    #   clknet_leaf_1224_clk_core_trunk031165
     #   clknet_leaf_1235_clk_core_trunk031165
+    #   clknet_leaf_1316_clk_core_trunk031165
     #   clknet_leaf_1321_clk_core_trunk031165
     #   clknet_leaf_1322_clk_core_trunk031165
     #   clknet_leaf_1323_clk_core_trunk031165
     #   clknet_leaf_1324_clk_core_trunk031165
     #   clknet_leaf_1326_clk_core_trunk031165
-    #   clknet_leaf_1328_clk_core_trunk031165
+    #   clknet_leaf_1327_clk_core_trunk031165
+    #   clknet_leaf_1329_clk_core_trunk031165
+    #   clknet_leaf_1330_clk_core_trunk031165
+    #   clknet_leaf_1332_clk_core_trunk031165
+    #   clknet_leaf_1333_clk_core_trunk031165
     #   clknet_leaf_1336_clk_core_trunk031165
+    #   clknet_leaf_1340_clk_core_trunk031165
     #   clknet_leaf_1344_clk_core_trunk031165
     #   clknet_leaf_1345_clk_core_trunk031165
     #   clknet_leaf_1346_clk_core_trunk031165
@@ -691,28 +700,36 @@ except = [
     #   clknet_leaf_1350_clk_core_trunk031165
     #   clknet_leaf_1353_clk_core_trunk031165
     #   clknet_leaf_1354_clk_core_trunk031165
+    #   clknet_leaf_1364_clk_core_trunk031165
+    #   clknet_leaf_1371_clk_core_trunk031165
+    #   clknet_leaf_1372_clk_core_trunk031165
+    #   clknet_leaf_1373_clk_core_trunk031165
+    #   clknet_leaf_1374_clk_core_trunk031165
+    #   clknet_leaf_1375_clk_core_trunk031165
     #   clknet_leaf_1379_clk_core_trunk031165
     #   clknet_leaf_1381_clk_core_trunk031165
-    #   clknet_leaf_1395_clk_core_trunk031165
+    #   clknet_leaf_1386_clk_core_trunk031165
+    #   clknet_leaf_1389_clk_core_trunk031165
+    #   clknet_leaf_1392_clk_core_trunk031165
     #   clknet_leaf_1396_clk_core_trunk031165
     #   clknet_leaf_1397_clk_core_trunk031165
     #   clknet_leaf_1398_clk_core_trunk031165
     #   clknet_leaf_1399_clk_core_trunk031165
     #   clknet_leaf_1400_clk_core_trunk031165
-    #   clknet_leaf_1401_clk_core_trunk031165
     #   clknet_leaf_1402_clk_core_trunk031165
+    #   clknet_leaf_1403_clk_core_trunk031165
     #   clknet_leaf_1404_clk_core_trunk031165
-    #   clknet_leaf_1419_clk_core_trunk031165
-    #   clknet_leaf_1423_clk_core_trunk031165
+    #   clknet_leaf_1421_clk_core_trunk031165
+    #   clknet_leaf_1422_clk_core_trunk031165
     #   clknet_leaf_1424_clk_core_trunk031165
     #   clknet_leaf_1425_clk_core_trunk031165
     #   clknet_leaf_1433_clk_core_trunk031165
-    #   clknet_leaf_1434_clk_core_trunk031165
-    #   clknet_leaf_1438_clk_core_trunk031165
     "u_mbist.access_group\\[0\\]$_DFF_PP0_",
     "u_mbist.access_group\\[1\\]$_DFF_PP0_",
+    "u_mbist.access_group\\[2\\]$_DFF_PP0_",
     "u_mbist.group\\[0\\]$_DFFE_PP0P_",
     "u_mbist.group\\[1\\]$_DFFE_PP0P_",
+    "u_mbist.group\\[2\\]$_DFFE_PP0P_",
     "u_mbist.group_address\\[0\\]\\[0\\]$_DFFE_PP0P_",
     "u_mbist.group_address\\[0\\]\\[1\\]$_DFFE_PP0P_",
     "u_mbist.group_address\\[0\\]\\[2\\]$_DFFE_PP0P_",
@@ -749,35 +766,51 @@ except = [
     "u_mbist.group_address\\[3\\]\\[6\\]$_DFFE_PP0P_",
     "u_mbist.group_address\\[3\\]\\[7\\]$_DFFE_PP0P_",
     "u_mbist.group_address\\[3\\]\\[8\\]$_DFFE_PP0P_",
+    "u_mbist.group_address\\[4\\]\\[0\\]$_DFFE_PP0P_",
+    "u_mbist.group_address\\[4\\]\\[1\\]$_DFFE_PP0P_",
+    "u_mbist.group_address\\[4\\]\\[2\\]$_DFFE_PP0P_",
+    "u_mbist.group_address\\[4\\]\\[3\\]$_DFFE_PP0P_",
+    "u_mbist.group_address\\[4\\]\\[4\\]$_DFFE_PP0P_",
+    "u_mbist.group_address\\[4\\]\\[5\\]$_DFFE_PP0P_",
+    "u_mbist.group_address\\[4\\]\\[6\\]$_DFFE_PP0P_",
+    "u_mbist.group_address\\[4\\]\\[7\\]$_DFFE_PP0P_",
+    "u_mbist.group_address\\[4\\]\\[8\\]$_DFFE_PP0P_",
     "u_mbist.group_data_even\\[0\\]$_DFFE_PP0P_",
     "u_mbist.group_data_even\\[1\\]$_DFFE_PP0P_",
     "u_mbist.group_data_even\\[2\\]$_DFFE_PP0P_",
     "u_mbist.group_data_even\\[3\\]$_DFFE_PP0P_",
+    "u_mbist.group_data_even\\[4\\]$_DFFE_PP0P_",
     "u_mbist.group_data_odd\\[0\\]$_DFFE_PP0P_",
     "u_mbist.group_data_odd\\[1\\]$_DFFE_PP0P_",
     "u_mbist.group_data_odd\\[2\\]$_DFFE_PP0P_",
     "u_mbist.group_data_odd\\[3\\]$_DFFE_PP0P_",
-    "u_mbist.group_lb_men\\[1\\]$_DFF_PP0_",
-    "u_mbist.group_lb_men\\[2\\]$_DFF_PP0_",
-    "u_mbist.group_lb_men\\[3\\]$_DFF_PP0_",
+    "u_mbist.group_data_odd\\[4\\]$_DFFE_PP0P_",
+    "u_mbist.group_lb_men\\[4\\]$_DFF_PP0_",
     "u_mbist.group_men\\[0\\]$_DFF_PP0_",
     "u_mbist.group_men\\[1\\]$_DFF_PP0_",
     "u_mbist.group_men\\[2\\]$_DFF_PP0_",
     "u_mbist.group_men\\[3\\]$_DFF_PP0_",
+    "u_mbist.group_men\\[4\\]$_DFF_PP0_",
     "u_mbist.group_ren\\[0\\]$_DFF_PP0_",
     "u_mbist.group_ren\\[1\\]$_DFF_PP0_",
     "u_mbist.group_ren\\[2\\]$_DFF_PP0_",
     "u_mbist.group_ren\\[3\\]$_DFF_PP0_",
+    "u_mbist.group_ren\\[4\\]$_DFF_PP0_",
     "u_mbist.group_wen\\[0\\]$_DFF_PP0_",
     "u_mbist.group_wen\\[1\\]$_DFF_PP0_",
     "u_mbist.group_wen\\[2\\]$_DFF_PP0_",
     "u_mbist.group_wen\\[3\\]$_DFF_PP0_",
+    "u_mbist.group_wen\\[4\\]$_DFF_PP0_",
     "u_mbist.mismatch_group\\[0\\]$_DFF_PP0_",
     "u_mbist.mismatch_group\\[1\\]$_DFF_PP0_",
+    "u_mbist.mismatch_group\\[2\\]$_DFF_PP0_",
     "u_mbist.read_group_check\\[0\\]$_DFF_PP0_",
     "u_mbist.read_group_check\\[1\\]$_DFF_PP0_",
+    "u_mbist.read_group_check\\[2\\]$_DFF_PP0_",
     "u_mbist.read_group_late\\[0\\]$_DFF_PP0_",
     "u_mbist.read_group_late\\[1\\]$_DFF_PP0_",
+    "u_mbist.read_group_late\\[2\\]$_DFF_PP0_",
     "u_mbist.read_group_wait\\[0\\]$_DFF_PP0_",
     "u_mbist.read_group_wait\\[1\\]$_DFF_PP0_",
+    "u_mbist.read_group_wait\\[2\\]$_DFF_PP0_",
 ]

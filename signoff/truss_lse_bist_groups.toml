@@ -127,19 +127,21 @@ top = "truss_lse_ports_tb"
 files = ["build/eco/bist_groups/tests/unit/truss_lse_ports_tb.sv"]
 plusargs = ["+test=long_packet", "+test=test_mode"]
 
-# Memory BIST on a stuck cell in a macro of every group and of every type; the cells marked
-# from_write fail only in the last reads of the checkerboard pattern, so they are seen in the
-# group's last words, after the next group has started
+# Memory BIST on good memories and on a stuck cell in a macro of every group and of every type;
+# the cells marked from_write fail only in the last reads of the checkerboard pattern, so they
+# are seen in the group's last words, after the next group has started. Each stuck run then
+# restarts BIST with a read fault in every other macro of its group.
 [[extra_bench]]
 top = "truss_lse_mbist_tb"
 files = ["build/eco/bist_groups/tests/unit/sram_stuck_models.sv", "build/eco/bist_groups/tests/unit/truss_lse_mbist_tb.sv"]
 plusargs = [
     "+test=good",
-    "+stuck=u_anchor_fifo. +group=0 +stuck_word=510 +stuck_bit=9 +stuck_value=1 +stuck_from_write=10",
-    "+stuck=g_smooth[1]. +group=1 +stuck_word=255 +stuck_bit=2 +stuck_value=1",
-    "+stuck=g_bank[13]. +group=1 +stuck_word=508 +stuck_bit=0 +stuck_value=0 +stuck_from_write=10",
-    "+stuck=g_bank[6]. +group=2 +stuck_word=511 +stuck_bit=17 +stuck_value=0",
+    "+stuck=g_bank[8]. +group=0 +stuck_word=510 +stuck_bit=9 +stuck_value=1 +stuck_from_write=10",
+    "+stuck=g_bank[5]. +group=1 +stuck_word=300 +stuck_bit=30 +stuck_value=0",
+    "+stuck=g_bank[14]. +group=2 +stuck_word=511 +stuck_bit=17 +stuck_value=0",
     "+stuck=g_bank[11]. +group=3 +stuck_word=511 +stuck_bit=17 +stuck_value=1 +stuck_from_write=10",
+    "+stuck=g_raw[2]. +group=4 +stuck_word=255 +stuck_bit=2 +stuck_value=1",
+    "+stuck=u_anchor_fifo. +group=4 +stuck_word=511 +stuck_bit=9 +stuck_value=1 +stuck_from_write=10",
 ]
 
 # A frame whose anchors fill the anchor queue to its 512 limit at six lanes, with and without freezes

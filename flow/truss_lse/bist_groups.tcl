@@ -650,6 +650,8 @@ for {set round 1} {$round <= 3} {incr round} {
     read_corner_parasitics $rcx_rules $out/parasitics
 }
 
+release_all
+
 # Slew at macro pins
 # A long ECO net into a macro pin can still miss the pin's slew limit after routing, since
 # repair does not cut a routed wire. A buffer beside the pin takes the wire instead, and the
@@ -691,7 +693,6 @@ foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\
 if {$slew_buffers} {
     read_corner_parasitics $rcx_rules $out/parasitics
 }
-release_all
 restore_start_status
 
 # What the ECO changed
