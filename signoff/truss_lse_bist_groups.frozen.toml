@@ -666,6 +666,8 @@ except = [
     "remap29494",
     "remap29528",
     "remap34851",
+    # 1.0 cells left without a load, which repair sweeps (a clock leaf whose registers were all dropped)
+    "clkbuf_leaf_1419_clk_core_trunk031165",
     # new registers, each a new sink on one of these clock leaves, which gain no other change:
     #   clknet_leaf_1103_clk_core_trunk031165
     #   clknet_leaf_1104_clk_core_trunk031165

@@ -156,10 +156,12 @@ while {$changed} {
     }
 }
 set removed_register_cells {}
+set emptied_clocks {}
 foreach base $removed_registers {
     set inst [dict get $old_registers $base]
     dict set removal [$inst getName] $inst
     lappend removed_register_cells [$inst getName]
+    lappend emptied_clocks [[[$inst findITerm CLK] getNet] getName]
 }
 
 # Endpoints off their old nets
@@ -520,6 +522,20 @@ foreach flop $new_flops {
     touch [[$best findITerm SCE] getNet]
     puts "eco: [$flop getName] clocked by [[[$flop findITerm CLK] getNet] getName], scan ahead of [$best getName]"
 }
+# A leaf whose registers were all dropped and that took no new one drives nothing, so its
+# buffer goes too.
+foreach name [lsort -unique $emptied_clocks] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} continue
+    set leaf [[lindex [$net getITerms] 0] getInst]
+    set input [[$leaf findITerm A] getNet]
+    touch $input
+    puts "eco: clock leaf [$leaf getName] left without a sink is removed"
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+    dict unset touched_nets $name
+}
+
 set gain_file [open $out/clock_leaves.txt w]
 foreach name [lsort -unique $gaining_leaves] {
     puts $gain_file $name
@@ -763,6 +779,19 @@ puts $frozen "    # logic and repeaters of the replaced cones, up to the macros'
 foreach name [lsort [dict keys $removal]] {
     if {$name in $removed_register_cells} continue
     puts $frozen "    \"[string map {\\ \\\\} $name]\","
+}
+set swept {}
+dict for {name location} $start_cells {
+    if {[string match FILLER_* $name] || [dict exists $removal $name]} continue
+    if {[$block findInst $name] eq "NULL"} {
+        lappend swept $name
+    }
+}
+if {[llength $swept]} {
+    puts $frozen "    # 1.0 cells left without a load, which repair sweeps (a clock leaf whose registers were all dropped)"
+    foreach name [lsort $swept] {
+        puts $frozen "    \"[string map {\\ \\\\} $name]\","
+    }
 }
 puts $frozen "    # new registers, each a new sink on one of these clock leaves, which gain no other change:"
 foreach name [lsort -unique $gaining_leaves] {
