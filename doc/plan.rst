@@ -593,7 +593,7 @@ The first plan had four groups: the anchor queue with banks 0, 4, 8 and 12, and 
      - 83.16 (sign-off)
      - 138.67 (sign-off)
      - 58.20 mW over
-     - 138.67 on the layout of run 3
+     - 138.67 on the layout of run 3, 139.18 on the 1.0 layout
    * - 0
      - queue and 4 banks
      - 3.647 + 4 x 4.369 = 21.12
@@ -605,23 +605,23 @@ The first plan had four groups: the anchor queue with banks 0, 4, 8 and 12, and 
      - 2 x 1.890 + 4 x 4.369 = 21.26
      - 76.77
      - 3.70 mW, 4.6%
-     - not measured
+     - 78.75, 21.26 of it in the SRAMs
    * - 2
      - 2 line buffers and 4 banks
      - 21.26
      - 76.77
      - 3.70 mW, 4.6%
-     - not measured
+     - 78.73, 21.26 of it in the SRAMs
    * - 3
      - 2 line buffers and 4 banks
      - 21.26
      - 76.77
      - 3.70 mW, 4.6%
-     - not measured
+     - 78.67, 21.26 of it in the SRAMs
 
 The groups came out even. Groups 1 to 3 led group 0 by 0.14 mW, less than the estimate can resolve, and the worst was expected at about 76.8 mW, 4.6% under the virus. The part outside the SRAMs was taken from 1.0 unchanged, and we expected it to fall by up to about 1 mW. In 1.0 the shared access and data registers reach all 23 macros through 589 buffers, which with those 17 registers sign-off puts at 1.4 mW, while in 1.1 a group's registers reach only its own macros. The group count was to go to five or more if the first measurement on the ECO layout left the worst group less than about 5% under the virus.
 
-Sign-off's power on the layout of an intermediate ECO run, still with four groups, gave 81.83 mW for the virus and 78.59 mW for group 0, 21.13 mW of it in the SRAMs (runs/bist-groups-power.rst). The SRAM part agrees with the estimate of 21.12 mW. The part outside the SRAMs came to 78.59 - 21.13 = 57.46 mW, about 2 mW above the 1.0 figure instead of below it, and the virus itself came out 1.36 mW above its figure on the layout of run 3. Groups 1 to 3 differ from group 0 only in two line buffers (3.78 mW) in place of the queue (3.65 mW), so they come to about 78.72 mW, 3.11 mW or 3.8% under the virus. That is inside the 5% line, so release 1.1 uses five groups.
+Sign-off's power on the layout of an intermediate ECO run, still with four groups, gave 81.83 mW for the virus and 78.59 mW for group 0, 21.13 mW of it in the SRAMs (runs/bist-groups-power.rst). The SRAM part agrees with the estimate of 21.12 mW. The part outside the SRAMs came to 78.59 - 21.13 = 57.46 mW, about 2 mW above the 1.0 figure instead of below it, and the virus itself came out 1.36 mW above its figure on the layout of run 3. Groups 1 to 3 differ from group 0 only in two line buffers (3.78 mW) in place of the queue (3.65 mW), and they measured 78.67 to 78.75 mW. The worst, group 1, is 3.08 mW or 3.8% under the virus. That is inside the 5% line, so release 1.1 uses five groups.
 
 Five groups
 ~~~~~~~~~~~

@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="a sign-off run's output folder that holds the ir check")
     parser.add_argument("--out", required=True, help="folder for NET.png")
     parser.add_argument("--label", default="", help="words for the title, such as 'before repair'")
+    parser.add_argument("--workload", default="virus", help="the run that gave the power, for the title, such as 'BIST group 2'")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -103,7 +104,7 @@ def main():
         word = "drop" if use == "POWER" else "rise"
         point_x = SCALE * (worst[1] - die[0]) / MICRONS_PER_PIXEL
         point_y = HEADER_HEIGHT + SCALE * (rows - (worst[2] - die[1]) / MICRONS_PER_PIXEL)
-        title = (f"{net} {word} at {POWER_SCALE} x virus power ({POWER_SCALE * power:.1f} mW from sign-off's "
+        title = (f"{net} {word} at {POWER_SCALE} x {args.workload} power ({POWER_SCALE * power:.1f} mW from sign-off's "
                  f"{power:.1f} mW at {full:.2f} V){', ' + args.label if args.label else ''}")
         rail_line = (f"worst {1000 * worst[0]:.2f} mV ({100 * worst[0] / full:.3f}%) at ({worst[1]:.0f}, {worst[2]:.0f}) um, "
                    f"limit {1000 * limit:.1f} mV ({100 * RAIL_LIMIT:.0f}%)")
