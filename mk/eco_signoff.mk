@@ -38,3 +38,10 @@ eco-equiv: $(ECO_LAYOUT).odb eco-copy
 eco-checks: $(ECO_LAYOUT).gds
 	$(MAKE) -k -j3 eco-check-flow eco-floorplan scan-flush reset-x checks timing-agreement ir-maps bist-groups views \
 		$(ECO_CHECK_VARS)
+
+# Picture of the ECO layout for the README
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT).odb
+	PICTURE_DEF=$(ECO_LAYOUT).def PICTURE_PNG=$(ECO_LAYOUT_DIR)/final_full.png QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit scripts/layout_picture.tcl > $(ECO_LAYOUT_DIR)/picture.log 2>&1
+	magick $(ECO_LAYOUT_DIR)/final_full.png -resize 800x runs/final.png
