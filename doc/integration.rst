@@ -87,9 +87,9 @@ The block's port delays are counted from the mean clock arrival at its own regis
      - Typical (1.20 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk_core``
-     - 2.219
-     - 1.414
-     - 0.961
+     - 2.225
+     - 1.418
+     - 0.963
    * - ``clk_pix``
      - 0.608
      - 0.395
@@ -124,7 +124,7 @@ The models give the bus ports these figures, counted from the edge at the ``clk_
      - 2.35 to 2.97
      - 1.55 to 1.93
 
-As an example at the slow corner, a neighbour's register that is clocked 2.219 ns after our pin sees ``feed_out`` settle 4.82 - 2.22 = 2.60 ns after its own edge, inside the 7.692 - 3.8 = 3.89 ns that the budget gives the block. The large hold figure of ``feed_in`` comes from the block's tree latency, and it is met by the same balancing, since the west neighbour launches 2.219 ns after our pin.
+As an example at the slow corner, a neighbour's register that is clocked 2.225 ns after our pin sees ``feed_out`` settle about 4.82 - 2.23 = 2.59 ns after its own edge, inside the 7.692 - 3.8 = 3.89 ns that the budget gives the block. The large hold figure of ``feed_in`` comes from the block's tree latency, and it is met by the same balancing, since the west neighbour launches 2.225 ns after our pin.
 
 Power
 -----
@@ -157,7 +157,7 @@ The block has two supply nets, ``VDD`` and ``VSS``, and uses no layer above TopM
 
 The chip's TopMetal2 grid must land on every tap with a via array of its own. The taps of one rail on one edge share a row, and the ``VDD`` and ``VSS`` rows are 4 um apart. The two rails' taps near x = 480 um and x = 1,413 um overlap in x, so one north-south TopMetal2 strap cannot reach both rails there. TopMetal2 straps that run east to west along the rows reach every tap: ``VDD`` centred at y = 1,877.44 um and ``VSS`` at y = 1,863.44 um on the north edge, and ``VDD`` at y = 30.34 um and ``VSS`` at y = 16.34 um on the south edge.
 
-Inside, TopMetal1 bars along the north and south edges tie every TopMetal1 strap to the taps, and Metal5 straps feed the rows and the SRAMs' Metal4 supply pins. The IR repair stage adds short TopMetal1 straps with via arrays at the hot spots, which are listed under Routing over the block. The block is signed off for static IR at 1.25 times its power-virus power with 2% drop per rail and 1.5% at any clock buffer (VDD drop plus VSS rise), measured with its own taps held at the supply. In the closing sign-off run the virus run drew 81.20 mW at the typical corner, and the drop at 1.25 times that power is 0.672% on ``VDD``, 0.638% on ``VSS`` and 1.170% at the worst clock-tree cell (``make check-ir`` in that run). The worst drops of both rails lie near the centre of the block, at about x = 1,600 um and y = 1,135 um, and the worst clock-tree cell sits among the bus stages at about (980, 1,090) um. In the chip the drops of the levels add, so the drop of the chip's grid and package down to the taps comes on top, and the chip's IR budget has to be split between the chip level and the block. At 1.25 times 81.20 mW the block draws about 85 mA on each rail, or about 17 mA a tap if the taps share it evenly. The maps and reports are in the views' ``ir/`` folder.
+Inside, TopMetal1 bars along the north and south edges tie every TopMetal1 strap to the taps, and Metal5 straps feed the rows and the SRAMs' Metal4 supply pins. The IR repair stage adds short TopMetal1 straps with via arrays at the hot spots, which are listed under Routing over the block. The block is signed off for static IR at 1.25 times its power-virus power with 2% drop per rail and 1.5% at any clock buffer (VDD drop plus VSS rise), measured with its own taps held at the supply. In the closing run of release 1.1 the virus run drew 81.94 mW at the typical corner, and the drop at 1.25 times that power is 0.678% on ``VDD``, 0.642% on ``VSS`` and 1.175% at the worst clock-tree cell (``make check-ir`` in that run; release 1.0: 81.20 mW, 0.672%, 0.638% and 1.170%). The memory BIST runs in five groups, and each group draws at most 75.02 mW, under the virus, with at most 1.056% at a clock-tree cell at 1.25 times its power (``make bist-groups``, runs/bist-groups-power.rst). Release 1.0's BIST ran all SRAMs at once, drew 139.18 mW and was not covered. The worst drops of both rails lie near the centre of the block, at about x = 1,600 um and y = 1,135 um, and the worst clock-tree cell sits among the bus stages at about (980, 1,090) um. In the chip the drops of the levels add, so the drop of the chip's grid and package down to the taps comes on top, and the chip's IR budget has to be split between the chip level and the block. At 1.25 times 81.94 mW the block draws about 85 mA on each rail, or about 17 mA a tap if the taps share it evenly. The maps and reports are in the views' ``ir/`` folder.
 
 Routing over the block
 ----------------------
@@ -227,7 +227,7 @@ The Truss-LSE interface specification (Resets, Test modes) states what each rese
      - 1
      - 7.692 ns and 10.0 ns
 
-There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``clk_core`` and chain 15 on ``clk_pix``. In the closing sign-off run they hold 704 or 705 flops each on ``clk_core`` and 181 on ``clk_pix``, 10,754 in all, so a full load takes 705 shifts, 28.2 us at 25 MHz. With ``scan_en`` high every clock gate is open. With ``mbist_en`` high the memory BIST runs once after ``rst_core_n`` is released, over all 23 SRAMs at once, and then ``mbist_done`` stays high until the next reset, with ``mbist_fail`` high if any read differed. In BIST mode ``s_pix_tready`` and ``m_seg_tvalid`` stay low.
+There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``clk_core`` and chain 15 on ``clk_pix``. In release 1.1 they hold 702 to 744 flops each on ``clk_core`` and 181 on ``clk_pix``, 10,832 in all, because the BIST groups ECO put each of its 89 new flops on its nearest chain and took 11 out. A full load takes 744 shifts, 29.8 us at 25 MHz (release 1.0: 705 shifts). With ``scan_en`` high every clock gate is open. With ``mbist_en`` high the memory BIST runs once after ``rst_core_n`` is released and then ``mbist_done`` stays high until the next reset, with ``mbist_fail`` high if any read differed. Release 1.1 tests the 23 SRAMs in five groups, one after another: four groups of four banks, one bank from each pin channel, and a fifth of the anchor queue and the six line buffers. The test takes 51,200 cycles and ``mbist_done`` rises 51,210 ``clk_core`` cycles after the release, 394 us at 130 MHz (release 1.0: all SRAMs at once, 10,250 cycles). Each group's cycle window is given in the Truss-LSE interface specification (Memory BIST). In BIST mode ``s_pix_tready`` and ``m_seg_tvalid`` stay low. Release 1.1 changes nothing at the ports, the pins, the pin order or the outline: sign-off's frozen check of the ECO layout against the 1.0 database keeps all four, and the chip's own view of the block changes only in its timing models, netlist, parasitics and IR reports.
 
 Hand-off views
 --------------

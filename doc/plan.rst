@@ -642,31 +642,31 @@ Groups 0 to 3 now hold only banks, one from each pin channel (banks ``g``, ``g +
      - 4 x 4.369 = 17.48
      - 57.46 + 17.48 = 74.94
      - 6.89 mW, 8.4%
-     - not yet measured
+     - 75.00 (8.5% under 81.94)
    * - 1
      - banks 1, 5, 9, 13
      - 17.48
      - 74.94
      - 6.89 mW, 8.4%
-     - not yet measured
+     - 74.98 (8.5% under)
    * - 2
      - banks 2, 6, 10, 14
      - 17.48
      - 74.94
      - 6.89 mW, 8.4%
-     - not yet measured
+     - 75.02 (8.4% under)
    * - 3
      - banks 3, 7, 11, 15
      - 17.48
      - 74.94
      - 6.89 mW, 8.4%
-     - not yet measured
+     - 74.99 (8.5% under)
    * - 4
      - queue and 6 line buffers
      - 3.647 + 6 x 1.890 = 14.99
      - 57.46 + 14.99 = 72.45
      - 9.38 mW, 11.5%
-     - not yet measured
+     - 72.30 (11.8% under)
 
 The bank groups are the worst at about 75 mW, and group 4 has the most macros but the least SRAM power, because the line buffers are enabled for only half of each pass. The measured part outside the SRAMs holds four sets of group registers. A fifth set adds a few more idle flops on the clock, which the estimate leaves out. The worst group is held to the virus's power on the closing run's layout, and IR is judged at 1.25 times its power.
 

@@ -107,25 +107,36 @@ The check
 * each SPEF has every net and port of the DEF and its corner's ``C_UNIT``, and the three differ in nothing else;
 * the IR folder has both maps and logs, and the two scripts' verdicts.
 
-A missing file, an unread line or a crash is a failure. ``make views-fault`` runs the check on three bad inputs, each with the other views as built, and fails unless each is caught:
+A missing file, an unread line or a crash is a failure. ``make views-fault`` runs the check on three bad inputs, each with the other views as built, and fails unless each is caught. On the views of release 1.1 (the ECO layout of its closing run at e111c8f) it gave the output below. Every case also shows the three SPEF lines that the good views of 1.1 fail on: the ECO left two single-pin nets in the DEF that extraction does not write (signoff/pending, ``views``):
 
 .. code-block:: text
 
    FAIL lef: 1 ports missing: feed_in[17]
-   VIEWS FAIL: 1 problem
+   FAIL spef slow_1p08V_125C: 131656 nets, the DEF has 131658
+   FAIL spef typ_1p20V_25C: 131656 nets, the DEF has 131658
+   FAIL spef fast_1p32V_m40C: 131656 nets, the DEF has 131658
+   VIEWS FAIL: 4 problems
    no_pin: caught
-   FAIL corners func: 444 delays are not shorter at the faster corner: feed_out[0] cell_rise fast_1p32V_m40C 4.487 >= typ_1p20V_25C 2.809 ns; ...
-   FAIL figures func: fast_1p32V_m40C clk_core latency 0.916 ns outside the model's tree delays, 1.839 to 2.382 ns; ...
-   VIEWS FAIL: 2 problems
+   FAIL corners func: 444 delays are not shorter at the faster corner: feed_out[0] cell_rise fast_1p32V_m40C 4.608 >= typ_1p20V_25C 2.825 ns; ...
+   FAIL figures func: fast_1p32V_m40C clk_core latency 0.963 ns outside the model's tree delays, 1.983 to 2.506 ns; ...
+   (the three SPEF lines)
+   VIEWS FAIL: 5 problems
    slow_as_fast: caught
    FAIL spef slow_1p08V_125C: C_UNIT (1.0, 'PF') and R_UNIT (1.0, 'OHM'), not 1.12 PF and 1 OHM
-   VIEWS FAIL: 1 problem
+   FAIL spef typ_1p20V_25C: 131656 nets, the DEF has 131658
+   FAIL spef fast_1p32V_m40C: 131656 nets, the DEF has 131658
+   VIEWS FAIL: 3 problems
    nominal_as_slow: caught
 
-The output above is from the views of sign-off run 3's layout. ``make views-fault`` is not part of ``make signoff`` and was not run on the closing layout.
+``make views-fault`` is not part of ``make signoff``. It was run by hand in the closing clone after ``make signoff``'s views.
 
-Views of the closing sign-off run
----------------------------------
+Views of release 1.1
+--------------------
+
+The views of release 1.1 were built by ``make views`` in its closing run at e111c8f, from the ECO layout ``build/eco/bist_groups/flow/7_eco``, with the IR reports of that run's sign-off (``build/signoff/eco_full``: 81.94 mW on the virus, worst drop 0.54% at that power). The ports, pins, pin order and outline are those of 1.0, as sign-off's frozen check found. Every part of the check passed but the SPEF net count, which is two short in each corner (131,656 against 131,658): two 1.0 cells that fed only registers that the ECO dropped still drive single-pin nets, which extraction does not write. The views are otherwise complete, and the item stays open in signoff/pending until the next ECO round removes the two cells.
+
+Views of the 1.0 closing sign-off run
+-------------------------------------
 
 The views below were built by ``make views`` into an empty folder, as the last step of ``make signoff`` in the closing sign-off run at commit 21b2688 (runs/closing-signoff.rst), from that run's ``build/flow/6_final``. The IR reports come from the same run's sign-off (``build/signoff/full``), which passed its power and IR checks (81.20 mW, worst drop 0.54% on VDD at that power). The check passed:
 

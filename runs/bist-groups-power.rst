@@ -3,7 +3,7 @@ BIST group power and IR on the ECO layout
 
 Release 1.0 runs the memory BIST on all 23 SRAMs at once. On the released 1.0 layout that run draws 139.18 mW in sign-off's power check, 83.16 mW of it in the SRAMs, and at 1.25 times its power 323 clock-tree cells near the west and east edges (246 of them in the west) see up to 1.716% of VDD drop plus VSS rise against 1.5%. Release 1.1 tests the SRAMs in groups so that no group draws more than the power virus. Sign-off's power is an average over its window, so we ran sign-off's ``power`` and ``ir`` checks once for the virus and once for each group's window, all on the layout of the ECO, and ``scripts/check_ir.py`` on each run for the figures at 1.25 times the power.
 
-The layout measured here is the ECO layout of ECO run 5, which still had four groups (a copy of ``build/eco/bist_groups/flow/7_eco.*``, called ``ECO4`` below). Every group passes every IR target there, and the worst clock-tree cell falls from 1.716% to 1.089%. But every group's power is only 3.8% to 4.0% under the virus: the worst group, group 1, draws 78.75 mW against the virus's 81.83 mW, 3.08 mW or 3.8% under. That is less than the 5% that the plan asks for, so four groups are not enough, and release 1.1 moved to five groups after the group 0 run. The five-group layout is not measured in this record.
+The layout measured here is the ECO layout of ECO run 5, which still had four groups (a copy of ``build/eco/bist_groups/flow/7_eco.*``, called ``ECO4`` below). Every group passes every IR target there, and the worst clock-tree cell falls from 1.716% to 1.089%. But every group's power is only 3.8% to 4.0% under the virus: the worst group, group 1, draws 78.75 mW against the virus's 81.83 mW, 3.08 mW or 3.8% under. That is less than the 5% that the plan asks for, so four groups are not enough, and release 1.1 moved to five groups after the group 0 run. The five-group layout of the closing run is measured in the last section.
 
 Group power
 -----------
@@ -147,7 +147,7 @@ Sign-off's lines, two to a run (the group 0 run failed only on ``goals``, see be
 Drop maps
 ---------
 
-Both rails before (the 1.0 layout, all 23 SRAMs at once) and after (group 3 on the four-group ECO layout, the group with the worst drop), on the colour scale from 0 to 24 mV that every map of ``scripts/ir_map.py`` shares: ``ir-bist-vdd-before.png``, ``ir-bist-vss-before.png``, ``ir-bist-vdd-after.png`` and ``ir-bist-vss-after.png``. Before, both rails are highest along the west and east edges at the heights of the bank pin channels and the through bus. After, the block is even, close to the virus maps (``ir-virus-*-after.png``), and the worst point has moved into the centre column.
+Both rails before (the 1.0 layout, all 23 SRAMs at once) and after (group 4 on the five-group ECO layout of the closing run, the group with the worst drop at the clock-tree cells and on VDD), on the colour scale from 0 to 24 mV that every map of ``scripts/ir_map.py`` shares: ``ir-bist-vdd-before.png``, ``ir-bist-vss-before.png``, ``ir-bist-vdd-after.png`` and ``ir-bist-vss-after.png``. Before, both rails are highest along the west and east edges at the heights of the bank pin channels and the through bus. After, the block is even, close to the virus maps (``ir-virus-*-after.png``), and the worst point has moved into the centre column.
 
 Scan shift power
 ----------------
@@ -216,8 +216,8 @@ Maps and the shift estimate (``--workload`` names the run in the maps' titles)::
 
   python3 scripts/ir_map.py --def build/flow/6_final.def --signoff build/signoff/eco_before --out MAPS/before \
     --workload BIST --label "1.0 layout, all 23 SRAMs at once"
-  python3 scripts/ir_map.py --def ECO4/7_eco.def --signoff build/signoff/eco_group3 --out MAPS/after \
-    --workload "BIST group 3" --label "ECO layout, four groups"
+  python3 scripts/ir_map.py --def build/eco/bist_groups/flow/7_eco.def --signoff build/signoff/eco_group4 \
+    --out MAPS/after --workload "BIST group 4" --label "ECO layout, five groups"    # in the closing clone
   magick MAPS/after/VDD.png -resize 800x -strip runs/ir-bist-vdd-after.png
   SHIFT_NETLIST=ECO4/7_eco.v SHIFT_SPEF=build/signoff/eco_virus/parasitics/typ_1p20V_25C.spef \
     openroad -no_init -no_splash -exit scripts/shift_power.tcl
@@ -229,3 +229,56 @@ Not run or not checked
 * ``make bist-groups``, whose ``--only power,ir,goals`` fails as shown above. The runs here call sign-off and ``check_ir.py`` directly.
 * A shift workload in sign-off, and IR under shift activity. The shift figure is an estimate.
 * Timing, equivalence and the frozen check on ECO4. Other runs cover these.
+
+Five groups
+-----------
+
+The closing run of release 1.1 (runs/closing-signoff-1.1.rst) measured the five-group ECO layout with ``make bist-group-0`` to ``bist-group-4``: sign-off's bench, placement, power, IR and goals on each group's window, then ``check_ir.py``. The virus draws 81.94 mW there, and the configuration's goal holds each group to 81.96 mW, the virus's figure rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SRAMs
+     - ``power_mw``
+     - ``macro_power_mw``
+     - Under the virus
+     - VDD / VSS at 1.25 x
+     - Worst clock-tree cell at 1.25 x
+   * - 0
+     - banks 0, 4, 8, 12
+     - 75.00
+     - 17.48
+     - 8.5%
+     - 0.515% / 0.539%
+     - 1.022%
+   * - 1
+     - banks 1, 5, 9, 13
+     - 74.98
+     - 17.48
+     - 8.5%
+     - 0.523% / 0.524%
+     - 1.038%
+   * - 2
+     - banks 2, 6, 10, 14
+     - 75.02
+     - 17.48
+     - 8.4%
+     - 0.517% / 0.540%
+     - 1.026%
+   * - 3
+     - banks 3, 7, 11, 15
+     - 74.99
+     - 17.48
+     - 8.5%
+     - 0.526% / 0.526%
+     - 1.046%
+   * - 4
+     - queue, six line buffers
+     - 72.30
+     - 14.99
+     - 11.8%
+     - 0.535% / 0.526%
+     - 1.056%
+
+Every group's goal and ``check_ir.py`` passed. The worst group by power is group 2, 8.4% under the virus, and the worst drop at a clock-tree cell is group 4's 1.056%, against 1.716% for the 1.0 BIST run. The SRAM power of every group equals the plan's Liberty estimate, and the rest of the block draws 57.5 mW in every window, as in the four-group measurement. The pending row ``virus_below_mbist`` is removed.
