@@ -32,5 +32,11 @@ Runs
      - The power virus is walked at scan interval 1, which gave the most power of three attempts (80.47 mW). The memory BIST run draws more (138.67 mW).
    * - ``rtl-freeze.rst``
      - The RTL is frozen at 872d566.
+   * - ``eco-bist-groups.rst``
+     - Release 1.1's BIST groups ECO on the routed 1.0 database: the stage, the trials that set its placement and clock rules, and its figures.
+   * - ``bist-groups-power.rst``
+     - Power and IR of each BIST group's window on the four-group ECO layout, with the maps before and after (``ir-bist-*-before.png``, ``ir-bist-*-after.png``). The worst group was 3.8% under the virus, so release 1.1 went to five groups. The five-group figures are in ``closing-signoff-1.1.rst``.
+   * - ``closing-signoff-1.1.rst``
+     - The closing run of release 1.1: SIGNOFF PASS on the ECO configuration, every BIST group under the virus and within the IR targets, and every own check passing but the views' SPEF net count.
 
-``signoff.csv`` holds the figures that the whole sign-off run writes with ``--record`` (the closing run of closing-signoff.rst), and ``final.png`` is the routed layout of that run.
+``signoff.csv`` holds the figures that the whole sign-off run writes with ``--record``: the rows named ``truss_lse`` come from the 1.0 closing run (closing-signoff.rst), those named ``truss_lse_bist_groups`` from the 1.1 closing run (closing-signoff-1.1.rst). ``final.png`` is the routed layout of release 1.1.

@@ -27,3 +27,7 @@ signoff-r5,872d566 (flow 60d28a4),whole sign-off (trial; record not rewritten),0
 closing,872d566 (flow 21b2688),whole sign-off from a clean clone (make signoff),0.224,0.000,0.046,0,0,1798629,closing-signoff.rst
 release,872d566 (flow 21b2688),whole sign-off --release on the closing layout,0.224,0.000,0.046,0,0,1798629,closing-signoff.rst
 closing-2,872d566 (flow 166ad1f),whole sign-off from a clean clone (make signoff; exit 0),0.224,0.000,0.046,0,0,1798629,closing-signoff.rst
+eco-trial-a,872d566 + four-group patch (flow be0deb7 and earlier),ECO on the 1.0 layout after its first routed round,0.059,0.000,-0.076,2507,0,,eco-bist-groups.rst
+eco-four,872d566 + four-group patch (flow 26ac7a3),ECO routed (four groups),0.199,0.000,0.050,2665,0,1808111,eco-bist-groups.rst
+eco-five,872d566 + five-group patch (flow e111c8f),ECO routed (five groups),0.168,0.000,0.052,2471,0,1809889,eco-bist-groups.rst
+closing-1.1,872d566 + five-group patch (e111c8f),whole sign-off of the ECO configuration from a clean clone (make signoff; sign-off step rerun after an out-of-memory kill),0.169,0.000,0.052,2471,0,1809889,closing-signoff-1.1.rst

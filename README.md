@@ -4,57 +4,67 @@ Truss-LSE is the line-segment extraction engine of an industrial robot vision pr
 
 ![Routed Truss-LSE, line buffers along the north edge, the two bank groups high on the west and east, the anchor queue at the top of the centre, fitters and output in the south band](runs/final.png)
 
-The picture is the routed block, drawn by `make picture-final` from `scripts/layout_picture.tcl` (the placed block is runs/placed.png).
+The picture is the routed block of release 1.1, drawn by `make eco-picture` from `scripts/layout_picture.tcl` (the placed 1.0 block is runs/placed.png).
 
 ## Targets and results
 
-The RTL is frozen at 872d566 (runs/rtl-freeze.rst). Every figure below comes from the closing run, `make signoff` in a clean clone at commit 166ad1f, which passed as a whole in 36 minutes (runs/closing-signoff.rst): the whole sign-off of the layout it built and the project's own checks on that layout, unless the row names another run.
+Release 1.1 tests the 23 SRAMs' BIST in five groups, one after another, so that BIST mode draws less than the power virus and the IR sign-off covers every mode. It is an ECO on the routed 1.0 database (runs/eco-bist-groups.rst). The RTL of 1.0 stays frozen at 872d566, and the change is a patch that make applies to a copy (eco/bist_groups/). Every figure below comes from the closing run of release 1.1, `make signoff` in a clean clone at commit e111c8f, on the ECO layout that it built, unless the row names another run. The machine's out-of-memory killer ended that run's sign-off step while other runs shared the machine, so the sign-off and the checks after it were run again by hand in the same clone with the same commands, on the same layout (runs/closing-signoff-1.1.rst).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Size (logic cells, buffers and ties left out) | about 105,000 | 101,794 at `LANES` = 6 (trials at 1fa8da5: 5 lanes 85,944, 7 lanes 115,418) | sign-off size; runs/lanes-choice.rst |
-| Outline | 7 mm2 or less, 3:2, 62% start | die 2,826.72 x 1,893.78 um, die_area_um2 5,353,186 (goal 5,353,200), 61.9% at the start, 68.1% routed | sign-off goals, `make check-utilization` |
+| Size (logic cells, buffers and ties left out) | about 105,000 | 101,067 at `LANES` = 6 | sign-off size |
+| Outline | 7 mm2 or less, 3:2, 62% start | die 2,826.72 x 1,893.78 um, die_area_um2 5,353,186 (goal 5,353,200), unchanged from 1.0; 68.3% routed | sign-off goals and frozen, `make check-utilization` |
 | Walk rate (dense frame) | at least `LANES`/8 | 0.973 pixels a walk cycle, goal ratio 1.30 | sign-off bench, run dense |
-| Setup, slow corner, 5% derate, extracted | no negative slack | +0.224 ns func and mbist, +0.363 ns shift, TNS 0 | sign-off slack |
-| Hold, fast corner | no negative slack | +0.046 ns in every mode, TNS 0 (slow corner +0.206 ns) | sign-off slack |
-| Clock insertion delay, every mode | 3.0 ns | 2.582 ns slow, 1.133 ns fast (clk_core) | `make check-clock-tree` |
-| Clock skew over register and SRAM pins, every mode | 0.6 ns | 0.464 ns slow, 0.220 ns fast | `make check-clock-tree` |
-| SRAM clock pins' lead on the register mean | a figure, counted in the skew (review finding A1) | 0.274 ns slow, 0.118 ns fast | `make check-clock-tree` |
-| Hold buffers | under 2% of cell area | 1.063% (2,033 cells, the 320 store delay cells included) | `make check-hold-buffers` |
-| Static IR at 1.25 x virus power (81.20 mW) | 2% per rail, 1.5% at clock buffers | VDD 0.672%, VSS 0.638%, clock-tree cells 1.170% | `make check-ir`; maps before and after repair in runs/ir-repair.rst |
-| Testbench | all pass | 12 runs and 4 port-level runs pass | sign-off bench |
-| Coverage | 90% lines and branches | 100% and 100% (top testbench alone 99.9% and 99.4%) | sign-off coverage, doc/coverage.rst |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20; the other two cannot change an output (tb/README.rst) | sign-off mutants |
-| Memory BIST on the final netlist | passes | `mbist_done` after 10,250 cycles, BENCH PASS, four starts | sign-off gatesim, `+test=mbist` |
-| Scan flush, 16 chains | every chain | pass, 10,754 flops | `make scan-flush` |
+| Setup, slow corner, 5% derate, extracted | no negative slack | +0.169 ns func and mbist, +0.309 ns shift; typical +2.051, fast +2.670 | sign-off slack |
+| Hold, fast corner | no negative slack | +0.052 ns in every mode (typical +0.109, slow +0.215) | sign-off slack |
+| Clock insertion delay, every mode | 3.0 ns | 2.632 ns slow, 1.146 ns fast (clk_core) | `make check-clock-tree` |
+| Clock skew over register and SRAM pins, every mode | 0.6 ns | 0.493 ns slow, 0.223 ns fast | `make check-clock-tree` |
+| SRAM clock pins' lead on the register mean | a figure (review finding A1) | 0.260 ns slow, 0.111 ns fast | `make check-clock-tree` |
+| Hold buffers | under 2% of cell area | 1.074% (2,063 cells) | `make check-hold-buffers` |
+| Static IR at 1.25 x virus power (81.94 mW) | 2% per rail, 1.5% at clock buffers | VDD 0.678%, VSS 0.642%, clock-tree cells 1.175% | `make check-ir` |
+| BIST power of each group | at or below the virus's 81.94 mW | groups 0 to 3 (four banks each) 74.98 to 75.02 mW, group 4 (queue and line buffers) 72.30 mW; the worst 8.4% under the virus | sign-off power per group window, the configuration's goal (`make bist-groups`) |
+| Static IR at 1.25 x each group's power | 2% per rail, 1.5% at clock buffers | rails at most 0.535% (VDD) and 0.540% (VSS), clock-tree cells at most 1.056% | `make bist-groups`; maps in runs/bist-groups-power.rst |
+| Testbench, on the patched copy | all pass | 12 runs and 4 port-level runs pass | sign-off bench |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | sign-off mutants |
+| Memory BIST on the final netlist | passes | `mbist_done` after 51,210 cycles, BENCH PASS, four starts | sign-off gatesim, `+test=mbist` |
+| Scan flush, 16 chains | every chain | pass, 10,832 flops | `make scan-flush` |
 | Four-state reset | no control output unknown | pass, 2,000 core cycles | `make reset-x` |
-| Equivalence of the routed netlist with the RTL | proved | sign-off equiv passes; `make equiv` passes in CI | sign-off equiv, CI |
-| Flow timing against sign-off | within about 25 ps on the worst 20 endpoints | within 2.4 ps between registers, 20 ps on hold; output ports 54 ps at the fast corner, listed as open | `make timing-agreement` |
-| Sign-off in three modes at both corners | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | runs/closing-signoff.rst |
+| Equivalence of the ECO netlist with the patched RTL | proved | sign-off equiv and rtl pass; `make eco-equiv` EQUIVALENT in 50 s | sign-off, CI |
+| What the ECO keeps of 1.0 | ports, pins, pin order, outline, placement, clock tree | kept; 1,333 cells added, 663 removed (each named), 0 moved, 0 resized, 3,395 nets rerouted | sign-off frozen |
+| Flow timing against sign-off | within about 25 ps on the worst 20 endpoints | within 2.3 ps between registers; output ports 53 ps at the fast corner, listed as open | `make timing-agreement` |
+| Sign-off in three modes at both corners | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass; release run SIGNOFF PASS, 32 checks, record 30 of 30 | runs/closing-signoff-1.1.rst |
 
-**Sign-off passes, and the block is not fully signed off.** The closing run gave SIGNOFF PASS and every own check of the targets passes. Two requirements on the power virus stay open with their best figures, as signoff/pending lists them: the virus cannot make nearly every scan-grid pixel an anchor (best of three attempts 28%), and the memory BIST run draws more power than the virus, so the IR sign-off at 1.25 times the virus power does not cover BIST mode, where clock buffers at the west edge reach 1.764%.
+**Sign-off passes, and the block is not fully signed off.** The closing run's sign-off gave SIGNOFF PASS, and every own check of the targets passes but the view check. Four items stay open, as signoff/pending lists them: the virus cannot make nearly every scan-grid pixel an anchor (best of three attempts 28%); scan shift has no workload, and a bound from the scan flush's activity (87.9 mW, an estimate) lies above the virus; the view check finds two single-pin nets that the ECO left; and the flow reads the output ports 53 ps apart from sign-off at the fast corner. The kit's extra DRC rules were not run.
 
-## Release 1.0
+## What changed in 1.1
 
-Release 1.0 is commit 166ad1f, the commit of the closing run. The release run of sign-off (`signoff run signoff/truss_lse.toml --release`) judged the layout of 21b2688, which is byte for byte the one 166ad1f builds, and gave SIGNOFF PASS with 30 checks, the record compared (runs/closing-signoff.rst). The hand-off views are built by `make views` from that commit (doc/views.rst, doc/integration.rst). The block is released with the open items below.
+Release 1.0 ran March C- on all 23 SRAMs at once. That run drew 139.18 mW against the virus's 81.83 mW, and at 1.25 times its power 323 clock-tree cells at the west and east edges saw up to 1.716% against 1.5% (runs/bist-groups-power.rst), so the IR sign-off on the virus left BIST mode out. In 1.1 four groups of four banks, one bank from each pin channel, and a fifth group of the anchor queue and the six line buffers run March C- twice each, one after another. Idle macros' BIST inputs are held still, a tag travels with each read so that a group's last compares are masked by its own group, and `mbist_done` rises 51,210 cycles after the release instead of 10,250 (Truss-LSE interface specification, Memory BIST). A first measurement with four groups left the worst only 3.8% under the virus, so the count went to five, which leaves every group about 8.5% under it. The ports, functional mode and shift mode do not change, and the outline, pins and pin order are those of 1.0 (sign-off's frozen check). The ECO adds 89 registers and drops 11, so the scan chains now hold 702 to 744 flops (doc/integration.rst).
+
+## Releases
+
+Release 1.1 is commit e111c8f. Its closing run built the layout from a clean clone at e111c8f; the commits after it change only documents, records, the pending list and the target that draws the picture. `make signoff` builds the 1.0 database from the 1.0 scripts, applies the ECO, runs the sign-off of `signoff/truss_lse_bist_groups.toml` with its record and every own check on the ECO layout, and builds the views from it. The release run of sign-off (`signoff run signoff/truss_lse_bist_groups.toml --release`) on that layout gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%).
+
+Release 1.0 is commit 166ad1f. It stays buildable: `make signoff-1.0` builds it and runs its own configuration, `signoff/truss_lse.toml`, with the 1.0 record and checks, as in its closing run (runs/closing-signoff.rst).
 
 ## Closed
 
-- Specification (doc/interface.rst), plan (doc/plan.rst), integration notes (doc/integration.rst), review table (doc/design_review.rst, findings R1 to R13, A1 and A2, S1 to S6 and V1 to V15, each with the run or check that covers it).
+- Specification (doc/interface.rst), plan (doc/plan.rst), integration notes (doc/integration.rst), review table (doc/design_review.rst, findings R1 to R13, A1 and A2, S1 to S6, V1 to V15 and B1 to B5, each with the run or check that covers it).
 - Reference model (model/) and the test cases it writes (tests/cases/).
-- The RTL at full size, `LANES` = 6, with 23 SRAMs behind wrappers and memory BIST over all of them. It is frozen at 872d566.
-- The self-checking testbench (tb/), written from the specification, with 12 runs, and port-level benches for a long packet, test mode, memory BIST with a stuck cell in each macro type, and a frame that fills the anchor queue to 512 at six lanes (tests/unit/). Coverage is 100% of lines and branches.
-- The flow at full size from synthesis to GDS: floorplan, power grid, scan swap and stitching, placement, the clock tree with its hand-built trunk, the store-branch hold delay ahead of the bank muxes, the IR repair stage, routing, the routed ECO on OpenROAD's extraction at each sign-off corner, and the GDS merge (flow/, Makefile). Every stage times with sign-off's corner parasitics (runs/closure-setup.rst).
-- Setup into the bank addresses (review finding A2) and the SRAM clock lead (A1), closed in runs/closure-setup.rst.
-- The power-virus IR repair, with maps of both rails before and after (runs/ir-repair.rst), and the power virus at scan interval 1 (runs/power-virus.rst).
-- The project's own checks: floorplan and scan, the routed stage's DRC and slack, scan flush, four-state reset, clock tree in every mode, hold buffers, utilization, IR at 1.25 times the virus power with the drop maps, the flow's timing against sign-off, and the hand-off views (doc/checks.rst, doc/views.rst, tests/gate/).
-- Hand-off views for func, shift and mbist at the slow, typical and fast corners with each corner's parasitics, the SDC per mode, LEF, GDS, netlists, pin order and IR reports (`make views`, doc/views.rst).
+- The RTL at full size, `LANES` = 6, with 23 SRAMs behind wrappers, frozen at 872d566, and the release 1.1 patch for memory BIST in five groups (eco/bist_groups/rtl.patch).
+- The self-checking testbench (tb/), written from the specification, with 12 runs, port-level benches (tests/unit/), and the test patch of 1.1 (eco/bist_groups/test.patch): BIST time-outs, a FIGURE window for each group, and a stuck cell in a macro of every group and every type, one in the last words of the last group.
+- The flow at full size from synthesis to GDS (flow/, Makefile), and the BIST groups ECO on its routed database (`make eco-layout`), whose repair touches only the ECO's cells and nets.
+- The power-virus IR repair (runs/ir-repair.rst), and BIST mode under the IR sign-off through the groups (runs/bist-groups-power.rst).
+- The project's own checks on the ECO layout: floorplan and scan, the routed stage's DRC and slack, scan flush, four-state reset, clock tree in every mode, hold buffers, utilization, IR at 1.25 times the virus and each group, and the flow's timing against sign-off (doc/checks.rst, tests/gate/).
+- Hand-off views of the ECO layout (`make views`, doc/views.rst), with the open view-check item below.
 
 ## Open
 
-- The power virus cannot make nearly every scan-grid pixel an anchor, because an anchor must be a maximum across its edge. The best of three attempts pushed 28% of grid pixels. The kept frame, at scan interval 1, pushes 8.8% but gives the most power, 80.47 mW on the layout of run 3 (runs/power-virus.rst).
-- The memory BIST run draws 138.67 mW against the virus's 80.47 mW on the layout of run 3. At 1.25 times the BIST power the rails pass, but 289 clock buffers at the west edge see up to 1.764% against 1.5%. The IR targets are set on the virus alone.
-- The flow reads the output ports' setup 54 ps worse than sign-off at the fast corner, because sign-off's SDC helper picks the port budgets' reference register by another rule in the router's timer (runs/closing-signoff.rst).
+- The power virus cannot make nearly every scan-grid pixel an anchor, because an anchor must be a maximum across its edge. The best of three attempts pushed 28% of grid pixels. The kept frame pushes 8.8% but gives the most power, 81.94 mW on the ECO layout (runs/power-virus.rst).
+- Scan shift has no simulated workload. A bound from the scan flush's activity gives 87.9 mW, above the virus, 16 mW of it in the SRAMs, whose enables nothing holds low in shift mode; the flush's own pattern gives 64.7 mW. Both are estimates, and IR under shift activity was not run (runs/bist-groups-power.rst).
+- The view check finds two nets fewer in each SPEF than in the DEF. The ECO left two 1.0 cells that fed only the dropped access registers driving nothing, because it walks the cones of changed and new registers but not those of dropped ones. The next ECO round removes them.
+- The flow reads the output ports' setup 53 ps worse than sign-off at the fast corner, because sign-off's SDC helper picks the port budgets' reference register by another rule in the router's timer (runs/closing-signoff.rst).
+- The kit's extra DRC rules have not run on the block. Two starts on the 1.1 layout were stopped when the machine ran short of memory beside the sign-off runs, and a full run takes over an hour on one core.
 
 ## Use
 
@@ -62,9 +72,9 @@ The test command, which CI runs through `.ci/run` on a clean checkout:
 
     make ci
 
-It runs `signoff run signoff/truss_lse.toml --only lock,design,bench,mutants,coverage` side by side with the flow at full size: synthesis, floorplan, placement, clock tree, IR repair, routing and the routed ECO, then the floorplan and scan check, `signoff run --early` on the placed DEF, the check of the routed stage's DRC and slack against `signoff/pending`, the crossing and structure checks on the final layout, the scan flush, the four-state reset run and the equivalence proof of the routed netlist. It took 12 minutes on a clean clone at 0de815d, and passed.
+It runs `signoff run signoff/truss_lse.toml --only lock,design,bench,mutants,coverage` and the patched copy's testbench on the 1.1 configuration, side by side with the flow at full size: synthesis, floorplan, placement, clock tree, IR repair, routing and the routed ECO, then the floorplan and scan check, `signoff run --early` on the placed DEF, the check of the routed stage's DRC and slack against `signoff/pending`, the crossing and structure checks, the scan flush, the four-state reset run and the equivalence proof of the routed netlist, and then the synthesis of the patched copy, the BIST groups ECO, its DRC and slack check and the proof of its netlist against the patched RTL. It took 34 minutes and passed in a clean clone at e111c8f with an empty HOME, on a machine that was running the closing sign-off at the same time.
 
-`make signoff` builds every stage to GDS, runs the whole sign-off with its record in runs/signoff.csv, and then the project's own checks, the timing agreement, the drop maps and the hand-off views. It took 36 minutes in the closing run. Other targets: `make synth`, `place`, `cts`, `ir`, `route`, `final`, `gds`, `views`, `checks`, `timing-agreement`, `picture-final`, `make trial LANES=N` (a trial synthesis at another lane count). `python3 model/truss_model.py` and `python3 model/make_cases.py` run the reference model and rewrite the test cases (model/README.rst).
+`make signoff` builds every stage to GDS, the BIST groups ECO and its GDS, runs the sign-off of the ECO configuration with its record in runs/signoff.csv, and then the project's own checks, the power and IR of each BIST group, the timing agreement, the drop maps and the hand-off views, all on the ECO layout. `make signoff-1.0` does the same for release 1.0. Other targets: `make synth`, `place`, `cts`, `ir`, `route`, `final`, `gds`, `eco-copy`, `eco-synth`, `eco-layout`, `eco-gds`, `bist-groups`, `eco-checks`, `eco-equiv`, `views`, `checks`, `timing-agreement`, `picture-final`, `make trial LANES=N` (a trial synthesis at another lane count). `python3 model/truss_model.py` and `python3 model/make_cases.py` run the reference model and rewrite the test cases (model/README.rst).
 
 ## Tools
 
@@ -84,4 +94,5 @@ The build needs the installed sign-off command `signoff`, which is the project's
 | signoff/ | sign-off configuration, locked limits and the open items |
 | doc/ | specification, plan, integration notes, review table |
 | runs/ | run table and run records |
+| eco/ | the patches of release 1.1, which make applies to a copy under build/eco |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
