@@ -34,10 +34,14 @@ eco-floorplan: $(ECO_LAYOUT).odb
 eco-equiv: $(ECO_LAYOUT).odb eco-copy
 	$(MAKE) equiv EQUIV_NETLIST=$(ECO_LAYOUT).v EQUIV_HINTS=$(ECO_DIR)/synth/hints RTL_FILES="$(ECO_RTL_FILES)"
 
-# The own checks on the ECO layout, each run even when one before it fails
+# The own checks on the ECO layout, each run even when one before it fails. The group runs go
+# one at a time after the others, because each needs about 14 GB in its IR step.
 eco-checks: $(ECO_LAYOUT).gds
-	$(MAKE) -k -j3 eco-check-flow eco-floorplan scan-flush reset-x checks timing-agreement ir-maps bist-groups views \
-		$(ECO_CHECK_VARS)
+	status=0; \
+	$(MAKE) -k -j2 eco-check-flow eco-floorplan scan-flush reset-x checks timing-agreement ir-maps views \
+		$(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) -k bist-groups $(ECO_CHECK_VARS) || status=1; \
+	exit $$status
 
 # Picture of the ECO layout for the README
 .PHONY: eco-picture
