@@ -43,7 +43,7 @@ Release 1.0 ran March C- on all 23 SRAMs at once. That run drew 139.18 mW agains
 
 ## Releases
 
-Release 1.1 is commit e111c8f. Its closing run built the layout from a clean clone at e111c8f; the commits after it change only documents, records, the pending list and the target that draws the picture. `make signoff` builds the 1.0 database from the 1.0 scripts, applies the ECO, runs the sign-off of `signoff/truss_lse_bist_groups.toml` with its record and every own check on the ECO layout, and builds the views from it. The release run of sign-off (`signoff run signoff/truss_lse_bist_groups.toml --release`) on that layout gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%).
+Release 1.1 is commit e111c8f. Its closing run built the layout from a clean clone at e111c8f; the commits after it change only documents, records, the pending list, the target that draws the picture, and the order in which `make eco-checks` runs the group power runs (one at a time, for memory). `make signoff` builds the 1.0 database from the 1.0 scripts, applies the ECO, runs the sign-off of `signoff/truss_lse_bist_groups.toml` with its record and every own check on the ECO layout, and builds the views from it. The release run of sign-off (`signoff run signoff/truss_lse_bist_groups.toml --release`) on that layout gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%).
 
 Release 1.0 is commit 166ad1f. It stays buildable: `make signoff-1.0` builds it and runs its own configuration, `signoff/truss_lse.toml`, with the 1.0 record and checks, as in its closing run (runs/closing-signoff.rst).
 
