@@ -123,7 +123,7 @@ Release run
 
 At a release only the design's own testbench binds the coverage and mutant bars, and they pass with it alone.
 
-Not run
--------
+Extra DRC rules
+---------------
 
-The kit's extra DRC rules (``signoff/truss_lse_bist_groups_extra_rules.toml``, ``--only drc``) have no result. Two starts on the five-group layout were stopped when the machine ran short of memory beside the sign-off runs, and a third, started at the end of the closing run, had not finished when this record was written. A full run takes over an hour on one core.
+The kit's extra DRC rules (``signoff/truss_lse_bist_groups_extra_rules.toml``, ``--only drc``) passed on the five-group layout in a run of their own, after two starts had been stopped when the machine ran short of memory beside the sign-off runs. It took an hour, with every deck's report empty (``PASS  drc          3 of 3 items passed, 3214 s``). Density was not checked.

@@ -35,7 +35,7 @@ Release 1.1 tests the 23 SRAMs' BIST in five groups, one after another, so that 
 | Flow timing against sign-off | within about 25 ps on the worst 20 endpoints | within 2.3 ps between registers; output ports 53 ps at the fast corner, listed as open | `make timing-agreement` |
 | Sign-off in three modes at both corners | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass; release run SIGNOFF PASS, 32 checks, record 30 of 30 | runs/closing-signoff-1.1.rst |
 
-**Sign-off passes, and the block is not fully signed off.** The closing run's sign-off gave SIGNOFF PASS, and every own check of the targets passes but the view check. Four items stay open, as signoff/pending lists them: the virus cannot make nearly every scan-grid pixel an anchor (best of three attempts 28%); scan shift has no workload, and a bound from the scan flush's activity (87.9 mW, an estimate) lies above the virus; the view check finds two single-pin nets that the ECO left; and the flow reads the output ports 53 ps apart from sign-off at the fast corner. The kit's extra DRC rules were not run.
+**Sign-off passes, and the block is not fully signed off.** The closing run's sign-off gave SIGNOFF PASS, and every own check of the targets passes but the view check. Four items stay open, as signoff/pending lists them: the virus cannot make nearly every scan-grid pixel an anchor (best of three attempts 28%); scan shift has no workload, and a bound from the scan flush's activity (87.9 mW, an estimate) lies above the virus; the view check finds two single-pin nets that the ECO left; and the flow reads the output ports 53 ps apart from sign-off at the fast corner. The kit's extra DRC rules pass on the 1.1 layout in a run of their own (runs/closing-signoff-1.1.rst).
 
 ## What changed in 1.1
 
@@ -64,7 +64,6 @@ Release 1.0 is commit 166ad1f. It stays buildable: `make signoff-1.0` builds it 
 - Scan shift has no simulated workload. A bound from the scan flush's activity gives 87.9 mW, above the virus, 16 mW of it in the SRAMs, whose enables nothing holds low in shift mode; the flush's own pattern gives 64.7 mW. Both are estimates, and IR under shift activity was not run (runs/bist-groups-power.rst).
 - The view check finds two nets fewer in each SPEF than in the DEF. The ECO left two 1.0 cells that fed only the dropped access registers driving nothing, because it walks the cones of changed and new registers but not those of dropped ones. The next ECO round removes them.
 - The flow reads the output ports' setup 53 ps worse than sign-off at the fast corner, because sign-off's SDC helper picks the port budgets' reference register by another rule in the router's timer (runs/closing-signoff.rst).
-- The kit's extra DRC rules have not run on the block. Two starts on the 1.1 layout were stopped when the machine ran short of memory beside the sign-off runs, and a full run takes over an hour on one core.
 
 ## Use
 
