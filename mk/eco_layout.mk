@@ -41,7 +41,8 @@ $(ECO_LAYOUT_DIR)/7_eco.gds: $(ECO_LAYOUT_DIR)/7_eco.odb scripts/gds_merge.py
 # Router DRC, unrouted nets and slack of the ECO layout against their targets
 eco-check-flow: $(ECO_LAYOUT_DIR)/7_eco.odb
 	python3 scripts/check_flow.py --figures $(ECO_LAYOUT_DIR)/reports/7_eco.figures \
-		--drc $(ECO_LAYOUT_DIR)/reports/7_eco_drc.rpt --pending signoff/pending --design $(TOP)_bist_groups
+		--drc $(ECO_LAYOUT_DIR)/reports/7_eco_drc.rpt --pending signoff/pending --design $(TOP)_bist_groups \
+		--zero loadless_nets
 
 # The frozen check's exceptions, written by the ECO stage, into the sign-off configuration
 .PHONY: eco-frozen

@@ -38,10 +38,12 @@ def main():
     parser.add_argument("--drc", required=True, help="router DRC report of the last stage")
     parser.add_argument("--pending", required=True)
     parser.add_argument("--design", required=True)
+    parser.add_argument("--zero", nargs="*", default=[],
+                        help="further figures that must be present and zero, such as loadless_nets")
     args = parser.parse_args()
 
     figures = read_figures(args.figures)
-    needed = ["setup_wns_ns", "hold_wns_ns", "route_drc", "unrouted_nets", "wiring_faults"]
+    needed = ["setup_wns_ns", "hold_wns_ns", "route_drc", "unrouted_nets", "wiring_faults"] + args.zero
     missing = [name for name in needed if name not in figures]
     if missing:
         sys.exit(f"check_flow: {args.figures} lacks {' '.join(missing)}")
@@ -59,6 +61,8 @@ def main():
         ("setup WNS", figures["setup_wns_ns"] >= 0, f"{figures['setup_wns_ns']:.3f} ns", "slack"),
         ("hold WNS", figures["hold_wns_ns"] >= 0, f"{figures['hold_wns_ns']:.3f} ns", "slack"),
     ]
+    for name in args.zero:
+        checks.append((name.replace("_", " "), figures[name] == 0, f"{figures[name]:.0f}", name))
     failed = False
     for name, passed, value, key in checks:
         if passed:

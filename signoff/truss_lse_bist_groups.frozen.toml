@@ -14,7 +14,7 @@ except = [
     "u_mbist.access_address\\[8\\]$_DFF_PP0_",
     "u_mbist.access_all$_DFF_PP0_",
     "u_mbist.access_write$_DFF_PP0_",
-    # logic and repeaters of the replaced cones, up to the macros' BIST pins
+    # logic and repeaters of the replaced cones, up to the macros' BIST pins, and of the dropped registers' data inputs
     "_101820_",
     "_102034_",
     "_102041_",
@@ -84,6 +84,7 @@ except = [
     "_102252_",
     "_102253_",
     "_102254_",
+    "_102256_",
     "_102267_",
     "_102268_",
     "_102294_",
@@ -310,6 +311,7 @@ except = [
     "rebuffer15797",
     "rebuffer15805",
     "rebuffer15806",
+    "rebuffer17504",
     "rebuffer18528",
     "rebuffer18529",
     "rebuffer18531",

@@ -126,6 +126,18 @@ foreach {iterm net_name} $endpoint_pins {
         walk_old [$iterm getNet]
     }
 }
+# The data cones of registers that the patched RTL drops, which would otherwise be left
+# driving nothing. Scan and clock pins lead to logic that stays.
+set dropped_pins [dict create]
+foreach base $removed_registers {
+    set inst [dict get $old_registers $base]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || $pin in {CLK SCD SCE}} continue
+        dict set dropped_pins "[$inst getName]/$pin" 1
+        walk_old [$iterm getNet]
+    }
+}
 
 # A cell of an old cone stays where it also feeds logic that the ECO keeps.
 set changed 1
@@ -143,8 +155,9 @@ while {$changed} {
             foreach load [$net getITerms] {
                 if {[$load isOutputSignal]} continue
                 set load_name [[$load getInst] getName]
-                if {![dict exists $removal $load_name]
-                    && ![dict exists $endpoint_keys "$load_name/[[$load getMTerm] getName]"]} {
+                set load_pin "$load_name/[[$load getMTerm] getName]"
+                if {![dict exists $removal $load_name] && ![dict exists $endpoint_keys $load_pin]
+                    && ![dict exists $dropped_pins $load_pin]} {
                     set keep 1
                 }
             }
@@ -738,6 +751,23 @@ close $changes
 check_placement
 set antenna_count [check_antennas -report_file $reports/7_antenna.rpt]
 lassign [count_route_faults $reports/7_eco_drc.rpt] drc_count wiring_faults
+set loadless 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} continue
+    set loads 0
+    set drivers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        } else {
+            incr loads
+        }
+    }
+    if {$drivers && !$loads} {
+        incr loadless
+        puts "eco: net [$net getName] has a driver and no load"
+    }
+}
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} continue
@@ -759,6 +789,7 @@ puts $figures "route_drc $drc_count"
 puts $figures "antenna_violations $antenna_count"
 puts $figures "wiring_faults $wiring_faults"
 puts $figures "unrouted_nets $unrouted"
+puts $figures "loadless_nets $loadless"
 close $figures
 
 # Exceptions of the frozen check
@@ -775,7 +806,7 @@ puts $frozen "    # registers that the patched RTL drops"
 foreach name [lsort $removed_register_cells] {
     puts $frozen "    \"[string map {\\ \\\\} $name]\","
 }
-puts $frozen "    # logic and repeaters of the replaced cones, up to the macros' BIST pins"
+puts $frozen "    # logic and repeaters of the replaced cones, up to the macros' BIST pins, and of the dropped registers' data inputs"
 foreach name [lsort [dict keys $removal]] {
     if {$name in $removed_register_cells} continue
     puts $frozen "    \"[string map {\\ \\\\} $name]\","
