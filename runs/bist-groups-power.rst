@@ -147,7 +147,7 @@ Sign-off's lines, two to a run (the group 0 run failed only on ``goals``, see be
 Drop maps
 ---------
 
-Both rails before (the 1.0 layout, all 23 SRAMs at once) and after (group 4 on the five-group ECO layout of the closing run, the group with the worst drop at the clock-tree cells and on VDD), on the colour scale from 0 to 24 mV that every map of ``scripts/ir_map.py`` shares: ``ir-bist-vdd-before.png``, ``ir-bist-vss-before.png``, ``ir-bist-vdd-after.png`` and ``ir-bist-vss-after.png``. Before, both rails are highest along the west and east edges at the heights of the bank pin channels and the through bus. After, the block is even, close to the virus maps (``ir-virus-*-after.png``), and the worst point has moved into the centre column.
+Both rails before (the 1.0 layout, all 23 SRAMs at once) and after (group 4 on the five-group ECO layout of the closing run at 4ce9597, the group with the worst drop at the clock-tree cells and on VDD), on the colour scale from 0 to 24 mV that every map of ``scripts/ir_map.py`` shares: ``ir-bist-vdd-before.png``, ``ir-bist-vss-before.png``, ``ir-bist-vdd-after.png`` and ``ir-bist-vss-after.png``. Before, both rails are highest along the west and east edges at the heights of the bank pin channels and the through bus. After, the block is even, close to the virus maps (``ir-virus-*-after.png``), and the worst point has moved into the centre column.
 
 Scan shift power
 ----------------
@@ -282,3 +282,5 @@ The closing run of release 1.1 (runs/closing-signoff-1.1.rst) measured the five-
      - 1.056%
 
 Every group's goal and ``check_ir.py`` passed. The worst group by power is group 2, 8.4% under the virus, and the worst drop at a clock-tree cell is group 4's 1.056%, against 1.716% for the 1.0 BIST run. The SRAM power of every group equals the plan's Liberty estimate, and the rest of the block draws 57.5 mW in every window, as in the four-group measurement. The pending row ``virus_below_mbist`` is removed.
+
+The table above is the first closing's (e111c8f). The closing run at 4ce9597 gives groups 75.02, 74.98, 75.06, 75.00 and 72.31 mW against the virus's 81.95 mW, rails at most 0.535% / 0.541% and clock-tree cells at most 1.056% (runs/closing-signoff-1.1.rst). The after maps were drawn again from its group 4 run.

@@ -115,4 +115,4 @@ The kept stage on the five-group RTL, from its log (``build/eco/bist_groups/flow
 
 The worst setup path is now the controller's own, from ``u_mbist.element`` to ``u_mbist.address``, which the ECO's repair left at +0.169 ns. The 1.0 layout's worst path, from the scanner's ``pending`` register to bank 11, reads +0.19 ns in the flow against +0.22 ns before the ECO. No leaf whose registers launch with less than 0.5 ns took a new register, and we did not trace the 30 ps further; the incremental router moved 3,395 nets round the ECO's. Insertion delay rose by 50 ps at the slow corner where leaves gained registers, and stays 0.37 ns inside the limit.
 
-One thing is left for the stage's next use. It walks back the cones of changed and new registers, but not those of dropped registers, so two 1.0 cells that fed only the dropped ``access`` registers (``_102256_`` and ``rebuffer17504``) still stand and drive nothing. Sign-off's structure check passes with them, but the view check counts their nets in the DEF and not in the SPEF (listed in signoff/pending as ``views``).
+The first closing's layout (e111c8f) left two 1.0 cells that fed only the dropped ``access`` registers (``_102256_`` and ``rebuffer17504``) driving nets without a load, because the stage walked back the cones of changed and new registers but not those of dropped ones. Sign-off's structure check passed with them; the view check counted their nets in the DEF and not in the SPEF. Since 4ce9597 the stage also walks the dropped registers' data inputs, keeps what feeds kept logic and removes the rest, and writes ``loadless_nets`` among its figures, which ``make eco-check-flow`` requires to be 0. On the old layout's figures that check fails (the figure is missing), and on a copy with ``loadless_nets 2`` it reports FAIL. The stage at 4ce9597 removes 664 cells and the sinkless clock leaf is counted among sign-off's 665; the flow reads setup +0.190 ns and hold +0.050 ns, and sign-off +0.192 ns and +0.051 ns (runs/closing-signoff-1.1.rst). The table above is the first closing's.

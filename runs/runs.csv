@@ -31,3 +31,5 @@ eco-trial-a,872d566 + four-group patch (flow be0deb7 and earlier),ECO on the 1.0
 eco-four,872d566 + four-group patch (flow 26ac7a3),ECO routed (four groups),0.199,0.000,0.050,2665,0,1808111,eco-bist-groups.rst
 eco-five,872d566 + five-group patch (flow e111c8f),ECO routed (five groups),0.168,0.000,0.052,2471,0,1809889,eco-bist-groups.rst
 closing-1.1,872d566 + five-group patch (e111c8f),whole sign-off of the ECO configuration from a clean clone (make signoff; sign-off step rerun after an out-of-memory kill),0.169,0.000,0.052,2471,0,1809889,closing-signoff-1.1.rst
+eco-five-b,872d566 + five-group patch (flow 4ce9597),ECO routed (five groups; dropped registers' data cones removed),0.190,0.000,0.050,2492,0,1810040,eco-bist-groups.rst
+closing-1.1b,872d566 + five-group patch (4ce9597),whole sign-off of the ECO configuration from a clean clone (make signoff; started again after an out-of-memory kill of its first sign-off step),0.192,0.000,0.051,2492,0,1810040,closing-signoff-1.1.rst

@@ -31,17 +31,17 @@ truss_lse_bist_groups,bench_lanes,6
 truss_lse_bist_groups,bench_virus_end_ns,429410
 truss_lse_bist_groups,bench_virus_start_ns,478
 truss_lse_bist_groups,bench_walk_rate,0.973
-truss_lse_bist_groups,cell_area_um2,1.80989e+06
+truss_lse_bist_groups,cell_area_um2,1.81004e+06
 truss_lse_bist_groups,core_area_um2,5.08161e+06
 truss_lse_bist_groups,die_area_um2,5.35319e+06
-truss_lse_bist_groups,excepted_endpoints,22452
+truss_lse_bist_groups,excepted_endpoints,22450
 truss_lse_bist_groups,exceptions,7
-truss_lse_bist_groups,hold_slack_ns,0.051921
+truss_lse_bist_groups,hold_slack_ns,0.050734
 truss_lse_bist_groups,max_delays_ns,7.692
 truss_lse_bist_groups,period_ns,7.692
-truss_lse_bist_groups,power_mw,81.9436
-truss_lse_bist_groups,setup_slack_ns,0.168976
+truss_lse_bist_groups,power_mw,81.9499
+truss_lse_bist_groups,setup_slack_ns,0.191882
 truss_lse_bist_groups,synth_cells,107718
-truss_lse_bist_groups,timed_endpoints,104956
+truss_lse_bist_groups,timed_endpoints,104955
 truss_lse_bist_groups,walk_rate_per_lane,1.29733
-truss_lse_bist_groups,wire_length_um,7.94566e+06
+truss_lse_bist_groups,wire_length_um,7.9481e+06

@@ -8,42 +8,42 @@ The picture is the routed block of release 1.1, drawn by `make eco-picture` from
 
 ## Targets and results
 
-Release 1.1 tests the 23 SRAMs' BIST in five groups, one after another, so that BIST mode draws less than the power virus and the IR sign-off covers every mode. It is an ECO on the routed 1.0 database (runs/eco-bist-groups.rst). The RTL of 1.0 stays frozen at 872d566, and the change is a patch that make applies to a copy (eco/bist_groups/). Every figure below comes from the closing run of release 1.1, `make signoff` in a clean clone at commit e111c8f, on the ECO layout that it built, unless the row names another run. The machine's out-of-memory killer ended that run's sign-off step while other runs shared the machine, so the sign-off and the checks after it were run again by hand in the same clone with the same commands, on the same layout (runs/closing-signoff-1.1.rst).
+Release 1.1 tests the 23 SRAMs' BIST in five groups, one after another, so that BIST mode draws less than the power virus and the IR sign-off covers every mode. It is an ECO on the routed 1.0 database (runs/eco-bist-groups.rst). The RTL of 1.0 stays frozen at 872d566, and the change is a patch that make applies to a copy (eco/bist_groups/). Every figure below comes from the closing run of release 1.1, `make signoff` in a clean clone at commit 4ce9597, on the ECO layout that it built, unless the row names another run. The machine's out-of-memory killer ended that run's first sign-off step while the extra-rules DRC ran beside it, so `make signoff` was started again in the same clone; it went straight to the sign-off on the same layout and ended with exit 0 (runs/closing-signoff-1.1.rst).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Size (logic cells, buffers and ties left out) | about 105,000 | 101,067 at `LANES` = 6 | sign-off size |
 | Outline | 7 mm2 or less, 3:2, 62% start | die 2,826.72 x 1,893.78 um, die_area_um2 5,353,186 (goal 5,353,200), unchanged from 1.0; 68.3% routed | sign-off goals and frozen, `make check-utilization` |
 | Walk rate (dense frame) | at least `LANES`/8 | 0.973 pixels a walk cycle, goal ratio 1.30 | sign-off bench, run dense |
-| Setup, slow corner, 5% derate, extracted | no negative slack | +0.169 ns func and mbist, +0.309 ns shift; typical +2.051, fast +2.670 | sign-off slack |
-| Hold, fast corner | no negative slack | +0.052 ns in every mode (typical +0.109, slow +0.215) | sign-off slack |
-| Clock insertion delay, every mode | 3.0 ns | 2.632 ns slow, 1.146 ns fast (clk_core) | `make check-clock-tree` |
-| Clock skew over register and SRAM pins, every mode | 0.6 ns | 0.493 ns slow, 0.223 ns fast | `make check-clock-tree` |
-| SRAM clock pins' lead on the register mean | a figure (review finding A1) | 0.260 ns slow, 0.111 ns fast | `make check-clock-tree` |
-| Hold buffers | under 2% of cell area | 1.074% (2,063 cells) | `make check-hold-buffers` |
-| Static IR at 1.25 x virus power (81.94 mW) | 2% per rail, 1.5% at clock buffers | VDD 0.678%, VSS 0.642%, clock-tree cells 1.175% | `make check-ir` |
-| BIST power of each group | at or below the virus's 81.94 mW | groups 0 to 3 (four banks each) 74.98 to 75.02 mW, group 4 (queue and line buffers) 72.30 mW; the worst 8.4% under the virus | sign-off power per group window, the configuration's goal (`make bist-groups`) |
-| Static IR at 1.25 x each group's power | 2% per rail, 1.5% at clock buffers | rails at most 0.535% (VDD) and 0.540% (VSS), clock-tree cells at most 1.056% | `make bist-groups`; maps in runs/bist-groups-power.rst |
+| Setup, slow corner, 5% derate, extracted | no negative slack | +0.192 ns func and mbist, +0.313 ns shift; typical +2.035, fast +2.661 | sign-off slack |
+| Hold, fast corner | no negative slack | +0.051 ns in every mode (typical +0.107, slow +0.212) | sign-off slack |
+| Clock insertion delay, every mode | 3.0 ns | 2.636 ns slow, 1.147 ns fast (clk_core) | `make check-clock-tree` |
+| Clock skew over register and SRAM pins, every mode | 0.6 ns | 0.495 ns slow, 0.224 ns fast | `make check-clock-tree` |
+| SRAM clock pins' lead on the register mean | a figure (review finding A1) | 0.258 ns slow, 0.111 ns fast | `make check-clock-tree` |
+| Hold buffers | under 2% of cell area | 1.073% (2,063 cells) | `make check-hold-buffers` |
+| Static IR at 1.25 x virus power (81.95 mW) | 2% per rail, 1.5% at clock buffers | VDD 0.678%, VSS 0.642%, clock-tree cells 1.176% | `make check-ir` |
+| BIST power of each group | at or below the virus's 81.95 mW | groups 0 to 3 (four banks each) 74.98 to 75.06 mW, group 4 (queue and line buffers) 72.31 mW; the worst 8.4% under the virus (the configuration's goal is 81.96 mW, set from the first 1.1 layout's virus) | sign-off power per group window, the configuration's goal (`make bist-groups`) |
+| Static IR at 1.25 x each group's power | 2% per rail, 1.5% at clock buffers | rails at most 0.535% (VDD) and 0.541% (VSS), clock-tree cells at most 1.056% | `make bist-groups`; maps in runs/bist-groups-power.rst |
 | Testbench, on the patched copy | all pass | 12 runs and 4 port-level runs pass | sign-off bench |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | sign-off mutants |
 | Memory BIST on the final netlist | passes | `mbist_done` after 51,210 cycles, BENCH PASS, four starts | sign-off gatesim, `+test=mbist` |
 | Scan flush, 16 chains | every chain | pass, 10,832 flops | `make scan-flush` |
 | Four-state reset | no control output unknown | pass, 2,000 core cycles | `make reset-x` |
-| Equivalence of the ECO netlist with the patched RTL | proved | sign-off equiv and rtl pass; `make eco-equiv` EQUIVALENT in 50 s | sign-off, CI |
-| What the ECO keeps of 1.0 | ports, pins, pin order, outline, placement, clock tree | kept; 1,333 cells added, 663 removed (each named), 0 moved, 0 resized, 3,395 nets rerouted | sign-off frozen |
-| Flow timing against sign-off | within about 25 ps on the worst 20 endpoints | within 2.3 ps between registers; output ports 53 ps at the fast corner, listed as open | `make timing-agreement` |
-| Sign-off in three modes at both corners | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass; release run SIGNOFF PASS, 32 checks, record 30 of 30 | runs/closing-signoff-1.1.rst |
+| Equivalence of the ECO netlist with the patched RTL | proved | sign-off equiv and rtl pass; `make eco-equiv` EQUIVALENT (27 s, working tree at 4ce9597) | sign-off, CI |
+| What the ECO keeps of 1.0 | ports, pins, pin order, outline, placement, clock tree | kept; 1,346 cells added, 665 removed (each named), 0 moved, 0 resized, 3,373 nets rerouted | sign-off frozen |
+| Flow timing against sign-off | within about 25 ps on the worst 20 endpoints | within 2.2 ps between registers; output ports 54 ps at the fast corner, listed as open | `make timing-agreement` |
+| Sign-off in three modes at both corners | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass; release run SIGNOFF PASS, 32 checks, record 30 of 30; `make signoff` exit 0 | runs/closing-signoff-1.1.rst |
 
-**Sign-off passes, and the block is not fully signed off.** The closing run's sign-off gave SIGNOFF PASS, and every own check of the targets passes but the view check. Four items stay open, as signoff/pending lists them: the virus cannot make nearly every scan-grid pixel an anchor (best of three attempts 28%); scan shift has no workload, and a bound from the scan flush's activity (87.9 mW, an estimate) lies above the virus; the view check finds two single-pin nets that the ECO left; and the flow reads the output ports 53 ps apart from sign-off at the fast corner. The kit's extra DRC rules pass on the 1.1 layout in a run of their own (runs/closing-signoff-1.1.rst).
+**Sign-off passes, and three items stay open.** The closing run's sign-off gave SIGNOFF PASS, every own check of the targets passes, and the view check passes. Three items stay open, as signoff/pending lists them: the virus cannot make nearly every scan-grid pixel an anchor (best of three attempts 28%); scan shift has no workload, and a bound from the scan flush's activity (87.9 mW, an estimate) lies above the virus; and the flow reads the output ports 54 ps apart from sign-off at the fast corner (a `tool:` row, tried again in this run). The kit's extra DRC rules pass on this layout in a run of their own (runs/closing-signoff-1.1.rst).
 
 ## What changed in 1.1
 
-Release 1.0 ran March C- on all 23 SRAMs at once. That run drew 139.18 mW against the virus's 81.83 mW, and at 1.25 times its power 323 clock-tree cells at the west and east edges saw up to 1.716% against 1.5% (runs/bist-groups-power.rst), so the IR sign-off on the virus left BIST mode out. In 1.1 four groups of four banks, one bank from each pin channel, and a fifth group of the anchor queue and the six line buffers run March C- twice each, one after another. Idle macros' BIST inputs are held still, a tag travels with each read so that a group's last compares are masked by its own group, and `mbist_done` rises 51,210 cycles after the release instead of 10,250 (Truss-LSE interface specification, Memory BIST). A first measurement with four groups left the worst only 3.8% under the virus, so the count went to five, which leaves every group about 8.5% under it. The ports, functional mode and shift mode do not change, and the outline, pins and pin order are those of 1.0 (sign-off's frozen check). The ECO adds 89 registers and drops 11, so the scan chains now hold 702 to 744 flops (doc/integration.rst).
+Release 1.0 ran March C- on all 23 SRAMs at once. That run drew 139.18 mW against the virus's 81.83 mW, and at 1.25 times its power 323 clock-tree cells at the west and east edges saw up to 1.716% against 1.5% (runs/bist-groups-power.rst), so the IR sign-off on the virus left BIST mode out. In 1.1 four groups of four banks, one bank from each pin channel, and a fifth group of the anchor queue and the six line buffers run March C- twice each, one after another. Idle macros' BIST inputs are held still, a tag travels with each read so that a group's last compares are masked by its own group, and `mbist_done` rises 51,210 cycles after the release instead of 10,250 (Truss-LSE interface specification, Memory BIST). A first measurement with four groups left the worst only 3.8% under the virus, so the count went to five, which leaves every group about 8.5% under it. The ports, functional mode and shift mode do not change, and the outline, pins and pin order are those of 1.0 (sign-off's frozen check). The ECO adds 89 registers and drops 11, so the scan chains now hold 702 to 744 flops (chain 15 181) (doc/integration.rst).
 
 ## Releases
 
-Release 1.1 is commit e111c8f. Its closing run built the layout from a clean clone at e111c8f; the commits after it change only documents, records, the pending list, the target that draws the picture, and the order in which `make eco-checks` runs the group power runs (one at a time, for memory). `make signoff` builds the 1.0 database from the 1.0 scripts, applies the ECO, runs the sign-off of `signoff/truss_lse_bist_groups.toml` with its record and every own check on the ECO layout, and builds the views from it. The release run of sign-off (`signoff run signoff/truss_lse_bist_groups.toml --release`) on that layout gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%).
+Release 1.1 is commit 4ce9597. Its closing run built the layout from a clean clone at 4ce9597; the commits after it change only documents, records and the pending list. A first closing at e111c8f also gave SIGNOFF PASS, but its layout left two 1.0 cells driving nets without a load, which the view check found; 4ce9597 removes them in the ECO stage and makes the stage's own check fail on any such net. `make signoff` builds the 1.0 database from the 1.0 scripts, applies the ECO, runs the sign-off of `signoff/truss_lse_bist_groups.toml` with its record and every own check on the ECO layout, and builds the views from it. The release run of sign-off (`signoff run signoff/truss_lse_bist_groups.toml --release`) on that layout gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%).
 
 Release 1.0 is commit 166ad1f. It stays buildable: `make signoff-1.0` builds it and runs its own configuration, `signoff/truss_lse.toml`, with the 1.0 record and checks, as in its closing run (runs/closing-signoff.rst).
 
@@ -56,14 +56,13 @@ Release 1.0 is commit 166ad1f. It stays buildable: `make signoff-1.0` builds it 
 - The flow at full size from synthesis to GDS (flow/, Makefile), and the BIST groups ECO on its routed database (`make eco-layout`), whose repair touches only the ECO's cells and nets.
 - The power-virus IR repair (runs/ir-repair.rst), and BIST mode under the IR sign-off through the groups (runs/bist-groups-power.rst).
 - The project's own checks on the ECO layout: floorplan and scan, the routed stage's DRC and slack, scan flush, four-state reset, clock tree in every mode, hold buffers, utilization, IR at 1.25 times the virus and each group, and the flow's timing against sign-off (doc/checks.rst, tests/gate/).
-- Hand-off views of the ECO layout (`make views`, doc/views.rst), with the open view-check item below.
+- Hand-off views of the ECO layout (`make views`, doc/views.rst); the view check passes.
 
 ## Open
 
 - The power virus cannot make nearly every scan-grid pixel an anchor, because an anchor must be a maximum across its edge. The best of three attempts pushed 28% of grid pixels. The kept frame pushes 8.8% but gives the most power, 81.94 mW on the ECO layout (runs/power-virus.rst).
 - Scan shift has no simulated workload. A bound from the scan flush's activity gives 87.9 mW, above the virus, 16 mW of it in the SRAMs, whose enables nothing holds low in shift mode; the flush's own pattern gives 64.7 mW. Both are estimates, and IR under shift activity was not run (runs/bist-groups-power.rst).
-- The view check finds two nets fewer in each SPEF than in the DEF. The ECO left two 1.0 cells that fed only the dropped access registers driving nothing, because it walks the cones of changed and new registers but not those of dropped ones. The next ECO round removes them.
-- The flow reads the output ports' setup 53 ps worse than sign-off at the fast corner, because sign-off's SDC helper picks the port budgets' reference register by another rule in the router's timer (runs/closing-signoff.rst).
+- The flow reads the output ports' setup 54 ps worse than sign-off at the fast corner, because sign-off's SDC helper picks the port budgets' reference register by another rule in the router's timer (runs/closing-signoff.rst). Tried again in the 1.1 closing run at 4ce9597 with sign-off 1.6d: 54 ps.
 
 ## Use
 
@@ -71,7 +70,7 @@ The test command, which CI runs through `.ci/run` on a clean checkout:
 
     make ci
 
-It runs `signoff run signoff/truss_lse.toml --only lock,design,bench,mutants,coverage` and the patched copy's testbench on the 1.1 configuration, side by side with the flow at full size: synthesis, floorplan, placement, clock tree, IR repair, routing and the routed ECO, then the floorplan and scan check, `signoff run --early` on the placed DEF, the check of the routed stage's DRC and slack against `signoff/pending`, the crossing and structure checks, the scan flush, the four-state reset run and the equivalence proof of the routed netlist, and then the synthesis of the patched copy, the BIST groups ECO, its DRC and slack check and the proof of its netlist against the patched RTL. It passed in 15 minutes in a clean clone at f92f16d with an empty HOME, and in 34 minutes at e111c8f while the closing sign-off ran beside it.
+It runs `signoff run signoff/truss_lse.toml --only lock,design,bench,mutants,coverage` and the patched copy's testbench on the 1.1 configuration, side by side with the flow at full size: synthesis, floorplan, placement, clock tree, IR repair, routing and the routed ECO, then the floorplan and scan check, `signoff run --early` on the placed DEF, the check of the routed stage's DRC and slack against `signoff/pending`, the crossing and structure checks, the scan flush, the four-state reset run and the equivalence proof of the routed netlist, and then the synthesis of the patched copy, the BIST groups ECO, its DRC and slack check and the proof of its netlist against the patched RTL. It passed in 15 minutes in a clean clone at f92f16d with an empty HOME, and in 34 minutes at e111c8f while the closing sign-off ran beside it. It was not run again at 4ce9597 before landing.
 
 `make signoff` builds every stage to GDS, the BIST groups ECO and its GDS, runs the sign-off of the ECO configuration with its record in runs/signoff.csv, and then the project's own checks, the power and IR of each BIST group, the timing agreement, the drop maps and the hand-off views, all on the ECO layout. `make signoff-1.0` does the same for release 1.0. Other targets: `make synth`, `place`, `cts`, `ir`, `route`, `final`, `gds`, `eco-copy`, `eco-synth`, `eco-layout`, `eco-gds`, `bist-groups`, `eco-checks`, `eco-equiv`, `views`, `checks`, `timing-agreement`, `picture-final`, `make trial LANES=N` (a trial synthesis at another lane count). `python3 model/truss_model.py` and `python3 model/make_cases.py` run the reference model and rewrite the test cases (model/README.rst).
 
