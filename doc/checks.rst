@@ -234,7 +234,7 @@ Each script was run once on a bad input, with these results:
 Last run
 --------
 
-The same checks ran on the ECO layout in the closing run of release 1.1 at e111c8f (runs/closing-signoff-1.1.rst): the clock tree passed in every corner and mode (``clk_core`` insertion 2.632 ns slow and 1.146 ns fast, skew 0.493 and 0.223 ns), hold buffers are 1.074% of the cell area (2,063 cells), utilization passed, and IR passed at 1.25 times the virus's 81.94 mW (VDD 0.678%, VSS 0.642%, clock-tree cells 1.175%) and at 1.25 times each BIST group's power (``make bist-groups``). The figures below are those of release 1.0's closing run.
+The same checks ran on the ECO layout in the closing run of release 1.1 at 4ce9597 (runs/closing-signoff-1.1.rst): the clock tree passed in every corner and mode (``clk_core`` insertion 2.636 ns slow and 1.147 ns fast, skew 0.495 and 0.224 ns), hold buffers are 1.073% of the cell area (2,063 cells), utilization passed, and IR passed at 1.25 times the virus's 81.95 mW (VDD 0.678%, VSS 0.642%, clock-tree cells 1.176%) and at 1.25 times each BIST group's power (``make bist-groups``). The figures below are those of release 1.0's closing run.
 
 The figures below come from the closing sign-off run at commit 21b2688, a ``make signoff`` in a clean clone of the repository with an empty build folder (runs/closing-signoff.rst). After the whole sign-off had passed, the run called
 

@@ -642,7 +642,7 @@ Groups 0 to 3 now hold only banks, one from each pin channel (banks ``g``, ``g +
      - 4 x 4.369 = 17.48
      - 57.46 + 17.48 = 74.94
      - 6.89 mW, 8.4%
-     - 75.00 (8.5% under 81.94)
+     - 75.00 (8.5% under 81.94, first closing at e111c8f; 75.02 under 81.95 at 4ce9597)
    * - 1
      - banks 1, 5, 9, 13
      - 17.48

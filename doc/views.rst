@@ -107,7 +107,7 @@ The check
 * each SPEF has every net and port of the DEF and its corner's ``C_UNIT``, and the three differ in nothing else;
 * the IR folder has both maps and logs, and the two scripts' verdicts.
 
-A missing file, an unread line or a crash is a failure. ``make views-fault`` runs the check on three bad inputs, each with the other views as built, and fails unless each is caught. On the views of release 1.1 (the ECO layout of its closing run at e111c8f) it gave the output below. Every case also shows the three SPEF lines that the good views of 1.1 fail on: the ECO left two single-pin nets in the DEF that extraction does not write (signoff/pending, ``views``):
+A missing file, an unread line or a crash is a failure. ``make views-fault`` runs the check on three bad inputs, each with the other views as built, and fails unless each is caught. On the views of the first 1.1 closing (the ECO layout at e111c8f) it gave the output below. Every case there also shows the three SPEF lines that those views failed on, since that layout left two single-pin nets in the DEF that extraction does not write; the layout of 4ce9597 removes them, and ``make views-fault`` was not run again on its views:
 
 .. code-block:: text
 
@@ -133,7 +133,7 @@ A missing file, an unread line or a crash is a failure. ``make views-fault`` run
 Views of release 1.1
 --------------------
 
-The views of release 1.1 were built by ``make views`` in its closing run at e111c8f, from the ECO layout ``build/eco/bist_groups/flow/7_eco``, with the IR reports of that run's sign-off (``build/signoff/eco_full``: 81.94 mW on the virus, worst drop 0.54% at that power). The ports, pins, pin order and outline are those of 1.0, as sign-off's frozen check found. Every part of the check passed but the SPEF net count, which is two short in each corner (131,656 against 131,658): two 1.0 cells that fed only registers that the ECO dropped still drive single-pin nets, which extraction does not write. The views are otherwise complete, and the item stays open in signoff/pending until the next ECO round removes the two cells.
+The views of release 1.1 were built by ``make views`` in its closing run at 4ce9597, from the ECO layout ``build/eco/bist_groups/flow/7_eco``, with the IR reports of that run's sign-off (``build/signoff/eco_full``: 81.95 mW on the virus, worst drop 0.54% at that power). The ports, pins, pin order and outline are those of 1.0, as sign-off's frozen check found. The check ended with ``VIEWS PASS``; each corner's SPEF holds the DEF's 131,669 nets. The first closing at e111c8f had failed on the SPEF net count (131,656 against 131,658), which the ECO stage of 4ce9597 mends (runs/eco-bist-groups.rst).
 
 Views of the 1.0 closing sign-off run
 -------------------------------------
