@@ -70,7 +70,7 @@ The test command, which CI runs through `.ci/run` on a clean checkout:
 
     make ci
 
-It runs `signoff run signoff/truss_lse.toml --only lock,design,bench,mutants,coverage` and the patched copy's testbench on the 1.1 configuration, side by side with the flow at full size: synthesis, floorplan, placement, clock tree, IR repair, routing and the routed ECO, then the floorplan and scan check, `signoff run --early` on the placed DEF, the check of the routed stage's DRC and slack against `signoff/pending`, the crossing and structure checks, the scan flush, the four-state reset run and the equivalence proof of the routed netlist, and then the synthesis of the patched copy, the BIST groups ECO, its DRC and slack check and the proof of its netlist against the patched RTL. It passed in 15 minutes in a clean clone at f92f16d with an empty HOME, and in 34 minutes at e111c8f while the closing sign-off ran beside it. It was not run again at 4ce9597 before landing.
+It runs `signoff run signoff/truss_lse.toml --only lock,design,bench,mutants,coverage` and the patched copy's testbench on the 1.1 configuration, side by side with the flow at full size: synthesis, floorplan, placement, clock tree, IR repair, routing and the routed ECO, then the floorplan and scan check, `signoff run --early` on the placed DEF, the check of the routed stage's DRC and slack against `signoff/pending`, the crossing and structure checks, the scan flush, the four-state reset run and the equivalence proof of the routed netlist, and then the synthesis of the patched copy, the BIST groups ECO, its DRC and slack check and the proof of its netlist against the patched RTL. It passed in 15 minutes in a clean clone at f92f16d with an empty HOME, and in 34 minutes at e111c8f while the closing sign-off ran beside it. At 1824f1c (the 4ce9597 layout, with the check for nets without a load) it passed in 19 minutes in a clean clone with an empty HOME.
 
 `make signoff` builds every stage to GDS, the BIST groups ECO and its GDS, runs the sign-off of the ECO configuration with its record in runs/signoff.csv, and then the project's own checks, the power and IR of each BIST group, the timing agreement, the drop maps and the hand-off views, all on the ECO layout. `make signoff-1.0` does the same for release 1.0. Other targets: `make synth`, `place`, `cts`, `ir`, `route`, `final`, `gds`, `eco-copy`, `eco-synth`, `eco-layout`, `eco-gds`, `bist-groups`, `eco-checks`, `eco-equiv`, `views`, `checks`, `timing-agreement`, `picture-final`, `make trial LANES=N` (a trial synthesis at another lane count). `python3 model/truss_model.py` and `python3 model/make_cases.py` run the reference model and rewrite the test cases (model/README.rst).
 
