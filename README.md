@@ -4,7 +4,7 @@ Truss-LSE is the line-segment extraction engine of an industrial robot vision pr
 
 ![Routed Truss-LSE, line buffers along the north edge, the two bank groups high on the west and east, the anchor queue at the top of the centre, fitters and output in the south band](runs/final.png)
 
-The picture is the routed block of release 1.1, drawn by `make eco-picture` from `scripts/layout_picture.tcl` (the placed 1.0 block is runs/placed.png).
+The picture is the routed block of release 1.1 (the ECO layout at 4ce9597), drawn by `make eco-picture` from `scripts/layout_picture.tcl` (the placed 1.0 block is runs/placed.png).
 
 ## Targets and results
 
