@@ -9,6 +9,7 @@ AGREEMENT_ODB ?= $(FLOW_DIR)/6_final.odb
 AGREEMENT_SPEF ?= $(FLOW_DIR)/parasitics
 AGREEMENT_DIR ?= $(CHECK_DIR)/agreement
 AGREEMENT_MODES = func shift mbist
+AGREEMENT_SDC_DIR ?= constraints
 
 .PHONY: timing-agreement timing-agreement-fault
 
@@ -17,7 +18,7 @@ AGREEMENT_FILES = $(foreach mode,$(AGREEMENT_MODES),$(foreach corner,slow fast,$
 $(AGREEMENT_DIR)/%.tsv: FORCE
 	@mkdir -p $(AGREEMENT_DIR)
 	DESIGN_DIR=$(DESIGN_DIR) LAYOUT_ODB=$(AGREEMENT_ODB) SPEF_DIR=$(AGREEMENT_SPEF) \
-	MODE_SDC=constraints/$(basename $*).sdc CORNER=$(subst .,,$(suffix $*)) SLACK_FILE=$@ SLACK_MAX=100 \
+	MODE_SDC=$(AGREEMENT_SDC_DIR)/$(basename $*).sdc CORNER=$(subst .,,$(suffix $*)) SLACK_FILE=$@ SLACK_MAX=100 \
 	$(PNR_RUN) flow/lib/endpoint_slacks.tcl > $(AGREEMENT_DIR)/$*.log 2>&1 || { tail -20 $(AGREEMENT_DIR)/$*.log; exit 1; }
 
 timing-agreement: $(AGREEMENT_FILES)

@@ -5,6 +5,7 @@
 # database, DEF and GDS without their suffix, for example build/snap/base/6_final.
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_LAYOUT ?= $(FLOW_DIR)/6_final
+VIEWS_SDC_DIR ?= constraints
 VIEWS_ODB = $(VIEWS_LAYOUT).odb
 VIEWS_DEF = $(VIEWS_LAYOUT).def
 VIEWS_GDS = $(VIEWS_LAYOUT).gds
@@ -94,7 +95,7 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/work/nominal.spef
 
 # Constraints for the models: the mode's SDC with the shared file inlined and the driving cell
 # left out
-$(VIEWS_DIR)/work/%_model.sdc: constraints/%.sdc constraints/common.tcl $(VIEWS_DIR)/inputs.sha
+$(VIEWS_DIR)/work/%_model.sdc: $(VIEWS_SDC_DIR)/%.sdc constraints/common.tcl $(VIEWS_DIR)/inputs.sha
 	@grep -q '^source constraints/common.tcl' $< || { echo "views: $< no longer sources constraints/common.tcl"; exit 1; }
 	awk '/^source constraints\/common.tcl/ { \
 			while ((getline line < "constraints/common.tcl") > 0) if (line !~ /^[ \t]*set_driving_cell/) print line; \

@@ -1,0 +1,153 @@
+# Release 1.2: SRAM enables held low in scan shift, as an ECO on the 1.1 routed database
+include = ["signoff/truss_lse.limits.toml", "signoff/truss_lse_shift_hold.frozen.toml"]
+design = "build/eco/shift_hold/design.json"
+
+# The flat block is large for the machine, so every tool gets three times its usual time.
+patience = 3
+
+# The layout to judge, and the run and window whose activity gives power. The default is the
+# power virus; -D workload=test=mbist -D window_start=bist_group2_start_ns
+# -D window_end=bist_group2_end_ns -D power_mode=mbist judges one BIST group instead, and
+# -D "workload=+test=shift +period_ns=40" -D window_start=shift_0101_start_ns
+# -D window_end=shift_0101_end_ns -D power_mode=shift one shift pattern.
+[vars]
+final = "build/eco/shift_hold/flow/8_eco"
+layout = "$final.def"
+workload = "test=virus"
+window_start = "virus_start_ns"
+window_end = "virus_end_ns"
+power_mode = "func"
+
+[files]
+synth = "build/eco/shift_hold/synth/truss_lse.v"
+def = "$layout"
+gds = "$final.gds"
+
+# What the ECO keeps of the 1.1 routed layout, which make rebuilds from the 1.0 scripts and
+# the 1.1 ECO. The exceptions are written by the ECO stage (included file above): the 1.1 gates
+# that the new enable gates replace, each with its enable net and scan_en tap.
+[frozen]
+start = "build/eco/bist_groups/flow/7_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the shift hold ECO folds scan_en into the last gate of each of the 48 SRAM memory-enable pins, or puts a gate in front of pins whose enable net also feeds other logic, with scan_en taken from the nearest stage of its tree"
+
+[[rebuilt]]
+committed = "signoff/truss_lse_shift_hold.frozen.toml"
+built = "build/eco/shift_hold/flow/frozen.toml"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco/shift_hold/constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and chained by location after global placement, and scan_en also opens the clock gates"
+
+[[allow]]
+what = "constant_output"
+names = ["m_seg_tdata[51]", "m_seg_tdata[52]", "m_seg_tdata[53]", "m_seg_tdata[54]", "m_seg_tdata[55]", "m_seg_tdata[56]", "m_seg_tdata[57]", "m_seg_tdata[58]", "m_seg_tdata[59]", "m_seg_tdata[60]", "m_seg_tdata[61]"]
+reason = "bits 61:51 are 0 in both the segment word and the frame trailer (Truss-LSE interface specification, Output stream)"
+
+# Resets in test modes
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_pix_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset pin directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_pix_n"]
+modes = ["func", "mbist"]
+reason = "outside pins, asserted asynchronously and released through reset_sync in each domain"
+
+# Pixel FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pix_fifo.wr_gray", "u_pix_fifo.rd_gray", "u_pix_fifo.core_go", "u_pix_fifo.pix_stop"]
+reason = "Gray pointers that step by one, and level handshakes held until seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pix_fifo.slots"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+# The pixel FIFO's pointers, storage and synchronizers are reset only while both domains are,
+# so their reset is released by whichever domain leaves reset first.
+[[crossing]]
+scheme = "other"
+from = ["u_rst_core.stage2", "u_rst_pix.stage2"]
+to = ["u_pix_fifo.*"]
+reason = "the release reaches the other domain's FIFO registers while they hold their reset values and their inputs hold the same values, since neither pointer can move until the core gives the go through its own synchronizer, so a late release there changes no register"
+
+# Power and IR drop on the chosen run and window
+[power]
+workload = "$workload"
+mode = "$power_mode"
+from_ns = "$window_start"
+to_ns = "$window_end"
+
+# Each BIST group's power at or below the power virus's, which is 81.953 mW on the five-group
+# ECO layout (runs/bist-groups-power.rst). The virus run itself meets it by its own figure.
+[[goal]]
+figure = "power_mw"
+max = 81.96
+
+# The main IHP rules run on every pass. The extra rules take over an hour at this die size and
+# run on one core, so they run once, in a run of their own.
+[decks]
+extra_rules = false
+
+# Coverage exclusion and extra benches, as for release 1.0, on the patched copy
+[[coverage.exclude]]
+module = "band_writer"
+text = ["end else if (accept & half_start & half_end) begin"]
+reason = "half_start needs an entry at x = 0 and half_end one at x = LINE_WIDTH - 1 = 639, so no single entry is both while truss_pkg fixes lines at 640 pixels"
+
+# Packet runs longer than eight beats, and test mode, at the block's ports
+[[extra_bench]]
+top = "truss_lse_ports_tb"
+files = ["build/eco/shift_hold/tests/unit/truss_lse_ports_tb.sv"]
+plusargs = ["+test=long_packet", "+test=test_mode"]
+
+# Memory BIST on good memories and on a stuck cell in a macro of every group and of every type;
+# the cells marked from_write fail only in the last reads of the checkerboard pattern, so they
+# are seen in the group's last words, after the next group has started. Each stuck run then
+# restarts BIST with a read fault in every other macro of its group.
+[[extra_bench]]
+top = "truss_lse_mbist_tb"
+files = ["build/eco/shift_hold/tests/unit/sram_stuck_models.sv", "build/eco/shift_hold/tests/unit/truss_lse_mbist_tb.sv"]
+plusargs = [
+    "+test=good",
+    "+stuck=g_bank[8]. +group=0 +stuck_word=510 +stuck_bit=9 +stuck_value=1 +stuck_from_write=10",
+    "+stuck=g_bank[5]. +group=1 +stuck_word=300 +stuck_bit=30 +stuck_value=0",
+    "+stuck=g_bank[14]. +group=2 +stuck_word=511 +stuck_bit=17 +stuck_value=0",
+    "+stuck=g_bank[11]. +group=3 +stuck_word=511 +stuck_bit=17 +stuck_value=1 +stuck_from_write=10",
+    "+stuck=g_raw[2]. +group=4 +stuck_word=255 +stuck_bit=2 +stuck_value=1",
+    "+stuck=u_anchor_fifo. +group=4 +stuck_word=511 +stuck_bit=9 +stuck_value=1 +stuck_from_write=10",
+]
+
+# A frame whose anchors fill the anchor queue to its 512 limit at six lanes, with and without freezes
+[[extra_bench]]
+top = "truss_lse_queue_tb"
+files = ["build/eco/shift_hold/tests/unit/truss_lse_queue_tb.sv"]
+plusargs = ["+test=ready", "+test=pressure"]
