@@ -1,0 +1,1 @@
+tests/gate/held_enables_tb.sv
