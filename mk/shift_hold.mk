@@ -123,12 +123,12 @@ shift-equiv: $(SH_LAYOUT).odb shift-copy
 	$(MAKE) equiv EQUIV_NETLIST=$(SH_LAYOUT).v EQUIV_HINTS=$(SH_DIR)/synth/hints RTL_FILES="$(SH_RTL_FILES)"
 
 # The own checks on the ECO layout, each run even when one before it fails. The window runs go
-# one at a time after the others, because each needs about 14 GB in its IR step.
+# two at a time after the others, because each needs about 14 GB in its IR step.
 shift-checks: $(SH_LAYOUT).gds
 	status=0; \
 	$(MAKE) -k -j2 shift-check-flow shift-floorplan scan-flush reset-x shift-hold-check checks timing-agreement \
 		ir-maps views $(SH_CHECK_VARS) || status=1; \
-	$(MAKE) -k shift-patterns shift-groups $(SH_CHECK_VARS) || status=1; \
+	$(MAKE) -k -j2 shift-patterns shift-groups $(SH_CHECK_VARS) || status=1; \
 	exit $$status
 
 # Picture of the ECO layout for the README

@@ -106,11 +106,12 @@ mode = "$power_mode"
 from_ns = "$window_start"
 to_ns = "$window_end"
 
-# Each BIST group's power at or below the power virus's, which is 81.953 mW on the five-group
-# ECO layout (runs/bist-groups-power.rst). The virus run itself meets it by its own figure.
+# Each BIST group's and each shift pattern's power at or below the power virus's, which is
+# 81.976 mW on the release 1.2 ECO layout (the virus power run on that layout, runs/eco-shift-hold.rst).
+# The virus run itself meets it by its own figure.
 [[goal]]
 figure = "power_mw"
-max = 81.96
+max = 81.98
 
 # The main IHP rules run on every pass. The extra rules take over an hour at this die size and
 # run on one core, so they run once, in a run of their own.
