@@ -208,7 +208,7 @@ ci-flow:
 # record, then the project's own checks, the power and IR of the BIST groups and of the shift
 # patterns, and the hand-off views, all on the 1.2 layout. Every check runs even when one before
 # it fails, and the target fails if any did.
-signoff: $(SH_LAYOUT).gds
+signoff: $(SH_LAYOUT).gds shift-synth-held
 	status=0; \
 	signoff run $(SH_CONFIG) --record --out $(SH_SIGNOFF_OUT) || status=1; \
 	$(MAKE) shift-checks || status=1; \

@@ -33,6 +33,19 @@ SH_SDC_FILES = constraints/common.tcl constraints/func.sdc $(SH_DIR)/constraints
 shift-synth: shift-copy
 	$(MAKE) synth SYNTH_DIR=$(SH_DIR)/synth RTL_FILES="$(SH_RTL_FILES)"
 
+# The netlist that sign-off's equivalence checks take as synthesized: the 1.1 synthesized netlist
+# with a hold gate at each SRAM enable pin, the netlist form of the RTL patch. Resynthesis of the
+# patched RTL restructures a fitter multiplier, whose register next states sign-off's equivalence
+# with the layout then leaves undecided (runs/eco-shift-hold.rst).
+SH_SYNTH_HELD = $(SH_DIR)/synth_held/$(TOP).v
+.PHONY: shift-synth-held
+shift-synth-held: eco-synth
+	$(MAKE) $(SH_SYNTH_HELD)
+
+$(SH_SYNTH_HELD): $(BUILD)/eco/bist_groups/synth/$(TOP).v scripts/synth_hold_gates.py
+	@mkdir -p $(dir $@)
+	python3 scripts/synth_hold_gates.py $< --out $@.new && mv $@.new $@
+
 # Layout ECO on the routed 1.1 database
 SH_LAYOUT_DIR = $(SH_DIR)/flow
 SH_LAYOUT = $(SH_LAYOUT_DIR)/8_eco
@@ -105,12 +118,14 @@ shift-patterns-before: $(addprefix shift-before-,$(SHIFT_PATTERNS))
 $(addprefix shift-pattern-,$(SHIFT_PATTERNS)): shift-pattern-%: $(SH_LAYOUT).gds shift-copy
 	$(call window_power,$(SH_LAYOUT),$(BUILD)/signoff/shift_pattern_$*,$(SHIFT_WORKLOAD),shift,shift_$*)
 	python3 scripts/ir_map.py --def $(SH_LAYOUT).def --signoff $(BUILD)/signoff/shift_pattern_$* \
-		--out $(VIEWS_DIR)/ir/shift_$* --label "shift $* after" > $(BUILD)/signoff/shift_pattern_$*/ir_map.txt
+		--out $(VIEWS_DIR)/ir/shift_$* --workload "shift pattern $*" --label "release 1.2" \
+		> $(BUILD)/signoff/shift_pattern_$*/ir_map.txt
 
 $(addprefix shift-before-,$(SHIFT_PATTERNS)): shift-before-%: $(ECO_LAYOUT).gds shift-copy
 	$(call window_power,$(ECO_LAYOUT),$(BUILD)/signoff/shift_before_$*,$(SHIFT_WORKLOAD),shift,shift_$*)
 	python3 scripts/ir_map.py --def $(ECO_LAYOUT).def --signoff $(BUILD)/signoff/shift_before_$* \
-		--out $(BUILD)/signoff/shift_before_$*/maps --label "shift $* before" > $(BUILD)/signoff/shift_before_$*/ir_map.txt
+		--out $(BUILD)/signoff/shift_before_$*/maps --workload "shift pattern $*" --label "release 1.1" \
+		> $(BUILD)/signoff/shift_before_$*/ir_map.txt
 
 # Placement, chains and settings of the ECO layout. No register is added or removed, so the
 # chains keep the spread that the 1.1 layout has.

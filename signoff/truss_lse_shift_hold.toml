@@ -17,9 +17,13 @@ workload = "test=virus"
 window_start = "virus_start_ns"
 window_end = "virus_end_ns"
 power_mode = "func"
+# The netlist that the equivalence checks take as synthesized: the 1.1 synthesized netlist with
+# the 48 hold gates added at the SRAM pins (make shift-synth-held). -D synth=build/eco/shift_hold/synth/truss_lse.v
+# takes the resynthesized patched RTL instead (runs/eco-shift-hold.rst says why it is not the default).
+synth = "build/eco/shift_hold/synth_held/truss_lse.v"
 
 [files]
-synth = "build/eco/shift_hold/synth/truss_lse.v"
+synth = "$synth"
 def = "$layout"
 gds = "$final.gds"
 
@@ -152,3 +156,9 @@ plusargs = [
 top = "truss_lse_queue_tb"
 files = ["build/eco/shift_hold/tests/unit/truss_lse_queue_tb.sv"]
 plusargs = ["+test=ready", "+test=pressure"]
+
+# Every SRAM memory enable held low while scan_en is high, seen at the 48 macro pins in stretches of
+# a frame and of each BIST group. The bench's own macro models stay outside the flattened mutant.
+[[extra_bench]]
+top = "truss_lse_scan_hold_tb"
+files = ["build/eco/shift_hold/tests/unit/sram_hold_models.sv", "build/eco/shift_hold/tests/unit/truss_lse_scan_hold_tb.sv"]
