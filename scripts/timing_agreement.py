@@ -8,6 +8,10 @@ import sys
 from pathlib import Path
 
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
+# Sign-off's timing facts hold whole exception lines, which name every register of a clock
+# where the shift constraints bound the crossings from registers.
+csv.field_size_limit(sys.maxsize)
 CHECKS = {"max": ("setup", "output setup"), "min": ("hold", "output hold")}
 
 
