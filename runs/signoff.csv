@@ -45,3 +45,31 @@ truss_lse_bist_groups,synth_cells,107718
 truss_lse_bist_groups,timed_endpoints,104955
 truss_lse_bist_groups,walk_rate_per_lane,1.29733
 truss_lse_bist_groups,wire_length_um,7.9481e+06
+truss_lse_shift_hold,bench_bist_group0_end_ns,79193
+truss_lse_shift_hold,bench_bist_group0_start_ns,434.598
+truss_lse_shift_hold,bench_bist_group1_end_ns,157959
+truss_lse_shift_hold,bench_bist_group1_start_ns,79200.7
+truss_lse_shift_hold,bench_bist_group2_end_ns,236725
+truss_lse_shift_hold,bench_bist_group2_start_ns,157967
+truss_lse_shift_hold,bench_bist_group3_end_ns,315491
+truss_lse_shift_hold,bench_bist_group3_start_ns,236733
+truss_lse_shift_hold,bench_bist_group4_end_ns,394257
+truss_lse_shift_hold,bench_bist_group4_start_ns,315499
+truss_lse_shift_hold,bench_lanes,6
+truss_lse_shift_hold,bench_virus_end_ns,429410
+truss_lse_shift_hold,bench_virus_start_ns,478
+truss_lse_shift_hold,bench_walk_rate,0.973
+truss_lse_shift_hold,cell_area_um2,1.8105e+06
+truss_lse_shift_hold,core_area_um2,5.08161e+06
+truss_lse_shift_hold,die_area_um2,5.35319e+06
+truss_lse_shift_hold,excepted_endpoints,23064
+truss_lse_shift_hold,exceptions,11
+truss_lse_shift_hold,hold_slack_ns,0.050157
+truss_lse_shift_hold,max_delays_ns,7.692
+truss_lse_shift_hold,period_ns,7.692
+truss_lse_shift_hold,power_mw,81.9763
+truss_lse_shift_hold,setup_slack_ns,0.177223
+truss_lse_shift_hold,synth_cells,107766
+truss_lse_shift_hold,timed_endpoints,115852
+truss_lse_shift_hold,walk_rate_per_lane,1.29733
+truss_lse_shift_hold,wire_length_um,7.94703e+06
