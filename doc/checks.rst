@@ -188,6 +188,15 @@ Repair in the flow
 
 The flow cannot wait for sign-off, so its IR repair stage (``make ir``, between the clock tree and routing) makes drop files of its own with the same solver, from an estimate of the virus activity scaled to the virus power of sign-off run 3. They have the columns of ``NET.voltage.csv`` and lie in ``build/flow/reports``: ``4_ir_before_NET.csv`` and ``4_ir_after_NET.csv``, with the places that the stage repaired in ``4_ir_spots.rpt`` and its figures in ``4_ir.figures``. These are the flow's own estimate and never stand in for the check above, which judges only sign-off's files. runs/ir-repair.rst describes the stage and compares the two.
 
+Equivalence
+-----------
+
+Two proofs compare the netlists with the RTL. Sign-off's ``equiv`` check compares the final netlist with the synthesized one and its ``rtl`` check compares the synthesized netlist with the RTL, register by register. Our own ``make equiv`` (``make eco-equiv`` for release 1.1, ``make shift-equiv`` for release 1.2) proves the routed netlist equal to the RTL of its release with the equivalence checker named in tools/README.rst. That proof does not pair registers. It proves every output and every SRAM input pin equal from any start state of the netlist, with the RTL in whatever start state serves, and compares the 23 macros at their pins. Only its exit status 0 passes.
+
+Every one of these proofs holds ``scan_en`` (and our own also ``test_mode``) at 0, because the netlist's scan flops and chains have no counterpart in the RTL. In release 1.2 the 48 gates that hold the SRAM enables low in shift therefore reduce to their enable inputs in every proof, and a netlist without them would pass just as well. The gates are checked by the gate-level run ``make shift-hold-check`` instead (tests/gate/README.rst), which fails on the 1.1 netlist (``make shift-hold-check-fault``).
+
+Sign-off's ``rtl`` check on the release 1.1 configuration passes with a note that it is not a full proof: 732 of its 36,281 compare points, among them bits of the band writer's ``store_addr``, rest on 64 random runs of 20,000 cycles with no difference, not on a proof (10,100 of 10,832 registers' next states are proved). ``make eco-equiv`` on the same 1.1 netlist ended EQUIVALENT. Since it proves every output and every SRAM input pin, and ``store_addr`` reaches the outputs only through the banks' address pins, the behaviour of those 732 registers as seen at the outputs and at the macro pins is proved in full by it, with ``scan_en`` and ``test_mode`` at 0. Their one-to-one match with RTL registers is not, because that proof leaves the registers unpaired.
+
 Failing on a bad input
 ----------------------
 
@@ -234,7 +243,7 @@ Each script was run once on a bad input, with these results:
 Last run
 --------
 
-The same checks ran on the ECO layout in the closing run of release 1.1 at 4ce9597 (runs/closing-signoff-1.1.rst): the clock tree passed in every corner and mode (``clk_core`` insertion 2.636 ns slow and 1.147 ns fast, skew 0.495 and 0.224 ns), hold buffers are 1.073% of the cell area (2,063 cells), utilization passed, and IR passed at 1.25 times the virus's 81.95 mW (VDD 0.678%, VSS 0.642%, clock-tree cells 1.176%) and at 1.25 times each BIST group's power (``make bist-groups``). The figures below are those of release 1.0's closing run.
+The same checks ran on the 1.2 ECO layout in the closing run of release 1.2 at c396095 (runs/eco-shift-hold.rst): the clock tree passed in every corner and mode (``clk_core`` insertion 2.636 ns slow and 1.147 ns fast, skew 0.495 and 0.223 ns), hold buffers are 1.073% of the cell area (2,062 cells), utilization passed, and IR passed at 1.25 times the virus's 81.98 mW (VDD 0.678%, VSS 0.643%, clock-tree cells 1.176%), at 1.25 times each BIST group's power (``make shift-groups``) and at 1.25 times each shift pattern's power (``make shift-patterns``, at most 0.480% per rail and 0.944% at clock-tree cells). The timing agreement's script stopped on a line of sign-off's timing facts longer than Python's CSV field limit, which the 1.2 shift constraints' bound from every register of a clock writes; after the limit was raised it ended OPEN on the output ports, as in 1.1. The same checks ran on the ECO layout in the closing run of release 1.1 at 4ce9597 (runs/closing-signoff-1.1.rst): the clock tree passed in every corner and mode (``clk_core`` insertion 2.636 ns slow and 1.147 ns fast, skew 0.495 and 0.224 ns), hold buffers are 1.073% of the cell area (2,063 cells), utilization passed, and IR passed at 1.25 times the virus's 81.95 mW (VDD 0.678%, VSS 0.642%, clock-tree cells 1.176%) and at 1.25 times each BIST group's power (``make bist-groups``). The figures below are those of release 1.0's closing run.
 
 The figures below come from the closing sign-off run at commit 21b2688, a ``make signoff`` in a clean clone of the repository with an empty build folder (runs/closing-signoff.rst). After the whole sign-off had passed, the run called
 

@@ -335,3 +335,45 @@ The memory BIST in groups of release 1.1 was reviewed once, independently, from 
      - The frozen table excepted only the ECO's own cells, but the change removes the shared enable's register and its repeater tree to 18 ``A_BIST_MEN`` pins, changes the compare logic and the sinks of existing clock leaves, and a routed repair may resize 1.0 cells. The placement and clock-tree keeps then fail.
      - Each removed 1.0 cell and each changed clock leaf is named in the exceptions with its reason, and the repair after the ECO touches only the ECO's cells and nets.
      - sign-off frozen check on the ECO configuration, with its figures ``cells_added``, ``cells_removed``, ``cells_moved`` and ``nets_rerouted``
+
+Review of scan mode
+-------------------
+
+The scan mode change of release 1.2 was reviewed once, independently, from the requirements, the plan's section Scan mode signed off as first written, and the released design (the SRAM wrappers, the constraints of each mode, the 1.1 sign-off configuration and run records, the specification), together with the kit's SRAM Liberty and the sign-off command's printed help. Its figures were recomputed by hand and nothing was run. The fixes are given as they now stand in the plan and the release 1.2 patches. The covering runs were made in the release 1.2 closing run at c396095 and this session's runs on the 1.1 layout (runs/eco-shift-hold.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 12 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - State
+     - Covered by
+   * - C1
+     - medium
+     - Each mode's constraints hold ``scan_en`` constant by case analysis (1 in ``shift``, 0 in ``func`` and ``mbist``), so no path from it is timed in any mode. That leaves out the new enable gates, the 10,832 scan enables, the clock gates' test enables and the capture edge after ``scan_en`` falls. In ``shift`` every memory enable would be a constant 0, and the SRAM input checks, which the Liberty conditions on MEN, would be off on all 23 macros. Setup and hold in every mode would pass without looking at any of these edges.
+     - The shift constraints leave ``scan_en`` free, with the scan ports' budget of 0 to 10.0 ns against ``clk_core``, and time it into the registers of both clocks, so the one mode at 40 ns times shift, capture and the edges of ``scan_en`` between them. Where the ``scan_en`` tree reaches a pin before its clock does, hold would be fixed once with a delay at the tree's root.
+     - closed: sign-off passes in ``shift`` at every corner with ``scan_en`` timed, worst hold +0.050 ns (``scan_en`` to a scan enable, fast corner), so no root delay was needed
+     - sign-off timing in ``shift`` at both corners on the 1.2 configuration (``signoff/truss_lse_shift_hold.toml``); ``report_checks`` from ``scan_en`` to the scan enable, test enable and memory-enable pins in runs/eco-shift-hold.rst
+   * - C2
+     - medium
+     - The plan expected sign-off to hold ``scan_en`` at 0 in its netlist runs, but ``scan_en`` is a port of the RTL that the bench drives, so a pending row blaming the command on that ground would record something never seen. The top bench already has the twelve runs that sign-off allows, so a thirteenth for shift fails the design check. A shift part added to the end of the 51,200-cycle BIST run leaves that run's clock at 7.692 ns by sign-off's majority rule, and the power check in ``shift`` then fails on the period.
+     - The shift patterns run only as sign-off's power workload, given as plusargs (``+test=shift +period_ns=40``). That run is made on the final netlist, is not one of the twelve, and takes each pattern's window from its ``FIGURE`` lines in mode ``shift``. A pending row and our own power and IR analysis follow only if the command is seen to fail on it.
+     - closed: before 59.58, 61.37 and 83.30 mW (0101 over the virus), after 47.70, 48.53 and 69.07 mW against the virus's 81.98 mW; IR at 1.25 times at most 0.48% per rail and 0.94% at clock-tree cells
+     - sign-off power and IR on the window of each shift pattern (random fill, 0011, 0101), before on the 1.1 layout and after on the ECO layout, against the estimates of the plan (Scan mode signed off)
+   * - C3
+     - medium
+     - A bank's ``A_MEN`` sets the budget of the lane request to a bank, and the block's worst setup slack is +0.192 ns at the slow corner. A separate AND stage after the enable's driver costs 0.12 ns or more there with the derate. The incremental router also moves neighbouring nets (the 1.1 ECO rerouted 3,395 nets and cost the worst bank path 30 ps), so a slack read on the 1.1 layout before the change says little, and an endpoint at +0.19 ns there could end anywhere from -0.08 to +0.10 ns.
+     - ``scan_en`` is folded into each enable's last gate at the same depth: a21oi for a nand2, two nor2 for an or2, nor2b for a buffer, nor2 for an inverter. By the slow Liberty that costs 5 to 25 ps on a falling enable, the edge with the larger setup, and 40 to 125 ps on a rising one. On the 1.1 layout the enables have +0.696 ns or more and the +0.192 ns endpoint is an address pin (bank 11), so the plan's estimate leaves the enables at about +0.54 ns or more. Slack is read after a trial ECO route on sign-off's corner parasitics, and the 1.1 routed repair rounds run on the ECO's own cells and nets.
+     - closed: the memory enables keep +0.577 ns or more (1.1: +0.695 ns), bank ``A_ADDR`` +0.175 ns (1.1: +0.190 ns), sign-off setup +0.177 ns
+     - flow and sign-off slack of the 48 memory-enable endpoints and of the bank ``A_ADDR``, ``A_DIN`` and ``A_BM`` endpoints, before and after, in runs/eco-shift-hold.rst
+   * - C4
+     - low
+     - Equivalence holds ``scan_en`` at 0, because the netlist's scan flops have no counterpart in the RTL, so it cannot see the gates. A gate-level check that fails as soon as any enable pin is high in shift fails on the 1.1 netlist through any one pin. It would still pass an ECO that missed the queue's ``B_MEN`` in every pattern where the queue's read request (``fetch``) never rises in a shift cycle.
+     - The gate-level shift run counts, for each of the 48 pins, the shift cycles in which its gate's enable input is high and the pin is low. It prints the counts and fails on any pin that is ever high or whose count is zero.
+     - closed: passes on the 1.2 netlist (each pin held in 120 to 5,125 of 6,840 shift cycles), fails on the 1.1 netlist with all 48 pins
+     - ``make shift-hold-check`` on the 1.2 netlist, which must pass, and ``make shift-hold-check-fault`` on the 1.1 netlist, which must fail
+
+The review found these to hold: both enables of a port must be held, since each clock pin's energy in the Liberty depends only on its own MEN, WEN and REN and the clock pins share a net; an ``A_BIST_EN`` that toggles in shift does no harm once both enables are low; function and BIST are unchanged with ``scan_en`` low, and no register is added.

@@ -62,12 +62,12 @@ Port budgets
      - 0, 3.8 ns
      - 0, 3.8 ns
    * - Scan, in shift mode
-     - ``scan_in``, ``scan_out``
-     - the chain's clock, 40 ns
+     - ``scan_in``, ``scan_out``, and ``scan_en`` from release 1.2
+     - the chain's clock, 40 ns (``scan_en``: ``clk_core``, timed into the registers of both clocks)
      - 0, 10.0 ns
      - 0, 10.0 ns
    * - Test and BIST
-     - ``test_mode``, ``scan_en``, ``mbist_en``, ``mbist_done``, ``mbist_fail``
+     - ``test_mode``, ``scan_en`` (in ``func`` and ``mbist``, and in every mode of releases 1.0 and 1.1), ``mbist_en``, ``mbist_done``, ``mbist_fail``
      - ``clk_core``
      - 0, 2.0 ns
      - 0, 2.0 ns
@@ -218,7 +218,7 @@ The Truss-LSE interface specification (Resets, Test modes) states what each rese
      - 7.692 ns and 10.0 ns
    * - ``shift``
      - 1
-     - 1
+     - 1 in shift, 0 for each capture edge (held at 1 in releases 1.0 and 1.1)
      - 0
      - both 40 ns
    * - ``mbist``
@@ -227,7 +227,42 @@ The Truss-LSE interface specification (Resets, Test modes) states what each rese
      - 1
      - 7.692 ns and 10.0 ns
 
-There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``clk_core`` and chain 15 on ``clk_pix``. In release 1.1 they hold 702 to 744 flops each on ``clk_core`` and 181 on ``clk_pix``, 10,832 in all, because the BIST groups ECO put each of its 89 new flops on its nearest chain and took 11 out. A full load takes 744 shifts, 29.8 us at 25 MHz (release 1.0: 705 shifts). With ``scan_en`` high every clock gate is open. With ``mbist_en`` high the memory BIST runs once after ``rst_core_n`` is released and then ``mbist_done`` stays high until the next reset, with ``mbist_fail`` high if any read differed. Release 1.1 tests the 23 SRAMs in five groups, one after another: four groups of four banks, one bank from each pin channel, and a fifth of the anchor queue and the six line buffers. The test takes 51,200 cycles and ``mbist_done`` rises 51,210 ``clk_core`` cycles after the release, 394 us at 130 MHz (release 1.0: all SRAMs at once, 10,250 cycles). Each group's cycle window is given in the Truss-LSE interface specification (Memory BIST). In BIST mode ``s_pix_tready`` and ``m_seg_tvalid`` stay low. Release 1.1 changes nothing at the ports, the pins, the pin order or the outline: sign-off's frozen check of the ECO layout against the 1.0 database keeps all four, and the chip's own view of the block changes only in its timing models, netlist, parasitics and IR reports.
+There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``clk_core`` and chain 15 on ``clk_pix``. In releases 1.1 and 1.2 they hold 702 to 744 flops each on ``clk_core`` and 181 on ``clk_pix``, 10,832 in all, because the BIST groups ECO put each of its 89 new flops on its nearest chain and took 11 out. A full load takes 744 shifts, 29.8 us at 25 MHz (release 1.0: 705 shifts). With ``scan_en`` high every clock gate is open. With ``mbist_en`` high the memory BIST runs once after ``rst_core_n`` is released and then ``mbist_done`` stays high until the next reset, with ``mbist_fail`` high if any read differed. Release 1.1 tests the 23 SRAMs in five groups, one after another: four groups of four banks, one bank from each pin channel, and a fifth of the anchor queue and the six line buffers. The test takes 51,200 cycles and ``mbist_done`` rises 51,210 ``clk_core`` cycles after the release, 394 us at 130 MHz (release 1.0: all SRAMs at once, 10,250 cycles). Each group's cycle window is given in the Truss-LSE interface specification (Memory BIST). In BIST mode ``s_pix_tready`` and ``m_seg_tvalid`` stay low. Release 1.1 changes nothing at the ports, the pins, the pin order or the outline: sign-off's frozen check of the ECO layout against the 1.0 database keeps all four, and the chip's own view of the block changes only in its timing models, netlist, parasitics and IR reports.
+
+Scan shift from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 holds both memory enables of every SRAM port low while ``scan_en`` is high, 48 pins in all, so no macro is read or written in shift. A macro keeps its contents, and its outputs keep their last read for as long as the shift lasts. At the capture edge the macros are enabled as the loaded state asks. The netlists of releases 1.0 and 1.1 lack the gates, so their macros are read and written during shift, and their contents and outputs must be taken as unknown after a shift.
+
+``scan_en`` is timed in the ``shift`` mode, at 40 ns on both clocks, with the scan ports' budget: it may change 0 to 10.0 ns after a rising edge of ``clk_core``, and the shift constraints time it into the registers of both clocks, since in shift both clock pins take the tester's one shift clock. A capture is one rising edge with ``scan_en`` low. The Truss-LSE interface specification (Scan test) gives the tester's timing and the three shift patterns that the block is signed off for at 25 MHz, which the table below gives with their power and IR drop on the 1.2 layout. The tester may run all three.
+
+.. list-table:: Shift patterns at 25 MHz on the 1.2 layout (runs/eco-shift-hold.rst)
+   :header-rows: 1
+
+   * - Pattern
+     - Power (mW)
+     - Of it in the SRAMs (mW)
+     - VDD / VSS drop at 1.25 x power
+     - Clock-tree cells at 1.25 x power
+   * - random fill, one capture edge between loads
+     - 47.70
+     - 2.23
+     - 0.326% / 0.331%
+     - 0.653%
+   * - 0011 chain test
+     - 48.53
+     - 2.35
+     - 0.330% / 0.335%
+     - 0.661%
+   * - 0101 chain test
+     - 69.07
+     - 3.92
+     - 0.474% / 0.480%
+     - 0.944%
+
+Every pattern lies under the power virus (81.98 mW on this layout), the 0101 test by 15.7%, and within the IR limits of 2% per rail and 1.5% at the clock-tree cells. On the 1.1 layout the 0101 test drew 83.30 mW, above the virus, so a 1.1 part should not be shifted with it at 25 MHz. The SRAM read-data registers capture the macros' last read at each capture edge, which the shift leaves as it was, so a tester must mask those captured bits.
+
+Releases 1.1 and 1.2 have the same ports, pins, pin order and outline, and the same placement and clock tree apart from the ECO's 54 gate cells and its repair buffers: sign-off's frozen check of the 1.2 layout against the 1.1 database keeps all of them (runs/eco-shift-hold.rst), as the 1.1 check did against 1.0. For the chip the block changes in its timing models (the ``shift`` models now time ``scan_en``), netlist, parasitics and IR reports, which now include the shift patterns' drop maps.
 
 Hand-off views
 --------------

@@ -99,7 +99,7 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - static in capture
+     - changes with the shift clock (Scan test)
      - scan shift enable, also the clock gates' test enable
    * - ``scan_in``
      - in
@@ -384,7 +384,62 @@ The reset of one domain alone leaves the other domain running in a defined state
 Test modes
 ----------
 
-``test_mode`` and ``mbist_en`` are static. They must be set before the resets are released and held while the mode lasts. With ``test_mode`` high every reset synchronizer passes its reset pin straight through, so the tester controls the resets. With ``scan_en`` high the scan chains shift, 16 chains from ``scan_in[i]`` to ``scan_out[i]``, and every clock gate is open.
+``test_mode`` and ``mbist_en`` are static. They must be set before the resets are released and held while the mode lasts. With ``test_mode`` high every reset synchronizer passes its reset pin straight through, so the tester controls the resets.
+
+Scan test
+~~~~~~~~~
+
+Every flop is a scan flop on one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by ``clk_core`` and chain 15 by ``clk_pix``. In scan test ``test_mode`` is high, ``mbist_en`` is low, both clocks run at 40 ns (25 MHz) and both reset pins are held high, since they reach the flops directly. A pattern is loaded with ``scan_en`` high, captured with ``scan_en`` low for one rising edge, and unloaded with ``scan_en`` high while the next pattern is loaded.
+
+While ``scan_en`` is high every flop takes the bit of the flop before it on its chain at each rising edge of its clock, and every clock gate is open. From release 1.2 every SRAM port is deselected: both memory enables of each port are held low whatever the logic drives, which is ``A_MEN`` and ``A_BIST_MEN`` of each of the 16 banks and 6 line buffers and ``A_MEN``, ``A_BIST_MEN``, ``B_MEN`` and ``B_BIST_MEN`` of the anchor queue. The other inputs of the macros (address, data, mask, write and read enables) follow the chain data, and the macros ignore them. So no macro is read or written in shift, its contents stay as they were, and its outputs keep the data of its last read for any number of shift cycles. ``feed_out``, ``m_seg_*`` and ``s_pix_tready`` carry whatever the chain data drive.
+
+At the capture edge every flop takes its functional input, each clock gate follows its own enable, and each SRAM port is enabled as the loaded state asks, through its functional or its BIST pins. A macro can therefore be read or written at the capture edge. Its outputs then hold that read through the unload and the next load, so a register fed from them can take it only at the next capture edge. For example, a bank read at the capture edge of pattern ``k`` reaches the bank's read-data register at the capture edge of pattern ``k + 1``, whether or not that edge reads the bank again.
+
+The tester must meet the timing below. Times count from the rising edge of the clock at the block's registers, as for every port (Truss-LSE integration notes, Port budgets). With the clocks in phase, ``scan_en`` has the same window against both. With a phase offset between them it must change inside both windows.
+
+.. list-table:: Scan timing at 40 ns
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Timing
+   * - ``scan_in[14:0]``
+     - ``clk_core``
+     - changes 0 to 10.0 ns after a rising edge
+   * - ``scan_in[15]``
+     - ``clk_pix``
+     - changes 0 to 10.0 ns after a rising edge
+   * - ``scan_en``
+     - ``clk_core`` and ``clk_pix``
+     - changes 0 to 10.0 ns after a rising edge of each
+   * - ``scan_out[14:0]``
+     - ``clk_core``
+     - settled 30.0 ns after a rising edge, held until the next rising edge
+   * - ``scan_out[15]``
+     - ``clk_pix``
+     - settled 30.0 ns after a rising edge, held until the next rising edge
+
+In a capture ``scan_en`` is low for exactly one rising edge. It falls 0 to 10.0 ns after the last shift edge of a load, is low at the following rising edge, which is the capture edge, and rises 0 to 10.0 ns after it, so the edge after that is the first shift edge of the unload. With ``scan_en`` in this window the block meets its timing at 40 ns at every shift and capture edge, from ``scan_en`` to every flop's scan enable, every clock gate's test enable and the 48 memory enables. Several capture edges in a row at 40 ns are allowed as well.
+
+From release 1.2 the sign-off at 25 MHz covers the three shift patterns below, for timing, power and static IR drop. Each shifts all 16 chains at once, and a chain is full once as many bits have entered as the longest chain has flops (744 flops in releases 1.1 and 1.2).
+
+.. list-table:: Shift patterns
+   :header-rows: 1
+
+   * - Pattern
+     - Sequence
+     - Toggles of each flop a shift cycle
+   * - Random fill
+     - Every ``scan_in`` carries random bits. Each load fills every chain, then comes one capture edge, and the next load shifts the captured state out.
+     - 0.5 on average
+   * - 0011 chain test
+     - ``scan_en`` stays high and every ``scan_in`` repeats 0, 0, 1, 1. Once a chain is full, each bit at its ``scan_out`` is the inverse of the bit two cycles before.
+     - 0.5
+   * - 0101 chain test
+     - ``scan_en`` stays high and every ``scan_in`` alternates. Once a chain is full, each bit at its ``scan_out`` is the inverse of the bit before.
+     - 1
+
+In the netlists of releases 1.0 and 1.1 the SRAM enables are not held in shift. They follow the chain data through the bank crossbar's grants, the band writer's store enables and the BIST group registers, so on a large share of shift edges the macros are read and written at addresses and with data taken from the chains. In those releases a macro's contents after any shift are unknown, its outputs change during shift, and at a capture edge its read-data register takes whatever the macro last read during the shift. A test of those netlists must treat the SRAM contents and outputs as unknown after a shift.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -671,3 +671,264 @@ Groups 0 to 3 now hold only banks, one from each pin channel (banks ``g``, ``g +
 The bank groups are the worst at about 75 mW, and group 4 has the most macros but the least SRAM power, because the line buffers are enabled for only half of each pass. The measured part outside the SRAMs holds four sets of group registers. A fifth set adds a few more idle flops on the clock, which the estimate leaves out. The worst group is held to the virus's power on the closing run's layout, and IR is judged at 1.25 times its power.
 
 Sign-off's weighting lowers the virus more than it lowers BIST. A virus bank is enabled a third of the time and reads (26% of cycles) or writes (6%) in every enabled cycle, so it is charged 0.56 mW where that mix, taken cycle by cycle, gives about 1.6 mW. Taken cycle by cycle, a bank group's SRAMs would draw about 21.5 mW. The virus's SRAM power would grow far more than that from its 10.05 mW, so the margin in sign-off's terms is the smaller of the two.
+
+Scan mode signed off
+--------------------
+
+Releases 1.0 and 1.1 are signed off in every mode, but scan shift was never held to the power and IR targets, and ``scan_en`` was never timed. In shift the SRAM enables follow the chain data through the crossbar's bank grants, the band writer's store enables and the BIST group registers, so the macros are read and written on many shift edges for no purpose. With the activity set by hand, the shift bound on the four-group layout is 87.9 mW with every flop toggling once a 40 ns cycle, 16.0 mW of it in the SRAMs, against 81.95 mW for the virus (runs/bist-groups-power.rst). Every mode also holds ``scan_en`` by case analysis, so its paths to the 10,832 scan enables and the clock gates' test enables, and the capture edge that it opens, go untimed.
+
+Release 1.2 holds every SRAM port deselected while ``scan_en`` is high. Each of the 48 memory-enable pins (``A_MEN`` and ``A_BIST_MEN`` of the 16 banks and 6 line buffers, and ``A_MEN``, ``A_BIST_MEN``, ``B_MEN`` and ``B_BIST_MEN`` of the anchor queue) is ANDed with the inverse of ``scan_en`` in its SRAM wrapper. The wrappers take ``scan_en`` as a new last input, ``band_buffer`` takes it from the top, and ``front_end`` and ``anchor_fifo`` pass on their ``test_enable``, which is ``scan_en`` at the top. Both enables of a port must be held, because ``A_CLK`` and ``A_BIST_CLK`` share one net and the Liberty charges each on its own MEN, WEN and REN. With ``scan_en`` low nothing changes, so functional and BIST behaviour, the ports, pins and outline stay as in release 1.1, and no register is added. The shift mode's constraints leave ``scan_en`` free with the scan ports' budget, so that one mode at 40 ns times shift, capture and the edges of ``scan_en`` between them. The change is an ECO on the 1.1 routed database, with the RTL, test and constraint changes as patches and its own sign-off configuration, and the shift patterns of the Truss-LSE interface specification (Scan test) become sign-off's power workload in mode ``shift``.
+
+Shift power
+~~~~~~~~~~~
+
+An SRAM's shift power is nearly all the energy that the Liberty charges on each rising clock edge, which depends on the port's MEN, WEN and REN. The functional clock pins (``A_CLK``, ``B_CLK``) carry the same tables as the BIST ones, given above in the table of BIST energies. With MEN high an edge that reads or writes costs 19.6 to 47.6 pJ. With MEN low it costs 0.30 to 1.22 pJ, depending on WEN and REN, and nothing with both low. Holding MEN low therefore removes nearly all of the clock energy. It does not remove the energy of the other inputs, since the Liberty charges a data or mask bit about 0.083 pJ a transition (0.042 pJ on the queue) with MEN high or low, and an address bit about 0.008 pJ. These still follow the chain data.
+
+For the activity at the macro pins we take the bound's own model (``scripts/shift_power.tcl``). Every flop output toggles once a cycle for the 0101 pattern, or half a cycle for the 0011 pattern, at a duty of 0.5, the timer propagates that through the logic, and every net is capped at one toggle a cycle. Run again on the layout of the closing run of release 1.1 (4ce9597), the script gives 88.00 mW and 64.76 mW, with 16.05 mW and 14.05 mW in the SRAMs, the same as on the four-group layout. We read the duties and toggle rates at the 23 macros' pins from that run and weight the Liberty energies by them, as sign-off does (each state by the product of its pins' duties). This gives 16.05 mW and 14.05 mW, the timer's own SRAM figures, so the weighting below is the one that the bound used.
+
+.. list-table:: Activity at the macro pins in shift, 1.1 netlist
+   :header-rows: 1
+
+   * - Pins
+     - Bank
+     - Line buffer
+     - Anchor queue
+   * - Duty of MEN, WEN, REN (functional port)
+     - 0.19, 0.19, 0.00
+     - 0.75, 0.5, 0.5
+     - port A 0.03, 0.03, 0, port B 0.13, 0, 0.13
+   * - Duty of MEN, WEN, REN (BIST port)
+     - 0.5, 0.5, 0.5
+     - 0.5, 0.5, 0.5
+     - 0.5, 0.25, 0.5 on each port
+   * - Data and mask bits that follow the flops
+     - 91 (27 of ``A_DIN``, ``A_BM``, ``A_BIST_DIN``)
+     - 64 (``A_DIN``, ``A_BIST_DIN``)
+     - 47 (15 of ``A_DIN``, ``A_BIST_DIN``, ``B_BIST_DIN``)
+   * - Address bits
+     - 18
+     - 16
+     - 36
+
+The 0101 pattern toggles each of these data, mask and address bits once a cycle, and the 0011 pattern and the random fill half a cycle. The other data and mask bits are tied or hardly move. After the change MEN is 0 on every port, and everything else stays as it is.
+
+.. list-table:: SRAM energy a shift cycle, per macro (pJ)
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Clock pins, before
+     - Clock pins, after
+     - Other pins, 0101
+     - Other pins, 0011 and random fill
+   * - Bank, RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 16
+     - 17.66
+     - 0.62
+     - 7.80 (7.73 after)
+     - 3.93 (3.89 after)
+   * - Line buffer, RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 6
+     - 30.73
+     - 0.97
+     - 5.57 (5.49 after)
+     - 2.79 (2.75 after)
+   * - Anchor queue, RM_IHPSG13_2P_512x16_c2_bm_bist
+     - 1
+     - 14.14
+     - 0.61
+     - 2.38 (2.32 after)
+     - 1.19 (1.16 after)
+
+A bank's clock pins before the change come mostly from the BIST port, 0.5 x 0.25 x (42.32 + 47.61 + 36.01) = 15.74 pJ, because the BIST enables are set half the time, another 1.56 pJ from ``A_CLK`` writes at a duty of 0.19 x 0.19, and 0.36 pJ from the states with MEN low. After the change only the MEN-low energies are left, for the BIST port 0.25 x (0.54 + 0.32 + 1.22) = 0.52 pJ. The "other pins" lose only the toggling of the MEN pins themselves. The power of a type at 25 MHz is count x energy x 0.025, for the banks in the 0101 pattern 16 x (17.66 + 7.80) x 0.025 = 10.18 mW before and 16 x (0.62 + 7.73) x 0.025 = 3.34 mW after. The SRAMs' leakage adds 0.004 mW.
+
+For the rest of the block we keep the bound's figures: 87.92 - 16.05 = 71.87 mW with every flop toggling once a cycle and 64.72 - 14.05 = 50.67 mW at half a toggle. The change removes only the switching of the enable nets and adds a small gate on each, which is well under 0.1 mW either way. The model treats every flop as independent, which fits the random fill best. In the chain tests neighbouring flops are in a fixed phase, which the model cannot see, so a gate whose inputs cancel is counted as toggling. The 0101 figure is therefore an upper bound. The random fill also has one capture edge in each load of about 750 cycles. If every port of every macro were written and read at that edge, it would add 2.1 nJ a load, about 0.07 mW, which the table leaves out.
+
+.. list-table:: 0101 chain test at 25 MHz (mW)
+   :header-rows: 1
+
+   * - Part
+     - Before, estimate
+     - After, estimate
+     - Before, measured
+     - After, measured
+   * - Banks
+     - 10.18
+     - 3.34
+     -
+     -
+   * - Line buffers
+     - 5.45
+     - 0.97
+     -
+     -
+   * - Anchor queue
+     - 0.41
+     - 0.07
+     -
+     -
+   * - SRAMs, with leakage
+     - 16.05
+     - 4.39
+     - 18.15
+     - 3.92
+   * - Rest of the block
+     - 71.87
+     - 71.87
+     - 65.15
+     - 65.14
+   * - Block
+     - 87.92
+     - 76.26
+     - 83.30
+     - 69.07
+   * - SRAM share
+     - 18.3%
+     - 5.8%
+     - 21.8%
+     - 5.7%
+   * - Against the virus's 81.95 mW
+     - 5.97 mW (7.3%) over
+     - 5.69 mW (6.9%) under
+     - 1.35 mW (1.6%) over
+     - 12.91 mW (15.7%) under
+
+.. list-table:: 0011 chain test at 25 MHz (mW)
+   :header-rows: 1
+
+   * - Part
+     - Before, estimate
+     - After, estimate
+     - Before, measured
+     - After, measured
+   * - Banks
+     - 8.63
+     - 1.80
+     -
+     -
+   * - Line buffers
+     - 5.03
+     - 0.56
+     -
+     -
+   * - Anchor queue
+     - 0.38
+     - 0.04
+     -
+     -
+   * - SRAMs, with leakage
+     - 14.05
+     - 2.41
+     - 15.17
+     - 2.35
+   * - Rest of the block
+     - 50.67
+     - 50.67
+     - 46.20
+     - 46.18
+   * - Block
+     - 64.72
+     - 53.08
+     - 61.37
+     - 48.53
+   * - SRAM share
+     - 21.7%
+     - 4.5%
+     - 24.7%
+     - 4.8%
+   * - Against the virus's 81.95 mW
+     - 17.23 mW (21.0%) under
+     - 28.87 mW (35.2%) under
+     - 20.59 mW (25.1%) under
+     - 33.44 mW (40.8%) under
+
+.. list-table:: Random fill at 25 MHz, a capture edge between loads (mW)
+   :header-rows: 1
+
+   * - Part
+     - Before, estimate
+     - After, estimate
+     - Before, measured
+     - After, measured
+   * - SRAMs, with leakage
+     - 14.05
+     - 2.41
+     - 13.96
+     - 2.23
+   * - Rest of the block
+     - 50.67
+     - 50.67
+     - 45.62
+     - 45.47
+   * - Block
+     - 64.72
+     - 53.08
+     - 59.58
+     - 47.70
+   * - SRAM share
+     - 21.7%
+     - 4.5%
+     - 23.4%
+     - 4.7%
+   * - Against the virus's 81.95 mW
+     - 17.23 mW (21.0%) under
+     - 28.87 mW (35.2%) under
+     - 22.38 mW (27.3%) under
+     - 34.28 mW (41.8%) under
+
+In this model the random fill is the same as the 0011 pattern, since both toggle each flop in half the cycles, so its split by macro type is that of the 0011 table. After the change the 0101 pattern, the worst of the three, should come to about 76 mW, 7% under the virus, and the SRAMs to about 4 mW of it, nearly all data, mask and address pins. The estimates rest on the typical Liberty and on activity set by hand. The measured columns are sign-off's power on each pattern's window of the testbench's shift run, on the 1.1 layout for before (virus 81.95 mW) and on the 1.2 ECO layout for after (virus 81.98 mW), with the SRAMs as sign-off's macro power (runs/eco-shift-hold.rst). The simulated activity is lower than the hand-set one, so every measured figure lies 3 to 7 mW under its estimate. The 0101 pattern measured 83.30 mW before, above the virus, and 69.07 mW after, 15.7% under it. IR at 1.25 times each pattern's power is at most 0.48% per rail and 0.94% at the clock-tree cells on the 1.2 layout.
+
+Timing of the held enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``A_MEN`` sets the budget of the lane request to a bank, because its setup is the largest of the bank's pins (Lane request to bank, above), and the block's worst setup slack in release 1.1 is +0.192 ns at the slow corner. A separate AND stage after each enable's driver would cost about 0.12 to 0.14 ns there (an sg13g2_and2_1 behind an sg13g2_nand2_1, below). So the layout folds ``scan_en`` into the enable's last gate, with the same number of stages:
+
+* an sg13g2_nand2 driver becomes an sg13g2_a21oi, with ``scan_en`` on ``B1``,
+* an sg13g2_or2 becomes two sg13g2_nor2, the second taking ``scan_en``,
+* a buffer becomes an sg13g2_nor2b, with the enable on ``B_N`` and ``scan_en`` on ``A``,
+* an inverter becomes an sg13g2_nor2, with ``scan_en`` on its second input.
+
+On the 1.1 layout the 16 bank ``A_MEN`` pins are driven by 11 nand2, one nand2b, three buffers and one or2, the line buffers' by or2, the queue's by inverters, and all 24 BIST enables by buffers. The nand2b gets an inverter on ``A_N`` in front of its a21oi, and an enable net that also feeds other logic keeps its driver and gets a nor2b in front of its pins. The slow Liberty (1.08 V, 125 C) gives these delays at an input transition of 0.15 ns and a load typical of the enable nets:
+
+.. list-table:: Last gate of an enable, slow corner, input transition 0.15 ns (ps)
+   :header-rows: 1
+
+   * - Cell before, cell after
+     - Load (fF)
+     - Enable falling, before and after
+     - Enable rising, before and after
+   * - sg13g2_nand2_1, sg13g2_a21oi_1
+     - 6
+     - 127, 151
+     - 102, 166
+   * - sg13g2_or2_1, two sg13g2_nor2_1
+     - 5
+     - 206, 212
+     - 159, 201
+   * - sg13g2_buf_1, sg13g2_nor2b_1
+     - 10
+     - 174, 184
+     - 177, 253
+   * - sg13g2_buf_2, sg13g2_nor2b_2
+     - 40
+     - 241, 254
+     - 245, 368
+   * - sg13g2_inv_1, sg13g2_nor2_1
+     - 10
+     - 117, 131
+     - 121, 194
+   * - sg13g2_nand2_1, sg13g2_nand2_1 and sg13g2_and2_1
+     - 6
+     - 127, 244
+     - 102, 238
+
+A falling enable is still pulled down as before, so it costs only 5 to 25 ps, and its slower edge (up to about 10 ps more) adds about as much again to the macro's setup. That is the edge that binds, since the slow SRAM Liberty asks 0.45 ns of setup for a falling ``A_MEN`` and 0.32 ns for a rising one. A rising enable now passes two PMOS transistors in series and costs 40 to 125 ps, most where a nor2b drives a long net that a buffer used to drive.
+
+We checked this against the 1.1 layout by static timing of the 4ce9597 netlist with sign-off's slow parasitics in modes ``func`` and ``mbist``, replacing each enable's last stage at its own input transition and load, with the 5% derate on the difference and the change in setup from the new transition. This is an estimate, and the trial route gives the real figures. On that layout the bank ``A_MEN`` pins have +0.696 ns (bank 8) to +1.193 ns of setup slack, the line buffers more than +4.3 ns, the queue more than +2.2 ns and the BIST enables more than +1.4 ns. The worst after the change is about +0.54 ns, at bank 14 on a rising edge, where a buf_1 drives 30 fF. The BIST enables lose up to 0.42 ns where a buf_4 or buf_8 becomes a nor2b_2, and keep more than +1.2 ns. The block's worst slack of +0.192 ns is bank 11's ``A_ADDR[5]``, which the gates do not touch. It can move only through the router's detours around the new cells and nets, so the ECO reads the ``MEN``, ``ADDR``, ``DIN`` and ``BM`` endpoints after a trial route on sign-off's corner parasitics. The new gates are slower than the cells they replace, so hold at the enable pins only gains.
+
+Timing of ``scan_en``
+~~~~~~~~~~~~~~~~~~~~~
+
+In shift ``scan_en`` has the scan ports' budget, 0 to 10.0 ns against ``clk_core`` at 40 ns, timed into the registers of both clocks, so its setup paths to the scan enables, the clock gates and the 48 gates have about 40 - 10 - 0.23 = 29.8 ns, far more than a buffer tree to 10,832 pins needs. Hold is the concern. ``scan_en`` can change as early as the mean clock arrival at the registers, so a pin whose clock arrives later than that mean, plus its hold time, by more than the tree's delay to the pin misses hold. Such misses are fixed once, with a delay at the tree's root, and not at each of ten thousand pins. In shift both clocks are the tester's one shift clock, so ``scan_en`` is timed into the ``clk_pix`` registers at setup and hold as well, and the bound of one core period between the clocks is kept for the paths that registers launch. On the 1.2 layout no hold miss came up (worst +0.050 ns at the fast corner), so the root needed no delay. The SDCs of releases 1.0 and 1.1 stay as they were.
+
+Equivalence holds ``scan_en`` at 0, since the netlist's scan flops have no counterpart in the RTL, so it cannot see the gates. A gate-level shift run on the final netlist counts, for each of the 48 pins, the shift cycles in which the gate's enable input is high and the pin stays low, and fails on a pin that is ever high or never held. It must fail on the 1.1 netlist. A bench of the three wrappers at RTL shows that an access asserted while ``scan_en`` is high leaves the macro and its outputs unchanged, and that the first access after ``scan_en`` falls works.

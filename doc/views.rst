@@ -107,28 +107,29 @@ The check
 * each SPEF has every net and port of the DEF and its corner's ``C_UNIT``, and the three differ in nothing else;
 * the IR folder has both maps and logs, and the two scripts' verdicts.
 
-A missing file, an unread line or a crash is a failure. ``make views-fault`` runs the check on three bad inputs, each with the other views as built, and fails unless each is caught. On the views of the first 1.1 closing (the ECO layout at e111c8f) it gave the output below. Every case there also shows the three SPEF lines that those views failed on, since that layout left two single-pin nets in the DEF that extraction does not write; the layout of 4ce9597 removes them, and ``make views-fault`` was not run again on its views:
+A missing file, an unread line or a crash is a failure. ``make views-fault`` runs the check on three bad inputs, each with the other views as built, and fails unless each is caught. On the views of release 1.2 (the ECO layout ``build/eco/shift_hold/flow/8_eco``, built by ``make signoff`` at c396095) it gave:
 
 .. code-block:: text
 
    FAIL lef: 1 ports missing: feed_in[17]
-   FAIL spef slow_1p08V_125C: 131656 nets, the DEF has 131658
-   FAIL spef typ_1p20V_25C: 131656 nets, the DEF has 131658
-   FAIL spef fast_1p32V_m40C: 131656 nets, the DEF has 131658
-   VIEWS FAIL: 4 problems
+   VIEWS FAIL: 1 problem
    no_pin: caught
-   FAIL corners func: 444 delays are not shorter at the faster corner: feed_out[0] cell_rise fast_1p32V_m40C 4.608 >= typ_1p20V_25C 2.825 ns; ...
-   FAIL figures func: fast_1p32V_m40C clk_core latency 0.963 ns outside the model's tree delays, 1.983 to 2.506 ns; ...
-   (the three SPEF lines)
-   VIEWS FAIL: 5 problems
+   FAIL corners func: 444 delays are not shorter at the faster corner: feed_out[0] cell_rise fast_1p32V_m40C 4.617 >= typ_1p20V_25C 2.830 ns; ...
+   FAIL figures func: fast_1p32V_m40C clk_core latency 0.963 ns outside the model's tree delays, 1.983 to 2.509 ns; ...
+   VIEWS FAIL: 2 problems
    slow_as_fast: caught
    FAIL spef slow_1p08V_125C: C_UNIT (1.0, 'PF') and R_UNIT (1.0, 'OHM'), not 1.12 PF and 1 OHM
-   FAIL spef typ_1p20V_25C: 131656 nets, the DEF has 131658
-   FAIL spef fast_1p32V_m40C: 131656 nets, the DEF has 131658
-   VIEWS FAIL: 3 problems
+   VIEWS FAIL: 1 problem
    nominal_as_slow: caught
 
-``make views-fault`` is not part of ``make signoff``. It was run by hand in the closing clone after ``make signoff``'s views.
+The views of the first 1.1 closing (e111c8f) gave the same three catches, each with three more SPEF lines, because that layout left two single-pin nets in the DEF that extraction does not write. ``make views-fault`` was not run on the views of the 1.1 layout at 4ce9597.
+
+``make views-fault`` is not part of ``make signoff``. It was run by hand after ``make signoff``'s views, with the same ``VIEWS_LAYOUT`` and ``VIEWS_SDC_DIR``.
+
+Views of release 1.2
+--------------------
+
+The views of release 1.2 were built by ``make views`` in its closing run at c396095, from the ECO layout ``build/eco/shift_hold/flow/8_eco``, with the IR reports of that run's sign-off (``build/signoff/shift_full``: 81.98 mW on the virus, worst drop 0.54% at that power) and the drop maps of the three shift patterns (``ir/shift_random``, ``ir/shift_0011``, ``ir/shift_0101``), which ``make shift-patterns`` adds. The ``shift`` models and SDC come from the release 1.2 shift constraints (``VIEWS_SDC_DIR``), in which ``scan_en`` is timed. The ports, pins, pin order and outline are those of 1.1 and 1.0, as sign-off's frozen check found. The check ended with ``VIEWS PASS``; each corner's SPEF holds the DEF's 131,720 nets.
 
 Views of release 1.1
 --------------------

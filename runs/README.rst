@@ -38,5 +38,7 @@ Runs
      - Power and IR of each BIST group's window on the four-group ECO layout, with the maps before and after (``ir-bist-*-before.png``, ``ir-bist-*-after.png``). The worst group was 3.8% under the virus, so release 1.1 went to five groups. The five-group figures are in ``closing-signoff-1.1.rst``.
    * - ``closing-signoff-1.1.rst``
      - The closing run of release 1.1: SIGNOFF PASS on the ECO configuration, every BIST group under the virus and within the IR targets, and every own check passing but the views' SPEF net count.
+   * - ``eco-shift-hold.rst``
+     - Release 1.2's shift hold ECO on the routed 1.1 database: the stage, the slack of the SRAM inputs before and after, the timing of ``scan_en``, shift power and IR before and after with the 0101 maps (``ir-shift-*-before.png``, ``ir-shift-*-after.png``), the equivalence reference, and the closing run: SIGNOFF PASS, every shift pattern and BIST group under the virus.
 
-``signoff.csv`` holds the figures that the whole sign-off run writes with ``--record``: the rows named ``truss_lse`` come from the 1.0 closing run (closing-signoff.rst), those named ``truss_lse_bist_groups`` from the 1.1 closing run (closing-signoff-1.1.rst). ``final.png`` is the routed layout of release 1.1.
+``signoff.csv`` holds the figures that the whole sign-off run writes with ``--record``: the rows named ``truss_lse`` come from the 1.0 closing run (closing-signoff.rst), those named ``truss_lse_bist_groups`` from the 1.1 closing run (closing-signoff-1.1.rst), those named ``truss_lse_shift_hold`` from the 1.2 closing run (eco-shift-hold.rst). ``final.png`` is the routed layout of release 1.2.

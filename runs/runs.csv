@@ -33,3 +33,6 @@ eco-five,872d566 + five-group patch (flow e111c8f),ECO routed (five groups),0.16
 closing-1.1,872d566 + five-group patch (e111c8f),whole sign-off of the ECO configuration from a clean clone (make signoff; sign-off step rerun after an out-of-memory kill),0.169,0.000,0.052,2471,0,1809889,closing-signoff-1.1.rst
 eco-five-b,872d566 + five-group patch (flow 4ce9597),ECO routed (five groups; dropped registers' data cones removed),0.190,0.000,0.050,2492,0,1810040,eco-bist-groups.rst
 closing-1.1b,872d566 + five-group patch (4ce9597),whole sign-off of the ECO configuration from a clean clone (make signoff; started again after an out-of-memory kill of its first sign-off step),0.192,0.000,0.051,2492,0,1810040,closing-signoff-1.1.rst
+eco-shift,872d566 + five-group and shift hold patches (flow 95bae11),ECO routed (shift hold: 46 gates at the 48 SRAM enables),0.175,0.000,0.051,72 before rerouting round the congestion,0,1810503,eco-shift-hold.rst
+closing-1.2a,872d566 + five-group and shift hold patches (506ff04),sign-off of the 1.2 configuration with the resynthesized netlist (make signoff; equiv undecided at 3 registers; stopped after its sign-off step),0.177,0.000,0.050,72 before rerouting round the congestion,0,1810503,eco-shift-hold.rst
+closing-1.2,872d566 + five-group and shift hold patches (c396095),whole sign-off of the 1.2 configuration (make signoff in the working checkout; SIGNOFF PASS; own checks pass but the timing agreement script; exit 2),0.177,0.000,0.050,72 before rerouting round the congestion,0,1810503,eco-shift-hold.rst
