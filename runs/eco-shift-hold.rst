@@ -183,7 +183,14 @@ Closing run
 
 The BIST groups on the 1.2 layout (``make shift-groups`` in the closing run) draw 75.04, 75.00, 75.07, 75.02 and 72.33 mW (1.1: 75.02, 74.98, 75.06, 75.00 and 72.31 mW), the worst 8.4% under the virus, with IR at 1.25 times at most 0.536% (VDD) and 0.541% (VSS) and 1.056% at clock-tree cells (group 4), as in 1.1. The view check passed on the 1.2 views (131,720 nets in every SPEF), and ``make views-fault`` caught its three faulty inputs (doc/views.rst). Scan flush (16 chains, 10,832 flops), four-state reset, floorplan and chains (702 to 744 flops, chain 15 181), the stage's DRC and slack check, utilization and hold buffers passed.
 
-The release run, ``signoff run signoff/truss_lse_shift_hold.toml --release`` on the same layout at 99a47ce: not yet finished at this commit.
+The release run, ``signoff run signoff/truss_lse_shift_hold.toml --release`` on the same layout at 99a47ce, 30 minutes:
+
+.. code-block:: text
+
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS truss_lse_shift_hold: 32 passed; not applicable: levels, faults
+
+At a release only the design's own bench counts for mutants, not the extra benches, so the two mutants drawn in the new gates (18 and 20), which only the block-level held-enable bench catches, were set aside by sign-off's rule for scan-mode changes and redrawn. The own bench caught 27 of 30 with them set aside and 18 of 20 in control logic, with survivors in the BIST controller, the walk engine, a fitter, the front end and the band buffer, none in the new logic. CI (``.ci/run`` with an empty HOME in a clean clone at d497d99) passed in 26 minutes beside the release run.
 
 What failed or went unchecked
 -----------------------------

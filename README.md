@@ -37,7 +37,7 @@ Release 1.2 holds every SRAM port deselected while `scan_en` is high, times `sca
 | Equivalence of the ECO netlist with the patched RTL | proved | sign-off equiv and rtl pass against the 1.1 synthesized netlist with the hold gates added; `make shift-equiv` EQUIVALENT (43 s); all with `scan_en` at 0 (doc/checks.rst) | sign-off, CI |
 | What the ECO keeps of 1.1 | ports, pins, pin order, outline, placement, clock tree | kept; 85 cells added, 34 removed (each named), 0 moved, 0 resized, 370 nets rerouted | sign-off frozen |
 | Flow timing against sign-off | within about 25 ps on the worst 20 endpoints | within 2.2 ps between registers; output ports 54 ps at the fast corner, listed as open | `make timing-agreement` |
-| Sign-off in three modes at both corners | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass; release run on the same layout not yet finished at this commit | runs/eco-shift-hold.rst |
+| Sign-off in three modes at both corners | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass; release run SIGNOFF PASS, 32 checks, record 30 of 30 | runs/eco-shift-hold.rst |
 
 **Sign-off passes, and two items stay open.** The closing run's sign-off gave SIGNOFF PASS, every own check of the targets passes, and the view check passes. Two items stay open, as signoff/pending lists them: the virus cannot make nearly every scan-grid pixel an anchor (best of three attempts 28%); and the flow reads the output ports 54 ps apart from sign-off at the fast corner (a `tool:` row, tried again in this run). The shift power row of 1.1 is closed by the measured patterns.
 
@@ -47,7 +47,7 @@ In releases 1.0 and 1.1 the SRAM enables follow the chain data in shift, so the 
 
 ## Releases
 
-Release 1.2 is the commit that records its release run (below, once it has finished). Its closing run (`make signoff` at c396095) built nothing new, since every layout stage was up to date, and ran the sign-off of `signoff/truss_lse_shift_hold.toml` with its record, every own check, the power and IR of the virus, the BIST groups and the shift patterns, and the views, all on the 1.2 layout. The commits after c396095 mend the timing agreement script and change documents and records. `make signoff` builds the 1.0 database from the 1.0 scripts, applies both ECOs and does all of this; `make signoff-1.1` and `make signoff-1.0` sign off the earlier releases on their own configurations and layouts.
+Release 1.2 is commit d497d99, whose layout, configuration and checks are those of the closing run at c396095 with the timing agreement script mended; the commit after it records the release run. The release run of sign-off (`signoff run signoff/truss_lse_shift_hold.toml --release`) on the 1.2 layout at 99a47ce gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%); at a release only the design's own bench counts for mutants, so the two drawn in the new gates were set aside by sign-off's scan-mode rule there (27 of 30 caught). Its closing run (`make signoff` at c396095) built nothing new, since every layout stage was up to date, and ran the sign-off of `signoff/truss_lse_shift_hold.toml` with its record, every own check, the power and IR of the virus, the BIST groups and the shift patterns, and the views, all on the 1.2 layout. The commits after c396095 mend the timing agreement script and change documents and records. `make signoff` builds the 1.0 database from the 1.0 scripts, applies both ECOs and does all of this; `make signoff-1.1` and `make signoff-1.0` sign off the earlier releases on their own configurations and layouts.
 
 Release 1.1 is commit 4ce9597, with `signoff/truss_lse_bist_groups.toml`; its closing run gave SIGNOFF PASS with 31 checks and the release run 32 (runs/closing-signoff-1.1.rst). `make signoff-1.1` builds it and runs its configuration and checks.
 
@@ -76,7 +76,7 @@ The test command, which CI runs through `.ci/run` on a clean checkout:
 
     make ci
 
-It runs `signoff run signoff/truss_lse.toml --only lock,design,bench,mutants,coverage` and the patched copies' testbenches on the 1.1 and 1.2 configurations, side by side with the flow at full size: synthesis, floorplan, placement, clock tree, IR repair, routing and the routed ECO, then the floorplan and scan check, `signoff run --early` on the placed DEF, the check of the routed stage's DRC and slack against `signoff/pending`, the crossing and structure checks, the scan flush, the four-state reset run and the equivalence proof of the routed netlist, then the synthesis of the 1.1 copy, the BIST groups ECO, its DRC and slack check and the proof of its netlist against the 1.1 RTL, and last the synthesis of the 1.2 copy, the shift hold ECO, its DRC and slack check, the proof of its netlist against the 1.2 RTL and the held-enable check on it and on the 1.1 netlist. At c396095 it passed in 27 minutes in a clean clone with an empty HOME, while the closing sign-off ran beside it (1.1 at 1824f1c: 19 minutes).
+It runs `signoff run signoff/truss_lse.toml --only lock,design,bench,mutants,coverage` and the patched copies' testbenches on the 1.1 and 1.2 configurations, side by side with the flow at full size: synthesis, floorplan, placement, clock tree, IR repair, routing and the routed ECO, then the floorplan and scan check, `signoff run --early` on the placed DEF, the check of the routed stage's DRC and slack against `signoff/pending`, the crossing and structure checks, the scan flush, the four-state reset run and the equivalence proof of the routed netlist, then the synthesis of the 1.1 copy, the BIST groups ECO, its DRC and slack check and the proof of its netlist against the 1.1 RTL, and last the synthesis of the 1.2 copy, the shift hold ECO, its DRC and slack check, the proof of its netlist against the 1.2 RTL and the held-enable check on it and on the 1.1 netlist. At c396095 it passed in 27 minutes in a clean clone with an empty HOME while the closing sign-off ran beside it, and at d497d99 in 26 minutes beside the release run (1.1 at 1824f1c: 19 minutes).
 
 `make signoff` builds every stage to GDS, both ECOs and their GDS, runs the sign-off of the 1.2 configuration with its record in runs/signoff.csv, and then the project's own checks, the power and IR of each BIST group and each shift pattern, the timing agreement, the drop maps and the hand-off views, all on the 1.2 layout. `make signoff-1.1` and `make signoff-1.0` do the same for the earlier releases. Other targets: `make synth`, `place`, `cts`, `ir`, `route`, `final`, `gds`, `eco-copy`, `eco-layout`, `shift-copy`, `shift-synth`, `shift-synth-held`, `shift-layout`, `shift-gds`, `shift-patterns`, `shift-patterns-before`, `shift-groups`, `shift-scan-en`, `shift-hold-check`, `shift-equiv`, `shift-checks`, `views`, `checks`, `timing-agreement`, `shift-picture`, `make trial LANES=N` (a trial synthesis at another lane count). `python3 model/truss_model.py` and `python3 model/make_cases.py` run the reference model and rewrite the test cases (model/README.rst).
 
