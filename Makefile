@@ -208,14 +208,14 @@ ci-flow:
 # record, then the project's own checks, the power and IR of the BIST groups and of the shift
 # patterns, and the hand-off views, all on the 1.2 layout. Every check runs even when one before
 # it fails, and the target fails if any did.
-signoff: $(SH_LAYOUT).gds shift-synth-held
+signoff: $(SH_LAYOUT).gds shift-synth-held shift-copy
 	status=0; \
 	signoff run $(SH_CONFIG) --record --out $(SH_SIGNOFF_OUT) || status=1; \
 	$(MAKE) shift-checks || status=1; \
 	exit $$status
 
 # Release 1.1 as it was signed off, on its own configuration and layout
-signoff-1.1: $(ECO_LAYOUT).gds
+signoff-1.1: $(ECO_LAYOUT).gds eco-synth
 	status=0; \
 	signoff run $(ECO_CONFIG) --record --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) eco-checks || status=1; \
@@ -223,7 +223,7 @@ signoff-1.1: $(ECO_LAYOUT).gds
 
 # Release 1.0 as it was signed off, on its own configuration and layout
 SIGNOFF_OUT = $(BUILD)/signoff/full
-signoff-1.0: $(FLOW_DIR)/6_final.gds
+signoff-1.0: $(FLOW_DIR)/6_final.gds synth
 	status=0; \
 	signoff run signoff/$(TOP).toml --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k check-floorplan scan-flush reset-x checks timing-agreement ir-maps views SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \

@@ -18,7 +18,7 @@ ECO_CHECK_VARS = SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) LAYOUT_DEF=$(ECO_LAYOUT).def GAT
 # every figure that they name, so the bench and placement checks run too.
 bist-groups: $(addprefix bist-group-,$(BIST_GROUPS))
 
-$(addprefix bist-group-,$(BIST_GROUPS)): bist-group-%: $(ECO_LAYOUT).gds
+$(addprefix bist-group-,$(BIST_GROUPS)): bist-group-%: $(ECO_LAYOUT).gds eco-copy
 	signoff run $(ECO_CONFIG) --only bench,placement,power,ir,goals -D workload=test=mbist -D power_mode=mbist \
 		-D window_start=bist_group$*_start_ns -D window_end=bist_group$*_end_ns --out $(BUILD)/signoff/eco_group$*
 	python3 scripts/check_ir.py --def $(ECO_LAYOUT).def --signoff $(BUILD)/signoff/eco_group$*
@@ -36,7 +36,7 @@ eco-equiv: $(ECO_LAYOUT).odb eco-copy
 
 # The own checks on the ECO layout, each run even when one before it fails. The group runs go
 # one at a time after the others, because each needs about 14 GB in its IR step.
-eco-checks: $(ECO_LAYOUT).gds
+eco-checks: $(ECO_LAYOUT).gds eco-copy
 	status=0; \
 	$(MAKE) -k -j2 eco-check-flow eco-floorplan scan-flush reset-x checks timing-agreement ir-maps views \
 		$(ECO_CHECK_VARS) || status=1; \

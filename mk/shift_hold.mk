@@ -108,7 +108,7 @@ endef
 
 shift-groups: $(addprefix shift-group-,$(BIST_GROUPS))
 
-$(addprefix shift-group-,$(BIST_GROUPS)): shift-group-%: $(SH_LAYOUT).gds
+$(addprefix shift-group-,$(BIST_GROUPS)): shift-group-%: $(SH_LAYOUT).gds shift-copy
 	$(call window_power,$(SH_LAYOUT),$(BUILD)/signoff/shift_group$*,test=mbist,mbist,bist_group$*)
 
 # Shift patterns on the 1.2 layout, and on the 1.1 layout with the same bench and windows
@@ -139,7 +139,7 @@ shift-equiv: $(SH_LAYOUT).odb shift-copy
 
 # The own checks on the ECO layout, each run even when one before it fails. The window runs go
 # two at a time after the others, because each needs about 14 GB in its IR step.
-shift-checks: $(SH_LAYOUT).gds
+shift-checks: $(SH_LAYOUT).gds shift-copy
 	status=0; \
 	$(MAKE) -k -j2 shift-check-flow shift-floorplan scan-flush reset-x shift-hold-check checks timing-agreement \
 		ir-maps views $(SH_CHECK_VARS) || status=1; \
