@@ -8,6 +8,8 @@ SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_JOBS ?= 2
 CLOCK_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
+# The mode SDCs that the release signs off with
+CLOCK_SDC_DIR ?= constraints
 IR_MAP_DIR ?= $(CHECK_DIR)/ir_maps
 IR_MAP_LABEL ?=
 
@@ -21,12 +23,12 @@ checks: check-clock-tree check-hold-buffers check-utilization check-ir
 
 check-clock-tree:
 	python3 scripts/check_clock_tree.py --def $(LAYOUT_DEF) --signoff $(SIGNOFF_OUT) --out $(CHECK_DIR)/clock \
-		--corners $(CLOCK_CORNERS) --jobs $(CHECK_JOBS) $(CLOCK_FLAGS)
+		--corners $(CLOCK_CORNERS) --jobs $(CHECK_JOBS) --sdc-dir $(CLOCK_SDC_DIR) $(CLOCK_FLAGS)
 
 # The clock check on two faulty copies of the sign-off run: one without parasitics, and one whose
 # slow-corner SPEF is cut off halfway, timed in the functional mode alone
 CLOCK_FAULT_DIR = $(CHECK_DIR)/clock_fault
-CLOCK_CHECK = python3 scripts/check_clock_tree.py --def $(LAYOUT_DEF) --jobs 1
+CLOCK_CHECK = python3 scripts/check_clock_tree.py --def $(LAYOUT_DEF) --jobs 1 --sdc-dir $(CLOCK_SDC_DIR)
 CLOCK_SLOW_SPEF = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 check-clock-tree-fault:
 	@test -f $(CLOCK_SLOW_SPEF) || { echo "clock fault: no $(CLOCK_SLOW_SPEF)"; exit 1; }

@@ -90,7 +90,7 @@ SHIFT_WORKLOAD = +test=shift +period_ns=40
 
 # Variables that point the own checks and the views at the ECO layout and its sign-off run
 SH_CHECK_VARS = SIGNOFF_OUT=$(SH_SIGNOFF_OUT) LAYOUT_DEF=$(SH_LAYOUT).def GATE_NETLIST=$(SH_LAYOUT).v \
-	VIEWS_LAYOUT=$(SH_LAYOUT) VIEWS_SDC_DIR=$(SH_DIR)/constraints AGREEMENT_ODB=$(SH_LAYOUT).odb \
+	VIEWS_LAYOUT=$(SH_LAYOUT) VIEWS_SDC_DIR=$(SH_DIR)/constraints CLOCK_SDC_DIR=$(SH_DIR)/constraints AGREEMENT_ODB=$(SH_LAYOUT).odb \
 	AGREEMENT_SPEF=$(SH_LAYOUT_DIR)/parasitics AGREEMENT_SDC_DIR=$(SH_DIR)/constraints CHECK_DIR=$(BUILD)/checks_shift
 
 .PHONY: shift-groups shift-patterns shift-patterns-before shift-checks shift-floorplan shift-equiv shift-picture \

@@ -32,7 +32,7 @@ SESSION_SECONDS = 1800
 BACKSLASH = "\\"
 
 
-def run_session(args, corner, mode, spef):
+def run_session(args, corner, mode, spef, sdc):
     std_lib, sram_corner = CORNERS[corner]
     out_file = os.path.join(args.out, f"{corner}.{mode}.tsv")
     log_file = os.path.join(args.out, f"{corner}.{mode}.log")
@@ -41,12 +41,12 @@ def run_session(args, corner, mode, spef):
     lefs = [f"{PLATFORM}/lef/sg13g2_tech.lef", f"{PLATFORM}/lef/sg13g2_stdcell.lef"]
     lefs += [f"{SRAM_DIR}/lef/{name}.lef" for name in SRAMS]
     libs = [f"{PLATFORM}/lib/{std_lib}"] + [f"{SRAM_DIR}/lib/{name}_{sram_corner}.lib" for name in SRAMS]
-    for path in lefs + libs + [args.def_file]:
+    for path in lefs + libs + [args.def_file, sdc]:
         if not os.path.isfile(path):
             return corner, mode, None, f"missing input {path}"
     env = dict(os.environ, CLOCK_LEFS=" ".join(lefs), CLOCK_LIBS=" ".join(libs), CLOCK_DEF=os.path.abspath(args.def_file),
                CLOCK_ROOT=ROOT, CLOCK_SPEF=spef, CLOCK_RC=f"{PLATFORM}/setRC.tcl", CLOCK_CORNER=corner,
-               CLOCK_MODE=mode, CLOCK_OUT=os.path.abspath(out_file), CLOCK_BUFFERS=BUFFERS)
+               CLOCK_MODE=mode, CLOCK_SDC=sdc, CLOCK_OUT=os.path.abspath(out_file), CLOCK_BUFFERS=BUFFERS)
     command = ["openroad", "-no_splash", "-threads", "1", "-exit", os.path.join(ROOT, "scripts/clock_tree.tcl")]
     try:
         with open(log_file, "w") as log:
@@ -179,6 +179,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF")
     parser.add_argument("--signoff", required=True, help="the sign-off run's output folder, for parasitics/CORNER.spef")
     parser.add_argument("--out", required=True, help="folder for the sink lists and logs")
+    parser.add_argument("--sdc-dir", default=os.path.join(ROOT, "constraints"),
+                        help="folder of the mode SDCs (MODE.sdc) that the release signs off with")
     parser.add_argument("--corners", nargs="+", default=["slow_1p08V_125C", "fast_1p32V_m40C"], choices=sorted(CORNERS))
     parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES)
     parser.add_argument("--estimate", action="store_true",
@@ -193,12 +195,19 @@ def main():
         print(f"FAIL cannot read the layout {args.def_file}")
         print("check_clock_tree: FAIL (missing input)")
         return 1
-    if not args.estimate:
+    sdcs = {mode: os.path.abspath(os.path.join(args.sdc_dir, f"{mode}.sdc")) for mode in args.modes}
+    for mode, sdc in sdcs.items():
+        if not os.path.isfile(sdc):
+            failures.append(f"no constraints for {mode}: {sdc} is missing")
+    if not args.estimate and not failures:
         try:
             inputs = json.load(open(os.path.join(args.signoff, "report.json")))["inputs"]
             digest = hashlib.sha256(open(args.def_file, "rb").read()).hexdigest()
             if digest not in inputs.values():
                 failures.append(f"the sign-off run in {args.signoff} judged another layout than {args.def_file}")
+            for mode, sdc in sdcs.items():
+                if hashlib.sha256(open(sdc, "rb").read()).hexdigest() not in inputs.values():
+                    failures.append(f"the sign-off run in {args.signoff} timed {mode} with another SDC than {sdc}")
         except (OSError, ValueError, KeyError, TypeError) as error:
             failures.append(f"cannot read the sign-off run's report: {error!r}")
     spefs = {}
@@ -213,7 +222,7 @@ def main():
     if failures:
         for failure in failures:
             print("FAIL", failure)
-        print("check_clock_tree: FAIL (missing input)")
+        print("check_clock_tree: FAIL (missing or mismatched input)")
         return 1
     expected_pins = macro_clock_pins()
     macros = layout_macros(args.def_file)
@@ -227,7 +236,7 @@ def main():
     figures, report = [], []
     jobs = [(corner, mode) for corner in args.corners for mode in args.modes]
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(args.jobs, 2))) as pool:
-        results = list(pool.map(lambda job: run_session(args, job[0], job[1], spefs[job[0]]), jobs))
+        results = list(pool.map(lambda job: run_session(args, job[0], job[1], spefs[job[0]], sdcs[job[1]]), jobs))
     for corner, mode, lines, error in results:
         if error:
             failures.append(f"{corner} {mode}: {error}")

@@ -26,6 +26,8 @@ SUPPLY_LAYERS = SIGNAL_LAYERS | {"TopMetal1"}
 SCAN_FLOPS = {"sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfbbp_1"}
 PLAIN_FLOPS = {"sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2", "sg13g2_dfrbp_1", "sg13g2_dfrbp_2"}
 CLOCK_GATE = "sg13g2_slgcp_1"
+# Spare flops of release 1.3 are kept off the chains.
+SPARE_PREFIX = "spare_"
 
 PIN_EDGES = [
     (r"s_pix_.*|clk_pix|rst_pix_n", "north"),
@@ -110,6 +112,10 @@ def main():
     parser.add_argument("--spread", type=int, default=1,
                         help="largest difference in length between core chains; an ECO that puts new flops on "
                              "their nearest chains and takes others out widens it by that many")
+    parser.add_argument("--unchain", type=int, metavar="CHAIN",
+                        help="write a copy with the middle flop of CHAIN taken off it, the next flop taking its "
+                             "shift data and its own SCD taking its Q, instead of checking")
+    parser.add_argument("--out", help="the copy")
     args = parser.parse_args()
 
     sizes = lef_sizes([os.path.join(SRAM_LEF, name + ".lef") for name in (
@@ -117,6 +123,8 @@ def main():
                       + [STD_LEF])
     design = read_def(args.def_file)
     units = design["units"]
+    if args.unchain is not None:
+        return write_unchained(args.def_file, design, args.unchain, args.out)
     um = lambda value: value / units
 
     # Outline
@@ -255,8 +263,10 @@ def main():
     flops = {name: entry for name, entry in design["components"].items() if entry[0] in SCAN_FLOPS | PLAIN_FLOPS}
     plain = [name for name, entry in flops.items() if entry[0] in PLAIN_FLOPS]
     check(not plain, f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
+    spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
+    print(f"spare flops set apart: {len(spares)}")
     if not args.unstitched:
-        check_chains(design, flops, args.spread)
+        check_chains(design, flops, spares, args.spread)
 
     for failure in failures:
         print("FAIL", failure)
@@ -264,7 +274,7 @@ def main():
     return 1 if failures else 0
 
 
-def check_chains(design, flops, spread):
+def check_chains(design, flops, spares, spread):
     pins = collections.defaultdict(list)
     for net, connections in design["nets"].items():
         for inst, pin in connections:
@@ -326,10 +336,11 @@ def check_chains(design, flops, spread):
 
     domain = {name: source_port(net_of.get((name, "CLK")))[0] for name in flops}
     on_chain = collections.Counter()
-    enables = {name: source_port(net_of.get((name, "SCE"))) for name in flops}
+    enables = {name: source_port(net_of.get((name, "SCE"))) for name in flops if name not in spares}
     no_enable = [name for name, (port, inversions) in enables.items() if port != "scan_en" or inversions % 2]
     check(not no_enable, f"{len(no_enable)} scan flops do not take scan_en on SCE, such as {no_enable[:3]}")
     core_lengths = []
+    orders = {}
 
     for chain in range(CORE_CHAINS + 1):
         net = net_of.get(("PIN", f"scan_in[{chain}]"))
@@ -360,16 +371,54 @@ def check_chains(design, flops, spread):
         first_stage = data_source and data_source[0] in domain and domain[data_source[0]] != domain.get(last)
         check(not first_stage, f"chain {chain} ends on {last}, a synchronizer's first stage")
         on_chain.update(order)
+        orders[chain] = order
         if chain < CORE_CHAINS:
             core_lengths.append(len(order))
         print(f"chain {chain}: {len(order)} flops on {wanted}")
-    missing = [name for name in flops if on_chain[name] == 0]
+    missing = [name for name in flops if on_chain[name] == 0 and name not in spares]
+    chained_spares = sorted(name for name in spares if on_chain[name])
     twice = [name for name, count in on_chain.items() if count > 1]
-    check(not missing, f"{len(missing)} scan flops are on no chain, such as {missing[:3]}")
+    check(not missing, f"{len(missing)} scan flops besides the spares are on no chain, such as {missing[:3]}")
+    check(not chained_spares, f"{len(chained_spares)} spare flops are on a chain, such as {chained_spares[:3]}")
     check(not twice, f"{len(twice)} flops are on more than one chain")
     if core_lengths:
         check(max(core_lengths) - min(core_lengths) <= spread,
               f"core chains are uneven: {min(core_lengths)} to {max(core_lengths)} flops")
+    return orders
+
+
+def write_unchained(path, design, chain, out):
+    if not out:
+        print("ERROR: a copy needs --out", file=sys.stderr)
+        return 1
+    flops = {name for name, entry in design["components"].items() if entry[0] in SCAN_FLOPS}
+    spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
+    order = check_chains(design, flops, spares, 0).get(chain)
+    if not order or len(order) < 3:
+        print(f"ERROR: chain {chain} could not be traced", file=sys.stderr)
+        return 1
+    position = len(order) // 2
+    victim, follower = order[position], order[position + 1]
+    net_of = {pin: net for net, connections in design["nets"].items() for pin in connections}
+    moves = [(follower, "SCD", net_of[(victim, "SCD")]), (victim, "SCD", net_of[(victim, "Q")])]
+
+    # The pins move within the NETS section only, where each appears once.
+    text = open(path).read()
+    start = text.index("\nNETS ")
+    head, nets = text[:start], text[start:]
+    for inst, pin, net in moves:
+        token = f" ( {inst} {pin} )"
+        header = re.compile(r"(\n\s*- %s )" % re.escape(net))
+        if nets.count(token) != 1 or len(header.findall(nets)) != 1:
+            print(f"ERROR: {inst} {pin} or net {net} is not found once in {path}", file=sys.stderr)
+            return 1
+        nets = nets.replace(token, "", 1)
+        nets = header.sub(lambda match: f"{match[1]}( {inst} {pin} ) ", nets, count=1)
+    with open(out, "w") as copy:
+        copy.write(head + nets)
+    print(f"copy with {victim} (chain {chain}, position {position}) taken off its chain, {follower} taking its "
+          f"shift data and its SCD on its own Q: {out}")
+    return 0
 
 
 if __name__ == "__main__":

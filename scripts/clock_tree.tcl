@@ -14,9 +14,10 @@ foreach lib $::env(CLOCK_LIBS) {
 read_def $::env(CLOCK_DEF)
 
 # Constraints
-# The SDC sources its helpers by paths from the project's root.
+# The SDC sources its helpers by paths from the project's root, also when it is a release's
+# patched copy.
 cd $::env(CLOCK_ROOT)
-read_sdc constraints/$mode.sdc
+read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
 # Parasitics

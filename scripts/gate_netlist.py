@@ -10,6 +10,8 @@ KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.r
 CELL_MODELS = [os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v")]
 SRAM_MODELS = os.path.join(KIT, "sg13g2_sram", "verilog", "RM_IHPSG13_*_bist.v")
 CHAINS = 16
+# Spare flops of release 1.3 on purpose sit on no chain.
+SPARE_PREFIX = "spare_"
 
 # Cells that pass a chain's data on unchanged, or inverted
 PASS_CELLS = re.compile(r"sg13g2_(buf|dlygate\w*|dlygate4sd\d)_\d+$")
@@ -203,19 +205,23 @@ class Netlist:
 
 
 def write_chains(netlist, plusargs, report):
-    flops = netlist.scan_flops()
+    spares = [name for name in netlist.scan_flops() if name.startswith(SPARE_PREFIX)]
+    flops = sorted(set(netlist.scan_flops()) - set(spares))
     chains = [netlist.chain(index) for index in range(CHAINS)]
     on_chains = [name for order, _ in chains for name in order]
+    chained_spares = sorted(set(spares) & set(on_chains))
+    if chained_spares:
+        raise NetlistError(f"{len(chained_spares)} spare flops are on a chain, {chained_spares[0]} first")
     missing = sorted(set(flops) - set(on_chains))
     if missing:
-        raise NetlistError(f"{len(missing)} scan flops are on no chain, {missing[0]} first")
+        raise NetlistError(f"{len(missing)} scan flops besides the spares are on no chain, {missing[0]} first")
     if len(on_chains) != len(set(on_chains)):
         raise NetlistError("a flop is on two chains")
     with open(plusargs, "w") as out:
         for index, (order, parity) in enumerate(chains):
             out.write(f"+chain_length_{index}={len(order)}\n+chain_inverted_{index}={parity}\n")
     with open(report, "w") as out:
-        out.write(f"netlist {netlist.path}\nscan flops {len(flops)}\n")
+        out.write(f"netlist {netlist.path}\nscan flops {len(flops)}\nspare flops {len(spares)}\n")
         for index, (order, parity) in enumerate(chains):
             out.write(f"chain {index} length {len(order)} inverted {parity} first {order[0]} last {order[-1]}\n")
         for index, (order, _) in enumerate(chains):
@@ -223,7 +229,7 @@ def write_chains(netlist, plusargs, report):
                 out.write(f"{index} {position} {name}\n")
     for index, (order, parity) in enumerate(chains):
         print(f"chain {index:2d}: {len(order)} flops" + (", inverted" if parity else ""))
-    print(f"scan flops: {len(flops)}, all on chains")
+    print(f"scan flops: {len(flops)}, all on chains, and {len(spares)} spare flops set apart")
     return chains
 
 
@@ -236,6 +242,9 @@ def main():
                         help="copy with the middle flop of CHAIN taking its shift data from a tie cell")
     parser.add_argument("--swap", nargs=2, type=int, metavar=("CHAIN", "CHAIN"),
                         help="copy with the shift inputs of two flops on two chains exchanged")
+    parser.add_argument("--unchain", type=int, metavar="CHAIN",
+                        help="copy with the middle flop of CHAIN taken off it: the next flop takes its shift data "
+                             "and its own SCD takes its Q")
     parser.add_argument("--unreset", metavar="PORT",
                         help="copy with the reset pin of the flop behind PORT tied inactive")
     parser.add_argument("--out", help="the faulty copy")
@@ -261,6 +270,16 @@ def main():
             edits += [(a, "SCD", b_net), (b, "SCD", a_net)]
             print(f"fault: shift inputs of {a} (chain {args.swap[0]}, position {len(first) // 3}) and "
                   f"{b} (chain {args.swap[1]}, position {2 * len(second) // 3}) exchanged")
+        if args.unchain is not None:
+            order, _ = netlist.chain(args.unchain)
+            position = len(order) // 2
+            victim, follower = order[position], order[position + 1]
+            victim_pins = netlist.cells[victim][1]
+            if "Q" not in victim_pins:
+                raise NetlistError(f"{victim} has no Q net")
+            edits += [(follower, "SCD", victim_pins["SCD"]), (victim, "SCD", victim_pins["Q"])]
+            print(f"fault: {victim} (chain {args.unchain}, position {position}) taken off its chain, "
+                  f"{follower} takes its shift data and its SCD takes its own Q")
         if args.unreset:
             victim = netlist.driver_flop(args.unreset)
             ties = [pins["L_HI"] for cell, pins, _ in netlist.cells.values() if cell == "sg13g2_tiehi" and "L_HI" in pins]
