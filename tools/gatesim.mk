@@ -18,7 +18,7 @@ SHIFT_PIX_PERIOD = $(shell sed -n 's/^set pix_period //p' constraints/shift.sdc)
 FUNC_CORE_PERIOD = $(shell sed -n 's/^set core_period //p' constraints/func.sdc)
 FUNC_PIX_PERIOD = $(shell sed -n 's/^set pix_period //p' constraints/func.sdc)
 
-.PHONY: scan-flush scan-flush-fault reset-x reset-x-fault
+.PHONY: scan-flush scan-flush-fault scan-flush-unchain-fault reset-x reset-x-fault
 
 # Netlist and its chains
 define gate_prepare
@@ -72,6 +72,15 @@ scan-flush-fault:
 	python3 scripts/gate_netlist.py $(GATE_NETLIST) --swap 3 9 --out $(GATE_DIR)/fault_swap.v
 	-@$(call run_flush,$(GATE_DIR)/fault_swap.v,$(GATE_DIR)/fault_swap.log)
 	$(call expect_failure,$(GATE_DIR)/fault_swap.log,SCAN FLUSH FAIL: chains 3 9)
+
+# The middle flop of chain 5 taken off it, the next flop taking its shift data. The chains stay
+# whole, so the flush itself would pass: the chain tracing must stop the run first.
+scan-flush-unchain-fault:
+	$(call gate_prepare,SCAN FLUSH)
+	python3 scripts/gate_netlist.py $(GATE_NETLIST) --unchain 5 --out $(GATE_DIR)/fault_unchain.v
+	-@$(MAKE) --no-print-directory scan-flush GATE_NETLIST=$(GATE_DIR)/fault_unchain.v > $(GATE_DIR)/fault_unchain.log 2>&1
+	$(call expect_failure,$(GATE_DIR)/fault_unchain.log,ERROR: 1 scan flops besides the spares are on no chain.*)
+	$(call expect_failure,$(GATE_DIR)/fault_unchain.log,SCAN FLUSH FAIL: the chains could not be traced)
 
 reset-x:
 	$(call gate_prepare,RESET X)
