@@ -47,6 +47,8 @@ In releases 1.0 and 1.1 the SRAM enables follow the chain data in shift, so the 
 
 ## Releases
 
+Release 1.2.1 is commit 02e8a95: the 1.2 design, layout and configuration with mended make rules. `make signoff` in a clean clone of 4a967a9 (1.2) with an empty build folder rebuilt the layout through both ECOs and then failed every sign-off check at once, because the `signoff` target did not depend on the patched 1.2 copy that the configuration reads (`design.json` and the extra benches), and the checks that read the sign-off run failed after it. The `signoff` and shift check targets now depend on that copy, the 1.1 sign-off on its synthesized copy, and each group run on its copy. `make signoff` at 02e8a95 in a clean clone with an empty build folder then ended with exit 0 in 1 h 40 min: SIGNOFF PASS with 31 checks, every own check passing but the timing agreement, which is OPEN on the listed `tool:` row, the view check passing, and the virus, group and pattern powers equal to those of the 1.2 closing run (81.976 mW; 75.04, 75.00, 75.07, 75.02 and 72.33 mW; 47.70, 48.53 and 69.07 mW).
+
 Release 1.2 is commit d497d99, whose layout, configuration and checks are those of the closing run at c396095 with the timing agreement script mended; the commit after it records the release run. The release run of sign-off (`signoff run signoff/truss_lse_shift_hold.toml --release`) on the 1.2 layout at 99a47ce gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%); at a release only the design's own bench counts for mutants, so the two drawn in the new gates were set aside by sign-off's scan-mode rule there (27 of 30 caught). Its closing run (`make signoff` at c396095) built nothing new, since every layout stage was up to date, and ran the sign-off of `signoff/truss_lse_shift_hold.toml` with its record, every own check, the power and IR of the virus, the BIST groups and the shift patterns, and the views, all on the 1.2 layout. The commits after c396095 mend the timing agreement script and change documents and records. `make signoff` builds the 1.0 database from the 1.0 scripts, applies both ECOs and does all of this; `make signoff-1.1` and `make signoff-1.0` sign off the earlier releases on their own configurations and layouts.
 
 Release 1.1 is commit 4ce9597, with `signoff/truss_lse_bist_groups.toml`; its closing run gave SIGNOFF PASS with 31 checks and the release run 32 (runs/closing-signoff-1.1.rst). `make signoff-1.1` builds it and runs its configuration and checks.
@@ -68,7 +70,7 @@ Release 1.0 is commit 166ad1f. It stays buildable: `make signoff-1.0` builds it 
 
 - The power virus cannot make nearly every scan-grid pixel an anchor, because an anchor must be a maximum across its edge. The best of three attempts pushed 28% of grid pixels. The kept frame pushes 8.8% but gives the most power, 81.98 mW on the 1.2 layout (runs/power-virus.rst).
 - The flow reads the output ports' setup 54 ps worse than sign-off at the fast corner, because sign-off's SDC helper picks the port budgets' reference register by another rule in the router's timer (runs/closing-signoff.rst). Tried again in the 1.2 closing run at c396095 with sign-off 1.6d: 54 ps.
-- `make signoff` of the closing run ended with exit 2 on the timing agreement script, mended afterwards (above); it was not run again whole. The layout was not rebuilt from an empty build folder for the closing record, and the kit's extra DRC rules were not run on the 1.2 layout.
+- The kit's extra DRC rules were not run on the 1.2 layout. (The 1.2 closing run's exit 2 and its layout from a working build are settled by the clean-clone run of release 1.2.1 below, which ended with exit 0.)
 
 ## Use
 
