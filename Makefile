@@ -38,7 +38,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: all ci ci-sources ci-flow signoff signoff-1.1 signoff-1.0 synth trial floorplan place cts route final gds check-flow picture-final early check-floorplan check-logic picture clean FORCE
+.PHONY: all ci ci-sources ci-flow signoff signoff-1.2 signoff-1.1 signoff-1.0 synth trial floorplan place cts route final gds check-flow picture-final early check-floorplan check-logic picture clean FORCE
 all: place
 
 # Synthesis
@@ -186,8 +186,9 @@ picture-final: $(FLOW_DIR)/6_final.odb
 # Checks on every landing: the sources, testbench, mutants and coverage, and the patched copies'
 # testbenches, side by side with the flow at full size through the routed ECO, its checks and the
 # proof of its netlist against the RTL, then the BIST groups ECO on that layout and the proof of
-# its netlist against the patched RTL, and the shift hold ECO on the BIST groups layout with the
-# proof of its netlist and the held-enable check on it and on the 1.1 netlist.
+# its netlist against the patched RTL, the shift hold ECO on the BIST groups layout with the
+# proof of its netlist and the held-enable check on it and on the 1.1 netlist, and the spare cells
+# placed and tied on the 1.2 layout with the spare check on them.
 ci:
 	$(MAKE) -j2 ci-sources ci-flow
 
@@ -196,19 +197,33 @@ ci-sources:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci || status=1; \
 	$(MAKE) eco-copy && signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco || status=1; \
 	$(MAKE) shift-copy && signoff run $(SH_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_shift || status=1; \
+	signoff run $(SP_CONFIG) --only lock,design --out $(BUILD)/signoff/ci_spares || status=1; \
 	exit $$status
 
 ci-flow:
 	$(MAKE) -j1 check-floorplan early final check-flow check-logic scan-flush reset-x equiv \
 		eco-synth eco-layout eco-check-flow eco-equiv \
-		shift-synth shift-layout shift-check-flow shift-equiv shift-hold-check shift-hold-check-fault
+		shift-synth shift-layout shift-check-flow shift-equiv shift-hold-check shift-hold-check-fault \
+		spare-placed check-spares-placed
 
-# Whole sign-off of release 1.2: the 1.0 database rebuilt from its own scripts, the BIST groups
-# ECO and the shift hold ECO on it, the sign-off command on the 1.2 configuration with its
-# record, then the project's own checks, the power and IR of the BIST groups and of the shift
-# patterns, and the hand-off views, all on the 1.2 layout. Every check runs even when one before
-# it fails, and the target fails if any did.
-signoff: $(SH_LAYOUT).gds shift-synth-held shift-copy
+# Whole sign-off of release 1.3: the 1.0 database rebuilt from its own scripts, the BIST groups
+# ECO, the shift hold ECO and the spare stage on it, the sign-off command on the 1.3
+# configuration with its record, then the project's own checks, the power and IR of the BIST
+# groups and of the shift patterns, the hand-off views, and the kit's extra DRC rules, all on the
+# 1.3 layout. Every check runs even when one before it fails, and the target fails if any did.
+# The extra rules take about an hour on one core, so they run beside the rest.
+signoff: $(SP_LAYOUT).gds shift-synth-held shift-copy
+	$(MAKE) -k -j2 signoff-checks spare-extra-rules
+
+.PHONY: signoff-checks
+signoff-checks:
+	status=0; \
+	signoff run $(SP_CONFIG) --record --out $(SP_SIGNOFF_OUT) || status=1; \
+	$(MAKE) spare-checks || status=1; \
+	exit $$status
+
+# Release 1.2 as it was signed off, on its own configuration and layout
+signoff-1.2: $(SH_LAYOUT).gds shift-synth-held shift-copy
 	status=0; \
 	signoff run $(SH_CONFIG) --record --out $(SH_SIGNOFF_OUT) || status=1; \
 	$(MAKE) shift-checks || status=1; \

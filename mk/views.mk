@@ -44,7 +44,8 @@ VIEWS_LIBS = $(foreach pair,$(VIEWS_PAIRS),$(VIEWS_DIR)/$(TOP)_$(pair).lib)
 VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 VIEWS_FILES = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_power.v \
-	$(VIEWS_DIR)/$(TOP)_pins.csv $(VIEWS_SDCS) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_DIR)/ir/check_ir.txt
+	$(VIEWS_DIR)/$(TOP)_pins.csv $(VIEWS_SDCS) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_DIR)/ir/check_ir.txt \
+	$(VIEWS_DIR)/$(TOP)_spares.csv
 
 VIEWS_CHECK = python3 scripts/views_check.py --design $(TOP) --def $(VIEWS_DEF) --gds $(VIEWS_DIR)/$(TOP).gds \
 	--netlist $(VIEWS_DIR)/$(TOP).v --power-netlist $(VIEWS_DIR)/$(TOP)_power.v --pins $(VIEWS_DIR)/$(TOP)_pins.csv \
@@ -82,6 +83,10 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/inputs.sha flow/lib/views.tcl
 
 $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_power.v $(VIEWS_DIR)/$(TOP)_pins.csv: $(VIEWS_DIR)/$(TOP).lef
 	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
+
+# Spare cells, for a later metal-only change (an empty list before release 1.3)
+$(VIEWS_DIR)/$(TOP)_spares.csv: $(VIEWS_DIR)/inputs.sha scripts/spare_list.py
+	python3 scripts/spare_list.py $(VIEWS_DEF) --out $@
 
 # Parasitics
 $(VIEWS_DIR)/work/nominal.spef: $(VIEWS_DIR)/inputs.sha flow/lib/views_parasitics.tcl

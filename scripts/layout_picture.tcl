@@ -15,4 +15,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-save_image -resolution 1 $::env(PICTURE_PNG)
+# One pixel a micron over the die, so that marks can be drawn from layout coordinates
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -resolution 1 $::env(PICTURE_PNG)
