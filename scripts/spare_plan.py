@@ -62,6 +62,9 @@ class FreeRows:
                     free.append((cursor, end, orient))
             self.free[y] = free
 
+    def give(self, y, x_low, x_high, orient):
+        self.free[y] = sorted(self.free[y] + [(x_low, x_high, orient)])
+
     def take(self, y, x_low, x_high):
         kept = []
         for start, end, orient in self.free[y]:
@@ -74,7 +77,7 @@ class FreeRows:
                 kept.append((x_high, end, orient))
         self.free[y] = kept
 
-    def nearest(self, width, x, y, reach):
+    def nearest(self, width, x, y, reach, allowed=None):
         """The free site nearest (x, y) that holds a cell of this width, taken; or None."""
         best = None
         for row in self.ys:
@@ -87,7 +90,7 @@ class FreeRows:
                 cell_x = min(max(x - width / 2, start), end - width)
                 cell_x = int(cell_x - (cell_x - start) % self.site)
                 distance = abs(cell_x + width / 2 - x) + abs(row + self.height / 2 - y)
-                if distance <= reach and (best is None or distance < best[0]):
+                if distance <= reach and (best is None or distance < best[0]) and (allowed is None or allowed(width, cell_x, row)):
                     best = (distance, cell_x, row, orient)
         if best is None:
             return None
@@ -95,7 +98,7 @@ class FreeRows:
         self.take(row, cell_x, cell_x + width)
         return (cell_x, row, orient)
 
-    def pack(self, widths, centre_x, centre_y, width, rows):
+    def pack(self, widths, centre_x, centre_y, width, rows, allowed=None):
         """First fit, widest cell first, in a window; returns [(x, y, orient)] or None."""
         half = rows * self.height / 2
         first = bisect.bisect_left(self.ys, centre_y - half)
@@ -119,7 +122,7 @@ class FreeRows:
         places = [None] * len(widths)
         for index in sorted(range(len(widths)), key=lambda index: -widths[index]):
             for segment in space:
-                if segment[1] - segment[0] >= widths[index]:
+                if segment[1] - segment[0] >= widths[index] and (allowed is None or allowed(widths[index], segment[0], segment[3])):
                     places[index] = (int(segment[0]), segment[3], segment[2])
                     segment[0] += widths[index]
                     break
@@ -135,6 +138,8 @@ def main():
     parser.add_argument("rows", help="rows: name y orient x_low x_high (database units)")
     parser.add_argument("blocked", help="placed cells and hard blockages: x_low y_low x_high y_high")
     parser.add_argument("cluster", help="cluster cells: short master count width (database units)")
+    parser.add_argument("leaves", help="clock leaves that may take spare flops: name x y room (database units)")
+    parser.add_argument("--leaf-reach", type=float, default=60.0, help="farthest a spare flop may lie from its leaf, um")
     parser.add_argument("--die", nargs=2, type=int, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--dbu", type=int, default=1000)
     parser.add_argument("--site", type=int, default=480)
@@ -164,8 +169,49 @@ def main():
             members.append((short, master, number, int(width)))
     widths = [member[3] for member in members]
     free = FreeRows(rows, blocked, args.site)
+    flop_width = max(widths)
+
+    # Spare flops go only where a clock leaf with room lies near, so that the new clock branch
+    # stays short and keeps the leaf's slew.
+    leaf_rows = read_table(args.leaves, ["name", "x", "y", "room"])
+    leaf_names = [row[0] for row in leaf_rows]
+    leaf_places = numpy.array([[int(row[1]), int(row[2])] for row in leaf_rows], dtype=float)
+    leaf_room = numpy.array([int(row[3]) for row in leaf_rows])
+    leaf_reach = args.leaf_reach * dbu
+
+    def leaf_distances(x, y):
+        distance = numpy.abs(leaf_places[:, 0] - x) + numpy.abs(leaf_places[:, 1] - y)
+        return numpy.where(leaf_room > 0, distance, numpy.inf)
+
+    def near_leaf(width, x, y):
+        if width < flop_width:
+            return True
+        return leaf_distances(x + width / 2, y + free.height / 2).min() <= leaf_reach
+
+    def take_leaf(x, y, width):
+        distances = leaf_distances(x + width / 2, y + free.height / 2)
+        index = int(numpy.argmin(distances))
+        leaf_room[index] -= 1
+        return leaf_names[index], distances[index]
 
     clusters = []
+    leaves_of = {}
+
+    def assign_leaves(number, places, x, y):
+        """Takes a leaf for each flop; a flop whose near leaf the other one took moves to a gap
+        near another leaf."""
+        for index, ((short, master, count, width), (cell_x, cell_y, orient)) in enumerate(zip(members, places)):
+            if width != flop_width:
+                continue
+            distances = leaf_distances(cell_x + width / 2, cell_y + free.height / 2)
+            if distances.min() > leaf_reach:
+                free.give(cell_y, cell_x, cell_x + width, orient)
+                site = free.nearest(width, x, y, 4 * int(args.search * dbu), near_leaf)
+                if site is None:
+                    sys.exit(f"spare plan: no free gap near a clock leaf for cluster {number}'s {short}_{count}")
+                places[index] = site
+                cell_x, cell_y, orient = site
+            leaves_of[(number, short, count)] = take_leaf(cell_x, cell_y, width)[0]
 
     def place(kind, where, x, y):
         """Packs a cluster in the nearest window that holds it; returns its centre."""
@@ -177,12 +223,13 @@ def main():
         for window in (args.window, 1.5 * args.window, 2 * args.window, 3 * args.window, 4 * args.window):
             rows_in_window = max(2, round(window * dbu / free.height))
             for centre_x, centre_y in candidates:
-                places = free.pack(widths, centre_x, centre_y, window * dbu, rows_in_window)
+                places = free.pack(widths, centre_x, centre_y, window * dbu, rows_in_window, near_leaf)
                 if places is None:
                     continue
                 for (cell_x, cell_y, orient), width in zip(places, widths):
                     free.take(cell_y, cell_x, cell_x + width)
                 number = len(clusters)
+                assign_leaves(number, places, x, y)
                 clusters.append((number, kind, where, places, window))
                 centres = numpy.array([[cell_x + width / 2, cell_y + free.height / 2] for (cell_x, cell_y, _), width in zip(places, widths)])
                 return centres.mean(axis=0)
@@ -202,11 +249,12 @@ def main():
             free.take(cell_y, cell_x, cell_x + widths[index])
             all_places[index] = (cell_x, cell_y, orient)
         for index in large:
-            site = free.nearest(widths[index], x, y, 2 * reach)
+            site = free.nearest(widths[index], x, y, 4 * reach, near_leaf)
             if site is None:
                 sys.exit(f"spare plan: no free gap for a {widths[index] / dbu} um cell near ({x / dbu:.1f}, {y / dbu:.1f}) um")
             all_places[index] = site
         number = len(clusters)
+        assign_leaves(number, all_places, x, y)
         clusters.append((number, kind, where, all_places, None))
         centres = numpy.array([[cell_x + width / 2, cell_y + free.height / 2] for (cell_x, cell_y, _), width in zip(all_places, widths)])
         return centres.mean(axis=0)
@@ -257,10 +305,11 @@ def main():
         best = numpy.minimum(best, numpy.abs(points[:, 0] - centre[0]) + numpy.abs(points[:, 1] - centre[1]))
 
     with open(args.out, "w") as stream:
-        stream.write("cluster\tkind\tplace\tcell\tmaster\tx\ty\torient\n")
+        stream.write("cluster\tkind\tplace\tcell\tmaster\tx\ty\torient\tleaf\n")
         for number, kind, where, places, _ in clusters:
-            for (short, master, count, _), (x, y, orient) in zip(members, places):
-                stream.write(f"{number}\t{kind}\t{where}\t{short}_{count}\t{master}\t{x}\t{y}\t{orient}\n")
+            for (short, master, count, width), (x, y, orient) in zip(members, places):
+                leaf = leaves_of[(number, short, count)] if (number, short, count) in leaves_of else "-"
+                stream.write(f"{number}\t{kind}\t{where}\t{short}_{count}\t{master}\t{x}\t{y}\t{orient}\t{leaf}\n")
     kinds = {kind: sum(1 for cluster in clusters if cluster[1] == kind) for kind in ("tile", "channel", "distance")}
     print(f"spare plan: {len(points)} logic cells, {columns} x {rows_of_tiles} tiles of {tile_width / dbu:.1f} x {tile_height / dbu:.1f} um, "
           f"{len(clusters)} clusters ({kinds['tile']} by tile, {kinds['channel']} in channels, {kinds['distance']} by distance), "

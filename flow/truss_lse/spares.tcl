@@ -203,18 +203,119 @@ foreach {short master_name count} $cluster_cells {
 }
 close $cluster_file
 
+# Clock leaves
+# Each spare flop joins a leaf of the clk_core tree that drives only registers, ends with eight
+# sinks at most (the Liberty's fanout limit) and lies within 60 um, since the leaves are mostly
+# buf_2 and a longer branch broke sign-off's 150 ps clock slew limit. The plan puts each spare
+# flop only where such a leaf lies near. A buf_2 leaf takes one spare and a larger one two,
+# because two spares and their branch nearly doubled a buf_2 leaf's load and delayed its
+# clock by 34 ps. A leaf whose registers launch a path with less than 0.35 ns of setup slack,
+# or capture one with less than 0.15 ns of hold slack, is passed over, so that such a delay
+# leaves the block's worst slacks (+0.175 ns setup, +0.050 ns hold) as they are. A leaf behind
+# a clock gate serves too, since the free-running leaves are too few in places and a later fix
+# can move the clock pin by metal; the leaf table says which spares are gated. Leaves of
+# clk_pix are never taken.
+foreach corner {slow fast} {
+    read_spef -corner $corner [file dirname $::env(ECO_START)]/parasitics/$corner.spef
+}
+set gated_of [dict create]
+proc behind_gate {net} {
+    global gated_of clock_gate_cell
+    set name [$net getName]
+    if {[dict exists $gated_of $name]} {
+        return [dict get $gated_of $name]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        set result [expr {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "clk_core" ? 0 : 1}]
+    } elseif {[[[$driver getInst] getMaster] getName] eq $clock_gate_cell} {
+        set result 1
+    } else {
+        set input [[$driver getInst] findITerm A]
+        set result [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? 1 : [behind_gate [$input getNet]]}]
+    }
+    dict set gated_of $name $result
+    return $result
+}
+proc leaf_has_room {leaf setup hold} {
+    set net [[$leaf findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set sink [$iterm getInst]
+        if {[[$sink getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK" || ![regexp {^sg13g2_s?df} [[$sink getMaster] getName]]} {
+            return 0
+        }
+        foreach pin [$sink getITerms] {
+            set name [[$pin getMTerm] getName]
+            if {$name ni {Q D}} continue
+            set sta_pin [get_pins -quiet "[$sink getName]/$name"]
+            if {$sta_pin eq ""} continue
+            if {$name eq "Q" && [get_property $sta_pin slack_max] < $setup} {
+                return 0
+            }
+            if {$name eq "D" && [get_property $sta_pin slack_min] < $hold} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+# The port at the root of a clock net, through buffers, inverters and clock gates
+set root_of [dict create]
+proc clock_root {net} {
+    global root_of
+    set name [$net getName]
+    if {[dict exists $root_of $name]} {
+        return [dict get $root_of $name]
+    }
+    set driver [driver_of $net]
+    set result ""
+    if {$driver eq "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            set result [[lindex [$net getBTerms] 0] getName]
+        }
+    } else {
+        foreach pin {A CLK} {
+            set input [[$driver getInst] findITerm $pin]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                set result [clock_root [$input getNet]]
+                break
+            }
+        }
+    }
+    dict set root_of $name $result
+    return $result
+}
+set leaves_file [open $out/leaves.tsv w]
+puts $leaves_file "name\tx\ty\troom"
+set candidates 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]] || [clock_root [[$inst findITerm X] getNet]] ne "clk_core"} continue
+    set sinks [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}]
+    if {$sinks > 7 || ![leaf_has_room $inst 0.35 0.15]} continue
+    set room [expr {min([string match *_buf_2 [[$inst getMaster] getName]] ? 1 : 2, 8 - $sinks)}]
+    lassign [inst_center $inst] x y
+    puts $leaves_file [join [list [$inst getName] $x $y $room] \t]
+    incr candidates
+}
+close $leaves_file
+puts "spares: $candidates clk_core leaves with room for spare flops"
 # Plan and places
 puts [exec python3 scripts/spare_plan.py $out/logic_cells.tsv $out/channels.tsv $out/rows.tsv $out/blocked.tsv \
-    $out/cluster.tsv --die [$die dx] [$die dy] --dbu $dbu --out $out/plan.tsv]
+    $out/cluster.tsv $out/leaves.tsv --die [$die dx] [$die dy] --dbu $dbu --out $out/plan.tsv]
 set plan [open $out/plan.tsv]
 gets $plan
 set clusters [dict create]
+set planned_leaf [dict create]
 while {[gets $plan line] >= 0} {
-    lassign [split $line \t] cluster kind place cell master_name x y orient
+    lassign [split $line \t] cluster kind place cell master_name x y orient leaf
     set inst [odb::dbInst_create $block [$db findMaster $master_name] spare_${cluster}_$cell]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    if {$leaf ne "-"} {
+        dict set planned_leaf [$inst getName] $leaf
+    }
     if {![dict exists $clusters $cluster]} {
         dict set clusters $cluster [list $cluster $kind $place {}]
     }
@@ -295,135 +396,16 @@ foreach cluster $clusters {
     }
 }
 
-# Clock leaves
-# Each spare flop joins the nearest leaf of the clk_core tree that drives only registers, ends
-# with eight sinks at most (the Liberty's fanout limit), takes at most two spares and lies
-# within 200 um. A leaf whose registers launch a path with less than 0.2 ns of setup slack,
-# or capture one with less than 0.1 ns of hold slack, is passed over, because the added load
-# delays its clock by a few picoseconds and the block's worst slacks are +0.175 ns setup and
-# +0.050 ns hold. Where no leaf within 200 um qualifies (the crossbar holds no registers),
-# the nearest one with 0.3 ns and 0.15 ns to spare takes the flop. Beyond 100 um the leaf
-# must be a buf_4 or larger, so that the longer branch keeps the leaf's slew. A leaf behind a
-# clock gate serves too, since the free-running leaves are too few in places and a later fix
-# can move the clock pin by metal; the leaf table says which spares are gated. Leaves of
-# clk_pix are never taken.
-set leaf_reach [expr {200 * $dbu}]
-foreach corner {slow fast} {
-    read_spef -corner $corner [file dirname $::env(ECO_START)]/parasitics/$corner.spef
-}
-set gated_of [dict create]
-proc behind_gate {net} {
-    global gated_of clock_gate_cell
-    set name [$net getName]
-    if {[dict exists $gated_of $name]} {
-        return [dict get $gated_of $name]
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-        set result [expr {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "clk_core" ? 0 : 1}]
-    } elseif {[[[$driver getInst] getMaster] getName] eq $clock_gate_cell} {
-        set result 1
-    } else {
-        set input [[$driver getInst] findITerm A]
-        set result [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? 1 : [behind_gate [$input getNet]]}]
-    }
-    dict set gated_of $name $result
-    return $result
-}
-proc leaf_has_room {leaf setup hold} {
-    set net [[$leaf findITerm X] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set sink [$iterm getInst]
-        if {[[$sink getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK" || ![regexp {^sg13g2_s?df} [[$sink getMaster] getName]]} {
-            return 0
-        }
-        foreach pin [$sink getITerms] {
-            set name [[$pin getMTerm] getName]
-            if {$name ni {Q D}} continue
-            set sta_pin [get_pins -quiet "[$sink getName]/$name"]
-            if {$sta_pin eq ""} continue
-            if {$name eq "Q" && [get_property $sta_pin slack_max] < $setup} {
-                return 0
-            }
-            if {$name eq "D" && [get_property $sta_pin slack_min] < $hold} {
-                return 0
-            }
-        }
-    }
-    return 1
-}
-# The port at the root of a clock net, through buffers, inverters and clock gates
-set root_of [dict create]
-proc clock_root {net} {
-    global root_of
-    set name [$net getName]
-    if {[dict exists $root_of $name]} {
-        return [dict get $root_of $name]
-    }
-    set driver [driver_of $net]
-    set result ""
-    if {$driver eq "NULL"} {
-        if {[llength [$net getBTerms]]} {
-            set result [[lindex [$net getBTerms] 0] getName]
-        }
-    } else {
-        foreach pin {A CLK} {
-            set input [[$driver getInst] findITerm $pin]
-            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-                set result [clock_root [$input getNet]]
-                break
-            }
-        }
-    }
-    dict set root_of $name $result
-    return $result
-}
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]] && [clock_root [[$inst findITerm X] getNet]] eq "clk_core"} {
-        lassign [inst_center $inst] x y
-        lappend leaves [list $inst $x $y [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}]]
-    }
-}
-puts "spares: [llength $leaves] clk_core leaves"
-set leaf_added [dict create]
-set leaf_checked [dict create]
+# Clock pins of the spare flops, on the leaves that the plan chose
 set leaf_of_flop [dict create]
-foreach cluster $clusters {
-    foreach inst [lindex $cluster 3] {
-        if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
-        lassign [inst_center $inst] flop_x flop_y
-        set ranked {}
-        foreach entry $leaves {
-            lassign $entry leaf x y sinks
-            set added [expr {[dict exists $leaf_added [$leaf getName]] ? [dict get $leaf_added [$leaf getName]] : 0}]
-            set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-            if {$sinks + $added >= 8 || $added >= 2} continue
-            if {$distance > $leaf_reach / 2 && [regexp {_[12]$} [[$leaf getMaster] getName]]} continue
-            lappend ranked [list $distance $leaf]
-        }
-        set best NULL
-        foreach entry [lsort -integer -index 0 $ranked] {
-            lassign $entry distance leaf
-            set margins [expr {$distance <= $leaf_reach ? {0.2 0.1} : {0.3 0.15}}]
-            set key "[$leaf getName] $margins"
-            if {![dict exists $leaf_checked $key]} {
-                dict set leaf_checked $key [leaf_has_room $leaf {*}$margins]
-            }
-            if {[dict get $leaf_checked $key]} {
-                set best $leaf
-                break
-            }
-        }
-        if {$best eq "NULL"} {
-            error "spares: no free clk_core leaf for [$inst getName]"
-        }
-        [$inst findITerm CLK] connect [[$best findITerm X] getNet]
-        dict incr leaf_added [$best getName]
-        dict set leaf_of_flop [$inst getName] [list [$best getName] [lindex $entry 0] \
-            [expr {[behind_gate [[$best findITerm X] getNet]] ? "gated" : "free"}]]
-    }
+dict for {name leaf_name} $planned_leaf {
+    set flop [$block findInst $name]
+    set leaf [$block findInst $leaf_name]
+    [$flop findITerm CLK] connect [[$leaf findITerm X] getNet]
+    lassign [inst_center $flop] flop_x flop_y
+    lassign [inst_center $leaf] x y
+    dict set leaf_of_flop $name [list $leaf_name [expr {abs($x - $flop_x) + abs($y - $flop_y)}] \
+        [expr {[behind_gate [[$leaf findITerm X] getNet]] ? "gated" : "free"}]]
 }
 set leaf_nets [lsort -unique [lmap {flop entry} $leaf_of_flop {[[[$block findInst [lindex $entry 0]] findITerm X] getNet] getName}]]
 puts "spares: [dict size $leaf_of_flop] spare flops on [llength $leaf_nets] clock leaves"

@@ -91,6 +91,15 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} > $reports/9_spares_hold.rpt
 write_stage_figures $reports/9_spares.figures
 set figures [open $reports/9_spares.figures a]
+
+# Clock slew at the spare flops, the worst corner
+set spare_slew 0.0
+foreach inst $spares {
+    if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+        set spare_slew [expr {max($spare_slew, [get_property [get_pins [$inst getName]/CLK] slew_max])}]
+    }
+}
+puts $figures "spare_clock_slew_ns [format %.3f $spare_slew]"
 puts $figures "route_drc $drc_count"
 puts $figures "antenna_violations $antenna_count"
 puts $figures "wiring_faults $wiring_faults"
