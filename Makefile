@@ -187,8 +187,8 @@ picture-final: $(FLOW_DIR)/6_final.odb
 # testbenches, side by side with the flow at full size through the routed ECO, its checks and the
 # proof of its netlist against the RTL, then the BIST groups ECO on that layout and the proof of
 # its netlist against the patched RTL, the shift hold ECO on the BIST groups layout with the
-# proof of its netlist and the held-enable check on it and on the 1.1 netlist, and the spare cells
-# placed and tied on the 1.2 layout with the spare check on them.
+# proof of its netlist and the held-enable check on it and on the 1.1 netlist, and the spare stage
+# on the 1.2 layout with its DRC and slack check and the spare check.
 ci:
 	$(MAKE) -j2 ci-sources ci-flow
 
@@ -204,7 +204,7 @@ ci-flow:
 	$(MAKE) -j1 check-floorplan early final check-flow check-logic scan-flush reset-x equiv \
 		eco-synth eco-layout eco-check-flow eco-equiv \
 		shift-synth shift-layout shift-check-flow shift-equiv shift-hold-check shift-hold-check-fault \
-		spare-placed check-spares-placed
+		spare-layout spare-check-flow check-spares
 
 # Whole sign-off of release 1.3: the 1.0 database rebuilt from its own scripts, the BIST groups
 # ECO, the shift hold ECO and the spare stage on it, the sign-off command on the 1.3

@@ -23,14 +23,6 @@ $(SP_LAYOUT_DIR)/9_placed.odb: $(SP_LAYOUT_DIR)/place.sha
 	DESIGN_DIR=$(DESIGN_DIR) ECO_OUT=$(SP_LAYOUT_DIR) ECO_START=$(SH_LAYOUT).odb SPARE_ROUTE=$(SPARE_ROUTE) \
 	$(PNR_RUN) flow/truss_lse/spares.tcl > $(SP_LAYOUT_DIR)/9_placed.log 2>&1 || { tail -20 $(SP_LAYOUT_DIR)/9_placed.log; exit 1; }
 
-# CI stops at the placed spares and checks them there, since the held-wiring route takes about
-# half an hour.
-.PHONY: spare-placed check-spares-placed
-spare-placed: $(SP_LAYOUT_DIR)/9_placed.odb
-
-check-spares-placed: $(SP_LAYOUT_DIR)/9_placed.odb
-	$(MAKE) check-spares SPARE_DEF=$(SP_LAYOUT_DIR)/9_placed.def SPARE_LIST=$(SP_LAYOUT_DIR)/spares.tsv
-
 # Route of the tie and clock leaf nets with every other net held, spliced into the placed DEF.
 # Each round after the first also routes the held nets that the last one left in a violation.
 HELD_ROUNDS = 6
