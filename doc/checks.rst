@@ -197,6 +197,13 @@ Every one of these proofs holds ``scan_en`` (and our own also ``test_mode``) at 
 
 Sign-off's ``rtl`` check on the release 1.1 configuration passes with a note that it is not a full proof: 732 of its 36,281 compare points, among them bits of the band writer's ``store_addr``, rest on 64 random runs of 20,000 cycles with no difference, not on a proof (10,100 of 10,832 registers' next states are proved). ``make eco-equiv`` on the same 1.1 netlist ended EQUIVALENT. Since it proves every output and every SRAM input pin, and ``store_addr`` reaches the outputs only through the banks' address pins, the behaviour of those 732 registers as seen at the outputs and at the macro pins is proved in full by it, with ``scan_en`` and ``test_mode`` at 0. Their one-to-one match with RTL registers is not, because that proof leaves the registers unpaired.
 
+Spare cells
+-----------
+
+From release 1.3 ``make check-spares`` reads the routed DEF (``SPARE_DEF``) and the spare stage's list, and fails on a spare with an input not tied low, an output connected, a cluster short of any of its cells, a tie cell with more than 8 loads, a spare flop whose clock net does not come from ``clk_core`` or that is on a chain, and a logic cell more than 250 um (Manhattan) from the centre of a complete cluster. It prints the cluster count, the spare cells by type and the worst distance with the cell that has it. Logic cells are every standard cell but buffers, delay cells, ties, antenna cells, fill and the spares.
+
+The chain checks set the spare flops apart by their ``spare_`` prefix and still fail on any other flop off a chain: the floorplan and chain check on the DEF, and the scan flush's netlist reader. The clock-tree check reads each mode's SDC from ``CLOCK_SDC_DIR``, so that a release's check reads the shift constraints that its sign-off reads, and fails when the sign-off run's inputs do not hold that SDC.
+
 Failing on a bad input
 ----------------------
 
@@ -239,6 +246,25 @@ Each script was run once on a bad input, with these results:
    * - IR (``make check-ir-fault``)
      - a copy of the ``--only ir,grid`` run on the layout of sign-off run 3, with ``VDD.voltage.csv`` cut after 5,000,000 bytes
      - ``line 91632: 1 fields, not 6``, exit 1, so the target passes
+
+   * - spare check (``make check-spares-fault``)
+     - the 1.2 layout, which has no spares
+     - ``the layout holds no spare cells`` and ``no complete spare cluster, so none of the 108650 logic cells is within 250 um of one``, exit 1
+   * - spare check (``make check-spares-fault``)
+     - the 1.3 layout without the two clusters of the ``west_upper`` pin channel
+     - only ``logic cells lie more than 250 um from a complete cluster``, exit 1 (figures in runs/eco-spares.rst)
+   * - spare check
+     - the 1.3 layout of a first stage that took two leaves of ``clk_pix`` for the flops of cluster 67
+     - ``spare flop spare_67_sdfrbpq_1 is not on the clk_core tree: the tree comes from port clk_pix``, exit 1
+   * - floorplan and chains (``make check-floorplan-fault``)
+     - the 1.3 layout with one design flop of chain 5 taken off it
+     - ``1 scan flops besides the spares are on no chain``, exit 1
+   * - scan flush reader (``make scan-flush-unchain-fault``)
+     - the 1.3 netlist with the same flop taken off its chain
+     - ``1 scan flops besides the spares are on no chain``, then ``SCAN FLUSH FAIL: the chains could not be traced``
+   * - clock tree
+     - the 1.2 sign-off run with the unpatched ``constraints/shift.sdc``
+     - ``the sign-off run ... timed shift with another SDC``, exit 1
 
 Last run
 --------

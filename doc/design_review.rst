@@ -377,3 +377,69 @@ The scan mode change of release 1.2 was reviewed once, independently, from the r
      - ``make shift-hold-check`` on the 1.2 netlist, which must pass, and ``make shift-hold-check-fault`` on the 1.1 netlist, which must fail
 
 The review found these to hold: both enables of a port must be held, since each clock pin's energy in the Liberty depends only on its own MEN, WEN and REN and the clock pins share a net; an ``A_BIST_EN`` that toggles in shift does no harm once both enables are low; function and BIST are unchanged with ``scan_en`` low, and no register is added.
+
+Review of spare cells
+---------------------
+
+The spare cells of release 1.3 were reviewed once, independently, from the requirements, the plan's section Spare cells for metal-only ECOs as first written, and the released design (the floorplan script, the sign-off configurations, the ECO run records and the scan flush's netlist reader), together with the kit's LEF and Liberty and the sign-off command's printed help. Its figures were recomputed by hand and nothing was run. The fixes are given as they now stand in the plan and the spare stage. The covering runs are those of the release 1.3 closing run (runs/eco-spares.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 12 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - State
+     - Covered by
+   * - D1
+     - high
+     - Spare flops with their clock pins tied low are unclocked registers. The timer lists every register clock pin that no clock reaches, so sign-off's constrained check fails in every mode, and the own clock-tree check marks each such pin unreached in every mode and corner.
+     - Each spare flop's clock pin joins the nearest ``clk_core`` leaf that drives only registers, has slack and load to spare and takes at most two spares. D, SCD, SCE and RESET_B stay tied low.
+     - closed: 262 spare flops on ``clk_core`` leaves, none on ``clk_pix``
+     - sign-off constrained and clocks checks on ``signoff/truss_lse_spares.toml``; ``make check-clock-tree`` with the added sinks; ``make check-spares`` fails on a spare flop whose tree comes from another port
+   * - D2
+     - high
+     - The bank groups' pin channels (west group y = 1,336.7 to 1,387.3 um, for example) hold read registers and bank input multiplexers about 242 um from the front band's rows, so with no cluster in them the 250 um rule fails along the whole 843 um channel.
+     - Each pin channel takes two clusters, at a quarter and three quarters of the group's width, in its free sites.
+     - closed, with a caveat: 8 channel clusters; where a channel has no free gap for a 16.8 um flop near the target, the flops take the nearest gap that holds them, so some channel clusters spread over up to 450 um (runs/eco-spares.rst)
+     - the spare check's distance figure, and ``make check-spares-fault`` on a copy with the ``west_upper`` clusters removed
+   * - D3
+     - medium
+     - The scan flush's netlist reader counts every cell with a scan data pin as a scan flop and stops when some are on no chain, so ``make scan-flush`` fails on the 1.3 netlist with every spare flop.
+     - Every script that collects scan flops (the floorplan and chain check, the scan flush's netlist reader) sets ``spare_*`` apart and still fails on any other flop off a chain.
+     - closed
+     - ``make scan-flush`` and ``make spare-floorplan`` on the 1.3 layout; ``make scan-flush-unchain-fault`` and ``make check-floorplan-fault`` with one design flop taken off its chain
+   * - D4
+     - medium
+     - The frozen check with ``clock_tree`` kept counts an added flop, so every spare flop fails it.
+     - The stage writes the spare flops into the frozen exceptions, each with the leaf that takes it as its reason.
+     - closed
+     - sign-off frozen and rebuilt checks on ``signoff/truss_lse_spares.toml``
+   * - D5
+     - medium
+     - The incremental router moves neighbours (1.2: 370 nets rerouted, 61 ps lost at bank 14's ``A_ADDR[6]``), so a 10 ps bound does not survive a few hundred new tie and leaf nets across the centre, with fast-corner hold at +0.050 ns.
+     - The tie and leaf nets are routed with every other net's wiring held as special wiring, and spliced back. If that route fails, the incremental route stands in and every endpoint that loses over 10 ps is traced.
+     - open: the held-wiring route was seen to fail (detours of the nets it had to release cost up to 0.42 ns of setup), so the incremental route stands in; the endpoints that lose over 10 ps are traced in runs/eco-spares.rst
+     - sign-off frozen ``nets_rerouted``; flow slack of every endpoint before and after, in runs/eco-spares.rst
+   * - D6
+     - low
+     - A cluster has 30 tied pins and the Liberty's default fanout limit is 8, so it needs four tie cells.
+     - Four tielo cells a cluster, the pins dealt round them (8, 8, 7 and 7), and the spare check fails on a tie over its fanout limit.
+     - closed
+     - sign-off electrical check; ``make check-spares``
+   * - D7
+     - low
+     - Rounding up per 200 um tile, with at least one cluster in each of about 125 tiles that hold logic, gives 160 to 190 clusters.
+     - One cluster per 1,000 logic cells shared over the tiles in proportion to their logic (largest remainder), then clusters only where the distance rule fails.
+     - closed: 109 by tile, 8 in the channels, 14 by distance, 131 in all
+     - the spare check's counts, in runs/eco-spares.rst
+   * - D8
+     - low
+     - OpenROAD refuses to connect or disconnect a dont_touch cell's pins, so a later ECO on dont_touch spares stops at once.
+     - The metal-only procedure in the integration notes clears dont_touch on the spares that it uses. Spare flops are not set dont_touch.
+     - closed
+     - the integration notes (Spare cells)
+
+The review's cluster of "14 cells with 32 input pins" counts the list as given: 13 spare cells (2 inv_2, 2 nand2_2, 2 nor2_2, a21oi_2, o21ai_1, mux2_2, xor2_1, buf_4, 2 sdfrbpq_1) with 30 tied inputs and 2 clock pins, and 4 tielo cells, 75.8 um of row and 286.7 um2 a cluster.

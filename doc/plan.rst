@@ -932,3 +932,36 @@ Timing of ``scan_en``
 In shift ``scan_en`` has the scan ports' budget, 0 to 10.0 ns against ``clk_core`` at 40 ns, timed into the registers of both clocks, so its setup paths to the scan enables, the clock gates and the 48 gates have about 40 - 10 - 0.23 = 29.8 ns, far more than a buffer tree to 10,832 pins needs. Hold is the concern. ``scan_en`` can change as early as the mean clock arrival at the registers, so a pin whose clock arrives later than that mean, plus its hold time, by more than the tree's delay to the pin misses hold. Such misses are fixed once, with a delay at the tree's root, and not at each of ten thousand pins. In shift both clocks are the tester's one shift clock, so ``scan_en`` is timed into the ``clk_pix`` registers at setup and hold as well, and the bound of one core period between the clocks is kept for the paths that registers launch. On the 1.2 layout no hold miss came up (worst +0.050 ns at the fast corner), so the root needed no delay. The SDCs of releases 1.0 and 1.1 stay as they were.
 
 Equivalence holds ``scan_en`` at 0, since the netlist's scan flops have no counterpart in the RTL, so it cannot see the gates. A gate-level shift run on the final netlist counts, for each of the 48 pins, the shift cycles in which the gate's enable input is high and the pin stays low, and fails on a pin that is ever high or never held. It must fail on the 1.1 netlist. A bench of the three wrappers at RTL shows that an access asserted while ``scan_en`` is high leaves the macro and its outputs unchanged, and that the first access after ``scan_en`` falls works.
+
+Spare cells for metal-only ECOs
+-------------------------------
+
+Release 1.2 has no spare cells, so a logic fix found after the base layers are committed would need a new placement and a full mask set. Release 1.3 adds clusters of spare cells to the routed 1.2 database, where the logic is, so that a later fix of a few gates can be made in metal and vias alone. Function, ports, pins, pin order, outline and the place of every 1.2 cell stay as they are, and no RTL changes. The change is a scripted stage on the routed 1.2 database (``flow/truss_lse/spares.tcl``, ``make spare-layout``) with its own sign-off configuration, ``signoff/truss_lse_spares.toml``.
+
+Cluster
+~~~~~~~
+
+A cluster holds 2 inv_2, 2 nand2_2, 2 nor2_2, an a21oi_2, an o21ai_1, a mux2_2, an xor2_1, a buf_4 and 2 sdfrbpq_1, which is 13 spare cells with 30 data, select, scan and reset inputs and 2 clock pins. Every one of the 30 inputs is tied low, so a spare gate draws leakage only and a spare flop is held in reset, known from power-up. The Liberty's fanout limit is 8, so four tielo cells take the 30 pins, dealt round them (8, 8, 7 and 7) so that no cell has two inputs on one tie net. A cluster is 75.8 um of row and 286.7 um2 with its ties.
+
+Each spare flop's clock pin joins a ``clk_core`` leaf (review finding D1), because a flop whose clock pin is tied is an unclocked register for the timer. The leaf is the nearest one that drives only registers, ends with eight sinks at most, takes at most two spares and lies within 200 um. A leaf whose registers launch a path with less than 0.2 ns of setup slack, or capture one with less than 0.1 ns of hold slack, is passed over, since the added pin and wire delay its clock by a few picoseconds and the block's worst slacks are +0.175 ns and +0.050 ns. The crossbar holds no registers, so where no leaf within 200 um qualifies the nearest one with 0.3 and 0.15 ns to spare takes the flop, and beyond 100 um it must be a buf_4 or larger. Leaves behind a clock gate are taken too. A spare flop is on no chain, and a later fix that uses it can put it on one by metal.
+
+Spare instances are named ``spare_<cluster>_<cell>_<n>`` (``spare_17_nand2_2``, ``spare_17_tielo_4``), and their tie nets ``spare_<cluster>_tie_<n>``. Spare gates and ties are dont_touch, so that no repair sizes or removes them. Spare flops are left free, because the clock connection and the tree's commands need them so.
+
+How many and where
+~~~~~~~~~~~~~~~~~~
+
+The stage counts the 1.2 layout's logic cells, every standard cell but buffers, delay cells, ties, antenna cells and fill: 108,650. That gives 109 clusters at one per 1,000, shared over 14 x 9 tiles of 201.9 x 210.4 um in proportion to each tile's logic by largest remainder (D7). A tile with several clusters splits its logic into equal bands across its longer side, one cluster each. Each of the four bank pin channels then takes two clusters, at a quarter and three quarters of the group's width (D2), and clusters are added where a logic cell still lies more than 245 um (the 250 um rule less 5 um) from a cluster's centre: 14 of them. That is 131 clusters, 2,227 cells and 37,554 um2, 2.0% of the cell area.
+
+The distance rule is what a later fix relies on: every logic cell lies within 250 um (Manhattan) of the centre of a complete cluster, so that a spare connection is a short route, about 0.1 ns at the slow corner with one repeater.
+
+A cluster is packed into the free sites of the nearest 30 x 30 um window to its target (the centroid of its share of logic) that holds all its cells, the widest first. Sites under another net's Metal1 wire or Via1 cut count as taken, since a spare placed there would have its pins shorted. Where the rows are nearly full the window widens in steps up to 120 um. Where no window holds the two 16.8 um flops, as in the west half of the ``west_upper`` pin channel, which has one free gap that wide, the gates go in the window and each flop takes the nearest free gap that holds it, so such a cluster spreads out. No 1.2 cell moves: fill comes out, the spares go into the planned sites, the legalizer runs with every 1.2 cell locked and must leave the spares where they are, and fill goes back.
+
+Routing
+~~~~~~~
+
+Only the tie nets and the leaf nets that gain a spare flop should change. The plan routed them with every other net's wiring held as special wiring and spliced the result back (``flow/lib/held_route.tcl``, ``SPARE_ROUTE=held``), so that a later metal-only ECO has the same route. That route was seen to fail here: with all else held, about 365 violations remained where spares sat beside existing Metal2 and Metal3 wires, and the nets that had to be released to clear them took detours that cost up to 0.42 ns of setup (runs/eco-spares.rst). The incremental route stands in (``SPARE_ROUTE=incremental``, the default), and every endpoint that loses more than 10 ps is traced in the run record. The routed checks read sign-off's corner parasitics, as in releases 1.1 and 1.2.
+
+Checks
+~~~~~~
+
+``make check-spares`` reads the routed DEF and fails on a spare with an input not tied low, an output connected, a cluster short of a cell, a tie cell over 8 loads, a spare flop not on the ``clk_core`` tree or on a chain, or a logic cell more than 250 um from a complete cluster's centre. ``make check-spares-fault`` shows it failing on the 1.2 layout and on a copy without the ``west_upper`` clusters. The floorplan and chain check and the scan flush's netlist reader set ``spare_*`` apart and still fail on a design flop taken off its chain (D3). Sign-off's frozen check keeps ports, pins, pin order, outline, placement and clock tree against the 1.2 layout, with the spare flops as its exceptions (D4), and its equivalence checks take the 1.2 synthesized netlist, since no logic changes.
