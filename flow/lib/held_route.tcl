@@ -2,7 +2,8 @@
 #
 # Every routed net but those listed becomes special, its wire shapes turned into special wires,
 # so that the router sees them only as fixed metal and cannot move them. This session starts
-# from the DEF, because the conversion crashes on a database read from a saved .odb. Only the
+# from the DEF, as the sign-off notes advise, since they saw the conversion crash on a database
+# read from a saved .odb. Only the
 # listed nets' wiring is kept from its result (scripts/splice_nets.py).
 
 source $::env(DESIGN_DIR)/setup.tcl
