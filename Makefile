@@ -209,14 +209,11 @@ ci-flow:
 # Whole sign-off of release 1.3: the 1.0 database rebuilt from its own scripts, the BIST groups
 # ECO, the shift hold ECO and the spare stage on it, the sign-off command on the 1.3
 # configuration with its record, then the project's own checks, the power and IR of the BIST
-# groups and of the shift patterns, the hand-off views, and the kit's extra DRC rules, all on the
-# 1.3 layout. Every check runs even when one before it fails, and the target fails if any did.
-# The extra rules take about an hour on one core, so they run beside the rest.
+# groups and of the shift patterns, and the hand-off views, all on the 1.3 layout. Every check runs
+# even when one before it fails, and the target fails if any did. The kit's extra DRC rules
+# (make spare-extra-rules) run on their own: beside the sign-off run they took the machine out
+# of memory.
 signoff: $(SP_LAYOUT).gds shift-synth-held shift-copy
-	$(MAKE) -k -j2 signoff-checks spare-extra-rules
-
-.PHONY: signoff-checks
-signoff-checks:
 	status=0; \
 	signoff run $(SP_CONFIG) --record --out $(SP_SIGNOFF_OUT) || status=1; \
 	$(MAKE) spare-checks || status=1; \

@@ -111,7 +111,8 @@ spare-floorplan: $(SP_LAYOUT).odb
 spare-equiv: $(SP_LAYOUT).odb shift-copy
 	$(MAKE) equiv EQUIV_NETLIST=$(SP_LAYOUT).v EQUIV_HINTS=$(SH_DIR)/synth/hints RTL_FILES="$(SH_RTL_FILES)"
 
-# The kit's extra DRC rules, in a run of their own
+# The kit's extra DRC rules, in a run of their own, with no other sign-off beside it: their decks
+# run side by side and took about 20 GB
 spare-extra-rules: $(SP_LAYOUT).gds shift-copy shift-synth-held
 	signoff run signoff/$(TOP)_spares_extra_rules.toml --only drc --out $(BUILD)/signoff/spares_extra_rules
 
