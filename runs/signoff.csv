@@ -73,3 +73,31 @@ truss_lse_shift_hold,synth_cells,107766
 truss_lse_shift_hold,timed_endpoints,115852
 truss_lse_shift_hold,walk_rate_per_lane,1.29733
 truss_lse_shift_hold,wire_length_um,7.94703e+06
+truss_lse_spares,bench_bist_group0_end_ns,79193
+truss_lse_spares,bench_bist_group0_start_ns,434.598
+truss_lse_spares,bench_bist_group1_end_ns,157959
+truss_lse_spares,bench_bist_group1_start_ns,79200.7
+truss_lse_spares,bench_bist_group2_end_ns,236725
+truss_lse_spares,bench_bist_group2_start_ns,157967
+truss_lse_spares,bench_bist_group3_end_ns,315491
+truss_lse_spares,bench_bist_group3_start_ns,236733
+truss_lse_spares,bench_bist_group4_end_ns,394257
+truss_lse_spares,bench_bist_group4_start_ns,315499
+truss_lse_spares,bench_lanes,6
+truss_lse_spares,bench_virus_end_ns,429410
+truss_lse_spares,bench_virus_start_ns,478
+truss_lse_spares,bench_walk_rate,0.973
+truss_lse_spares,cell_area_um2,1.84863e+06
+truss_lse_spares,core_area_um2,5.08161e+06
+truss_lse_spares,die_area_um2,5.35319e+06
+truss_lse_spares,excepted_endpoints,23064
+truss_lse_spares,exceptions,11
+truss_lse_spares,hold_slack_ns,0.050098
+truss_lse_spares,max_delays_ns,7.692
+truss_lse_spares,period_ns,7.692
+truss_lse_spares,power_mw,82.9922
+truss_lse_spares,setup_slack_ns,0.138003
+truss_lse_spares,synth_cells,107766
+truss_lse_spares,timed_endpoints,115852
+truss_lse_spares,walk_rate_per_lane,1.29733
+truss_lse_spares,wire_length_um,8.0125e+06
