@@ -11,6 +11,12 @@ foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
 read_db $::env(LAYOUT_ODB)
+
+# The parasitics go in ahead of the constraints as well, as sign-off reads them, because the
+# port budgets take their reference register from the clock arrivals when the SDC is read.
+# Without wires the mean arrival is 0.35 ns early, and the register picked came 32 ps late
+# once extracted.
+read_spef $::env(SPEF_DIR)/$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
