@@ -269,7 +269,7 @@ Each script was run once on a bad input, with these results:
 Last run
 --------
 
-The same checks ran on the 1.2 ECO layout in the closing run of release 1.2 at c396095 (runs/eco-shift-hold.rst): the clock tree passed in every corner and mode (``clk_core`` insertion 2.636 ns slow and 1.147 ns fast, skew 0.495 and 0.223 ns), hold buffers are 1.073% of the cell area (2,062 cells), utilization passed, and IR passed at 1.25 times the virus's 81.98 mW (VDD 0.678%, VSS 0.643%, clock-tree cells 1.176%), at 1.25 times each BIST group's power (``make shift-groups``) and at 1.25 times each shift pattern's power (``make shift-patterns``, at most 0.480% per rail and 0.944% at clock-tree cells). The timing agreement's script stopped on a line of sign-off's timing facts longer than Python's CSV field limit, which the 1.2 shift constraints' bound from every register of a clock writes; after the limit was raised it ended OPEN on the output ports, as in 1.1. The same checks ran on the ECO layout in the closing run of release 1.1 at 4ce9597 (runs/closing-signoff-1.1.rst): the clock tree passed in every corner and mode (``clk_core`` insertion 2.636 ns slow and 1.147 ns fast, skew 0.495 and 0.224 ns), hold buffers are 1.073% of the cell area (2,063 cells), utilization passed, and IR passed at 1.25 times the virus's 81.95 mW (VDD 0.678%, VSS 0.642%, clock-tree cells 1.176%) and at 1.25 times each BIST group's power (``make bist-groups``). The figures below are those of release 1.0's closing run.
+The same checks, with the spare check and the fault runs of the spare and chain checks, ran on the 1.3 spare layout in the closing run of release 1.3 at ed042c8 (runs/eco-spares.rst): all passed but the timing agreement, which was OPEN on 5 lists until its script read the parasitics first and on the output ports' row after; clock tree ``clk_core`` insertion 2.638 ns slow and 1.148 ns fast, skew 0.495 and 0.223 ns; hold buffers 1.051%; routed utilization 69.1%; IR at 1.25 times the virus 0.685% (VDD), 0.649% (VSS) and 1.187% at the clock-tree cells. The same checks ran on the 1.2 ECO layout in the closing run of release 1.2 at c396095 (runs/eco-shift-hold.rst): the clock tree passed in every corner and mode (``clk_core`` insertion 2.636 ns slow and 1.147 ns fast, skew 0.495 and 0.223 ns), hold buffers are 1.073% of the cell area (2,062 cells), utilization passed, and IR passed at 1.25 times the virus's 81.98 mW (VDD 0.678%, VSS 0.643%, clock-tree cells 1.176%), at 1.25 times each BIST group's power (``make shift-groups``) and at 1.25 times each shift pattern's power (``make shift-patterns``, at most 0.480% per rail and 0.944% at clock-tree cells). The timing agreement's script stopped on a line of sign-off's timing facts longer than Python's CSV field limit, which the 1.2 shift constraints' bound from every register of a clock writes; after the limit was raised it ended OPEN on the output ports, as in 1.1. The same checks ran on the ECO layout in the closing run of release 1.1 at 4ce9597 (runs/closing-signoff-1.1.rst): the clock tree passed in every corner and mode (``clk_core`` insertion 2.636 ns slow and 1.147 ns fast, skew 0.495 and 0.224 ns), hold buffers are 1.073% of the cell area (2,063 cells), utilization passed, and IR passed at 1.25 times the virus's 81.95 mW (VDD 0.678%, VSS 0.642%, clock-tree cells 1.176%) and at 1.25 times each BIST group's power (``make bist-groups``). The figures below are those of release 1.0's closing run.
 
 The figures below come from the closing sign-off run at commit 21b2688, a ``make signoff`` in a clean clone of the repository with an empty build folder (runs/closing-signoff.rst). After the whole sign-off had passed, the run called
 
@@ -425,6 +425,8 @@ Timing agreement
 ~~~~~~~~~~~~~~~~
 
 ``make timing-agreement`` times each mode and corner of the final database in a session of the router on the flow's own SPEF files, and compares the 20 worst setup and the 20 worst hold endpoints of each sign-off list with those figures, within 25 ps. In ``make signoff`` the target failed before comparing anything, because make read the agreement rules before the check folder had a value, so the sessions tried to write to ``/agreement``. Commit 7fbc2d2 gives the rules their own defaults. The figures below come from the target run again by hand in the closing clone on the same layout, and ``build/checks/agreement/endpoints.csv`` holds every endpoint. Differences are the flow's slack less sign-off's, and ``func`` and ``mbist`` gave the same endpoints and figures, so they share their rows.
+
+Each session reads the parasitics before the constraints and again after them, as sign-off does, because the port budgets take their reference register from the clock arrivals when the SDC is read. Until release 1.3 the sessions read the SDC first, on a layout without wires, and on the 1.3 layout that chose a register 32 ps later than sign-off's for the input ports, which showed as fast-corner hold apart by 32 ps. The output ports still differ (pending row ``timing_agreement``, 74 ps on the 1.3 layout).
 
 .. list-table:: Flow against sign-off, worst 20 endpoints of each list
    :header-rows: 1

@@ -397,13 +397,13 @@ The spare cells of release 1.3 were reviewed once, independently, from the requi
      - high
      - Spare flops with their clock pins tied low are unclocked registers. The timer lists every register clock pin that no clock reaches, so sign-off's constrained check fails in every mode, and the own clock-tree check marks each such pin unreached in every mode and corner.
      - Each spare flop's clock pin joins the nearest ``clk_core`` leaf that drives only registers, has slack and load to spare and takes at most two spares. D, SCD, SCE and RESET_B stay tied low.
-     - closed: 262 spare flops on ``clk_core`` leaves, none on ``clk_pix``
+     - closed: 266 spare flops on 256 ``clk_core`` leaves, at most 59.6 um away, none on ``clk_pix``
      - sign-off constrained and clocks checks on ``signoff/truss_lse_spares.toml``; ``make check-clock-tree`` with the added sinks; ``make check-spares`` fails on a spare flop whose tree comes from another port
    * - D2
      - high
      - The bank groups' pin channels (west group y = 1,336.7 to 1,387.3 um, for example) hold read registers and bank input multiplexers about 242 um from the front band's rows, so with no cluster in them the 250 um rule fails along the whole 843 um channel.
      - Each pin channel takes two clusters, at a quarter and three quarters of the group's width, in its free sites.
-     - closed, with a caveat: 8 channel clusters; where a channel has no free gap for a 16.8 um flop near the target, the flops take the nearest gap that holds them, so some channel clusters spread over up to 450 um (runs/eco-spares.rst)
+     - closed, with a caveat: 8 channel clusters; where a channel has no free gap for a 16.8 um flop near the target, the flops take the nearest gap that holds them, so 26 clusters spread beyond 30 um, up to 503 um (runs/eco-spares.rst)
      - the spare check's distance figure, and ``make check-spares-fault`` on a copy with the ``west_upper`` clusters removed
    * - D3
      - medium
@@ -421,7 +421,7 @@ The spare cells of release 1.3 were reviewed once, independently, from the requi
      - medium
      - The incremental router moves neighbours (1.2: 370 nets rerouted, 61 ps lost at bank 14's ``A_ADDR[6]``), so a 10 ps bound does not survive a few hundred new tie and leaf nets across the centre, with fast-corner hold at +0.050 ns.
      - The tie and leaf nets are routed with every other net's wiring held as special wiring, and spliced back. If that route fails, the incremental route stands in and every endpoint that loses over 10 ps is traced.
-     - open: the held-wiring route was seen to fail (detours of the nets it had to release cost up to 0.42 ns of setup), so the incremental route stands in; the endpoints that lose over 10 ps are traced in runs/eco-spares.rst
+     - open: the held-wiring route was seen to fail (detours of the nets it had to release cost up to 0.42 ns of setup), so the incremental route stands in and 1,406 nets were rerouted (618 of them neighbours); setup lost 39 ps at the slow corner and shift recovery 66 ps, hold 3 ps at most; the functional mode's endpoints that lose over 10 ps are traced in runs/eco-spares.rst
      - sign-off frozen ``nets_rerouted``; flow slack of every endpoint before and after, in runs/eco-spares.rst
    * - D6
      - low
@@ -433,7 +433,7 @@ The spare cells of release 1.3 were reviewed once, independently, from the requi
      - low
      - Rounding up per 200 um tile, with at least one cluster in each of about 125 tiles that hold logic, gives 160 to 190 clusters.
      - One cluster per 1,000 logic cells shared over the tiles in proportion to their logic (largest remainder), then clusters only where the distance rule fails.
-     - closed: 109 by tile, 8 in the channels, 14 by distance, 131 in all
+     - closed: 109 by tile, 8 in the channels, 16 by distance, 133 in all
      - the spare check's counts, in runs/eco-spares.rst
    * - D8
      - low

@@ -260,7 +260,7 @@ Release 1.2 holds both memory enables of every SRAM port low while ``scan_en`` i
      - 0.474% / 0.480%
      - 0.944%
 
-Every pattern lies under the power virus (81.98 mW on this layout), the 0101 test by 15.7%, and within the IR limits of 2% per rail and 1.5% at the clock-tree cells. On the 1.1 layout the 0101 test drew 83.30 mW, above the virus, so a 1.1 part should not be shifted with it at 25 MHz. The SRAM read-data registers capture the macros' last read at each capture edge, which the shift leaves as it was, so a tester must mask those captured bits.
+Every pattern lies under the power virus (81.98 mW on this layout), the 0101 test by 15.7%, and within the IR limits of 2% per rail and 1.5% at the clock-tree cells. On the 1.3 layout, whose spare flops add about 0.35 mW of clock power to each pattern, they draw 48.05, 48.89 and 69.44 mW against a virus of 82.99 mW, with at most 0.480% per rail and 0.945% at the clock-tree cells (runs/eco-spares.rst). On the 1.1 layout the 0101 test drew 83.30 mW, above the virus, so a 1.1 part should not be shifted with it at 25 MHz. The SRAM read-data registers capture the macros' last read at each capture edge, which the shift leaves as it was, so a tester must mask those captured bits.
 
 Releases 1.1 and 1.2 have the same ports, pins, pin order and outline, and the same placement and clock tree apart from the ECO's 54 gate cells and its repair buffers: sign-off's frozen check of the 1.2 layout against the 1.1 database keeps all of them (runs/eco-shift-hold.rst), as the 1.1 check did against 1.0. For the chip the block changes in its timing models (the ``shift`` models now time ``scan_en``), netlist, parasitics and IR reports, which now include the shift patterns' drop maps.
 

@@ -943,14 +943,14 @@ Cluster
 
 A cluster holds 2 inv_2, 2 nand2_2, 2 nor2_2, an a21oi_2, an o21ai_1, a mux2_2, an xor2_1, a buf_4 and 2 sdfrbpq_1, which is 13 spare cells with 30 data, select, scan and reset inputs and 2 clock pins. Every one of the 30 inputs is tied low, so a spare gate draws leakage only and a spare flop is held in reset, known from power-up. The Liberty's fanout limit is 8, so four tielo cells take the 30 pins, dealt round them (8, 8, 7 and 7) so that no cell has two inputs on one tie net. A cluster is 75.8 um of row and 286.7 um2 with its ties.
 
-Each spare flop's clock pin joins a ``clk_core`` leaf (review finding D1), because a flop whose clock pin is tied is an unclocked register for the timer. The leaf is the nearest one that drives only registers, ends with eight sinks at most, takes at most two spares and lies within 200 um. A leaf whose registers launch a path with less than 0.2 ns of setup slack, or capture one with less than 0.1 ns of hold slack, is passed over, since the added pin and wire delay its clock by a few picoseconds and the block's worst slacks are +0.175 ns and +0.050 ns. The crossbar holds no registers, so where no leaf within 200 um qualifies the nearest one with 0.3 and 0.15 ns to spare takes the flop, and beyond 100 um it must be a buf_4 or larger. Leaves behind a clock gate are taken too. A spare flop is on no chain, and a later fix that uses it can put it on one by metal.
+Each spare flop's clock pin joins a ``clk_core`` leaf (review finding D1), because a flop whose clock pin is tied is an unclocked register for the timer. The leaf drives only registers, ends with eight sinks at most (the fanout limit) and lies within 60 um of the flop, since most leaves are buf_2 and a longer branch broke sign-off's 150 ps clock slew limit in a first trial. A buf_2 leaf takes one spare and a larger leaf two, because two spares and their branch nearly doubled a buf_2 leaf's load and delayed its clock by 34 ps. A leaf whose registers launch a path with less than 0.35 ns of setup slack, or capture one with less than 0.15 ns of hold slack, takes none, so that the delay leaves the block's worst slacks (+0.175 ns setup, +0.050 ns hold) as they are. The plan places each spare flop only where such a leaf lies near. Leaves behind a clock gate are taken too, since the free-running leaves are too few in places; ``clk_pix`` leaves never are. A spare flop is on no chain, and a later fix that uses it can put it on one by metal.
 
 Spare instances are named ``spare_<cluster>_<cell>_<n>`` (``spare_17_nand2_2``, ``spare_17_tielo_4``), and their tie nets ``spare_<cluster>_tie_<n>``. Spare gates and ties are dont_touch, so that no repair sizes or removes them. Spare flops are left free, because the clock connection and the tree's commands need them so.
 
 How many and where
 ~~~~~~~~~~~~~~~~~~
 
-The stage counts the 1.2 layout's logic cells, every standard cell but buffers, delay cells, ties, antenna cells and fill: 108,650. That gives 109 clusters at one per 1,000, shared over 14 x 9 tiles of 201.9 x 210.4 um in proportion to each tile's logic by largest remainder (D7). A tile with several clusters splits its logic into equal bands across its longer side, one cluster each. Each of the four bank pin channels then takes two clusters, at a quarter and three quarters of the group's width (D2), and clusters are added where a logic cell still lies more than 245 um (the 250 um rule less 5 um) from a cluster's centre: 14 of them. That is 131 clusters, 2,227 cells and 37,554 um2, 2.0% of the cell area.
+The stage counts the 1.2 layout's logic cells, every standard cell but buffers, delay cells, ties, antenna cells and fill: 108,650. That gives 109 clusters at one per 1,000, shared over 14 x 9 tiles of 201.9 x 210.4 um in proportion to each tile's logic by largest remainder (D7). A tile with several clusters splits its logic into equal bands across its longer side, one cluster each. Each of the four bank pin channels then takes two clusters, at a quarter and three quarters of the group's width (D2), and clusters are added where a logic cell still lies more than 245 um (the 250 um rule less 5 um) from a cluster's centre: 16 of them. That is 133 clusters, 2,261 cells and 38,128 um2, 2.1% of the cell area.
 
 The distance rule is what a later fix relies on: every logic cell lies within 250 um (Manhattan) of the centre of a complete cluster, so that a spare connection is a short route, about 0.1 ns at the slow corner with one repeater.
 
@@ -959,7 +959,7 @@ A cluster is packed into the free sites of the nearest 30 x 30 um window to its 
 Routing
 ~~~~~~~
 
-Only the tie nets and the leaf nets that gain a spare flop should change. The plan routed them with every other net's wiring held as special wiring and spliced the result back (``flow/lib/held_route.tcl``, ``SPARE_ROUTE=held``), so that a later metal-only ECO has the same route. That route was seen to fail here: with all else held, about 365 violations remained where spares sat beside existing Metal2 and Metal3 wires, and the nets that had to be released to clear them took detours that cost up to 0.42 ns of setup (runs/eco-spares.rst). The incremental route stands in (``SPARE_ROUTE=incremental``, the default), and every endpoint that loses more than 10 ps is traced in the run record. The routed checks read sign-off's corner parasitics, as in releases 1.1 and 1.2.
+Only the tie nets and the leaf nets that gain a spare flop should change. The plan routed them with every other net's wiring held as special wiring and spliced the result back (``flow/lib/held_route.tcl``, ``SPARE_ROUTE=held``), so that a later metal-only ECO has the same route. That route was seen to fail here: with all else held the spares' pins were shorted by or unreachable under existing wires, and the nets that had to be released to clear them took detours that cost up to 0.42 ns of setup (runs/eco-spares.rst). The incremental route stands in (``SPARE_ROUTE=incremental``, the default), and every endpoint that loses more than 10 ps is traced in the run record. The routed checks read sign-off's corner parasitics, as in releases 1.1 and 1.2.
 
 Checks
 ~~~~~~

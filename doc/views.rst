@@ -46,6 +46,9 @@ Views
    * - ``ir/``
      - static drop maps (``VDD.png``, ``VSS.png``) at 1.25 times the virus power, sign-off's analysis logs, and the output of ``make check-ir``
      - ``scripts/ir_map.py`` and ``scripts/check_ir.py`` on the sign-off run
+   * - ``truss_lse_spares.csv``
+     - spare cells from release 1.3: cluster, instance, cell, x and y of the lower-left corner in um, orientation (a header line only before 1.3)
+     - ``scripts/spare_list.py`` from the DEF
 
 Every timing session also leaves a ``.figures`` file with its worst setup and hold slack, each clock's period and the mean clock latency to the port registers. Each step leaves its wall time and peak memory in ``time/``, and the logs and intermediate files are in ``work/``.
 
@@ -125,6 +128,11 @@ A missing file, an unread line or a crash is a failure. ``make views-fault`` run
 The views of the first 1.1 closing (e111c8f) gave the same three catches, each with three more SPEF lines, because that layout left two single-pin nets in the DEF that extraction does not write. ``make views-fault`` was not run on the views of the 1.1 layout at 4ce9597.
 
 ``make views-fault`` is not part of ``make signoff``. It was run by hand after ``make signoff``'s views, with the same ``VIEWS_LAYOUT`` and ``VIEWS_SDC_DIR``.
+
+Views of release 1.3
+--------------------
+
+The views of release 1.3 are built by ``make views`` in its closing run, from the spare layout ``build/eco/spares/flow/9_spares``, with the IR reports of that run's sign-off (``build/signoff/spares_full``) and the shift patterns' drop maps. They differ from those of 1.2 by the spares: the GDS, netlists and SPEF carry the 2,261 spare and tie cells and their nets, and ``truss_lse_spares.csv`` lists them. Ports, pins, pin order and outline are those of 1.2, as sign-off's frozen check found. The closing run's result is in runs/eco-spares.rst.
 
 Views of release 1.2
 --------------------

@@ -36,3 +36,8 @@ closing-1.1b,872d566 + five-group patch (4ce9597),whole sign-off of the ECO conf
 eco-shift,872d566 + five-group and shift hold patches (flow 95bae11),ECO routed (shift hold: 46 gates at the 48 SRAM enables),0.175,0.000,0.051,72 before rerouting round the congestion,0,1810503,eco-shift-hold.rst
 closing-1.2a,872d566 + five-group and shift hold patches (506ff04),sign-off of the 1.2 configuration with the resynthesized netlist (make signoff; equiv undecided at 3 registers; stopped after its sign-off step),0.177,0.000,0.050,72 before rerouting round the congestion,0,1810503,eco-shift-hold.rst
 closing-1.2,872d566 + five-group and shift hold patches (c396095),whole sign-off of the 1.2 configuration (make signoff in the working checkout; SIGNOFF PASS; own checks pass but the timing agreement script; exit 2),0.177,0.000,0.050,72 before rerouting round the congestion,0,1810503,eco-shift-hold.rst
+clean-1.2.1,872d566 + five-group and shift hold patches (02e8a95),whole sign-off of the 1.2 configuration from a clean clone with an empty build folder (make signoff; SIGNOFF PASS; exit 0 in 1 h 40 min),0.177,0.000,0.050,72 before rerouting round the congestion,0,1810503,eco-shift-hold.rst
+spares-held,872d566 + five-group and shift hold patches (spare stage of the working tree before 89191ba; 131 clusters),spares routed with every other net held and the blocking held nets released round by round (five rounds; 1916 nets rerouted; 4 violations left for the incremental router),-0.245,-0.326,0.038,not read,0,1848057,eco-spares.rst
+spares-incremental,872d566 + five-group and shift hold patches (spare stage at 563a6c3),spare stage with the incremental route (133 clusters; 1406 nets rerouted),0.134,0.000,0.050,not read,0,1848630,eco-spares.rst
+closing-1.3a,872d566 + five-group and shift hold patches + spare stage (699e35b),whole sign-off of the 1.3 configuration from a clean clone (make signoff with the extra DRC rules beside it; out of memory; the sign-off run was killed after its IR check),0.138,0.000,0.050,not read,0,1848630,eco-spares.rst
+closing-1.3,872d566 + five-group and shift hold patches + spare stage (ed042c8),whole sign-off of the 1.3 configuration from a clean clone with an empty build folder (make signoff; SIGNOFF PASS; own checks pass but the timing agreement on its tool: row; exit 0 in 1 h 42 min),0.138,0.000,0.050,not read,0,1848630,eco-spares.rst
