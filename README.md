@@ -49,7 +49,7 @@ Release 1.2 has no spare cells, so a logic fix found after the base layers are c
 
 ## Releases
 
-Release 1.3 is the commit that brings this paragraph, whose layout and configuration are those of the closing run at ed042c8: `make signoff` in a clean clone with an empty build folder, which ended with exit 0 in 1 h 42 min. The commits after ed042c8 record that run (2f7bb83), read the parasitics ahead of the constraints in the timing agreement script (f7d2222), and add documents and records. The release run of sign-off (`signoff run signoff/truss_lse_spares.toml --release`) on the closing run's layout at 2f7bb83 gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%); mutants 27 of 30 and 18 of 20, the two drawn in the 1.2 hold gates being set aside by sign-off's scan-mode rule, as in 1.2. A first closing run at 699e35b ran the kit's extra DRC rules beside the sign-off run, and the machine ran out of memory and killed the sign-off run, so `make signoff` no longer runs them (Open). `make signoff` builds the 1.0 database from the 1.0 scripts, applies the 1.1 and 1.2 ECOs and the spare stage, runs the sign-off of `signoff/truss_lse_spares.toml` with its record, every own check, the power and IR of the virus, the BIST groups and the shift patterns, the views and the kit's extra DRC rules, all on the 1.3 layout. `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` sign off the earlier releases on their own configurations and layouts.
+Release 1.3 is commit 5db4c1c, whose layout and configuration are those of the closing run at ed042c8: `make signoff` in a clean clone with an empty build folder, which ended with exit 0 in 1 h 42 min. The commits after ed042c8 record that run (2f7bb83), read the parasitics ahead of the constraints in the timing agreement script (f7d2222), and add documents and records. The release run of sign-off (`signoff run signoff/truss_lse_spares.toml --release`) on the closing run's layout at 2f7bb83 gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%); mutants 27 of 30 and 18 of 20, the two drawn in the 1.2 hold gates being set aside by sign-off's scan-mode rule, as in 1.2. A first closing run at 699e35b ran the kit's extra DRC rules beside the sign-off run, and the machine ran out of memory and killed the sign-off run, so `make signoff` no longer runs them (Open). `make signoff` builds the 1.0 database from the 1.0 scripts, applies the 1.1 and 1.2 ECOs and the spare stage, runs the sign-off of `signoff/truss_lse_spares.toml` with its record, every own check, the power and IR of the virus, the BIST groups and the shift patterns, the views and the kit's extra DRC rules, all on the 1.3 layout. `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` sign off the earlier releases on their own configurations and layouts.
 
 Release 1.2.1 is commit 02e8a95: the 1.2 design, layout and configuration with mended make rules. `make signoff` in a clean clone of 4a967a9 (1.2) with an empty build folder rebuilt the layout through both ECOs and then failed every sign-off check at once, because the `signoff` target did not depend on the patched 1.2 copy that the configuration reads (`design.json` and the extra benches), and the checks that read the sign-off run failed after it. The `signoff` and shift check targets now depend on that copy, the 1.1 sign-off on its synthesized copy, and each group run on its copy. `make signoff` at 02e8a95 in a clean clone with an empty build folder then ended with exit 0 in 1 h 40 min: SIGNOFF PASS with 31 checks, every own check passing but the timing agreement, which is OPEN on the listed `tool:` row, the view check passing, and the virus, group and pattern powers equal to those of the 1.2 closing run (81.976 mW; 75.04, 75.00, 75.07, 75.02 and 72.33 mW; 47.70, 48.53 and 69.07 mW).
 
