@@ -272,7 +272,7 @@ The shift constraints time ``scan_en`` and every ``scan_in`` pin as changing 0 t
 Spare cells from release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 adds 131 clusters of spare cells on the base layers, so that a fix of a few gates can be made in metal alone. Each cluster has 2 inv_2, 2 nand2_2, 2 nor2_2, an a21oi_2, an o21ai_1, a mux2_2, an xor2_1, a buf_4 and 2 sdfrbpq_1, with four tielo cells. The clusters follow the logic, one per 1,000 logic cells by tile, two in each bank pin channel and more where needed, so that every logic cell lies within 250 um of a cluster's centre. ``truss_lse_spares.csv`` among the hand-off views lists every spare and tie cell with its cluster, cell, place and orientation.
+Release 1.3 adds 133 clusters of spare cells on the base layers, so that a fix of a few gates can be made in metal alone. Each cluster has 2 inv_2, 2 nand2_2, 2 nor2_2, an a21oi_2, an o21ai_1, a mux2_2, an xor2_1, a buf_4 and 2 sdfrbpq_1, with four tielo cells. The clusters follow the logic, one per 1,000 logic cells by tile, two in each bank pin channel and more where needed, so that every logic cell lies within 250 um of a cluster's centre. ``truss_lse_spares.csv`` among the hand-off views lists every spare and tie cell with its cluster, cell, place and orientation.
 
 Every data, select, scan and reset input of a spare is tied low by its cluster's tie cells, at most 8 pins a tie, and every output is open, so a spare gate draws leakage only and a spare flop is held in reset. Each spare flop's clock pin is on a ``clk_core`` leaf near it, never on ``clk_pix``. About half of them are on leaves behind a clock gate, and the spare stage's leaf table (``spare_leaves.tsv`` in its build folder) says which. No spare flop is on a scan chain. Spare gates and ties are set dont_touch in the database; spare flops are not.
 
