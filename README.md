@@ -41,7 +41,7 @@ Release 1.3 adds 133 clusters of spare cells to the routed 1.2 database, so that
 | Flow timing against sign-off | within about 25 ps on the worst 20 endpoints | in the closing run OPEN on 5 of 12 lists, because our script read the constraints before the parasitics and so took another reference register for the input ports' budgets (32 ps at fast-corner hold); mended at f7d2222 and run again on that run's output: within 3.7 ps between registers and at the input ports, output ports 74 ps at the fast corner, listed as open | `make timing-agreement` |
 | Sign-off in three modes at both corners | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass; release run SIGNOFF PASS, 32 checks, record 30 of 30 | runs/eco-spares.rst |
 
-**Sign-off passes, and four items stay open.** The closing run's sign-off gave SIGNOFF PASS, every own check of the targets passes, and the view check passes. Open are the spare stage's timing target (setup lost 39 ps at the slow corner and shift recovery 66 ps, against about 10 ps), the kit's extra DRC rules, which have not run to the end, and, as signoff/pending lists them, the virus's anchor share (best of three attempts 28%) and the flow's output-port timing at the fast corner (a `tool:` row, tried again on this run's output).
+**Sign-off passes, and four items stay open.** The closing run's sign-off gave SIGNOFF PASS, every own check of the targets passes, and the view check passes. As signoff/pending lists them, open are the spare stage's timing target (setup lost 39 ps at the slow corner and shift recovery 66 ps, against about 10 ps), the kit's extra DRC rules, which have not run to the end, the virus's anchor share (best of three attempts 28%) and the flow's output-port timing at the fast corner (a `tool:` row, tried again on this run's output).
 
 ## What changed in 1.3
 
