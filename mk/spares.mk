@@ -7,7 +7,8 @@ SP_LAYOUT = $(SP_LAYOUT_DIR)/9_spares
 .PHONY: spare-layout spare-gds spare-check-flow spare-frozen
 
 # Plan, placement and connections
-SP_PLACE_INPUTS = $(SH_LAYOUT).odb flow/truss_lse/spares.tcl scripts/spare_plan.py $(SDC_FILES) \
+SP_PLACE_INPUTS = $(SH_LAYOUT).odb flow/truss_lse/spares.tcl scripts/spare_plan.py flow/lib/critical_nets.tcl \
+	scripts/tie_aggressors.py $(SDC_FILES) \
 	$(DESIGN_DIR)/setup.tcl tools/tools.mk tools/hooks.tcl
 
 # SPARE_ROUTE=incremental routes the tie and leaf nets with the incremental router, which may
@@ -42,8 +43,28 @@ $(SP_LAYOUT_DIR)/9_spliced.def: $(SP_LAYOUT_DIR)/9_held.def scripts/splice_nets.
 $(SP_LAYOUT_DIR)/9_routed.def: $(SP_LAYOUT_DIR)/9_placed.odb
 	@test -f $@ || { echo "spares: the placement stage ran without SPARE_ROUTE=incremental"; exit 1; }
 
+# The tie nets that the incremental route laid beside critical nets (tie_reroute.txt, written
+# with 9_routed.def), routed again under twice the spacing with every other net's wiring held,
+# in one round, and spliced back
+$(SP_LAYOUT_DIR)/retie.sha: $(SP_LAYOUT_DIR)/9_routed.def FORCE
+	$(call stamp,$(SP_LAYOUT_DIR)/9_routed.def $(SP_LAYOUT_DIR)/tie_reroute.txt flow/lib/held_route.tcl \
+		scripts/splice_nets.py $(DESIGN_DIR)/setup.tcl tools/tools.mk tools/hooks.tcl,$(THREADS))
+
+$(SP_LAYOUT_DIR)/9_retied.def: $(SP_LAYOUT_DIR)/retie.sha
+	@test -f $(SP_LAYOUT_DIR)/tie_reroute.txt || { echo "spares: no tie_reroute.txt beside 9_routed.def"; exit 1; }
+	if test -s $(SP_LAYOUT_DIR)/tie_reroute.txt; then \
+		DESIGN_DIR=$(DESIGN_DIR) HELD_DEF=$(SP_LAYOUT_DIR)/9_routed.def HELD_NETS=$(SP_LAYOUT_DIR)/tie_reroute.txt \
+		HELD_OUT=$(SP_LAYOUT_DIR)/9_retie_held.def HELD_ROUTED=$(SP_LAYOUT_DIR)/retie_nets.txt HELD_ROUNDS=1 \
+		HELD_CELLS='spare_*' HELD_REPORTS=$(SP_LAYOUT_DIR)/reports/retie \
+		$(PNR_RUN) flow/lib/held_route.tcl > $(SP_LAYOUT_DIR)/9_retie.log 2>&1 || { tail -20 $(SP_LAYOUT_DIR)/9_retie.log; exit 1; }; \
+		python3 scripts/splice_nets.py $(SP_LAYOUT_DIR)/9_routed.def $(SP_LAYOUT_DIR)/9_retie_held.def \
+			--nets $(SP_LAYOUT_DIR)/retie_nets.txt --out $@.new && mv $@.new $@; \
+	else \
+		cp $(SP_LAYOUT_DIR)/9_routed.def $@; \
+	fi
+
 # Routed database, its checks, timing and the frozen check's exceptions
-SP_ROUTED = $(if $(filter incremental,$(SPARE_ROUTE)),$(SP_LAYOUT_DIR)/9_routed.def,$(SP_LAYOUT_DIR)/9_spliced.def)
+SP_ROUTED = $(if $(filter incremental,$(SPARE_ROUTE)),$(SP_LAYOUT_DIR)/9_retied.def,$(SP_LAYOUT_DIR)/9_spliced.def)
 spare-layout: $(SP_LAYOUT).odb
 
 $(SP_LAYOUT_DIR)/final.sha: $(SP_ROUTED) FORCE

@@ -21,7 +21,7 @@ CLUSTER = {
     "xor2": ("sg13g2_xor2_1", 1),
     "buf": ("sg13g2_buf_4", 1),
     "sdfrbpq": ("sg13g2_sdfrbpq_1", 2),
-    "tielo": ("sg13g2_tielo", 4),
+    "tielo": ("sg13g2_tielo", 4),  # at least; a far flop's own ties come on top
 }
 SPARE_NAME = re.compile(r"spare_(\d+)_([a-z0-9]+)_(\d+)$")
 TIE_PIN = "L_LO"
@@ -262,7 +262,11 @@ def check(layout, cells, rows, failures):
         counts = collections.Counter(kind for kind, _, _ in members)
         whole = True
         for kind, (master, wanted) in CLUSTER.items():
-            if counts[kind] != wanted:
+            # A far flop brings ties of its own, so the ties are at least the cluster's four.
+            if kind == "tielo" and counts[kind] < wanted:
+                failures.append(f"cluster {number} has {counts[kind]} {kind} cells, fewer than {wanted}")
+                whole = False
+            elif kind != "tielo" and counts[kind] != wanted:
                 failures.append(f"cluster {number} has {counts[kind]} {kind} cells, not {wanted}")
                 whole = False
         for kind, name, master in members:

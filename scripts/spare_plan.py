@@ -149,6 +149,8 @@ def main():
     parser.add_argument("--margin", type=float, default=5.0, help="um kept from the reach")
     parser.add_argument("--window", type=float, default=30.0, help="side of a cluster's box, um")
     parser.add_argument("--search", type=float, default=150.0, help="farthest window centre from the target, um")
+    parser.add_argument("--tie-reach", type=float, default=40.0,
+                        help="farthest a spare flop may lie from its cluster's other cells and still share their ties, um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     dbu = args.dbu
@@ -197,6 +199,46 @@ def main():
     clusters = []
     leaves_of = {}
 
+    # Ties of their own for far flops
+    # A flop's four tied inputs go to four tie nets, so every tie net of a cluster reaches every
+    # flop. Where a flop lies far from the other cells, those nets ran the whole spread beside
+    # the logic's wires, and their coupling cost the crossbar's bank address paths up to 45 ps.
+    # A flop beyond the tie reach therefore takes a group of ties beside it (shared with the
+    # cluster's other flop where the two lie close), and the cluster's own ties serve the rest.
+    tie_members = [member for member in members if member[0] == "tielo"]
+    tie_master, tie_width = tie_members[0][1], tie_members[0][3]
+    extra_ties = {}
+    group_of = {}
+
+    def local_ties(number, places):
+        centres = [(x + width / 2, y + free.height / 2) for (_, _, _, width), (x, y, _) in zip(members, places) if width != flop_width]
+        centre_x = sum(x for x, _ in centres) / len(centres)
+        centre_y = sum(y for _, y in centres) / len(centres)
+        reach = args.tie_reach * dbu
+        groups = []
+        for (short, master, count, width), (x, y, _) in zip(members, places):
+            if width != flop_width:
+                continue
+            flop_x, flop_y = x + width / 2, y + free.height / 2
+            if abs(flop_x - centre_x) + abs(flop_y - centre_y) <= reach:
+                continue
+            for group in groups:
+                if abs(group[1] - flop_x) + abs(group[2] - flop_y) <= reach:
+                    group[0].append((short, count))
+                    break
+            else:
+                groups.append([[(short, count)], flop_x, flop_y])
+        count = len(tie_members)
+        for index, (keys, group_x, group_y) in enumerate(groups, 1):
+            for short, flop_count in keys:
+                group_of[(number, short, flop_count)] = index
+            for _ in tie_members:
+                site = free.nearest(tie_width, group_x, group_y, 4 * int(args.search * dbu))
+                if site is None:
+                    sys.exit(f"spare plan: no free site for a tie beside cluster {number}'s far flops")
+                count += 1
+                extra_ties.setdefault(number, []).append((f"tielo_{count}", tie_master, site, index))
+
     def assign_leaves(number, places, x, y):
         """Takes a leaf for each flop; a flop whose near leaf the other one took moves to a gap
         near another leaf."""
@@ -230,6 +272,7 @@ def main():
                     free.take(cell_y, cell_x, cell_x + width)
                 number = len(clusters)
                 assign_leaves(number, places, x, y)
+                local_ties(number, places)
                 clusters.append((number, kind, where, places, window))
                 centres = numpy.array([[cell_x + width / 2, cell_y + free.height / 2] for (cell_x, cell_y, _), width in zip(places, widths)])
                 return centres.mean(axis=0)
@@ -255,6 +298,7 @@ def main():
             all_places[index] = site
         number = len(clusters)
         assign_leaves(number, all_places, x, y)
+        local_ties(number, all_places)
         clusters.append((number, kind, where, all_places, None))
         centres = numpy.array([[cell_x + width / 2, cell_y + free.height / 2] for (cell_x, cell_y, _), width in zip(all_places, widths)])
         return centres.mean(axis=0)
@@ -305,15 +349,22 @@ def main():
         best = numpy.minimum(best, numpy.abs(points[:, 0] - centre[0]) + numpy.abs(points[:, 1] - centre[1]))
 
     with open(args.out, "w") as stream:
-        stream.write("cluster\tkind\tplace\tcell\tmaster\tx\ty\torient\tleaf\n")
+        # group: 0 for the cells that share the cluster's own ties, else the far flops' tie group
+        stream.write("cluster\tkind\tplace\tcell\tmaster\tx\ty\torient\tleaf\tgroup\n")
         for number, kind, where, places, _ in clusters:
             for (short, master, count, width), (x, y, orient) in zip(members, places):
                 leaf = leaves_of[(number, short, count)] if (number, short, count) in leaves_of else "-"
-                stream.write(f"{number}\t{kind}\t{where}\t{short}_{count}\t{master}\t{x}\t{y}\t{orient}\t{leaf}\n")
+                group = group_of.get((number, short, count), 0)
+                stream.write(f"{number}\t{kind}\t{where}\t{short}_{count}\t{master}\t{x}\t{y}\t{orient}\t{leaf}\t{group}\n")
+            for cell, master, (x, y, orient), group in extra_ties.get(number, []):
+                stream.write(f"{number}\t{kind}\t{where}\t{cell}\t{master}\t{x}\t{y}\t{orient}\t-\t{group}\n")
     kinds = {kind: sum(1 for cluster in clusters if cluster[1] == kind) for kind in ("tile", "channel", "distance")}
     print(f"spare plan: {len(points)} logic cells, {columns} x {rows_of_tiles} tiles of {tile_width / dbu:.1f} x {tile_height / dbu:.1f} um, "
           f"{len(clusters)} clusters ({kinds['tile']} by tile, {kinds['channel']} in channels, {kinds['distance']} by distance), "
           f"worst distance to a cluster centre {best.max() / dbu:.1f} um")
+    far = sum(1 for group in group_of.values() if group)
+    print(f"spare plan: {far} spare flops lie over {args.tie_reach:.0f} um from their cluster's other cells and take "
+          f"{sum(len(ties) for ties in extra_ties.values())} ties of their own in {len(extra_ties)} clusters")
     for number, kind, where, places, window in clusters:
         xs = [x for x, _, _ in places]
         ys = [y for _, y, _ in places]

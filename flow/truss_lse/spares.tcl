@@ -23,6 +23,7 @@ set ::clock_tree_built 1
 read_sdc $design_sdc
 set_propagated_clock [all_clocks]
 source flow/lib/corner_rc.tcl
+source flow/lib/critical_nets.tcl
 set_dont_use $dont_use_cells
 source $::env(FLOW_HOOKS)
 
@@ -307,8 +308,9 @@ set plan [open $out/plan.tsv]
 gets $plan
 set clusters [dict create]
 set planned_leaf [dict create]
+set tie_group [dict create]
 while {[gets $plan line] >= 0} {
-    lassign [split $line \t] cluster kind place cell master_name x y orient leaf
+    lassign [split $line \t] cluster kind place cell master_name x y orient leaf group
     set inst [odb::dbInst_create $block [$db findMaster $master_name] spare_${cluster}_$cell]
     $inst setOrient $orient
     $inst setLocation $x $y
@@ -316,6 +318,7 @@ while {[gets $plan line] >= 0} {
     if {$leaf ne "-"} {
         dict set planned_leaf [$inst getName] $leaf
     }
+    dict set tie_group [$inst getName] $group
     if {![dict exists $clusters $cluster]} {
         dict set clusters $cluster [list $cluster $kind $place {}]
     }
@@ -354,16 +357,19 @@ dict for {name location} $planned {
 }
 
 # Ties
-# Eight pins at most to a tie cell, as the Liberty's fanout limit allows.
+# Eight pins at most to a tie cell, as the Liberty's fanout limit allows. The plan gives a flop
+# that lies far from its cluster's other cells ties of its own beside it (group 1 and on); the
+# cluster's own ties (group 0) serve the rest.
 set tie_nets {}
 foreach cluster $clusters {
     lassign $cluster number kind place members
-    set ties {}
-    set pins {}
+    set ties [dict create]
+    set pins [dict create]
     foreach inst $members {
+        set group [dict get $tie_group [$inst getName]]
         set master_name [[$inst getMaster] getName]
         if {$master_name eq "sg13g2_tielo"} {
-            lappend ties $inst
+            dict lappend ties $group $inst
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -371,28 +377,39 @@ foreach cluster $clusters {
             if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
             if {[$mterm getName] eq "CLK"} continue
             lassign [inst_center $inst] pin_x pin_y
-            lappend pins [list $pin_x $iterm]
+            dict lappend pins $group [list $pin_x $iterm]
         }
     }
-    set pins [lsort -integer -index 0 $pins]
-    set ties [lsort -command {apply {{a b} {expr {[lindex [inst_center $a] 0] - [lindex [inst_center $b] 0]}}}} $ties]
-    if {[llength $pins] > $tie_fanout * [llength $ties]} {
-        error "spares: cluster $number has [llength $pins] inputs for [llength $ties] tie cells"
-    }
-    set nets {}
-    for {set index 0} {$index < [llength $ties]} {incr index} {
-        set net [odb::dbNet_create $block spare_${number}_tie_[expr {$index + 1}]]
-        [[lindex $ties $index] findITerm L_LO] connect $net
-        lappend nets $net
-        lappend tie_nets $net
-    }
+    set tie_count 0
+    foreach group [lsort -integer [dict keys $pins]] {
+        if {![dict exists $ties $group]} {
+            error "spares: cluster $number has no tie cells for its group $group"
+        }
+        set group_pins [lsort -integer -index 0 [dict get $pins $group]]
+        set group_ties [lsort -command {apply {{a b} {expr {[lindex [inst_center $a] 0] - [lindex [inst_center $b] 0]}}}} \
+            [dict get $ties $group]]
+        if {[llength $group_pins] > $tie_fanout * [llength $group_ties]} {
+            error "spares: cluster $number group $group has [llength $group_pins] inputs for [llength $group_ties] tie cells"
+        }
+        set nets {}
+        foreach tie $group_ties {
+            incr tie_count
+            set net [odb::dbNet_create $block spare_${number}_tie_$tie_count]
+            [$tie findITerm L_LO] connect $net
+            lappend nets $net
+            lappend tie_nets $net
+        }
 
-    # Pins go round the ties, so no cell has two inputs on one tie net; the router closed
-    # rings of Metal1 through such cells.
-    set count 0
-    foreach entry $pins {
-        [lindex $entry 1] connect [lindex $nets [expr {$count % [llength $nets]}]]
-        incr count
+        # Pins go round the ties, so no cell has two inputs on one tie net; the router closed
+        # rings of Metal1 through such cells.
+        set count 0
+        foreach entry $group_pins {
+            [lindex $entry 1] connect [lindex $nets [expr {$count % [llength $nets]}]]
+            incr count
+        }
+    }
+    if {$tie_count != [dict size [dict filter $tie_group script {name group} {string match spare_${number}_tielo_* $name}]]} {
+        error "spares: cluster $number has tie cells that serve no pins"
     }
 }
 
@@ -475,5 +492,31 @@ write_def $out/9_placed.def
 if {$route_mode eq "incremental"} {
     global_route -end_incremental
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 0
+
+    # Tie wires beside critical nets
+    # A tie net on the next track to a net of a critical path adds its coupling to that net's
+    # load: up to 45 ps at a bank address pin, and 66 ps of shift recovery along the reset tree.
+    # Tie nets that couple 0.25 fF or more to the nets of paths under 0.6 ns of setup slack, or
+    # 1.0 ns of recovery slack (the reset tree, which has 0.5 ns less in shift), take a rule of
+    # twice the spacing, which keeps the next tracks free, and the next session routes them
+    # again with every other net's wiring held (flow/lib/held_route.tcl). With the rule on every
+    # tie net the router moved so many neighbours that the worst slack fell by 0.11 ns, and
+    # rerouting the few with the incremental router moved the very nets that they were to spare.
+    read_corner_parasitics $::env(PLATFORM_DIR)/rcx_patterns.rules $out/tie_parasitics
+    lassign [write_critical_nets $out/critical_nets.txt 0.6 1.0] endpoints critical
+    puts "spares: $critical nets on the worst paths of $endpoints endpoints under 0.6 ns of setup or 1.0 ns of recovery slack"
+    puts [exec python3 scripts/tie_aggressors.py $out/tie_parasitics/slow.spef $out/critical_nets.txt \
+        --min-ff 0.25 --out $out/tie_aggressors.tsv]
+    set file [open $out/tie_aggressors.tsv]
+    set aggressors [lmap line [split [string trim [read $file]] \n] {lindex [split $line \t] 0}]
+    close $file
+    create_ndr -name spare_tie_spacing -spacing *2
+    foreach name $aggressors {
+        assign_ndr -ndr spare_tie_spacing -net $name
+    }
+    set file [open $out/tie_reroute.txt w]
+    puts $file [join $aggressors \n]
+    close $file
+    file delete -force $out/tie_parasitics
     write_def $out/9_routed.def
 }
