@@ -433,7 +433,13 @@ def check(layout, cells, rows, failures):
         else:
             logic.append(name)
     print(f"logic cells: {len(logic)}")
-    centres = numpy.array([numpy.mean([centre(name) for _, name, _ in clusters[number]], axis=0) for number in complete])
+    # A cluster's centre is that of its listed cells. The ties that a far flop takes beside it
+    # (tielo_5 and on) stand in for the listed ties there and leave the centre where it is.
+    def listed(number):
+        return [name for kind, name, _ in clusters[number]
+                if kind != "tielo" or int(SPARE_NAME.match(name)[3]) <= CLUSTER["tielo"][1]]
+
+    centres = numpy.array([numpy.mean([centre(name) for name in listed(number)], axis=0) for number in complete])
     print(f"complete clusters: {len(complete)} of {len(clusters)}")
     if logic and not complete:
         failures.append(f"no complete spare cluster, so none of the {len(logic)} logic cells is within {REACH_UM:.0f} um of one")
@@ -461,7 +467,7 @@ def check(layout, cells, rows, failures):
                 print(f"  {logic[index]} at ({points[index][0]:.1f}, {points[index][1]:.1f}): {distance[index]:.1f} um")
         # A cluster is planned within about 30 x 30 um. A wider one is reported, not judged,
         # since the rule holds its centre.
-        spreads = [(numpy.ptp([centre(name) for _, name, _ in clusters[number]], axis=0), number) for number in complete]
+        spreads = [(numpy.ptp([centre(name) for name in listed(number)], axis=0), number) for number in complete]
         extent, number = max(spreads, key=lambda entry: entry[0].max())
         wide = [str(number) for size, number in spreads if size.max() > CLUSTER_BOX_UM]
         print(f"widest cluster: {number}, {extent[0]:.1f} x {extent[1]:.1f} um between cell centres; "
