@@ -110,12 +110,12 @@ from_ns = "$window_start"
 to_ns = "$window_end"
 
 # Each BIST group's and each shift pattern's power at or below the power virus's, which is
-# 82.992 mW on the release 1.3 spare layout (the virus power run on that layout,
-# runs/eco-spares.rst); the spare flops' clock pins add about 1 mW to the 1.2 figure. The virus
-# run itself meets it by its own figure.
+# 82.958 mW on the release 1.3.1 spare layout (the virus power run on that layout,
+# runs/eco-spares.rst; 82.992 mW on release 1.3); the spare flops' clock pins add about 1 mW to
+# the 1.2 figure. The virus run itself meets it by its own figure.
 [[goal]]
 figure = "power_mw"
-max = 83.00
+max = 82.96
 
 # The main IHP rules run on every pass. The extra rules take over an hour at this die size and
 # run on one core, so they run once, in a run of their own.
