@@ -87,17 +87,17 @@ truss_lse_spares,bench_lanes,6
 truss_lse_spares,bench_virus_end_ns,429410
 truss_lse_spares,bench_virus_start_ns,478
 truss_lse_spares,bench_walk_rate,0.973
-truss_lse_spares,cell_area_um2,1.84863e+06
+truss_lse_spares,cell_area_um2,1.84941e+06
 truss_lse_spares,core_area_um2,5.08161e+06
 truss_lse_spares,die_area_um2,5.35319e+06
 truss_lse_spares,excepted_endpoints,23064
 truss_lse_spares,exceptions,11
-truss_lse_spares,hold_slack_ns,0.050098
+truss_lse_spares,hold_slack_ns,0.05038
 truss_lse_spares,max_delays_ns,7.692
 truss_lse_spares,period_ns,7.692
-truss_lse_spares,power_mw,82.9922
-truss_lse_spares,setup_slack_ns,0.138003
+truss_lse_spares,power_mw,82.9581
+truss_lse_spares,setup_slack_ns,0.159922
 truss_lse_spares,synth_cells,107766
 truss_lse_spares,timed_endpoints,115852
 truss_lse_spares,walk_rate_per_lane,1.29733
-truss_lse_spares,wire_length_um,8.0125e+06
+truss_lse_spares,wire_length_um,7.98926e+06
