@@ -421,12 +421,12 @@ The spare cells of release 1.3 were reviewed once, independently, from the requi
      - medium
      - The incremental router moves neighbours (1.2: 370 nets rerouted, 61 ps lost at bank 14's ``A_ADDR[6]``), so a 10 ps bound does not survive a few hundred new tie and leaf nets across the centre, with fast-corner hold at +0.050 ns.
      - The tie and leaf nets are routed with every other net's wiring held as special wiring, and spliced back. If that route fails, the incremental route stands in and every endpoint that loses over 10 ps is traced.
-     - open: the held-wiring route was seen to fail (detours of the nets it had to release cost up to 0.42 ns of setup), so the incremental route stands in and 1,406 nets were rerouted (618 of them neighbours); setup lost 39 ps at the slow corner and shift recovery 66 ps, hold 3 ps at most; the functional mode's endpoints that lose over 10 ps are traced in runs/eco-spares.rst
+     - open: the held-wiring route was seen to fail for the new cells (detours of the nets it had to release cost up to 0.42 ns of setup), so the incremental route stands in. In release 1.3 it rerouted 1,406 nets (618 of them neighbours), and setup lost 39 ps at the slow corner and shift recovery 66 ps. Release 1.3.1 routes the tie nets beside critical nets again with all other wiring held (41 nets, no violation): 1,374 nets rerouted, setup 17 ps and shift recovery 11 ps down, hold 2 ps at most; the functional mode's endpoints that still lose over 10 ps are traced in runs/eco-spares.rst
      - sign-off frozen ``nets_rerouted``; flow slack of every endpoint before and after, in runs/eco-spares.rst
    * - D6
      - low
      - A cluster has 30 tied pins and the Liberty's default fanout limit is 8, so it needs four tie cells.
-     - Four tielo cells a cluster, the pins dealt round them (8, 8, 7 and 7), and the spare check fails on a tie over its fanout limit.
+     - Four tielo cells a cluster, the pins dealt round them (8, 8, 7 and 7), and the spare check fails on a tie over its fanout limit. From release 1.3.1 a flop far from its cluster takes four ties of its own beside it, with its four inputs dealt round them.
      - closed
      - sign-off electrical check; ``make check-spares``
    * - D7

@@ -272,9 +272,9 @@ The shift constraints time ``scan_en`` and every ``scan_in`` pin as changing 0 t
 Spare cells from release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 adds 133 clusters of spare cells on the base layers, so that a fix of a few gates can be made in metal alone. Each cluster has 2 inv_2, 2 nand2_2, 2 nor2_2, an a21oi_2, an o21ai_1, a mux2_2, an xor2_1, a buf_4 and 2 sdfrbpq_1, with four tielo cells. The clusters follow the logic, one per 1,000 logic cells by tile, two in each bank pin channel and more where needed, so that every logic cell lies within 250 um of a cluster's centre. ``truss_lse_spares.csv`` among the hand-off views lists every spare and tie cell with its cluster, cell, place and orientation.
+Release 1.3 adds 133 clusters of spare cells on the base layers, so that a fix of a few gates can be made in metal alone. Each cluster has 2 inv_2, 2 nand2_2, 2 nor2_2, an a21oi_2, an o21ai_1, a mux2_2, an xor2_1, a buf_4 and 2 sdfrbpq_1, with four tielo cells. From release 1.3.1 a spare flop more than 40 um from its cluster's other cells has four tielo cells of its own beside it (``spare_<cluster>_tielo_5`` and on), which tie its inputs: 108 such ties for 31 flops in 19 clusters. The clusters follow the logic, one per 1,000 logic cells by tile, two in each bank pin channel and more where needed, so that every logic cell lies within 250 um of a cluster's centre. ``truss_lse_spares.csv`` among the hand-off views lists every spare and tie cell with its cluster, cell, place and orientation.
 
-Every data, select, scan and reset input of a spare is tied low by its cluster's tie cells, at most 8 pins a tie, and every output is open, so a spare gate draws leakage only and a spare flop is held in reset. Each spare flop's clock pin is on a ``clk_core`` leaf near it, never on ``clk_pix``. About half of them are on leaves behind a clock gate, and the spare stage's leaf table (``spare_leaves.tsv`` in its build folder) says which. No spare flop is on a scan chain. Spare gates and ties are set dont_touch in the database; spare flops are not.
+Every data, select, scan and reset input of a spare is tied low by its cluster's tie cells, at most 8 pins a tie and never two inputs of one cell on one tie, and every output is open, so a spare gate draws leakage only and a spare flop is held in reset. Each spare flop's clock pin is on a ``clk_core`` leaf near it, never on ``clk_pix``. About half of them are on leaves behind a clock gate, and the spare stage's leaf table (``spare_leaves.tsv`` in its build folder) says which. No spare flop is on a scan chain. Spare gates and ties are set dont_touch in the database; spare flops are not.
 
 A metal-only fix on this release goes as follows:
 
@@ -283,7 +283,7 @@ A metal-only fix on this release goes as follows:
 #. Route only the changed nets, with every other net's wiring held: each held net is made special with its shapes as special wires, in a session read from the DEF, and the changed nets' routing is spliced back (``flow/lib/held_route.tcl`` and ``scripts/splice_nets.py``, with ``HELD_ROUNDS=1`` so that no held net is released).
 #. Check the result with sign-off's ``[frozen]`` ``keep = ["base_layers"]`` against this release's DEF, which fails on any change below the metal, fill included.
 
-Note that release 1.3 could not itself be routed that way, because the new spares needed room that only moving neighbour wires gave (runs/eco-spares.rst). A fix that connects existing spares adds no cell, so the held route has only the pins' own access to find.
+In release 1.3.1 a few tie nets carry a routing rule of twice the spacing (``spare_tie_spacing``), because they run near nets of critical paths; a fix that moves one of them keeps the rule. Note that release 1.3 could not itself be routed that way, because the new spares needed room that only moving neighbour wires gave (runs/eco-spares.rst). A fix that connects existing spares adds no cell, so the held route has only the pins' own access to find.
 
 Hand-off views
 --------------

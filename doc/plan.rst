@@ -943,6 +943,8 @@ Cluster
 
 A cluster holds 2 inv_2, 2 nand2_2, 2 nor2_2, an a21oi_2, an o21ai_1, a mux2_2, an xor2_1, a buf_4 and 2 sdfrbpq_1, which is 13 spare cells with 30 data, select, scan and reset inputs and 2 clock pins. Every one of the 30 inputs is tied low, so a spare gate draws leakage only and a spare flop is held in reset, known from power-up. The Liberty's fanout limit is 8, so four tielo cells take the 30 pins, dealt round them (8, 8, 7 and 7) so that no cell has two inputs on one tie net. A cluster is 75.8 um of row and 286.7 um2 with its ties.
 
+A spare flop's four tied inputs are on four tie nets, so every tie net of a cluster reaches both flops. Where a flop lies far from the cluster's other cells (below), release 1.3 ran those four nets over the whole spread, up to 533 um beside the logic's wires. From release 1.3.1 a flop more than 40 um from the centre of its cluster's other cells takes four tielo cells of its own beside it (``spare_<cluster>_tielo_5`` and on), shared with the cluster's other flop where the two lie within 40 um of each other, and the cluster's own four ties serve the rest. On the 1.2 layout that is 31 flops and 108 more ties in 19 clusters.
+
 Each spare flop's clock pin joins a ``clk_core`` leaf (review finding D1), because a flop whose clock pin is tied is an unclocked register for the timer. The leaf drives only registers, ends with eight sinks at most (the fanout limit) and lies within 60 um of the flop, since most leaves are buf_2 and a longer branch broke sign-off's 150 ps clock slew limit in a first trial. A buf_2 leaf takes one spare and a larger leaf two, because two spares and their branch nearly doubled a buf_2 leaf's load and delayed its clock by 34 ps. A leaf whose registers launch a path with less than 0.35 ns of setup slack, or capture one with less than 0.15 ns of hold slack, takes none, so that the delay leaves the block's worst slacks (+0.175 ns setup, +0.050 ns hold) as they are. The plan places each spare flop only where such a leaf lies near. Leaves behind a clock gate are taken too, since the free-running leaves are too few in places; ``clk_pix`` leaves never are. A spare flop is on no chain, and a later fix that uses it can put it on one by metal.
 
 Spare instances are named ``spare_<cluster>_<cell>_<n>`` (``spare_17_nand2_2``, ``spare_17_tielo_4``), and their tie nets ``spare_<cluster>_tie_<n>``. Spare gates and ties are dont_touch, so that no repair sizes or removes them. Spare flops are left free, because the clock connection and the tree's commands need them so.
@@ -950,7 +952,7 @@ Spare instances are named ``spare_<cluster>_<cell>_<n>`` (``spare_17_nand2_2``, 
 How many and where
 ~~~~~~~~~~~~~~~~~~
 
-The stage counts the 1.2 layout's logic cells, every standard cell but buffers, delay cells, ties, antenna cells and fill: 108,650. That gives 109 clusters at one per 1,000, shared over 14 x 9 tiles of 201.9 x 210.4 um in proportion to each tile's logic by largest remainder (D7). A tile with several clusters splits its logic into equal bands across its longer side, one cluster each. Each of the four bank pin channels then takes two clusters, at a quarter and three quarters of the group's width (D2), and clusters are added where a logic cell still lies more than 245 um (the 250 um rule less 5 um) from a cluster's centre: 16 of them. That is 133 clusters, 2,261 cells and 38,128 um2, 2.1% of the cell area.
+The stage counts the 1.2 layout's logic cells, every standard cell but buffers, delay cells, ties, antenna cells and fill: 108,650. That gives 109 clusters at one per 1,000, shared over 14 x 9 tiles of 201.9 x 210.4 um in proportion to each tile's logic by largest remainder (D7). A tile with several clusters splits its logic into equal bands across its longer side, one cluster each. Each of the four bank pin channels then takes two clusters, at a quarter and three quarters of the group's width (D2), and clusters are added where a logic cell still lies more than 245 um (the 250 um rule less 5 um) from a cluster's centre: 16 of them. That is 133 clusters, 2,261 cells and 38,128 um2, 2.1% of the cell area, and 2,369 cells and 38,912 um2 with the far flops' own ties of release 1.3.1.
 
 The distance rule is what a later fix relies on: every logic cell lies within 250 um (Manhattan) of the centre of a complete cluster, so that a spare connection is a short route, about 0.1 ns at the slow corner with one repeater.
 
@@ -961,7 +963,9 @@ Routing
 
 Only the tie nets and the leaf nets that gain a spare flop should change. The plan routed them with every other net's wiring held as special wiring and spliced the result back (``flow/lib/held_route.tcl``, ``SPARE_ROUTE=held``), so that a later metal-only ECO has the same route. That route was seen to fail here: with all else held the spares' pins were shorted by or unreachable under existing wires, and the nets that had to be released to clear them took detours that cost up to 0.42 ns of setup (runs/eco-spares.rst). The incremental route stands in (``SPARE_ROUTE=incremental``, the default), and every endpoint that loses more than 10 ps is traced in the run record. The routed checks read sign-off's corner parasitics, as in releases 1.1 and 1.2.
 
+On release 1.3 most of the loss came from tie wires on the next track to nets of critical paths. From release 1.3.1 the stage extracts the incremental route, lists the nets on the worst path to each endpoint under 0.6 ns of setup slack or 1.0 ns of recovery slack in func at either corner (``flow/lib/critical_nets.tcl``; the recovery bound reaches the reset tree, which has 0.5 ns less in shift), and sums each tie net's coupling to them in the slow SPEF (``scripts/tie_aggressors.py``). A tie net with 0.25 fF or more takes a rule of twice the spacing, which keeps the next tracks on both sides free, and is routed again in one round with every other net's wiring held, then spliced back. A tie net's pins are already reachable after the incremental route, so the held route has room here. The rule on every tie net, or a reroute of the few by the incremental router, cost more than it saved (runs/eco-spares.rst).
+
 Checks
 ~~~~~~
 
-``make check-spares`` reads the routed DEF and fails on a spare with an input not tied low, an output connected, a cluster short of a cell, a tie cell over 8 loads, a spare flop not on the ``clk_core`` tree or on a chain, or a logic cell more than 250 um from a complete cluster's centre. ``make check-spares-fault`` shows it failing on the 1.2 layout and on a copy without the ``west_upper`` clusters. The floorplan and chain check and the scan flush's netlist reader set ``spare_*`` apart and still fail on a design flop taken off its chain (D3). Sign-off's frozen check keeps ports, pins, pin order, outline, placement and clock tree against the 1.2 layout, with the spare flops as its exceptions (D4), and its equivalence checks take the 1.2 synthesized netlist, since no logic changes.
+``make check-spares`` reads the routed DEF and fails on a spare with an input not tied low, an output connected, a cluster short of a cell, a tie cell over 8 loads, a spare flop not on the ``clk_core`` tree or on a chain, or a logic cell more than 250 um from a complete cluster's centre. A cluster may hold more than four ties, since a far flop brings its own, and its centre is that of its listed cells, without those. ``make check-spares-fault`` shows it failing on the 1.2 layout and on a copy without the ``west_upper`` clusters. The floorplan and chain check and the scan flush's netlist reader set ``spare_*`` apart and still fail on a design flop taken off its chain (D3). Sign-off's frozen check keeps ports, pins, pin order, outline, placement and clock tree against the 1.2 layout, with the spare flops as its exceptions (D4), and its equivalence checks take the 1.2 synthesized netlist, since no logic changes.

@@ -132,7 +132,7 @@ The views of the first 1.1 closing (e111c8f) gave the same three catches, each w
 Views of release 1.3
 --------------------
 
-The views of release 1.3 are built by ``make views`` in its closing run, from the spare layout ``build/eco/spares/flow/9_spares``, with the IR reports of that run's sign-off (``build/signoff/spares_full``) and the shift patterns' drop maps. They differ from those of 1.2 by the spares: the GDS, netlists and SPEF carry the 2,261 spare and tie cells and their nets, and ``truss_lse_spares.csv`` lists them. Ports, pins, pin order and outline are those of 1.2, as sign-off's frozen check found. The closing run's result is in runs/eco-spares.rst.
+The views of release 1.3 are built by ``make views`` in its closing run, from the spare layout ``build/eco/spares/flow/9_spares``, with the IR reports of that run's sign-off (``build/signoff/spares_full``) and the shift patterns' drop maps. They differ from those of 1.2 by the spares: the GDS, netlists and SPEF carry the 2,261 spare and tie cells and their nets (2,369 in release 1.3.1, whose far spare flops have ties of their own), and ``truss_lse_spares.csv`` lists them. The views of release 1.3.1 are built the same way in its closing run. Ports, pins, pin order and outline are those of 1.2, as sign-off's frozen check found. The closing run's result is in runs/eco-spares.rst.
 
 Views of release 1.2
 --------------------
