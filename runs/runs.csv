@@ -41,3 +41,12 @@ spares-held,872d566 + five-group and shift hold patches (spare stage of the work
 spares-incremental,872d566 + five-group and shift hold patches (spare stage at 563a6c3),spare stage with the incremental route (133 clusters; 1406 nets rerouted),0.134,0.000,0.050,not read,0,1848630,eco-spares.rst
 closing-1.3a,872d566 + five-group and shift hold patches + spare stage (699e35b),whole sign-off of the 1.3 configuration from a clean clone (make signoff with the extra DRC rules beside it; out of memory; the sign-off run was killed after its IR check),0.138,0.000,0.050,not read,0,1848630,eco-spares.rst
 closing-1.3,872d566 + five-group and shift hold patches + spare stage (ed042c8),whole sign-off of the 1.3 configuration from a clean clone with an empty build folder (make signoff; SIGNOFF PASS; own checks pass but the timing agreement on its tool: row; exit 0 in 1 h 42 min),0.138,0.000,0.050,not read,0,1848630,eco-spares.rst
+spares-tie-spacing-all,872d566 + five-group and shift hold patches (trial of the 1.3 spare stage with twice the spacing on every tie net),spare stage with the incremental route; 532 tie nets under the spacing rule,0.065,0.000,0.050,not read,0,1848630,eco-spares.rst
+spares-far-ties,872d566 + five-group and shift hold patches (trial: far flops take ties of their own),spare stage with the incremental route; 31 far flops with 108 ties of their own,0.131,0.000,0.051,not read,0,1849414,eco-spares.rst
+spares-retie-incremental,872d566 + five-group and shift hold patches (trial: far-flop ties; 10 coupling tie nets under the spacing rule routed again by the incremental router),spare stage; 10 tie nets routed again by the incremental router,0.095,0.000,0.050,not read,0,1849414,eco-spares.rst
+spares-retie-held-17,872d566 + five-group and shift hold patches (trial: far-flop ties; 17 coupling tie nets under the spacing rule routed again with all else held),spare stage; 17 tie nets routed again with all other wiring held (0 violations),0.159,0.000,0.051,not read,0,1849414,eco-spares.rst
+spares-retie-held-41,872d566 + five-group and shift hold patches (spare stage at 1b343ba),spare stage; 41 tie nets routed again with all other wiring held (0 violations),0.156,0.000,0.050,not read,0,1849414,eco-spares.rst
+spares-restore-critical,872d566 + five-group and shift hold patches (trial: as 1b343ba with the 1.2 wiring put back on 7 moved critical nets),spare stage; held route in four rounds left 6 violations for the incremental router,0.153,0.000,0.041,not read,0,1849414,eco-spares.rst
+extra-rules-1.3,872d566 + five-group and shift hold patches + spare stage (release 1.3 layout of the ed042c8 closing run; run at 95aa3d1),kit's extra DRC rules (make spare-extra-rules; PASS; 862 rules; 0 markers; 3169 s),,,,,0,1848630,eco-spares.rst
+closing-1.3.1,872d566 + five-group and shift hold patches + spare stage with tie nets kept off critical nets (cf41be3),whole sign-off of the 1.3.1 configuration from a clean clone with an empty build folder (make signoff; SIGNOFF PASS; own checks pass but the timing agreement on its tool: row; exit 0 in 1 h 43 min),0.160,0.000,0.050,not read,0,1849414,eco-spares.rst
+extra-rules-1.3.1,872d566 + five-group and shift hold patches + spare stage with tie nets kept off critical nets (layout of the 1b343ba stage; run at a59ee01),kit's extra DRC rules (make spare-extra-rules; PASS; 862 rules; 0 markers; 3770 s),,,,,0,1849414,eco-spares.rst

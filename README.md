@@ -4,32 +4,32 @@ Truss-LSE is the line-segment extraction engine of an industrial robot vision pr
 
 ![Routed Truss-LSE, line buffers along the north edge, the two bank groups high on the west and east, the anchor queue at the top of the centre, fitters and output in the south band](runs/final.png)
 
-The picture is the routed block of release 1.3 with a red box round each of its 133 spare clusters, drawn by `make spare-picture` from `scripts/layout_picture.tcl` on a spare layout whose DEF is byte for byte that of the 1.3 closing run (the placed 1.0 block is runs/placed.png).
+The picture is the routed block of release 1.3.1 with a red box round each of its 133 spare clusters, drawn by `make spare-picture` from `scripts/layout_picture.tcl` in the 1.3.1 closing run's clone after that run (the placed 1.0 block is runs/placed.png).
 
 ## Targets and results
 
-Release 1.3 adds 133 clusters of spare cells to the routed 1.2 database, so that a later logic fix of a few gates can be made in metal alone (runs/eco-spares.rst). Release 1.2 holds every SRAM port deselected while `scan_en` is high and signs scan shift off (runs/eco-shift-hold.rst), as an ECO on the routed 1.1 database, which tests the memories in five BIST groups (runs/eco-bist-groups.rst) as an ECO on the routed 1.0 database. The RTL of 1.0 stays frozen at 872d566, each release's logic change is a set of patches that make applies to a copy (eco/bist_groups/, eco/shift_hold/), and 1.3 changes no logic. Every figure below comes from the closing run of release 1.3, `make signoff` at commit ed042c8 in a clean clone with an empty build folder, unless the row names another run. It ended with exit 0: sign-off gave SIGNOFF PASS with 31 checks and every own check passed but the timing agreement, which is OPEN on its listed `tool:` row.
+Release 1.3 adds 133 clusters of spare cells to the routed 1.2 database, so that a later logic fix of a few gates can be made in metal alone, and release 1.3.1 keeps their tie wires off the nets of critical paths (runs/eco-spares.rst). Release 1.2 holds every SRAM port deselected while `scan_en` is high and signs scan shift off (runs/eco-shift-hold.rst), as an ECO on the routed 1.1 database, which tests the memories in five BIST groups (runs/eco-bist-groups.rst) as an ECO on the routed 1.0 database. The RTL of 1.0 stays frozen at 872d566, each release's logic change is a set of patches that make applies to a copy (eco/bist_groups/, eco/shift_hold/), and 1.3 and 1.3.1 change no logic. Every figure below comes from the closing run of release 1.3.1, `make signoff` at commit cf41be3 in a clean clone with an empty build folder, unless the row names another run. It ended with exit 0 in 1 h 43 min: sign-off gave SIGNOFF PASS with 31 checks and every own check passed but the timing agreement, which is OPEN on its listed `tool:` row.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Size (logic cells, buffers and ties left out) | about 105,000 | 101,115 at `LANES` = 6 | sign-off size |
 | Outline | 7 mm2 or less, 3:2, 62% start | die 2,826.72 x 1,893.78 um, die_area_um2 5,353,186 (goal 5,353,200), unchanged from 1.0; 69.1% routed (1.2: 68.3%) | sign-off goals and frozen, `make check-utilization` |
 | Walk rate (dense frame) | at least `LANES`/8 | 0.973 pixels a walk cycle, goal ratio 1.30 | sign-off bench, run dense |
-| Setup, slow corner, 5% derate, extracted | no negative slack | +0.138 ns func and mbist (1.2: +0.177), +0.244 ns shift (recovery, 1.2: +0.310; setup +4.098 ns); typical +2.229, fast +2.837 | sign-off slack |
-| Hold, fast corner | no negative slack | +0.050 ns in every mode (1.2: +0.050 to +0.051); typical +0.106, slow +0.210 | sign-off slack |
+| Setup, slow corner, 5% derate, extracted | no negative slack | +0.160 ns func and mbist (1.2: +0.177, 1.3: +0.138), +0.299 ns shift (recovery; 1.2: +0.310, 1.3: +0.244; setup +4.098 ns); typical +2.230, fast +2.838 | sign-off slack |
+| Hold, fast corner | no negative slack | +0.050 ns in every mode (1.2: +0.050 to +0.051); typical +0.107, slow +0.211 | sign-off slack |
 | Spare clusters | one per 1,000 logic cells, every logic cell within 250 um of a complete cluster | 133 for 108,650 logic cells (109 by tile, 8 in the bank pin channels, 16 by distance), all complete; worst distance 240.5 um | `make check-spares`, failing on the 1.2 layout and without one channel's clusters (`make check-spares-fault`) |
-| Spare cells | 13 a cluster, inputs tied low, outputs open, flops clocked and on no chain | 2,261 cells with their ties (266 inv_2, 266 nand2_2, 266 nor2_2, 133 each of a21oi_2, o21ai_1, mux2_2, xor2_1, buf_4, 266 sdfrbpq_1, 532 tielo), 38,128 um2; flops on 256 `clk_core` leaves at most 59.6 um away | `make check-spares`, spare list among the views |
-| What the spare stage keeps of 1.2 | ports, pins, pin order, outline, placement, clock tree; only tie and leaf nets rerouted | kept; 2,261 cells added, 0 removed, 0 moved, 0 resized; 1,406 nets rerouted: 532 tie nets, 256 leaf nets and 618 neighbours moved by the incremental router, which stands in for the held-wiring route (runs/eco-spares.rst) | sign-off frozen |
-| Setup and hold against 1.2 | within about 10 ps in every mode and corner | hold within 3 ps; setup -39 ps at the slow corner in func and mbist and -66 ps on shift recovery, within 12 ps elsewhere; every endpoint that lost over 10 ps traced in runs/eco-spares.rst | sign-off slack, flow endpoint trace |
-| Clock insertion delay, every mode | 3.0 ns | 2.638 ns slow, 1.148 ns fast (clk_core; 1.2: 2.636 and 1.147), 10,997 sinks with the 266 spare flops | `make check-clock-tree` |
-| Clock skew over register and SRAM pins, every mode | 0.6 ns | 0.495 ns slow, 0.223 ns fast (as in 1.2); SRAM clock pins' lead on the register mean 0.260 and 0.111 ns | `make check-clock-tree` |
-| Hold buffers | under 2% of cell area | 1.051% (2,062 cells) | `make check-hold-buffers` |
-| Static IR at 1.25 x virus power (82.99 mW) | 2% per rail, 1.5% at clock buffers | VDD 0.685%, VSS 0.649%, clock-tree cells 1.187% | `make check-ir` |
-| Shift power, each pattern at 25 MHz | at or below the virus's 83.00 mW | random fill 48.05, 0011 48.89, 0101 69.44 mW (1.2: 47.70, 48.53, 69.07 mW); SRAMs 2.2 to 3.9 mW | sign-off power per pattern window (`make spare-patterns`) |
+| Spare cells | 13 a cluster, inputs tied low, outputs open, flops clocked and on no chain | 2,369 cells with their ties (266 inv_2, 266 nand2_2, 266 nor2_2, 133 each of a21oi_2, o21ai_1, mux2_2, xor2_1, buf_4, 266 sdfrbpq_1, 640 tielo: four a cluster and four beside each of 27 far flop groups), 38,912 um2; flops on 256 `clk_core` leaves at most 59.6 um away | `make check-spares`, spare list among the views |
+| What the spare stage keeps of 1.2 | ports, pins, pin order, outline, placement, clock tree; only tie and leaf nets rerouted | kept; 2,369 cells added, 0 removed, 0 moved, 0 resized; 1,374 nets rerouted: the tie nets, the leaf nets and the neighbours that the incremental router moved, which stands in for the held-wiring route; 41 tie nets beside critical nets then routed again with all other wiring held (runs/eco-spares.rst) | sign-off frozen |
+| Setup and hold against 1.2 | within about 10 ps in every mode and corner | hold within 2 ps; setup -17 ps at the slow corner in func and mbist and -11 ps on shift recovery (1.3: -39 and -66 ps), within 4 ps elsewhere; the endpoints that still lose over 10 ps traced to three causes in runs/eco-spares.rst | sign-off slack, flow endpoint trace |
+| Clock insertion delay, every mode | 3.0 ns | 2.636 ns slow, 1.147 ns fast (clk_core; as in 1.2), 10,997 sinks with the 266 spare flops | `make check-clock-tree` |
+| Clock skew over register and SRAM pins, every mode | 0.6 ns | 0.496 ns slow, 0.224 ns fast (1.2: 0.495 and 0.223); SRAM clock pins' lead on the register mean 0.261 and 0.111 ns | `make check-clock-tree` |
+| Hold buffers | under 2% of cell area | 1.050% (2,062 cells) | `make check-hold-buffers` |
+| Static IR at 1.25 x virus power (82.96 mW) | 2% per rail, 1.5% at clock buffers | VDD 0.684%, VSS 0.649%, clock-tree cells 1.186% | `make check-ir` |
+| Shift power, each pattern at 25 MHz | at or below the virus's 82.96 mW | random fill 48.04, 0011 48.87, 0101 69.42 mW (1.2: 47.70, 48.53, 69.07 mW) | sign-off power per pattern window (`make spare-patterns`) |
 | Static IR at 1.25 x each pattern's power | 2% per rail, 1.5% at clock buffers | rails at most 0.475% (VDD) and 0.480% (VSS), clock-tree cells at most 0.945% (0101) | `make spare-patterns` |
 | SRAM enables held low in shift | all 48 pins, each held at least once | every pin low in 6,840 shift cycles, held against a high enable in 120 to 5,125; fails on the 1.1 netlist with all 48 | `make shift-hold-check`, `make shift-hold-check-fault` |
-| BIST power of each group | at or below the virus's 83.00 mW | groups 0 to 3 75.94 to 76.01 mW, group 4 73.26 mW (1.2: 75.00 to 75.07 and 72.33 mW), the worst 8.4% under the virus | sign-off power per group window, the configuration's goal of 83.00 mW set from this layout's virus (`make spare-groups`) |
-| Static IR at 1.25 x each group's power | 2% per rail, 1.5% at clock buffers | rails at most 0.542% (VDD) and 0.543% (VSS), clock-tree cells at most 1.068% | `make spare-groups` |
+| BIST power of each group | at or below the virus's 82.96 mW | groups 0 to 3 75.91 to 75.99 mW, group 4 73.24 mW (1.2: 75.00 to 75.07 and 72.33 mW), the worst 8.4% under the virus | sign-off power per group window, the configuration's goal of 82.96 mW set from this layout's virus (`make spare-groups`) |
+| Static IR at 1.25 x each group's power | 2% per rail, 1.5% at clock buffers | rails at most 0.542% (VDD) and 0.542% (VSS), clock-tree cells at most 1.068% | `make spare-groups` |
 | Testbench, on the patched copy | all pass | 12 runs, 4 port-level runs and the extra benches pass | sign-off bench |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | sign-off mutants |
@@ -37,11 +37,15 @@ Release 1.3 adds 133 clusters of spare cells to the routed 1.2 database, so that
 | Scan flush, 16 chains | every chain | pass, 10,832 flops, 266 spare flops set apart; fails with one design flop taken off its chain | `make scan-flush`, `make scan-flush-unchain-fault` |
 | Four-state reset | no control output unknown | pass, 2,000 core cycles | `make reset-x` |
 | Equivalence with the 1.2 netlist and RTL | proved | sign-off equiv and rtl pass against the 1.2 synthesized netlist, spares unread; all with `scan_en` at 0 (doc/checks.rst) | sign-off |
-| Kit's extra DRC rules | clean | not finished: run twice beside a whole sign-off, and taken out by the machine's memory both times; in the second run the decks extra1 to extra5 and the wells deck ended with no marker, and extra0 had not finished after 38 minutes | `make spare-extra-rules` |
-| Flow timing against sign-off | within about 25 ps on the worst 20 endpoints | in the closing run OPEN on 5 of 12 lists, because our script read the constraints before the parasitics and so took another reference register for the input ports' budgets (32 ps at fast-corner hold); mended at f7d2222 and run again on that run's output: within 3.7 ps between registers and at the input ports, output ports 74 ps at the fast corner, listed as open | `make timing-agreement` |
+| Kit's extra DRC rules | clean | PASS, 862 rules, 0 markers, in 3,770 s, on a GDS merged from the closing run's DEF (its DEF's sha256 begins 70fc5640); on release 1.3 PASS too, in 3,169 s; density not checked | `make spare-extra-rules`, in a run of its own |
+| Flow timing against sign-off | within about 25 ps on the worst 20 endpoints | within 3.6 ps on 10 of 12 lists; the output ports' setup at the fast corner in func and mbist 74 ps apart (75 ps at most), listed as open | `make timing-agreement` |
 | Sign-off in three modes at both corners | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass; release run SIGNOFF PASS, 32 checks, record 30 of 30 | runs/eco-spares.rst |
 
-**Sign-off passes, and four items stay open.** The closing run's sign-off gave SIGNOFF PASS, every own check of the targets passes, and the view check passes. As signoff/pending lists them, open are the spare stage's timing target (setup lost 39 ps at the slow corner and shift recovery 66 ps, against about 10 ps), the kit's extra DRC rules, which have not run to the end, the virus's anchor share (best of three attempts 28%) and the flow's output-port timing at the fast corner (a `tool:` row, tried again on this run's output).
+**Sign-off passes, and three items stay open.** The closing run's sign-off gave SIGNOFF PASS, every own check of the targets passes, the view check passes, and the kit's extra DRC rules pass on both 1.3 and 1.3.1. As signoff/pending lists them, open are the spare stage's timing target (setup 17 ps down at the slow corner and shift recovery 11 ps, against about 10 ps), the virus's anchor share (best of three attempts 28%) and the flow's output-port timing at the fast corner (a `tool:` row, tried again on this run's output).
+
+## What changed in 1.3.1
+
+Release 1.3 lost 39 ps of setup and 66 ps of shift recovery against 1.2, mostly to coupling from its new tie wires on the next track to nets of critical paths. A spare flop's four tied inputs are on four tie nets, so each tie net reached both flops of its cluster, and where a flop lay far from its cluster four tie wires ran the whole spread. In release 1.3.1 a flop more than 40 um from its cluster's other cells takes four ties of its own beside it (31 flops, 108 ties). After the incremental route the stage lists the nets of paths under 0.6 ns of setup or 1.0 ns of recovery slack, sums each tie net's coupling to them from the extracted SPEF, and routes the 41 tie nets with 0.25 fF or more again, under a rule of twice the spacing, with every other net's wiring held. That round left no violation and kept the critical nets' wiring. Setup is 17 ps down at the slow corner and shift recovery 11 ps; the trials on the way, two of which cost more than they saved, are in runs/eco-spares.rst. Nothing else changed: the clusters, the spare flops and their clock leaves are those of 1.3.
 
 ## What changed in 1.3
 
@@ -49,7 +53,9 @@ Release 1.2 has no spare cells, so a logic fix found after the base layers are c
 
 ## Releases
 
-Release 1.3 is commit 5db4c1c, whose layout and configuration are those of the closing run at ed042c8: `make signoff` in a clean clone with an empty build folder, which ended with exit 0 in 1 h 42 min. The commits after ed042c8 record that run (2f7bb83), read the parasitics ahead of the constraints in the timing agreement script (f7d2222), and add documents and records. The release run of sign-off (`signoff run signoff/truss_lse_spares.toml --release`) on the closing run's layout at 2f7bb83 gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%); mutants 27 of 30 and 18 of 20, the two drawn in the 1.2 hold gates being set aside by sign-off's scan-mode rule, as in 1.2. A first closing run at 699e35b ran the kit's extra DRC rules beside the sign-off run, and the machine ran out of memory and killed the sign-off run, so `make signoff` no longer runs them (Open). `make signoff` builds the 1.0 database from the 1.0 scripts, applies the 1.1 and 1.2 ECOs and the spare stage, runs the sign-off of `signoff/truss_lse_spares.toml` with its record, every own check, the power and IR of the virus, the BIST groups and the shift patterns, the views and the kit's extra DRC rules, all on the 1.3 layout. `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` sign off the earlier releases on their own configurations and layouts.
+Release 1.3.1 is the commit that adds this paragraph, whose layout and configuration are those of the closing run at cf41be3: `make signoff` in a clean clone with an empty build folder, which ended with exit 0 in 1 h 43 min (SIGNOFF PASS, 31 checks). The commits after cf41be3 record that run (b76c15f) and add documents and records. The release run of sign-off (`signoff run signoff/truss_lse_spares.toml --release`) on the closing run's layout at b76c15f gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%); mutants 27 of 30 and 18 of 20, the two drawn in the 1.2 hold gates set aside by sign-off's scan-mode rule, as in 1.2 and 1.3. The kit's extra DRC rules ran in a run of their own (`make spare-extra-rules`), beside the closing run, on a GDS merged from the same DEF, and passed. `make signoff` builds the 1.0 database from the 1.0 scripts, applies the 1.1 and 1.2 ECOs and the spare stage, and runs the sign-off of `signoff/truss_lse_spares.toml` with its record, every own check, the power and IR of the virus, the BIST groups and the shift patterns, and the views, all on the 1.3.1 layout; the extra DRC rules are left to `make spare-extra-rules`, since beside a whole sign-off they ran the machine out of memory twice in release 1.3. Release 1.3 is rebuilt from its own commit.
+
+Release 1.3 is commit 5db4c1c, whose layout and configuration are those of the closing run at ed042c8: `make signoff` in a clean clone with an empty build folder, which ended with exit 0 in 1 h 42 min. The commits after ed042c8 record that run (2f7bb83), read the parasitics ahead of the constraints in the timing agreement script (f7d2222), and add documents and records. The release run of sign-off (`signoff run signoff/truss_lse_spares.toml --release`) on the closing run's layout at 2f7bb83 gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%); mutants 27 of 30 and 18 of 20, the two drawn in the 1.2 hold gates being set aside by sign-off's scan-mode rule, as in 1.2. A first closing run at 699e35b ran the kit's extra DRC rules beside the sign-off run, and the machine ran out of memory and killed the sign-off run, so `make signoff` no longer runs them. Run alone at 95aa3d1 on that closing run's layout, they passed in 3,169 s (runs/eco-spares.rst). `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` sign off the earlier releases on their own configurations and layouts.
 
 Release 1.2.1 is commit 02e8a95: the 1.2 design, layout and configuration with mended make rules. `make signoff` in a clean clone of 4a967a9 (1.2) with an empty build folder rebuilt the layout through both ECOs and then failed every sign-off check at once, because the `signoff` target did not depend on the patched 1.2 copy that the configuration reads (`design.json` and the extra benches), and the checks that read the sign-off run failed after it. The `signoff` and shift check targets now depend on that copy, the 1.1 sign-off on its synthesized copy, and each group run on its copy. `make signoff` at 02e8a95 in a clean clone with an empty build folder then ended with exit 0 in 1 h 40 min: SIGNOFF PASS with 31 checks, every own check passing but the timing agreement, which is OPEN on the listed `tool:` row, the view check passing, and the virus, group and pattern powers equal to those of the 1.2 closing run (81.976 mW; 75.04, 75.00, 75.07, 75.02 and 72.33 mW; 47.70, 48.53 and 69.07 mW).
 
@@ -67,17 +73,17 @@ Release 1.0 is commit 166ad1f. It stays buildable: `make signoff-1.0` builds it 
 - The self-checking testbench (tb/), written from the specification, with 12 runs, port-level benches (tests/unit/), the test patch of 1.1 (BIST groups, stuck cells) and that of 1.2 (eco/shift_hold/test.patch): the shift workload with a FIGURE window for each pattern and its `scan_out` checks, a bench of the three wrappers and a block-level bench that fails on any enable high with `scan_en` high.
 - The flow at full size from synthesis to GDS (flow/, Makefile), the BIST groups ECO on its routed database (`make eco-layout`), the shift hold ECO on that (`make shift-layout`), whose repair touches only the ECO's cells and nets, and the spare stage on that (`make spare-layout`), which moves no 1.2 cell.
 - The power-virus IR repair (runs/ir-repair.rst), BIST mode under the IR sign-off through the groups (runs/bist-groups-power.rst), and scan shift under it through the held enables (runs/eco-shift-hold.rst).
-- The project's own checks on the 1.3 layout: the spare check with its two failing runs, floorplan and scan with the spare flops set apart and a failing run with a design flop off its chain, the routed stage's DRC and slack, scan flush and its failing runs, four-state reset, held enables in shift, clock tree in every mode (reading the patched shift constraints), hold buffers, utilization, IR at 1.25 times the virus, each group and each shift pattern, and the flow's timing against sign-off (doc/checks.rst, tests/gate/).
-- Hand-off views of the 1.3 layout with the shift drop maps and the spare list (`make views`, doc/views.rst); the view check passes.
+- The project's own checks on the 1.3.1 layout: the spare check with its two failing runs, floorplan and scan with the spare flops set apart and a failing run with a design flop off its chain, the routed stage's DRC and slack, scan flush and its failing runs, four-state reset, held enables in shift, clock tree in every mode (reading the patched shift constraints), hold buffers, utilization, IR at 1.25 times the virus, each group and each shift pattern, and the flow's timing against sign-off (doc/checks.rst, tests/gate/).
+- Hand-off views of the 1.3.1 layout with the shift drop maps and the spare list (`make views`, doc/views.rst); the view check passes.
 - Release 1.2.1: `make signoff` of release 1.2 from a clean clone with an empty build folder ends with exit 0 (Releases).
+- The kit's extra DRC rules on the layouts of releases 1.3 and 1.3.1: PASS, 862 rules, no marker (runs/eco-spares.rst).
 
 ## Open
 
-- The spare stage was to reroute only its tie and leaf nets and to keep setup and hold within about 10 ps of 1.2. The held-wiring route left detours that cost up to 0.42 ns, so the incremental route stands in and moved 618 neighbouring wires. Hold is within 3 ps, but setup lost 39 ps at the slow corner in func and mbist (+0.177 to +0.138 ns, bank 11's `A_ADDR[5]`, mostly coupling from new tie wires beside crossbar nets) and shift recovery 66 ps (+0.310 to +0.244 ns, along the `rst_core_n` buffer tree). Every endpoint that lost more than 10 ps in the functional mode is traced in runs/eco-spares.rst; shift and mbist were not traced endpoint by endpoint (review finding D5).
+- The spare stage was to reroute only its tie and leaf nets and to keep setup and hold within about 10 ps of 1.2. The held-wiring route left detours that cost up to 0.42 ns, so the incremental route stands in and moves neighbouring wires. On release 1.3.1 hold is within 2 ps, setup 17 ps down at the slow corner in func and mbist (+0.177 to +0.160 ns, bank 11's `A_ADDR[5]`, whose path net `u_walk.u_scanner.pending` the incremental route moved) and shift recovery 11 ps (+0.310 to +0.299 ns). The endpoints that still lose more than 10 ps in func are traced to their causes in runs/eco-spares.rst; shift and mbist were looked at by their worst endpoints only (review finding D5).
 - 26 of the 133 clusters are spread beyond 30 um, up to 503 um, because their rows had no free gap for a spare flop near a clock leaf with room (runs/eco-spares.rst).
-- The power virus cannot make nearly every scan-grid pixel an anchor, because an anchor must be a maximum across its edge. The best of three attempts pushed 28% of grid pixels. The kept frame pushes 8.8% but gives the most power, 82.99 mW on the 1.3 layout (runs/power-virus.rst).
-- The flow reads the output ports' setup 74 ps worse than sign-off at the fast corner on the 1.3 layout (54 ps in earlier releases), because sign-off's SDC helper picks the output budgets' reference register by another rule in the router's timer (runs/closing-signoff.rst). Tried again on the 1.3 closing run's output: the input ports, whose 32 ps gap at fast-corner hold came from our script's read order, now agree; the output ports do not.
-- The kit's extra DRC rules have not run to the end on the 1.2 or 1.3 layout. On 1.3 they ran twice beside a whole sign-off (about 20 GB for their decks side by side), and both times the machine ran out of memory: the first time the sign-off run was killed, the second time the extra rules, whose process we had marked to go first. Six of their seven decks had ended with no marker; extra0 had not finished. They need a run of their own, `make spare-extra-rules`, with nothing else on the machine.
+- The power virus cannot make nearly every scan-grid pixel an anchor, because an anchor must be a maximum across its edge. The best of three attempts pushed 28% of grid pixels. The kept frame pushes 8.8% but gives the most power, 82.96 mW on the 1.3.1 layout (runs/power-virus.rst).
+- The flow reads the output ports' setup 74 ps worse than sign-off at the fast corner on the 1.3 and 1.3.1 layouts (54 ps in earlier releases), because sign-off's SDC helper picks the output budgets' reference register by another rule in the router's timer (runs/closing-signoff.rst). Tried again in the 1.3.1 closing run: the input ports agree within 0.3 ps, the output ports do not.
 
 ## Use
 
@@ -85,9 +91,9 @@ The test command, which CI runs through `.ci/run` on a clean checkout:
 
     make ci
 
-It runs `signoff run signoff/truss_lse.toml --only lock,design,bench,mutants,coverage`, the patched copies' testbenches on the 1.1 and 1.2 configurations and the 1.3 configuration's lock and design checks, side by side with the flow at full size: synthesis, floorplan, placement, clock tree, IR repair, routing and the routed ECO, then the floorplan and scan check, `signoff run --early` on the placed DEF, the check of the routed stage's DRC and slack against `signoff/pending`, the crossing and structure checks, the scan flush, the four-state reset run and the equivalence proof of the routed netlist, then the synthesis of the 1.1 copy, the BIST groups ECO, its DRC and slack check and the proof of its netlist against the 1.1 RTL, then the synthesis of the 1.2 copy, the shift hold ECO, its DRC and slack check, the proof of its netlist against the 1.2 RTL and the held-enable check on it and on the 1.1 netlist, and last the spare stage, its DRC and slack check and the spare check. CI leaves to `make signoff` the spare layout's GDS, its sign-off and the own checks that read a sign-off run. At 699e35b it passed in 27 minutes in a clean clone with an empty HOME while the 1.3 closing run ran beside it (1.2 at d497d99: 26 minutes).
+It runs `signoff run signoff/truss_lse.toml --only lock,design,bench,mutants,coverage`, the patched copies' testbenches on the 1.1 and 1.2 configurations and the 1.3 configuration's lock and design checks, side by side with the flow at full size: synthesis, floorplan, placement, clock tree, IR repair, routing and the routed ECO, then the floorplan and scan check, `signoff run --early` on the placed DEF, the check of the routed stage's DRC and slack against `signoff/pending`, the crossing and structure checks, the scan flush, the four-state reset run and the equivalence proof of the routed netlist, then the synthesis of the 1.1 copy, the BIST groups ECO, its DRC and slack check and the proof of its netlist against the 1.1 RTL, then the synthesis of the 1.2 copy, the shift hold ECO, its DRC and slack check, the proof of its netlist against the 1.2 RTL and the held-enable check on it and on the 1.1 netlist, and last the spare stage (with its round for the tie nets beside critical nets), its DRC and slack check and the spare check. CI leaves to `make signoff` the spare layout's GDS, its sign-off and the own checks that read a sign-off run. At b76c15f it passed in 33 minutes in a clean clone with an empty HOME while the 1.3.1 release run ran beside it (1.3 at 699e35b: 27 minutes, beside its closing run).
 
-`make signoff` builds every stage to GDS, the three ECO stages and their GDS, runs the sign-off of the 1.3 configuration with its record in runs/signoff.csv, and then the project's own checks, the power and IR of each BIST group and each shift pattern, the timing agreement, the drop maps, the hand-off views and the kit's extra DRC rules, all on the 1.3 layout. `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` do the same for the earlier releases. Other targets: `make synth`, `place`, `cts`, `ir`, `route`, `final`, `gds`, `eco-copy`, `eco-layout`, `shift-copy`, `shift-synth`, `shift-synth-held`, `shift-layout`, `shift-gds`, `shift-patterns`, `shift-groups`, `shift-scan-en`, `shift-hold-check`, `shift-equiv`, `spare-layout` (with `SPARE_ROUTE=held` for the held-wiring route), `spare-gds`, `spare-checks`, `spare-patterns`, `spare-groups`, `spare-extra-rules`, `spare-equiv`, `check-spares`, `views`, `checks`, `timing-agreement`, `spare-picture`, `make trial LANES=N` (a trial synthesis at another lane count). `python3 model/truss_model.py` and `python3 model/make_cases.py` run the reference model and rewrite the test cases (model/README.rst).
+`make signoff` builds every stage to GDS, the three ECO stages and their GDS, runs the sign-off of the 1.3.1 configuration with its record in runs/signoff.csv, and then the project's own checks, the power and IR of each BIST group and each shift pattern, the timing agreement, the drop maps and the hand-off views, all on the 1.3.1 layout. `make spare-extra-rules` runs the kit's extra DRC rules on it (about an hour and 20 GB; start it with no other sign-off running, since two such runs beside it ran the machine out of memory). `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` do the same for the earlier releases. Other targets: `make synth`, `place`, `cts`, `ir`, `route`, `final`, `gds`, `eco-copy`, `eco-layout`, `shift-copy`, `shift-synth`, `shift-synth-held`, `shift-layout`, `shift-gds`, `shift-patterns`, `shift-groups`, `shift-scan-en`, `shift-hold-check`, `shift-equiv`, `spare-layout` (with `SPARE_ROUTE=held` for the held-wiring route), `spare-gds`, `spare-checks`, `spare-patterns`, `spare-groups`, `spare-extra-rules`, `spare-equiv`, `check-spares`, `views`, `checks`, `timing-agreement`, `spare-picture`, `make trial LANES=N` (a trial synthesis at another lane count). `python3 model/truss_model.py` and `python3 model/make_cases.py` run the reference model and rewrite the test cases (model/README.rst).
 
 ## Tools
 
