@@ -53,7 +53,7 @@ Release 1.2 has no spare cells, so a logic fix found after the base layers are c
 
 ## Releases
 
-Release 1.3.1 is the commit that adds this paragraph, whose layout and configuration are those of the closing run at cf41be3: `make signoff` in a clean clone with an empty build folder, which ended with exit 0 in 1 h 43 min (SIGNOFF PASS, 31 checks). The commits after cf41be3 record that run (b76c15f) and add documents and records. The release run of sign-off (`signoff run signoff/truss_lse_spares.toml --release`) on the closing run's layout at b76c15f gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%); mutants 27 of 30 and 18 of 20, the two drawn in the 1.2 hold gates set aside by sign-off's scan-mode rule, as in 1.2 and 1.3. The kit's extra DRC rules ran in a run of their own (`make spare-extra-rules`), beside the closing run, on a GDS merged from the same DEF, and passed. `make signoff` builds the 1.0 database from the 1.0 scripts, applies the 1.1 and 1.2 ECOs and the spare stage, and runs the sign-off of `signoff/truss_lse_spares.toml` with its record, every own check, the power and IR of the virus, the BIST groups and the shift patterns, and the views, all on the 1.3.1 layout; the extra DRC rules are left to `make spare-extra-rules`, since beside a whole sign-off they ran the machine out of memory twice in release 1.3. Release 1.3 is rebuilt from its own commit.
+Release 1.3.1 is commit 3b53fc7, whose layout and configuration are those of the closing run at cf41be3: `make signoff` in a clean clone with an empty build folder, which ended with exit 0 in 1 h 43 min (SIGNOFF PASS, 31 checks). The commits after cf41be3 record that run (b76c15f) and add documents and records. The release run of sign-off (`signoff run signoff/truss_lse_spares.toml --release`) on the closing run's layout at b76c15f gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%); mutants 27 of 30 and 18 of 20, the two drawn in the 1.2 hold gates set aside by sign-off's scan-mode rule, as in 1.2 and 1.3. The kit's extra DRC rules ran in a run of their own (`make spare-extra-rules`), beside the closing run, on a GDS merged from the same DEF, and passed. `make signoff` builds the 1.0 database from the 1.0 scripts, applies the 1.1 and 1.2 ECOs and the spare stage, and runs the sign-off of `signoff/truss_lse_spares.toml` with its record, every own check, the power and IR of the virus, the BIST groups and the shift patterns, and the views, all on the 1.3.1 layout; the extra DRC rules are left to `make spare-extra-rules`, since beside a whole sign-off they ran the machine out of memory twice in release 1.3. Release 1.3 is rebuilt from its own commit.
 
 Release 1.3 is commit 5db4c1c, whose layout and configuration are those of the closing run at ed042c8: `make signoff` in a clean clone with an empty build folder, which ended with exit 0 in 1 h 42 min. The commits after ed042c8 record that run (2f7bb83), read the parasitics ahead of the constraints in the timing agreement script (f7d2222), and add documents and records. The release run of sign-off (`signoff run signoff/truss_lse_spares.toml --release`) on the closing run's layout at 2f7bb83 gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%); mutants 27 of 30 and 18 of 20, the two drawn in the 1.2 hold gates being set aside by sign-off's scan-mode rule, as in 1.2. A first closing run at 699e35b ran the kit's extra DRC rules beside the sign-off run, and the machine ran out of memory and killed the sign-off run, so `make signoff` no longer runs them. Run alone at 95aa3d1 on that closing run's layout, they passed in 3,169 s (runs/eco-spares.rst). `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` sign off the earlier releases on their own configurations and layouts.
 
