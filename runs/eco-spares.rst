@@ -145,7 +145,7 @@ Twice the spacing on every tie net left the router so little room that it moved 
 
 The kept trial's layout is the one that ``make spare-layout`` builds from 1b343ba (its routed DEF is the same file, byte for byte). Its hold is within 1 ps of 1.2 at both corners. The endpoints that still lose more than 10 ps have three causes:
 
-- ``u_walk.u_scanner.pending``, which the incremental route moved: its wire to ``_119959_`` is 10.8 ps slower, which costs bank 11 ``A_ADDR[5]`` (the block's worst, +0.175 to +0.156 ns) and other bank address paths from the scanner.
+- ``u_walk.u_scanner.pending``, which the incremental route moved: its wire to ``_119959_`` is 10.8 ps slower, which costs bank 11 ``A_ADDR[5]`` (the block's worst, +0.175 to +0.156 ns) and other bank address paths from the scanner. Cluster 66's gates sit under its 1.2 Metal2 wire, which the planner did not count as taking their sites (only Metal1 and Via1 do). A trial after the release put the net's 1.2 wiring back before the held round: ``spare_66_tie_1`` then shorted to it at a pin in both rounds, and the repair of that short left the worst setup at +0.151 ns, so a remedy needs spare sites clear of critical nets' Metal2, which was not tried.
 - clock leaves that took a spare flop, launching 13.8 ps later (``u_walk.u_crossbar.read_slot[27]``, +0.571 to +0.545 ns).
 - nets with new wires beside them, other than tie nets: bank 3 ``A_ADDR[4]`` lost 49.8 ps (+0.608 to +0.559 ns), of which 18.5 ps on ``_189118_``, whose load grew by 3.5 fF.
 
