@@ -50,3 +50,4 @@ spares-restore-critical,872d566 + five-group and shift hold patches (trial: as 1
 extra-rules-1.3,872d566 + five-group and shift hold patches + spare stage (release 1.3 layout of the ed042c8 closing run; run at 95aa3d1),kit's extra DRC rules (make spare-extra-rules; PASS; 862 rules; 0 markers; 3169 s),,,,,0,1848630,eco-spares.rst
 closing-1.3.1,872d566 + five-group and shift hold patches + spare stage with tie nets kept off critical nets (cf41be3),whole sign-off of the 1.3.1 configuration from a clean clone with an empty build folder (make signoff; SIGNOFF PASS; own checks pass but the timing agreement on its tool: row; exit 0 in 1 h 43 min),0.160,0.000,0.050,not read,0,1849414,eco-spares.rst
 extra-rules-1.3.1,872d566 + five-group and shift hold patches + spare stage with tie nets kept off critical nets (layout of the 1b343ba stage; run at a59ee01),kit's extra DRC rules (make spare-extra-rules; PASS; 862 rules; 0 markers; 3770 s),,,,,0,1849414,eco-spares.rst
+spares-restore-pending,872d566 + five-group and shift hold patches (trial after the release: the 1.3.1 stage with the 1.2 wiring put back on u_walk.u_scanner.pending),spare stage; held round in two rounds left a short at spare_66_tie_1 for the incremental router,0.151,0.000,0.050,not read,0,1849414,eco-spares.rst
