@@ -38,7 +38,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: all ci ci-sources ci-flow signoff signoff-1.2 signoff-1.1 signoff-1.0 synth trial floorplan place cts route final gds check-flow picture-final early check-floorplan check-logic picture clean FORCE
+.PHONY: all ci ci-sources ci-flow signoff signoff-1.3.1 signoff-1.2 signoff-1.1 signoff-1.0 synth trial floorplan place cts route final gds check-flow picture-final early check-floorplan check-logic picture clean FORCE
 all: place
 
 # Synthesis
@@ -198,22 +198,31 @@ ci-sources:
 	$(MAKE) eco-copy && signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco || status=1; \
 	$(MAKE) shift-copy && signoff run $(SH_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_shift || status=1; \
 	signoff run $(SP_CONFIG) --only lock,design --out $(BUILD)/signoff/ci_spares || status=1; \
+	$(MAKE) input-copy && signoff run $(IR_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_input || status=1; \
 	exit $$status
 
 ci-flow:
 	$(MAKE) -j1 check-floorplan early final check-flow check-logic scan-flush reset-x equiv \
 		eco-synth eco-layout eco-check-flow eco-equiv \
 		shift-synth shift-layout shift-check-flow shift-equiv shift-hold-check shift-hold-check-fault \
-		spare-layout spare-check-flow check-spares
+		spare-layout spare-check-flow check-spares \
+		input-synth-edit input-layout input-check-flow
 
-# Whole sign-off of release 1.3: the 1.0 database rebuilt from its own scripts, the BIST groups
-# ECO, the shift hold ECO and the spare stage on it, the sign-off command on the 1.3
-# configuration with its record, then the project's own checks, the power and IR of the BIST
-# groups and of the shift patterns, and the hand-off views, all on the 1.3 layout. Every check runs
-# even when one before it fails, and the target fails if any did. The kit's extra DRC rules
-# (make spare-extra-rules) run on their own: beside the sign-off run they took the machine out
-# of memory.
-signoff: $(SP_LAYOUT).gds shift-synth-held shift-copy
+# Whole sign-off of release 1.4: the 1.0 database rebuilt from its own scripts, the BIST groups
+# ECO, the shift hold ECO, the spare stage and the metal-only ECO of 1.4 on it, the sign-off
+# command on the 1.4 configuration with its record, then the project's own checks, the power and
+# IR of the BIST groups and of the shift patterns, and the hand-off views, all on the 1.4 layout.
+# Every check runs even when one before it fails, and the target fails if any did. The kit's
+# extra DRC rules (make input-extra-rules) run on their own: beside the sign-off run they took
+# the machine out of memory.
+signoff: $(IR_LAYOUT).gds input-synth-edit input-copy
+	status=0; \
+	signoff run $(IR_CONFIG) --record --out $(IR_SIGNOFF_OUT) || status=1; \
+	$(MAKE) input-checks || status=1; \
+	exit $$status
+
+# Release 1.3.1 as it was signed off, on its own configuration and layout
+signoff-1.3.1: $(SP_LAYOUT).gds shift-synth-held shift-copy
 	status=0; \
 	signoff run $(SP_CONFIG) --record --out $(SP_SIGNOFF_OUT) || status=1; \
 	$(MAKE) spare-checks || status=1; \
