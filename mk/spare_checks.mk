@@ -2,8 +2,10 @@
 
 # Inputs
 # SPARE_LIST is the spare stage's list beside the DEF; SPARE_LIST= checks the layout alone.
+# SPARE_USED lists the spare cells that a later ECO took.
 SPARE_DEF ?= $(BUILD)/eco/spares/flow/9_spares.def
 SPARE_LIST ?= $(dir $(SPARE_DEF))spares.tsv
+SPARE_USED ?=
 SPARE_BEFORE_DEF ?= $(BUILD)/eco/shift_hold/flow/8_eco.def
 SPARE_CHECK_DIR ?= $(CHECK_DIR)/spares
 SPARE_FAULT_CHANNEL ?= west_upper
@@ -13,7 +15,7 @@ CHAIN_FAULT_CHAIN ?= 5
 .PHONY: check-spares check-spares-fault check-floorplan-fault
 
 check-spares:
-	python3 scripts/check_spares.py $(SPARE_DEF) $(if $(SPARE_LIST),--list $(SPARE_LIST))
+	python3 scripts/check_spares.py $(SPARE_DEF) $(if $(SPARE_LIST),--list $(SPARE_LIST)) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # The check on the 1.2 layout, which has no spares, and on a copy of the spare layout without
 # the clusters of one bank pin channel. The copy must fail on reach alone.
@@ -30,7 +32,7 @@ check-spares-fault:
 	@grep -E '^(FAIL|check_spares)' $(SPARE_CHECK_DIR)/before.log; echo "layout without spares caught"
 	python3 scripts/check_spares.py $(SPARE_DEF) --list $(SPARE_LIST) --drop-channel $(SPARE_FAULT_CHANNEL) \
 		--out $(SPARE_FAULT_COPY)
-	@python3 scripts/check_spares.py $(SPARE_FAULT_COPY) > $(SPARE_CHECK_DIR)/without_$(SPARE_FAULT_CHANNEL).log; \
+	@python3 scripts/check_spares.py $(SPARE_FAULT_COPY) $(if $(SPARE_USED),--used $(SPARE_USED)) > $(SPARE_CHECK_DIR)/without_$(SPARE_FAULT_CHANNEL).log; \
 		echo "exit status $$?" >> $(SPARE_CHECK_DIR)/without_$(SPARE_FAULT_CHANNEL).log
 	@log=$(SPARE_CHECK_DIR)/without_$(SPARE_FAULT_CHANNEL).log; \
 		grep -q '^FAIL [0-9]* logic cells lie more than 250 um from a complete cluster, the farthest ' $$log && \

@@ -26,8 +26,9 @@ SUPPLY_LAYERS = SIGNAL_LAYERS | {"TopMetal1"}
 SCAN_FLOPS = {"sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfbbp_1"}
 PLAIN_FLOPS = {"sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2", "sg13g2_dfrbp_1", "sg13g2_dfrbp_2"}
 CLOCK_GATE = "sg13g2_slgcp_1"
-# Spare flops of release 1.3 are kept off the chains.
-SPARE_PREFIX = "spare_"
+# Spare flops of release 1.3 are kept off the chains, and so are the two spare flops that the
+# metal-only change of release 1.4 made the pixel FIFO's synchronizer u_run_sync.
+SPARE_PREFIX = ("spare_", "u_pix_fifo.u_run_sync.")
 
 PIN_EDGES = [
     (r"s_pix_.*|clk_pix|rst_pix_n", "north"),

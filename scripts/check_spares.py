@@ -222,7 +222,7 @@ def list_rows(path):
     return rows
 
 
-def check(layout, cells, rows, failures):
+def check(layout, cells, rows, failures, used=frozenset()):
     components = layout.components
 
     def master_pins(instance):
@@ -254,6 +254,13 @@ def check(layout, cells, rows, failures):
     if not clusters:
         failures.append("the layout holds no spare cells")
 
+    # Clusters whose cells a later ECO took are no longer complete; their other cells are still
+    # checked as spares.
+    # A tie cell that also ties a design pin low leaves its cluster complete.
+    taken = sorted({int(match[1]) for match in map(SPARE_NAME.match, used) if match and match[2] != "tielo"})
+    if used:
+        print(f"clusters used by an ECO: {len(taken)} ({', '.join(map(str, taken))}), {len(used)} cells taken")
+
     # Contents
     complete = []
     by_master = collections.Counter()
@@ -261,6 +268,10 @@ def check(layout, cells, rows, failures):
         members = clusters[number]
         counts = collections.Counter(kind for kind, _, _ in members)
         whole = True
+        if number in taken:
+            for kind, name, master in members:
+                by_master[master] += 1
+            continue
         for kind, (master, wanted) in CLUSTER.items():
             # A far flop brings ties of its own, so the ties are at least the cluster's four.
             if kind == "tielo" and counts[kind] < wanted:
@@ -290,12 +301,14 @@ def check(layout, cells, rows, failures):
         own = {name for _, name, _ in members}
         ties = {name for kind, name, _ in members if kind == "tielo"}
         for kind, name, master in members:
+            if name in used:
+                continue
             if kind == "tielo":
                 net = layout.net_of.get((name, TIE_PIN))
                 loads = [connection for connection in layout.nets.get(net, []) if connection != (name, TIE_PIN)]
                 if len(loads) > TIE_FANOUT:
                     failures.append(f"tie cell {name} drives {len(loads)} pins on {net}, over the fanout limit of {TIE_FANOUT}")
-                strangers = [connection for connection in loads if connection[0] not in own]
+                strangers = [connection for connection in loads if connection[0] not in own and connection[0] not in used]
                 if strangers:
                     failures.append(f"tie cell {name} drives {named(strangers[0])} on {net}, which is no spare of "
                                     f"cluster {number}" + (f", and {len(strangers) - 1} more" if len(strangers) > 1 else ""))
@@ -382,6 +395,10 @@ def check(layout, cells, rows, failures):
         kinds = collections.defaultdict(set)
         for row in rows:
             name, where = row["instance"], f"spare list line {row['line']}"
+            if name in used:
+                kinds[int(row["cluster"])].add((row["kind"], row["place"]))
+                listed.add(name)
+                continue
             match = SPARE_NAME.match(name)
             if not match or match[1] != row["cluster"]:
                 failures.append(f"{where}: {name} does not belong to cluster {row['cluster']}")
@@ -538,6 +555,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--list", help="the spare list that the spare stage wrote, held against the layout")
+    parser.add_argument("--used", help="spare cells that a later ECO took, one name a line")
     parser.add_argument("--lef", default=STD_LEF, help="the kit's standard-cell LEF")
     parser.add_argument("--drop-channel", metavar="CHANNEL",
                         help="write a copy without the clusters that the list places in this bank pin channel")
@@ -566,7 +584,8 @@ def main():
         layout = Layout(args.def_file)
         rows = list_rows(args.list) if args.list else None
         print(f"layout {args.def_file}: {len(layout.components)} components, {len(layout.nets)} nets")
-        check(layout, cells, rows, failures)
+        used = set(open(args.used).read().split()) if args.used else set()
+        check(layout, cells, rows, failures, used)
     except (LayoutError, OSError, ValueError) as error:
         failures.append(f"cannot read the input: {error}")
 

@@ -10,8 +10,9 @@ KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.r
 CELL_MODELS = [os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v")]
 SRAM_MODELS = os.path.join(KIT, "sg13g2_sram", "verilog", "RM_IHPSG13_*_bist.v")
 CHAINS = 16
-# Spare flops of release 1.3 on purpose sit on no chain.
-SPARE_PREFIX = "spare_"
+# Spare flops of release 1.3 are kept off the chains, and so are the two spare flops that the
+# metal-only change of release 1.4 made the pixel FIFO's synchronizer u_run_sync.
+SPARE_PREFIX = ("spare_", "u_pix_fifo.u_run_sync.")
 
 # Cells that pass a chain's data on unchanged, or inverted
 PASS_CELLS = re.compile(r"sg13g2_(buf|dlygate\w*|dlygate4sd\d)_\d+$")
