@@ -94,7 +94,7 @@ Review of the plan
 Review of the specification
 ---------------------------
 
-A second review worked cases through the specification and the fixed plan. Its six cases are fixed in the specification and built, and each is covered by the testbench runs named, which pass on the RTL.
+A second review worked cases through the specification and the fixed plan. Its six cases are fixed in the specification and built, and each is covered by the testbench runs named. The top testbench's runs among them pass on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -109,9 +109,9 @@ A second review worked cases through the specification and the fixed plan. Its s
    * - S1
      - high
      - Each reset pin cleared flops that fed running logic in the other domain. ``rst_pix_n`` alone cleared the core's read pointer mid-cycle, and ``rst_core_n`` alone dropped ``s_pix_tready`` inside the source's setup window.
-     - The FIFO's pointers, storage and synchronizers are reset only while both domains are in reset. A reset of one domain alone stops that side through synchronized flags, and the read side empties the FIFO by stepping its pointer. ``rst_core_n`` lowers ``s_pix_tready`` through a synchronizer within 4 ``clk_pix`` cycles. The sequence takes about 71 ns of the 160 ns minimum reset.
+     - The FIFO's pointers, storage and synchronizers are reset only while both domains are in reset. A reset of one domain alone stops that side through synchronized flags. After a pixel reset the read side empties the FIFO by stepping its pointer, and a full FIFO is empty about 146 ns into the reset, inside the 160 ns minimum. From release 1.4 a core reset alone keeps the FIFO's beats for the core. ``rst_core_n`` lowers ``s_pix_tready`` through a synchronizer, low as sampled at the 5th rising edge of ``clk_pix`` at the latest.
      - fixed, built and tested
-     - reset_core, reset_pix, reset_fifo
+     - reset_core, reset_pix, reset_fifo; from release 1.4 the port-level bench ``tests/unit/truss_lse_input_reset_tb.sv``
    * - S2
      - high
      - With bank ``t mod 16`` reserved in core cycle ``t``, the refusals a walk met depended on the slot's phase when the half started or the engine thawed, so the words could differ from the model's.
@@ -233,8 +233,8 @@ Review of the changed specification
    * - V3
      - high
      - ``s_pix_tready`` could rise after ``rst_pix_n`` while the core was still in reset, and it stays high for up to 4 ``clk_pix`` cycles after ``rst_core_n`` falls.
-     - ``s_pix_tready`` rises only with both domains out of reset. Its fall after ``rst_core_n`` stays synchronous (S1 forbids an asynchronous fall in the source's setup window), and beats taken in those cycles are flushed with the open frame.
-     - reset_core, reset_both
+     - ``s_pix_tready`` rises only with both domains out of reset. Its fall after ``rst_core_n`` stays synchronous (S1 forbids an asynchronous fall in the source's setup window). From release 1.4 the beats taken in those cycles stay in the FIFO and reach the core after the release, which drops beats up to the next complete configuration packet, so a packet that begins among them is applied if it is complete. In BIST mode ``s_pix_tready`` stays low from its fall after the entering core reset until the leaving one is released, at whatever point ``mbist_en`` changes inside them.
+     - reset_core, reset_both; from release 1.4 the port-level bench ``tests/unit/truss_lse_input_reset_tb.sv``
    * - V4
      - medium
      - The reset table cleared every ``clk_pix`` register at once, write pointer included, while the handshake text cleared it later. A Gray pointer going from 00101 to 00000 can be sampled as 00100 and stale words read.

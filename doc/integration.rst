@@ -193,13 +193,13 @@ The LEF gives each of them as an obstruction. The free gaps can be reached only 
 Clocks, resets and modes
 ------------------------
 
-``clk_core`` runs at 130 MHz (7.692 ns) and ``clk_pix`` at 100 MHz (10.0 ns). The two are asynchronous, and the block makes no assumption about their phase or ratio beyond these periods. In scan shift both run at 25 MHz (40 ns).
+``clk_core`` runs at 130 MHz (7.692 ns) and ``clk_pix`` at 100 MHz (10.0 ns). The two are asynchronous, and the block makes no assumption about their phase or ratio beyond these periods. ``clk_pix`` may run slower than 10.0 ns. The figures in ``clk_pix`` cycles hold with ``clk_core`` at 7.692 ns. In scan shift both run at 25 MHz (40 ns).
 
 The Truss-LSE interface specification (Resets, Test modes) states what each reset and mode does. The chip must keep to these rules:
 
-* ``rst_core_n`` and ``rst_pix_n`` are active low, may come from one source or two, and are asserted asynchronously. Each must be held low for at least 16 ``clk_pix`` cycles (160 ns) with both clocks running, because the pixel FIFO is emptied through a handshake between the two domains.
+* ``rst_core_n`` and ``rst_pix_n`` are active low, may come from one source or two, and are asserted asynchronously. Each must be held low for at least 16 ``clk_pix`` cycles (160 ns) with both clocks running, because the two sides of the pixel FIFO stop each other through a handshake between the two domains, and a pixel reset also empties the FIFO.
 * After every release of ``rst_core_n``, power-up included, the first word on ``m_seg`` is a trailer with zero counts and the cut-short bit set (``m_seg_tdata`` = 0x8001_0000_0000_0000 with ``m_seg_tlast`` high). The segment sink must accept it.
-* While ``rst_core_n`` is low, ``s_pix_tready`` falls within 4 ``clk_pix`` cycles, and beats accepted in those cycles are lost. The pixel source should stop sending or restart its frame after any reset.
+* After ``rst_core_n`` falls, ``s_pix_tready`` is low as sampled at the 5th rising edge of ``clk_pix`` at the latest. From release 1.4 the beats accepted until then stay in the pixel FIFO and reach the core after the release, which drops beats up to the next complete configuration packet. The pixel source should stop sending or restart its frame after any reset.
 * ``test_mode`` and ``mbist_en`` are static. They must be set before the resets are released and held while the mode lasts, and ``mbist_en`` may change only while ``rst_core_n`` is low.
 * With ``test_mode`` high the reset synchronizers are bypassed and the reset pins act directly, so the tester controls the resets.
 
@@ -227,14 +227,14 @@ The Truss-LSE interface specification (Resets, Test modes) states what each rese
      - 1
      - 7.692 ns and 10.0 ns
 
-There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``clk_core`` and chain 15 on ``clk_pix``. In releases 1.1 and 1.2 they hold 702 to 744 flops each on ``clk_core`` and 181 on ``clk_pix``, 10,832 in all, because the BIST groups ECO put each of its 89 new flops on its nearest chain and took 11 out. A full load takes 744 shifts, 29.8 us at 25 MHz (release 1.0: 705 shifts). With ``scan_en`` high every clock gate is open. With ``mbist_en`` high the memory BIST runs once after ``rst_core_n`` is released and then ``mbist_done`` stays high until the next reset, with ``mbist_fail`` high if any read differed. Release 1.1 tests the 23 SRAMs in five groups, one after another: four groups of four banks, one bank from each pin channel, and a fifth of the anchor queue and the six line buffers. The test takes 51,200 cycles and ``mbist_done`` rises 51,210 ``clk_core`` cycles after the release, 394 us at 130 MHz (release 1.0: all SRAMs at once, 10,250 cycles). Each group's cycle window is given in the Truss-LSE interface specification (Memory BIST). In BIST mode ``s_pix_tready`` and ``m_seg_tvalid`` stay low. Release 1.1 changes nothing at the ports, the pins, the pin order or the outline: sign-off's frozen check of the ECO layout against the 1.0 database keeps all four, and the chip's own view of the block changes only in its timing models, netlist, parasitics and IR reports.
+There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``clk_core`` and chain 15 on ``clk_pix``. In releases 1.1 and 1.2 they hold 702 to 744 flops each on ``clk_core`` and 181 on ``clk_pix``, 10,832 in all, because the BIST groups ECO put each of its 89 new flops on its nearest chain and took 11 out. A full load takes 744 shifts, 29.8 us at 25 MHz (release 1.0: 705 shifts). With ``scan_en`` high every clock gate is open. With ``mbist_en`` high the memory BIST runs once after ``rst_core_n`` is released and then ``mbist_done`` stays high until the next core reset, with ``mbist_fail`` high if any read differed. Release 1.1 tests the 23 SRAMs in five groups, one after another: four groups of four banks, one bank from each pin channel, and a fifth of the anchor queue and the six line buffers. The test takes 51,200 cycles and ``mbist_done`` rises 51,210 ``clk_core`` cycles after the release, 394 us at 130 MHz (release 1.0: all SRAMs at once, 10,250 cycles). Each group's cycle window is given in the Truss-LSE interface specification (Memory BIST). In BIST mode ``m_seg_tvalid`` stays low, and ``s_pix_tready`` is low from its fall after the core reset that enters the mode until the core reset that leaves it has been released. Release 1.1 changes nothing at the ports, the pins, the pin order or the outline: sign-off's frozen check of the ECO layout against the 1.0 database keeps all four, and the chip's own view of the block changes only in its timing models, netlist, parasitics and IR reports.
 
 Scan shift from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 holds both memory enables of every SRAM port low while ``scan_en`` is high, 48 pins in all, so no macro is read or written in shift. A macro keeps its contents, and its outputs keep their last read for as long as the shift lasts. At the capture edge the macros are enabled as the loaded state asks. The netlists of releases 1.0 and 1.1 lack the gates, so their macros are read and written during shift, and their contents and outputs must be taken as unknown after a shift.
 
-``scan_en`` is timed in the ``shift`` mode, at 40 ns on both clocks, with the scan ports' budget: it may change 0 to 10.0 ns after a rising edge of ``clk_core``, and the shift constraints time it into the registers of both clocks, since in shift both clock pins take the tester's one shift clock. A capture is one rising edge with ``scan_en`` low. The Truss-LSE interface specification (Scan test) gives the tester's timing and the three shift patterns that the block is signed off for at 25 MHz, which the table below gives with their power and IR drop on the 1.2 layout. The tester may run all three.
+``scan_en`` is timed in the ``shift`` mode, at 40 ns on both clocks, with the scan ports' budget: it may change 0 to 10.0 ns after a rising edge of ``clk_core``, and the shift constraints time it into the registers of both clocks, since in shift both clock pins take the tester's one shift clock. A capture is one rising edge with ``scan_en`` low. The ``clk_core`` tree is about 1.6 ns longer than the ``clk_pix`` tree at the slow corner, so the captures of the 87 ``clk_core`` registers that take ``clk_pix`` data (the frame control's configuration, pixel and framing registers and the first stages of the pixel FIFO's write-pointer and stop synchronizers) must be masked, and the shift constraints leave only their hold from ``clk_pix`` untimed. The Truss-LSE interface specification (Scan test) gives the tester's timing and the three shift patterns that the block is signed off for at 25 MHz, which the table below gives with their power and IR drop on the 1.2 layout. The tester may run all three.
 
 .. list-table:: Shift patterns at 25 MHz on the 1.2 layout (runs/eco-shift-hold.rst)
    :header-rows: 1

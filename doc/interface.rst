@@ -156,7 +156,7 @@ The input stream carries configuration packets and pixel lines. A beat with ``s_
    * - 3
      - 7:0
      - ``fit_error``
-     - largest distance of a pixel from its fitted line, in quarter pixels
+     - largest offset along ``v`` of a new pixel from the segment's fitted line (Fitting), in quarter pixels
    * - 4
      - 7:0
      - ``min_length[7:0]``
@@ -176,7 +176,7 @@ The input stream carries configuration packets and pixel lines. A beat with ``s_
 
 Unused bits are ignored. A packet is applied only when it has exactly eight beats, ``s_pix_tuser`` is high on all of them, ``s_pix_tlast`` is high on the eighth and low on the others, and ``frame_height`` is not zero. Any other run of ``s_pix_tuser`` beats ending in ``s_pix_tlast`` is discarded, and so is a run cut by a beat with ``s_pix_tuser`` low. A discarded packet changes nothing.
 
-The frame follows its packet. It has exactly ``frame_height`` lines of exactly 640 pixels, taken in order from the next ``frame_height x 640`` beats. While a frame is open, ``s_pix_tuser`` and ``s_pix_tlast`` are ignored, so a line ends after its 640th pixel whatever ``s_pix_tlast`` says. A source should still raise ``s_pix_tlast`` on the last pixel of every line, and must keep ``s_pix_tuser`` low on every pixel beat, because after a reset the block looks for a packet among the remaining beats. Between frames, beats with ``s_pix_tuser`` low are dropped. The next configuration packet can be sent as soon as the last pixel of a frame has been sent. Frames may follow each other with different configurations, and each frame is processed with its own.
+The frame follows its packet. It has exactly ``frame_height`` lines of exactly 640 pixels, taken in order from the next ``frame_height x 640`` beats. While a frame is open, ``s_pix_tuser`` and ``s_pix_tlast`` are ignored, so a line ends after its 640th pixel whatever ``s_pix_tlast`` says. A source should still raise ``s_pix_tlast`` on the last pixel of every line, and must keep ``s_pix_tuser`` low on every pixel beat, because after a reset the block looks for a packet among the remaining beats. Between frames, beats with ``s_pix_tuser`` low are dropped. The next configuration packet can be sent as soon as the last pixel of a frame has been sent. The front end takes the next frame's first pixel only three line steps (about 1,930 core cycles) after the last pixel, so ``s_pix_tready`` can be low that long between frames. Frames may follow each other with different configurations, and each frame is processed with its own.
 
 Processing
 ----------
@@ -367,19 +367,19 @@ Each reset is asserted asynchronously and released synchronously in its own doma
    * - Event
      - Effect
    * - ``rst_core_n`` low
-     - Every ``clk_core`` register is reset, except the through bus and the pixel FIFO's pointers, which follow the sequence below. ``m_seg_tvalid`` is low at once. Within 4 ``clk_pix`` cycles ``s_pix_tready`` falls. It falls through a synchronizer, so that the running source never sees it change inside its setup window. Beats accepted in those cycles go into the FIFO, which is emptied, so they are lost with the rest of the open frame.
+     - Every ``clk_core`` register is reset, except the through bus and the pixel FIFO's pointers, which follow the sequence below. ``m_seg_tvalid`` is low at once. ``s_pix_tready`` falls through a synchronizer, so that the running source never sees it change inside its setup window. It is high as sampled at the first three rising edges of ``clk_pix`` after the pin falls and low from the 4th, or from the 5th if the synchronizer's first stage settles late. Beats accepted until then stay in the FIFO for the core, as described below.
    * - ``rst_core_n`` released
-     - The first word on ``m_seg`` is a trailer with zero counts and the cut-short bit set, sent before any other word. This includes power-up. ``s_pix_tready`` rises within 8 ``clk_pix`` cycles, if ``rst_pix_n`` is high, and the first beat accepted is taken as a possible start of a configuration packet.
+     - The first word on ``m_seg`` is a trailer with zero counts and the cut-short bit set, sent before any other word. This includes power-up. ``s_pix_tready`` is high as sampled at the 8th rising edge of ``clk_pix`` after the pin rises, at the latest, if ``rst_pix_n`` is high, ``mbist_en`` is low and the pixel FIFO is not full. A full FIFO holds it low until the core has taken a beat. The first beat that the core takes, which can be one accepted while the pin was low, is taken as a possible start of a configuration packet.
    * - ``rst_pix_n`` low
      - Every ``clk_pix`` register is reset, except the pixel FIFO's pointers and storage, which follow the sequence below, and ``s_pix_tready`` is low at once. The pixel FIFO is emptied. An open frame is cut short: the core drops the rest of the frame, finishes the walk of a half already being walked, and ends the frame with a trailer whose cut-short bit is set.
    * - ``rst_pix_n`` released
-     - ``s_pix_tready`` rises within 8 ``clk_pix`` cycles, if the core is out of reset. The core waits for a complete configuration packet.
+     - ``s_pix_tready`` is high as sampled at the 8th rising edge of ``clk_pix`` after the pin rises, at the latest, if the core is out of reset. The core waits for a complete configuration packet.
    * - Both low
      - As both rows above. After release the output starts with the zero trailer.
 
-After either reset the core drops beats up to the next complete configuration packet, so a packet cut by a reset is discarded, as is the rest of the frame that was open. A frame is open from the cycle in which the core applies its packet until the core has taken its last pixel from the FIFO. A pixel reset outside an open frame cuts nothing and sends no trailer. The segments of a cut frame are those of the halves whose walk began before the cut. Which halves those are depends on timing, so a testbench checks the cut frame only for its flagged trailer, and checks exactly every frame whose packet is sent after the reset is released.
+After either reset the core drops beats up to the next complete configuration packet, so a packet cut by a reset is discarded, as is the rest of the frame that was open. From release 1.4 a core reset alone cuts a packet only where the core had already taken some of its beats from the FIFO. A packet whose first beat is accepted at or after the fall of ``rst_core_n`` is applied if it is complete, while for one that begins a few ``clk_pix`` cycles before the fall the outcome depends on how far the core had read, so a testbench checks exactly every frame whose packet begins at or after the fall. A frame is open from the cycle in which the core applies its packet until the core has taken its last pixel from the FIFO. A pixel reset outside an open frame cuts nothing and sends no trailer. The segments of a cut frame are those of the halves whose walk began before the cut. Which halves those are depends on timing, so a testbench checks the cut frame only for its flagged trailer, and checks exactly every frame whose packet is sent after the reset is released.
 
-The reset of one domain alone leaves the other domain running in a defined state. The pixel FIFO's pointers, storage and the synchronizers between its sides are reset only while both resets are low. A reset of one domain alone stops the side in reset at once (no write, or no read), the other side learns of it through a synchronizer and stops writing too, and the read side then empties the FIFO by stepping its Gray pointer up to the write pointer without passing words on. Neither side writes or reads again until it has seen, through a synchronizer, that the other side is out of reset. A pointer therefore never changes in more than one bit while the other side samples it, and no stale word reaches the core. The sequence takes about 6 ``clk_pix`` cycles, inside the minimum reset length.
+The reset of one domain alone leaves the other domain running in a defined state. The pixel FIFO's pointers, storage and the synchronizers between its sides are reset only while both resets are low. A reset of one domain alone stops the side in reset at once (no write, or no read), and the other side learns of it through a synchronizer and stops too. After a pixel reset the read side then empties the FIFO by stepping its Gray pointer up to the write pointer without passing words on. This takes about 6 ``clk_pix`` cycles with an empty FIFO and about 15 with a full one, inside the minimum reset length. From release 1.4 a core reset alone keeps every beat in the FIFO, those accepted after ``rst_core_n`` fell included, and the core takes them after its release, dropping beats up to the next complete configuration packet as after any reset. Earlier releases empty the FIFO after a core reset as well, so those beats are lost. Neither side writes or reads again until it has seen, through a synchronizer, that the other side is out of reset. A pointer therefore never changes in more than one bit while the other side samples it, and no word written before a pixel reset reaches the core.
 
 Test modes
 ----------
@@ -389,11 +389,35 @@ Test modes
 Scan test
 ~~~~~~~~~
 
-Every flop is a scan flop on one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by ``clk_core`` and chain 15 by ``clk_pix``. In scan test ``test_mode`` is high, ``mbist_en`` is low, both clocks run at 40 ns (25 MHz) and both reset pins are held high, since they reach the flops directly. A pattern is loaded with ``scan_en`` high, captured with ``scan_en`` low for one rising edge, and unloaded with ``scan_en`` high while the next pattern is loaded.
+Every flop is a scan flop on one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, except the spare flops (from release 1.3) and the two flops of the pixel FIFO's synchronizer ``u_pix_fifo.u_run_sync`` (from release 1.4), which are spare flops taken by a metal-only change and stay off the chains. Chains 0 to 14 are clocked by ``clk_core`` and chain 15 by ``clk_pix``. In scan test ``test_mode`` is high, ``mbist_en`` is low, both clocks run at 40 ns (25 MHz) and both reset pins are held high, since they reach the flops directly. A pattern is loaded with ``scan_en`` high, captured with ``scan_en`` low for one rising edge, and unloaded with ``scan_en`` high while the next pattern is loaded.
 
 While ``scan_en`` is high every flop takes the bit of the flop before it on its chain at each rising edge of its clock, and every clock gate is open. From release 1.2 every SRAM port is deselected: both memory enables of each port are held low whatever the logic drives, which is ``A_MEN`` and ``A_BIST_MEN`` of each of the 16 banks and 6 line buffers and ``A_MEN``, ``A_BIST_MEN``, ``B_MEN`` and ``B_BIST_MEN`` of the anchor queue. The other inputs of the macros (address, data, mask, write and read enables) follow the chain data, and the macros ignore them. So no macro is read or written in shift, its contents stay as they were, and its outputs keep the data of its last read for any number of shift cycles. ``feed_out``, ``m_seg_*`` and ``s_pix_tready`` carry whatever the chain data drive.
 
 At the capture edge every flop takes its functional input, each clock gate follows its own enable, and each SRAM port is enabled as the loaded state asks, through its functional or its BIST pins. A macro can therefore be read or written at the capture edge. Its outputs then hold that read through the unload and the next load, so a register fed from them can take it only at the next capture edge. For example, a bank read at the capture edge of pattern ``k`` reaches the bank's read-data register at the capture edge of pattern ``k + 1``, whether or not that edge reads the bank again.
+
+Captures from ``clk_pix`` into ``clk_core`` registers must be masked. Both clock pins take the tester's one clock, but the ``clk_core`` tree reaches its registers about 1.6 ns (slow corner) or 0.7 ns (fast corner) after the ``clk_pix`` tree reaches its own, so a ``clk_pix`` register that changes at a capture edge can reach a ``clk_core`` register before that register captures. The tester treats the value captured by each register in the table below as unknown, and with several capture edges in a row, also everything that these registers feed after the first. Hold from ``clk_core`` into ``clk_pix`` registers is met, and no other register takes a ``clk_pix`` register's output at a capture edge. This holds for the netlists of every release.
+
+.. list-table:: Registers whose captures are masked (87)
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Fed from
+   * - ``u_frame.cfg_grad_threshold``, ``cfg_anchor_threshold``, ``cfg_scan_interval``, ``cfg_fit_error``, ``cfg_min_length``, ``cfg_frame_height``
+     - 48
+     - the FIFO words, through ``rd_data``
+   * - ``u_frame.pix_data``
+     - 8
+     - the FIFO words
+   * - ``u_frame.run_count``, ``u_frame.in_frame``, ``u_frame.line``, ``u_frame.column``
+     - 25
+     - ``s_pix_tuser`` and ``s_pix_tlast`` of the FIFO words
+   * - ``u_pix_fifo.g_wr_sync[4:0].u_sync.stage1``
+     - 5
+     - the write pointer ``u_pix_fifo.wr_gray``
+   * - ``u_pix_fifo.u_stop_sync.stage1``
+     - 1
+     - ``u_pix_fifo.pix_stop``
 
 The tester must meet the timing below. Times count from the rising edge of the clock at the block's registers, as for every port (Truss-LSE integration notes, Port budgets). With the clocks in phase, ``scan_en`` has the same window against both. With a phase offset between them it must change inside both windows.
 
@@ -488,9 +512,9 @@ The macros are ``u_front.g_raw[i].u_lb.u_ram`` and ``u_front.g_smooth[i].u_lb.u_
 
 Outside its group's window a macro's BIST inputs are held still. ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` (and the ``B_BIST`` enables of the queue) are low, and ``A_BIST_ADDR`` and ``A_BIST_DIN`` keep their last values, which before the window are the reset value, zero. ``A_BIST_EN`` is high on every macro throughout the test, and ``A_BIST_BM`` is tied high. Inside its window a line buffer has ``A_BIST_MEN`` low at addresses 256 to 511, while its write and read enables, address and data run through all 512 addresses as they would for a bank.
 
-Every read is compared with the data that the sequence wrote there. A read taken at count ``n`` that differs sets ``mbist_fail`` at the fourth edge after it, so ``mbist_fail`` is high from count ``n + 5``. A read is judged against the macros of the group that issued it, also when the compare falls after the next group has started, as it does for the last four reads of a group. ``mbist_fail`` stays high until the next core reset, through every later group. ``mbist_done`` rises after the last compare of group 4 and stays high until the next reset, and ``mbist_fail`` is final by then. With good memories ``mbist_fail`` never rises.
+Every read is compared with the data that the sequence wrote there. A read taken at count ``n`` that differs sets ``mbist_fail`` at the fourth edge after it, so ``mbist_fail`` is high from count ``n + 5``. A read is judged against the macros of the group that issued it, also when the compare falls after the next group has started, as it does for the last four reads of a group. ``mbist_fail`` stays high until the next core reset, through every later group. ``mbist_done`` rises after the last compare of group 4 and stays high until the next core reset, and ``mbist_fail`` is final by then. With good memories ``mbist_fail`` never rises. ``rst_pix_n`` alone does not affect the test.
 
-The ports and their meaning are the same in both releases, and only the test's length and the order of the macros differ. In BIST mode ``s_pix_tready`` and ``m_seg_tvalid`` stay low and the zero trailer is not sent. ``mbist_en`` may change only while ``rst_core_n`` is low, so leaving BIST mode takes a core reset, after which the zero trailer is sent as usual. Outside BIST mode ``mbist_done`` and ``mbist_fail`` are low.
+The ports and their meaning are the same in both releases, and only the test's length and the order of the macros differ. In BIST mode ``m_seg_tvalid`` stays low and the zero trailer is not sent. ``mbist_en`` may change only while ``rst_core_n`` is low, so entering and leaving BIST mode each take a core reset, and the zero trailer is sent as usual after the one that leaves it. ``s_pix_tready`` falls after the reset that enters BIST mode as after any core reset (Resets), and stays low until the reset that leaves it has been released, at whatever point ``mbist_en`` changes inside those resets. From release 1.4 the beats accepted after ``rst_core_n`` fell on entering stay in the pixel FIFO through the test and reach the core after the reset that leaves BIST mode. Outside BIST mode ``mbist_done`` and ``mbist_fail`` are low.
 
 The release 1.0 netlist tests all 23 macros at once, with the same sequence, data and compare. Every macro takes its accesses at counts 5 to 10,244, and ``mbist_done`` is high from count 10,250.
 

@@ -23,7 +23,7 @@ Data flows north to south. The pixel stream enters at the centre of the north ed
    * - Pixel FIFO
      - ``pix_fifo``
      - ``clk_pix``, ``clk_core``
-     - 16 entries of 10 bits, Gray pointers, and the stop handshake that lets the read side empty the FIFO after a reset of either side
+     - 16 entries of 10 bits, Gray pointers, the stop handshake between its sides under a reset of either, and the emptying of the FIFO after a pixel reset
      - 600
      - to be measured at first synthesis
    * - Stream control
@@ -157,7 +157,7 @@ A lane takes at most one pixel per four-cycle step, so ``LANES`` lanes can walk 
 
 The walk must also keep pace with the store. Filling a half takes 16 x 640 = 10,240 pixels, which at the full pixel rate of 100 MHz is 102.4 us or 13,312 core cycles. At the goal rate of six lanes (0.75) a half can hold up to 0.75 x 13,312 = 9,984 edge pixels before its walk outlasts the next half's store. A dense half of about 4,000 edge pixels (estimate) takes about 5,300 walk cycles. The power virus scans every pixel, and its walk takes 12,800 to 13,300 walk cycles a half, about the store's time. Where a walk does outlast the store, ``s_pix_tready`` slows the source, which is allowed because no result depends on it.
 
-The dense-texture frame is 48 lines of plates, boxes, bars, wires and holes at random places, angles and grey levels over an uneven background, with a little sensor noise. It is walked with ``grad_threshold`` 6, ``anchor_threshold`` 2, ``scan_interval`` 4, ``fit_error`` 4 and ``min_length`` 10. About 70% of its pixels are edge pixels, because the Gaussian widens every edge, and the walks take about 6,000 of them, 1,200 to 2,500 a half.
+The dense-texture frame is the reference model's ``dense`` case (``tests/cases/dense.beats``), 48 lines of plates, boxes, bars, wires and holes at random places, angles and grey levels over an uneven background, with a little sensor noise. It is walked with ``grad_threshold`` 6, ``anchor_threshold`` 2, ``scan_interval`` 4, ``fit_error`` 4 and ``min_length`` 10. About 70% of its pixels are edge pixels, because the Gaussian widens every edge, and the walks take about 6,000 of them, 1,200 to 2,500 a half.
 
 .. list-table:: Walk rate of the reference model on the dense-texture frame
    :header-rows: 1
@@ -281,7 +281,7 @@ Clocks, resets and modes
      - 10.0 ns (100 MHz), asynchronous to ``clk_core``
      - the pixel FIFO's write side and its reset synchronizer
 
-Only the pixel FIFO crosses between the clocks. Its Gray pointers and the stop flags of its reset handshake pass through ``sync_cell`` chains of two flops, and a data word is read only after the synchronized pointer shows it. The constraints bound every crossing to one core period (7.692 ns) with a written reason, and the testbench and sign-off's crossing check cover the rest. Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1, with ``scan_en`` on the test enable.
+Only the pixel FIFO crosses between the clocks. Its Gray pointers, the stop and go flags of its reset handshake and the pixel domain's synchronized reset pass through ``sync_cell`` chains of two flops, and a data word is read only after the synchronized pointer shows it. ``mbist_en`` is read only in the ``clk_core`` domain, where it is static while ``rst_core_n`` is high. The constraints bound every crossing to one core period (7.692 ns) with a written reason, and the testbench and sign-off's crossing check cover the rest. Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1, with ``scan_en`` on the test enable.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -295,32 +295,65 @@ Only the pixel FIFO crosses between the clocks. Its Gray pointers and the stop f
      - ``clk_core``
      - asynchronous
      - ``reset_sync``, after two ``clk_core`` edges
-     - every ``clk_core`` register except the through bus, and the FIFO's read pointer after the handshake
+     - every ``clk_core`` register except the through bus and the FIFO's read pointer, which is reset only with both resets low
    * - ``rst_pix_n``
      - ``clk_pix``
      - asynchronous
      - ``reset_sync``, after two ``clk_pix`` edges
-     - every ``clk_pix`` register except the FIFO's pointers and storage, which are reset only with both resets low
+     - every ``clk_pix`` register except the FIFO's write pointer and storage, which are reset only with both resets low
 
-Each reset must be held for at least 16 ``clk_pix`` cycles (160 ns) with both clocks running, as the Truss-LSE interface specification (Resets) states. That length covers the FIFO's handshake with room to spare. Here is the count for ``rst_pix_n`` alone, with two-flop synchronizers and a full cycle of phase at each crossing:
+Each reset must be held for at least 16 ``clk_pix`` cycles (160 ns) with both clocks running, as the Truss-LSE interface specification (Resets) states. That length covers the FIFO's handshake and the emptying of a full FIFO after a pixel reset. Here is the count for ``rst_pix_n`` alone, with two-flop synchronizers and a full cycle of phase at each crossing:
 
 .. list-table:: Pixel reset alone
    :header-rows: 1
 
    * - Step
-     - Time (ns)
+     - Empty FIFO (ns)
+     - Full FIFO (ns)
    * - write side stops, ``s_pix_tready`` low at once
      - 0
-   * - stop seen in ``clk_core`` (3 cycles of 7.692 ns)
+     - 0
+   * - stop seen in ``clk_core`` (3 cycles of 7.692 ns), read side stops passing words on
      - 23.1
-   * - read side steps its pointer up to the write pointer and reports stopped (1 cycle for an empty FIFO, one a word otherwise)
+     - 23.1
+   * - read side steps its pointer up to the write pointer, one word a cycle
+     - 23.1
+     - 146.2
+   * - read side sees the FIFO empty and gives its go (1 cycle)
      - 30.8
-   * - report seen in ``clk_pix`` (3 cycles of 10 ns)
+     - 153.8
+   * - go seen in ``clk_pix`` (3 cycles of 10 ns)
      - 60.8
-   * - write side sees the FIFO empty and stays stopped until its release (1 cycle)
+     - 183.8
+   * - write side stays stopped until its release (1 cycle)
      - 70.8
+     - 193.8
 
-For ``rst_core_n`` alone the order is mirrored. The stop reaches the write side within 3 ``clk_pix`` cycles and ``s_pix_tready`` falls at the next edge, within the 4 cycles that the specification allows. The write side's report takes 3 ``clk_core`` cycles back, and the read side then steps up to the write pointer, one word a core cycle. With an empty FIFO that sequence ends by about 40 + 23.1 + 7.7 = 70.8 ns as well. A full FIFO of 16 words adds up to 115 ns, so the emptying can end after a minimum-length reset is released, and ``s_pix_tready`` stays low until it has. That case is not yet held against the 8 ``clk_pix`` cycles of the specification by any run, and is listed as open. After release, ``s_pix_tready`` rises once the reset synchronizer has let go (two edges) and the other side's running flag has crossed (three), which is within the 8 ``clk_pix`` cycles of the specification. The through bus has no reset, so its two-cycle latency holds through every reset.
+The read side steps only while it sees the pixel domain in reset, through ``u_run_sync``, a two-flop synchronizer in ``clk_core`` of the pixel domain's synchronized reset. The steps start once the stop has crossed, about 3 core cycles in, so a full FIFO is empty about 19 core cycles (146 ns) into the reset, inside the 160 ns minimum. After a minimum-length reset the go of a full FIFO can reach the write side after the pin is released, which still lets ``s_pix_tready`` rise within the 8 ``clk_pix`` cycles of the specification.
+
+From release 1.4 a core reset alone keeps the FIFO's contents. The core clears its go at once, the write side sees that through ``u_go_sync`` and lowers ``s_pix_tready`` at the next edge, and then reports stopped:
+
+.. list-table:: Core reset alone
+   :header-rows: 1
+
+   * - Step
+     - Time (ns)
+   * - read side stops, go low at once
+     - 0
+   * - go's fall seen in ``clk_pix`` (3 cycles of 10 ns)
+     - 30
+   * - ``s_pix_tready`` low (1 cycle)
+     - 40
+   * - write side reports stopped (1 cycle)
+     - 50
+   * - stop seen in ``clk_core`` and settled (4 cycles of 7.692 ns)
+     - 80.8
+
+Counted in edges, ``s_pix_tready`` is high as sampled at the first three rising edges of ``clk_pix`` after the pin falls and low from the 4th, or from the 5th if the first stage of ``u_go_sync`` settles late. The read side does not step, because the pixel domain is running, so every beat in the FIFO waits for the core, those accepted after the pin fell included. After the release the reset synchronizer lets go at the second ``clk_core`` edge, and at the third the core gives its go if the stop has settled and ``mbist_en`` is low, whether or not the FIFO is empty. The go crosses ``u_go_sync``, the write side drops its stop flag, and ``s_pix_tready`` rises at the edge after, so it is high as sampled at the 8th rising edge of ``clk_pix`` after the pin rises, at the latest. If the FIFO is full, it waits in addition for the core's first read to cross back. The read side passes words on once it has seen the stop flag fall, and ``frame_control`` drops beats up to the next complete configuration packet.
+
+In BIST mode the core gives no go, so the write side stays stopped, and ``s_pix_tready`` stays low from its fall after the core reset that enters the mode until the reset that leaves it has been released, at whatever point ``mbist_en`` changes inside them. Beats accepted after the entering reset fell stay in the FIFO through the test and reach the core after the leaving one.
+
+The through bus has no reset, so its two-cycle latency holds through every reset.
 
 .. list-table:: Modes
    :header-rows: 1
