@@ -265,7 +265,7 @@ def main():
     plain = [name for name, entry in flops.items() if entry[0] in PLAIN_FLOPS]
     check(not plain, f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
     spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
-    print(f"spare flops set apart: {len(spares)}")
+    print(f"spare flops set apart: {len(spares)} (with u_pix_fifo.u_run_sync)")
     if not args.unstitched:
         check_chains(design, flops, spares, args.spread)
 

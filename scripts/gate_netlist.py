@@ -206,7 +206,7 @@ class Netlist:
 
 
 def write_chains(netlist, plusargs, report):
-    spares = [name for name in netlist.scan_flops() if name.startswith(SPARE_PREFIX)]
+    spares = [name for name in netlist.scan_flops() if name.lstrip("\\").startswith(SPARE_PREFIX)]
     flops = sorted(set(netlist.scan_flops()) - set(spares))
     chains = [netlist.chain(index) for index in range(CHAINS)]
     on_chains = [name for order, _ in chains for name in order]
@@ -230,7 +230,7 @@ def write_chains(netlist, plusargs, report):
                 out.write(f"{index} {position} {name}\n")
     for index, (order, parity) in enumerate(chains):
         print(f"chain {index:2d}: {len(order)} flops" + (", inverted" if parity else ""))
-    print(f"scan flops: {len(flops)}, all on chains, and {len(spares)} spare flops set apart")
+    print(f"scan flops: {len(flops)}, all on chains, and {len(spares)} flops set apart (spares and u_pix_fifo.u_run_sync)")
     return chains
 
 
