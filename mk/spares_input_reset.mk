@@ -53,15 +53,28 @@ $(IR_LAYOUT_DIR)/plan.tsv: $(SP_LAYOUT).odb scripts/input_reset_edit.py
 	python3 scripts/input_reset_edit.py plan $(SP_LAYOUT).v --spares $(SP_LAYOUT_DIR)/spares.tsv \
 		--def $(SP_LAYOUT).def --out $@.new && mv $@.new $@
 
-IR_LAYOUT_INPUTS = $(SP_LAYOUT).odb $(IR_LAYOUT_DIR)/plan.tsv flow/truss_lse/input_reset.tcl flow/lib/corner_rc.tcl \
-	flow/lib/extract.tcl flow/lib/reports.tcl $(SDC_FILES) $(DESIGN_DIR)/setup.tcl tools/tools.mk tools/hooks.tcl
+# Connections on the spare cells and the incremental route of the touched nets
+IR_CONNECT_INPUTS = $(SP_LAYOUT).odb $(IR_LAYOUT_DIR)/plan.tsv flow/truss_lse/input_reset.tcl \
+	$(DESIGN_DIR)/setup.tcl tools/tools.mk tools/hooks.tcl
 
-$(IR_LAYOUT_DIR)/eco.sha: $(SP_LAYOUT).odb $(IR_LAYOUT_DIR)/plan.tsv FORCE
-	$(call stamp,$(IR_LAYOUT_INPUTS),$(THREADS))
+$(IR_LAYOUT_DIR)/connect.sha: $(SP_LAYOUT).odb $(IR_LAYOUT_DIR)/plan.tsv FORCE
+	$(call stamp,$(IR_CONNECT_INPUTS),$(THREADS))
 
-$(IR_LAYOUT).odb: $(IR_LAYOUT_DIR)/eco.sha
+$(IR_LAYOUT_DIR)/10_routed.def: $(IR_LAYOUT_DIR)/connect.sha
 	DESIGN_DIR=$(DESIGN_DIR) ECO_OUT=$(IR_LAYOUT_DIR) ECO_START=$(SP_LAYOUT).odb \
-	$(PNR_RUN) flow/truss_lse/input_reset.tcl > $(IR_LAYOUT_DIR)/10_eco.log 2>&1 || { tail -20 $(IR_LAYOUT_DIR)/10_eco.log; exit 1; }
+	$(PNR_RUN) flow/truss_lse/input_reset.tcl > $(IR_LAYOUT_DIR)/10_connect.log 2>&1 || { tail -20 $(IR_LAYOUT_DIR)/10_connect.log; exit 1; }
+
+# Routed database, its checks, timing and the frozen check's exceptions
+IR_FINAL_INPUTS = $(IR_LAYOUT_DIR)/10_routed.def $(IR_LAYOUT_DIR)/renamed.tsv flow/truss_lse/input_reset_final.tcl \
+	flow/lib/corner_rc.tcl flow/lib/extract.tcl flow/lib/reports.tcl $(SDC_FILES) $(DESIGN_DIR)/setup.tcl \
+	tools/tools.mk tools/hooks.tcl
+
+$(IR_LAYOUT_DIR)/final.sha: $(IR_LAYOUT_DIR)/10_routed.def FORCE
+	$(call stamp,$(IR_FINAL_INPUTS),$(THREADS))
+
+$(IR_LAYOUT).odb: $(IR_LAYOUT_DIR)/final.sha
+	DESIGN_DIR=$(DESIGN_DIR) ECO_OUT=$(IR_LAYOUT_DIR) INPUT_ROUTED=$(IR_LAYOUT_DIR)/10_routed.def \
+	$(PNR_RUN) flow/truss_lse/input_reset_final.tcl > $(IR_LAYOUT_DIR)/10_eco.log 2>&1 || { tail -20 $(IR_LAYOUT_DIR)/10_eco.log; exit 1; }
 
 input-gds: $(IR_LAYOUT).gds
 

@@ -13,7 +13,8 @@ pix_fifo (prs, stop and settled are held as complements, since they reset to 1):
   through the drain term.
 
 'netlist' writes the netlist with new cells. 'plan' writes the connections for the layout, made
-with the spare cells of the nearest clusters, for flow/truss_lse/input_reset.tcl.
+with the spare cells of the nearest clusters and the two flops put on a chain, for
+flow/truss_lse/input_reset.tcl.
 """
 
 import argparse
@@ -254,7 +255,17 @@ def read_components(def_path, names):
     return places
 
 
-def write_plan(netlist, found, spares_path, def_path, path, reach):
+def read_chains(netlist_path):
+    """The clk_core chains (0 to 14) of a layout netlist, each flop's name as the netlist has it."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "gate_netlist.py")
+    spec = importlib.util.spec_from_file_location("gate_netlist", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    layout = module.Netlist(netlist_path)
+    return {index: [bare(name) for name in layout.chain(index)[0]] for index in range(15)}
+
+
+def write_plan(netlist, found, spares_path, def_path, path, reach, netlist_path, avoid=()):
     clusters = {}
     with open(spares_path) as file:
         header = file.readline().rstrip("\n").split("\t")
@@ -281,6 +292,8 @@ def write_plan(netlist, found, spares_path, def_path, path, reach):
             kinds["sdfrbpq"] = len(SYNC_FLOPS)
         found_clusters = []
         for number, members in clusters.items():
+            if number in avoid:
+                continue
             gates = [(x, y) for _, kind, x, y in members if kind not in ("sdfrbpq", "tielo")]
             centre = (sum(x for x, _ in gates) / len(gates), sum(y for _, y in gates) / len(gates))
             flops = [(x, y) for _, kind, x, y in members if kind == "sdfrbpq"]
@@ -341,12 +354,35 @@ def write_plan(netlist, found, spares_path, def_path, path, reach):
         lines.append(f"cell\t{cell}\t{name}")
         for pin, net in pins.items():
             lines.append(f"connect\t{cell}\t{pin}\t{net.format(**nets)}")
+    flops = []
     for name, pins in SYNC_FLOPS:
         cell = taken[0]["sdfrbpq"].pop(0)
         used.append(cell)
+        flops.append(cell)
         lines.append(f"rename\t{cell}\t{name}")
         for pin, net in pins.items():
             lines.append(f"connect\t{name}\t{pin}\t{net.format(**nets)}")
+
+    # Scan: the two flops go into a clk_core chain ahead of its scan flop nearest to them, on a
+    # chain that stays within the longest chain's length
+    chains = read_chains(netlist_path)
+    longest = max(len(order) for order in chains.values())
+    places = read_components(def_path, [name for order in chains.values() for name in order] + flops)
+    centre_x = sum(places[name][0] for name in flops) / len(flops)
+    centre_y = sum(places[name][1] for name in flops) / len(flops)
+    ahead = min((abs(places[name][0] - centre_x) + abs(places[name][1] - centre_y), index, name)
+                for index, order in chains.items() if len(order) + len(SYNC_FLOPS) <= longest for name in order)
+    distance, index, follower = ahead
+    lines.append(f"# chain {index}: {len(chains[index])} flops, {len(chains[index]) + len(SYNC_FLOPS)} with the synchronizer "
+                 f"(longest {longest}), ahead of {follower}, {distance:.1f} um away")
+    shift_in = netlist.pin_net(follower, "SCD")
+    shift_enable = netlist.pin_net(follower, "SCE")
+    names = [name for name, _ in SYNC_FLOPS]
+    lines.append(f"connect\t{names[0]}\tSCD\t{shift_in}")
+    lines.append(f"connect\t{names[1]}\tSCD\t{nets['sync1']}")
+    lines.append(f"connect\t{follower}\tSCD\t{nets['run']}")
+    for name in names:
+        lines.append(f"connect\t{name}\tSCE\t{shift_enable}")
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
     return [number for _, number, _ in chosen], used
@@ -359,6 +395,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--spares", help="plan: the spare list of the layout")
     parser.add_argument("--def", dest="def_path", help="plan: the layout's DEF")
+    parser.add_argument("--avoid", help="plan: clusters not to take, by number, comma-separated")
     parser.add_argument("--reach", type=float, default=40.0, help="plan: largest distance of a used spare flop from its cluster's gates (um)")
     args = parser.parse_args()
     try:
@@ -372,7 +409,8 @@ def main():
         else:
             if not args.spares or not args.def_path:
                 parser.error("plan needs --spares and --def")
-            numbers, used = write_plan(netlist, found, args.spares, args.def_path, args.out, args.reach)
+            numbers, used = write_plan(netlist, found, args.spares, args.def_path, args.out, args.reach, args.netlist,
+                                       args.avoid.split(",") if args.avoid else ())
             print(f"input_reset_edit: clusters {', '.join(numbers)}, {len(used)} spare cells, {args.out}")
     except (OSError, LookupError, KeyError, ValueError) as error:
         print(f"ERROR: {error}", file=sys.stderr)

@@ -1,34 +1,21 @@
-# Release 1.4 ECO of truss_lse on the routed 1.3.1 database, in metal alone
+# Release 1.4 ECO of truss_lse on the routed 1.3.1 database, in metal alone: connections
 #
-# The pixel FIFO's change is made with the spare cells of one cluster, as scripts/input_reset_edit.py
-# plans it (plan.tsv). No cell is placed, moved or resized: spare pins leave their tie nets for
-# the new nets, the two spare flops become the new synchronizer and take its names, and only
-# the nets whose pins change are routed again.
+# The pixel FIFO's change is made with the spare cells of two clusters, as
+# scripts/input_reset_edit.py plans it (plan.tsv). No cell is placed, moved or resized: spare
+# pins leave their tie nets for the new nets, the two spare flops become the new synchronizer,
+# take its names and join a chain, and only the nets whose pins change are routed again, by the
+# incremental router. The held-wiring route (flow/lib/held_route.tcl) was tried in its place and
+# had to release the clock leaf of the new flops and u_walk.u_scanner.pending, which lie over the
+# pins that it needs, so the incremental router stands in, as it does for the spare stage.
 
 source $::env(DESIGN_DIR)/setup.tcl
 set out $::env(ECO_OUT)
-set reports $out/reports
-file mkdir $reports
 set_thread_count $::env(THREADS)
 
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-    read_liberty -corner fast $lib
-}
 read_db $::env(ECO_START)
-set ::clock_tree_built 1
-read_sdc $design_sdc
-set_propagated_clock [all_clocks]
-source flow/lib/corner_rc.tcl
-set_cut_resistance
-source flow/lib/reports.tcl
 source $::env(FLOW_HOOKS)
 
 set block [ord::get_db_block]
-set_routing_layers -signal $signal_layers -clock $clock_layers
 
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -69,14 +56,15 @@ proc connect_pin {iterm net_name} {
     touch $net
 }
 
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+
 # Start state, to show afterwards that no cell moved
 set start_cells [dict create]
 foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 set start_count [dict size $start_cells]
-
-global_route -start_incremental
 
 # Plan
 set plan [open $out/plan.tsv]
@@ -162,7 +150,7 @@ foreach name $used_spares {
     }
 }
 
-# Route of the touched nets only
+# Route of the touched nets, whose old wires go
 set nets_file [open $out/route_nets.txt w]
 foreach {name net} $touched {
     puts $nets_file $name
@@ -195,66 +183,15 @@ if {$changed || [llength [$block getInsts]] != $start_count} {
     error "input_reset: $changed cells changed, [llength [$block getInsts]] cells for $start_count"
 }
 
-# Routed timing on the corners' extraction
-read_corner_parasitics $::env(PLATFORM_DIR)/rcx_patterns.rules $out/parasitics
-
-# Final checks
-check_placement
-set antenna_count [check_antennas -report_file $reports/10_antenna.rpt]
-lassign [count_route_faults $reports/10_eco_drc.rpt] drc_count wiring_faults
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} continue
-    if {[$net getWire] eq "NULL" && ![$net isSpecial]} {
-        incr unrouted
-        puts "input_reset: unrouted net [$net getName]"
-    }
-}
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $reports/10_eco_paths.rpt
-report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} > $reports/10_eco_hold.rpt
-report_checks -path_delay min_max -through [get_nets -quiet input_reset_*] -fields {slew cap fanout} \
-    -group_path_count 20 > $reports/10_eco_new_nets.rpt
-report_checks -path_delay min_max -to [get_pins -quiet {u_pix_fifo.core_go*/D u_pix_fifo.u_run_sync.*/D u_pix_fifo.rd_gray*/D u_pix_fifo.s_pix_tready*/D}] \
-    -group_path_count 20 -fields {slew cap fanout} > $reports/10_eco_endpoints.rpt
-write_stage_figures $reports/10_eco.figures
-set figures [open $reports/10_eco.figures a]
-puts $figures "route_drc $drc_count"
-puts $figures "antenna_violations $antenna_count"
-puts $figures "wiring_faults $wiring_faults"
-puts $figures "unrouted_nets $unrouted"
-puts $figures "spare_cells_used [llength $used_spares]"
-puts $figures "nets_rerouted [dict size $touched]"
-close $figures
-
-# Exceptions of the frozen check
-# The two spare flops that became the synchronizer count as removed under their spare names and
-# as new sinks of their clk_core leaves under the new ones.
-set frozen [open $out/frozen.toml w]
-puts $frozen "# Written by flow/truss_lse/input_reset.tcl, the release 1.4 ECO: the two spare flops that became"
-puts $frozen "# the pixel FIFO's synchronizer u_run_sync, under both names. make input-frozen copies it."
-puts $frozen "\[frozen\]"
-puts $frozen "except = \["
-dict for {old_name new_name} $renamed {
-    set leaf [[[$block findInst $new_name] findITerm CLK] getNet]
-    puts $frozen "    # spare flop $old_name, now $new_name, on the clk_core leaf net [$leaf getName]"
-    puts $frozen "    \"$old_name\","
-    puts $frozen "    \"$new_name\","
-}
-puts $frozen "\]"
-close $frozen
-
 # Spare cells taken, with the new names of the flops, for the spare check. The tie cell that
 # also ties the s_pix_tready cone's input is listed, and its cluster stays complete.
 set used_file [open $out/used_spares.txt w]
 puts $used_file [join [concat $used_spares [dict values $renamed]] \n]
 close $used_file
+set renamed_file [open $out/renamed.tsv w]
+dict for {old_name new_name} $renamed {
+    puts $renamed_file "$old_name\t$new_name"
+}
+close $renamed_file
 
-write_db $out/10_eco.odb
-write_def $out/10_eco.def
-write_verilog $out/10_eco.v
-write_sdc $out/10_eco.sdc
+write_def $out/10_routed.def
