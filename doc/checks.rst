@@ -204,7 +204,7 @@ From release 1.3 ``make check-spares`` reads the routed DEF (``SPARE_DEF``) and 
 
 From release 1.4 ``SPARE_USED`` names the spare cells that the metal-only change took (the build's ``used_spares.txt``, with the two flops under their new names and the tie cell that ties an input of the ``s_pix_tready`` cone). The clusters of the taken gates and flops are reported as used and left out of the reach, their other cells are still checked as spares, and a tie net may serve the taken cells. The same reach rule is what the ECO's plan meets when it picks its clusters (scripts/input_reset_edit.py).
 
-The chain checks set the spare flops apart by their ``spare_`` prefix, and from release 1.4 the two flops of ``u_pix_fifo.u_run_sync``, and still fail on any other flop off a chain: the floorplan and chain check on the DEF, and the scan flush's netlist reader. The clock-tree check reads each mode's SDC from ``CLOCK_SDC_DIR``, so that a release's check reads the shift constraints that its sign-off reads, and fails when the sign-off run's inputs do not hold that SDC.
+The chain checks set the spare flops apart by their ``spare_`` prefix and still fail on any other flop off a chain: the floorplan and chain check on the DEF, and the scan flush's netlist reader. The clock-tree check reads each mode's SDC from ``CLOCK_SDC_DIR``, so that a release's check reads the shift constraints that its sign-off reads, and fails when the sign-off run's inputs do not hold that SDC.
 
 Failing on a bad input
 ----------------------

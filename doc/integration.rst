@@ -227,7 +227,7 @@ The Truss-LSE interface specification (Resets, Test modes) states what each rese
      - 1
      - 7.692 ns and 10.0 ns
 
-There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``clk_core`` and chain 15 on ``clk_pix``. In releases 1.1 and 1.2 they hold 702 to 744 flops each on ``clk_core`` and 181 on ``clk_pix``, 10,832 in all, because the BIST groups ECO put each of its 89 new flops on its nearest chain and took 11 out. A full load takes 744 shifts, 29.8 us at 25 MHz (release 1.0: 705 shifts). With ``scan_en`` high every clock gate is open. With ``mbist_en`` high the memory BIST runs once after ``rst_core_n`` is released and then ``mbist_done`` stays high until the next core reset, with ``mbist_fail`` high if any read differed. Release 1.1 tests the 23 SRAMs in five groups, one after another: four groups of four banks, one bank from each pin channel, and a fifth of the anchor queue and the six line buffers. The test takes 51,200 cycles and ``mbist_done`` rises 51,210 ``clk_core`` cycles after the release, 394 us at 130 MHz (release 1.0: all SRAMs at once, 10,250 cycles). Each group's cycle window is given in the Truss-LSE interface specification (Memory BIST). In BIST mode ``m_seg_tvalid`` stays low, and ``s_pix_tready`` is low from its fall after the core reset that enters the mode until the core reset that leaves it has been released. Release 1.1 changes nothing at the ports, the pins, the pin order or the outline: sign-off's frozen check of the ECO layout against the 1.0 database keeps all four, and the chip's own view of the block changes only in its timing models, netlist, parasitics and IR reports.
+There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``clk_core`` and chain 15 on ``clk_pix``. In releases 1.1 and 1.2 they hold 702 to 744 flops each on ``clk_core`` and 181 on ``clk_pix``, 10,832 in all, because the BIST groups ECO put each of its 89 new flops on its nearest chain and took 11 out. From release 1.4 chain 9 also holds the two flops of the pixel FIFO's synchronizer ``u_pix_fifo.u_run_sync``, which the metal-only change made from spare flops and put ahead of ``u_walk.u_walk_control.cfg_fit_error[2]``, so it holds 715 and the chains 10,834 in all. A full load takes 744 shifts, 29.8 us at 25 MHz (release 1.0: 705 shifts). With ``scan_en`` high every clock gate is open. With ``mbist_en`` high the memory BIST runs once after ``rst_core_n`` is released and then ``mbist_done`` stays high until the next core reset, with ``mbist_fail`` high if any read differed. Release 1.1 tests the 23 SRAMs in five groups, one after another: four groups of four banks, one bank from each pin channel, and a fifth of the anchor queue and the six line buffers. The test takes 51,200 cycles and ``mbist_done`` rises 51,210 ``clk_core`` cycles after the release, 394 us at 130 MHz (release 1.0: all SRAMs at once, 10,250 cycles). Each group's cycle window is given in the Truss-LSE interface specification (Memory BIST). In BIST mode ``m_seg_tvalid`` stays low, and ``s_pix_tready`` is low from its fall after the core reset that enters the mode until the core reset that leaves it has been released. Release 1.1 changes nothing at the ports, the pins, the pin order or the outline: sign-off's frozen check of the ECO layout against the 1.0 database keeps all four, and the chip's own view of the block changes only in its timing models, netlist, parasitics and IR reports.
 
 Scan shift from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

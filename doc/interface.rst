@@ -389,7 +389,7 @@ Test modes
 Scan test
 ~~~~~~~~~
 
-Every flop is a scan flop on one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, except the spare flops (from release 1.3) and the two flops of the pixel FIFO's synchronizer ``u_pix_fifo.u_run_sync`` (from release 1.4), which are spare flops taken by a metal-only change and stay off the chains. Chains 0 to 14 are clocked by ``clk_core`` and chain 15 by ``clk_pix``. In scan test ``test_mode`` is high, ``mbist_en`` is low, both clocks run at 40 ns (25 MHz) and both reset pins are held high, since they reach the flops directly. A pattern is loaded with ``scan_en`` high, captured with ``scan_en`` low for one rising edge, and unloaded with ``scan_en`` high while the next pattern is loaded.
+Every flop is a scan flop on one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, except the spare flops (from release 1.3). Chains 0 to 14 are clocked by ``clk_core`` and chain 15 by ``clk_pix``. In scan test ``test_mode`` is high, ``mbist_en`` is low, both clocks run at 40 ns (25 MHz) and both reset pins are held high, since they reach the flops directly. A pattern is loaded with ``scan_en`` high, captured with ``scan_en`` low for one rising edge, and unloaded with ``scan_en`` high while the next pattern is loaded.
 
 While ``scan_en`` is high every flop takes the bit of the flop before it on its chain at each rising edge of its clock, and every clock gate is open. From release 1.2 every SRAM port is deselected: both memory enables of each port are held low whatever the logic drives, which is ``A_MEN`` and ``A_BIST_MEN`` of each of the 16 banks and 6 line buffers and ``A_MEN``, ``A_BIST_MEN``, ``B_MEN`` and ``B_BIST_MEN`` of the anchor queue. The other inputs of the macros (address, data, mask, write and read enables) follow the chain data, and the macros ignore them. So no macro is read or written in shift, its contents stay as they were, and its outputs keep the data of its last read for any number of shift cycles. ``feed_out``, ``m_seg_*`` and ``s_pix_tready`` carry whatever the chain data drive.
 

@@ -26,9 +26,8 @@ SUPPLY_LAYERS = SIGNAL_LAYERS | {"TopMetal1"}
 SCAN_FLOPS = {"sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfbbp_1"}
 PLAIN_FLOPS = {"sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2", "sg13g2_dfrbp_1", "sg13g2_dfrbp_2"}
 CLOCK_GATE = "sg13g2_slgcp_1"
-# Spare flops of release 1.3 are kept off the chains, and so are the two spare flops that the
-# metal-only change of release 1.4 made the pixel FIFO's synchronizer u_run_sync.
-SPARE_PREFIX = ("spare_", "u_pix_fifo.u_run_sync.")
+# Spare flops of release 1.3 are kept off the chains.
+SPARE_PREFIX = "spare_"
 
 PIN_EDGES = [
     (r"s_pix_.*|clk_pix|rst_pix_n", "north"),
@@ -265,7 +264,7 @@ def main():
     plain = [name for name, entry in flops.items() if entry[0] in PLAIN_FLOPS]
     check(not plain, f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
     spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
-    print(f"spare flops set apart: {len(spares)} (with u_pix_fifo.u_run_sync)")
+    print(f"spare flops set apart: {len(spares)}")
     if not args.unstitched:
         check_chains(design, flops, spares, args.spread)
 

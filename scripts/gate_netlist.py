@@ -10,9 +10,8 @@ KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.r
 CELL_MODELS = [os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v")]
 SRAM_MODELS = os.path.join(KIT, "sg13g2_sram", "verilog", "RM_IHPSG13_*_bist.v")
 CHAINS = 16
-# Spare flops of release 1.3 are kept off the chains, and so are the two spare flops that the
-# metal-only change of release 1.4 made the pixel FIFO's synchronizer u_run_sync.
-SPARE_PREFIX = ("spare_", "u_pix_fifo.u_run_sync.")
+# Spare flops of release 1.3 on purpose sit on no chain.
+SPARE_PREFIX = "spare_"
 
 # Cells that pass a chain's data on unchanged, or inverted
 PASS_CELLS = re.compile(r"sg13g2_(buf|dlygate\w*|dlygate4sd\d)_\d+$")
@@ -230,7 +229,7 @@ def write_chains(netlist, plusargs, report):
                 out.write(f"{index} {position} {name}\n")
     for index, (order, parity) in enumerate(chains):
         print(f"chain {index:2d}: {len(order)} flops" + (", inverted" if parity else ""))
-    print(f"scan flops: {len(flops)}, all on chains, and {len(spares)} flops set apart (spares and u_pix_fifo.u_run_sync)")
+    print(f"scan flops: {len(flops)}, all on chains, and {len(spares)} spare flops set apart")
     return chains
 
 
