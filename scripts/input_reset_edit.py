@@ -55,6 +55,7 @@ SYNC_FLOPS = [
 ]
 NETLIST_CELLS = {"inv": "sg13g2_inv_1", "nand2": "sg13g2_nand2_1", "nor2": "sg13g2_nor2_1",
                  "a21oi": "sg13g2_a21oi_1", "mux2": "sg13g2_mux2_1"}
+FANOUT_LIMIT = 8
 NEW_NETS = ["stopped", "restart_n", "restart", "old_d_n", "go_flush", "run_n", "go_run", "new_d", "drain_on",
             "drain_keep", "seen_hold_n", "seen_hold", "new_prs_d", "sync1", "run", "tie", "tie_high"]
 
@@ -290,6 +291,7 @@ def write_plan(netlist, found, spares_path, def_path, path, reach, netlist_path,
                 kinds[kind] = kinds.get(kind, 0) + 1
         if group == 0:
             kinds["sdfrbpq"] = len(SYNC_FLOPS)
+            kinds["buf"] = 1
         found_clusters = []
         for number, members in clusters.items():
             if number in avoid:
@@ -376,13 +378,24 @@ def write_plan(netlist, found, spares_path, def_path, path, reach, netlist_path,
     lines.append(f"# chain {index}: {len(chains[index])} flops, {len(chains[index]) + len(SYNC_FLOPS)} with the synchronizer "
                  f"(longest {longest}), ahead of {follower}, {distance:.1f} um away")
     shift_in = netlist.pin_net(follower, "SCD")
+
+    # The scan enable is the follower's, through group 0's spare buffer, so that its net takes one
+    # load more, within the Liberty's fanout limit of 8
     shift_enable = netlist.pin_net(follower, "SCE")
+    if len(netlist.loads.get(shift_enable, [])) + 1 > FANOUT_LIMIT:
+        raise LookupError(f"the scan enable net {shift_enable} of {follower} has no room for one more load")
+    buffer = taken[0]["buf"].pop(0)
+    used.append(buffer)
+    lines.append(f"# scan enable {shift_enable} of {follower}, {len(netlist.loads[shift_enable])} loads before, through {buffer}")
+    lines.append(f"cell\t{buffer}\tscan_enable")
+    lines.append(f"connect\t{buffer}\tA\t{shift_enable}")
+    lines.append(f"connect\t{buffer}\tX\tinput_reset_scan_enable")
     names = [name for name, _ in SYNC_FLOPS]
     lines.append(f"connect\t{names[0]}\tSCD\t{shift_in}")
     lines.append(f"connect\t{names[1]}\tSCD\t{nets['sync1']}")
     lines.append(f"connect\t{follower}\tSCD\t{nets['run']}")
     for name in names:
-        lines.append(f"connect\t{name}\tSCE\t{shift_enable}")
+        lines.append(f"connect\t{name}\tSCE\tinput_reset_scan_enable")
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
     return [number for _, number, _ in chosen], used

@@ -118,12 +118,12 @@ from_ns = "$window_start"
 to_ns = "$window_end"
 
 # Each BIST group's and each shift pattern's power at or below the power virus's, which is
-# 82.958 mW on the release 1.3.1 spare layout (the virus power run on that layout,
-# runs/eco-spares.rst; 82.992 mW on release 1.3); the spare flops' clock pins add about 1 mW to
-# the 1.2 figure. The virus run itself meets it by its own figure.
+# 82.965 mW on the release 1.4 layout in a trial sign-off run before the closing run
+# (runs/eco-input-reset.rst; 82.958 mW on release 1.3.1, whose spare cells drew no current but
+# their flops' clock pins). The virus run itself meets it by its own figure.
 [[goal]]
 figure = "power_mw"
-max = 82.96
+max = 82.97
 
 # The main IHP rules run on every pass. The extra rules take over an hour at this die size and
 # run on one core, so they run once, in a run of their own.
