@@ -369,7 +369,7 @@ Each reset is asserted asynchronously and released synchronously in its own doma
    * - ``rst_core_n`` low
      - Every ``clk_core`` register is reset, except the through bus and the pixel FIFO's pointers, which follow the sequence below. ``m_seg_tvalid`` is low at once. ``s_pix_tready`` falls through a synchronizer, so that the running source never sees it change inside its setup window. It is high as sampled at the first three rising edges of ``clk_pix`` after the pin falls and low from the 4th, or from the 5th if the synchronizer's first stage settles late. Beats accepted until then stay in the FIFO for the core, as described below.
    * - ``rst_core_n`` released
-     - The first word on ``m_seg`` is a trailer with zero counts and the cut-short bit set, sent before any other word. This includes power-up. ``s_pix_tready`` is high as sampled at the 8th rising edge of ``clk_pix`` after the pin rises, at the latest, if ``rst_pix_n`` is high, ``mbist_en`` is low and the pixel FIFO is not full. A full FIFO holds it low until the core has taken a beat. The first beat that the core takes, which can be one accepted while the pin was low, is taken as a possible start of a configuration packet.
+     - The first word on ``m_seg`` is a trailer with zero counts and the cut-short bit set, sent before any other word. This includes power-up. ``s_pix_tready`` is high as sampled at the 8th rising edge of ``clk_pix`` after the pin rises, at the latest, if ``rst_pix_n`` is high and ``mbist_en`` is low, also when the pixel FIFO was full at the reset. The first beat that the core takes, which can be one accepted while the pin was low, is taken as a possible start of a configuration packet.
    * - ``rst_pix_n`` low
      - Every ``clk_pix`` register is reset, except the pixel FIFO's pointers and storage, which follow the sequence below, and ``s_pix_tready`` is low at once. The pixel FIFO is emptied. An open frame is cut short: the core drops the rest of the frame, finishes the walk of a half already being walked, and ends the frame with a trailer whose cut-short bit is set.
    * - ``rst_pix_n`` released

@@ -349,7 +349,7 @@ From release 1.4 a core reset alone keeps the FIFO's contents. The core clears i
    * - stop seen in ``clk_core`` and settled (4 cycles of 7.692 ns)
      - 80.8
 
-Counted in edges, ``s_pix_tready`` is high as sampled at the first three rising edges of ``clk_pix`` after the pin falls and low from the 4th, or from the 5th if the first stage of ``u_go_sync`` settles late. The read side does not step, because the pixel domain is running, so every beat in the FIFO waits for the core, those accepted after the pin fell included. After the release the reset synchronizer lets go at the second ``clk_core`` edge, and at the third the core gives its go if the stop has settled and ``mbist_en`` is low, whether or not the FIFO is empty. The go crosses ``u_go_sync``, the write side drops its stop flag, and ``s_pix_tready`` rises at the edge after, so it is high as sampled at the 8th rising edge of ``clk_pix`` after the pin rises, at the latest. If the FIFO is full, it waits in addition for the core's first read to cross back. The read side passes words on once it has seen the stop flag fall, and ``frame_control`` drops beats up to the next complete configuration packet.
+Counted in edges, ``s_pix_tready`` is high as sampled at the first three rising edges of ``clk_pix`` after the pin falls and low from the 4th, or from the 5th if the first stage of ``u_go_sync`` settles late. The read side does not step, because the pixel domain is running, so every beat in the FIFO waits for the core, those accepted after the pin fell included. After the release the reset synchronizer lets go at the second ``clk_core`` edge, and at the third the core gives its go if the stop has settled and ``mbist_en`` is low, whether or not the FIFO is empty. With the pixel side running the read side goes straight to run and passes the kept words on from the next edge, and ``frame_control`` drops beats up to the next complete configuration packet. In run only a stop with the pixel side in reset ends the run, so the stop flag that the write side still holds until the go has crossed does not. The go crosses ``u_go_sync``, the write side drops its stop flag, and ``s_pix_tready`` rises at the edge after, so it is high as sampled at the 8th rising edge of ``clk_pix`` after the pin rises, at the latest. A FIFO that was full at the reset has a word read by then, since the core's first read crosses back through ``g_rd_sync`` in the same time as the go (the top testbench's ``reset_fifo_full`` run).
 
 In BIST mode the core gives no go, so the write side stays stopped, and ``s_pix_tready`` stays low from its fall after the core reset that enters the mode until the reset that leaves it has been released, at whatever point ``mbist_en`` changes inside them. Beats accepted after the entering reset fell stay in the FIFO through the test and reach the core after the leaving one.
 
