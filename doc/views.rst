@@ -47,7 +47,7 @@ Views
      - static drop maps (``VDD.png``, ``VSS.png``) at 1.25 times the virus power, sign-off's analysis logs, and the output of ``make check-ir``
      - ``scripts/ir_map.py`` and ``scripts/check_ir.py`` on the sign-off run
    * - ``truss_lse_spares.csv``
-     - spare cells from release 1.3: cluster, instance, cell, x and y of the lower-left corner in um, orientation (a header line only before 1.3)
+     - spare cells from release 1.3: cluster, instance, cell, x and y of the lower-left corner in um, orientation, and from release 1.4 whether a change took the cell (``taken``) or it is ``free`` (a header line only before 1.3)
      - ``scripts/spare_list.py`` from the DEF
 
 Every timing session also leaves a ``.figures`` file with its worst setup and hold slack, each clock's period and the mean clock latency to the port registers. Each step leaves its wall time and peak memory in ``time/``, and the logs and intermediate files are in ``work/``.
@@ -132,7 +132,7 @@ The views of the first 1.1 closing (e111c8f) gave the same three catches, each w
 Views of release 1.3
 --------------------
 
-The views of release 1.3 are built by ``make views`` in its closing run, from the spare layout ``build/eco/spares/flow/9_spares``, with the IR reports of that run's sign-off (``build/signoff/spares_full``) and the shift patterns' drop maps. They differ from those of 1.2 by the spares: the GDS, netlists and SPEF carry the 2,261 spare and tie cells and their nets (2,369 in release 1.3.1, whose far spare flops have ties of their own), and ``truss_lse_spares.csv`` lists them. The views of release 1.3.1 are built the same way in its closing run. Ports, pins, pin order and outline are those of 1.2, as sign-off's frozen check found. The closing run's result is in runs/eco-spares.rst.
+The views of release 1.3 are built by ``make views`` in its closing run, from the spare layout ``build/eco/spares/flow/9_spares``, with the IR reports of that run's sign-off (``build/signoff/spares_full``) and the shift patterns' drop maps. They differ from those of 1.2 by the spares: the GDS, netlists and SPEF carry the 2,261 spare and tie cells and their nets (2,369 in release 1.3.1, whose far spare flops have ties of their own), and ``truss_lse_spares.csv`` lists them. The views of release 1.3.1 are built the same way in its closing run. Those of release 1.4 come from the ECO layout ``build/eco/input_reset/flow/10_eco`` with the IR reports of ``build/signoff/input_full``. The spare list marks the 15 cells that the 1.4 change took, and the two spare flops that it renamed ``u_pix_fifo.u_run_sync`` leave the list. Ports, pins, pin order and outline are those of 1.2, as sign-off's frozen check found. The closing run's result is in runs/eco-spares.rst.
 
 Views of release 1.2
 --------------------

@@ -84,9 +84,10 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/inputs.sha flow/lib/views.tcl
 $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_power.v $(VIEWS_DIR)/$(TOP)_pins.csv: $(VIEWS_DIR)/$(TOP).lef
 	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
 
-# Spare cells, for a later metal-only change (an empty list before release 1.3)
+# Spare cells, for a later metal-only change (an empty list before release 1.3), with those that
+# release 1.4 took marked
 $(VIEWS_DIR)/$(TOP)_spares.csv: $(VIEWS_DIR)/inputs.sha scripts/spare_list.py
-	python3 scripts/spare_list.py $(VIEWS_DEF) --out $@
+	python3 scripts/spare_list.py $(VIEWS_DEF) $(if $(SPARE_USED),--used $(SPARE_USED)) --out $@
 
 # Parasitics
 $(VIEWS_DIR)/work/nominal.spef: $(VIEWS_DIR)/inputs.sha flow/lib/views_parasitics.tcl
