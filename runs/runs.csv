@@ -51,3 +51,11 @@ extra-rules-1.3,872d566 + five-group and shift hold patches + spare stage (relea
 closing-1.3.1,872d566 + five-group and shift hold patches + spare stage with tie nets kept off critical nets (cf41be3),whole sign-off of the 1.3.1 configuration from a clean clone with an empty build folder (make signoff; SIGNOFF PASS; own checks pass but the timing agreement on its tool: row; exit 0 in 1 h 43 min),0.160,0.000,0.050,not read,0,1849414,eco-spares.rst
 extra-rules-1.3.1,872d566 + five-group and shift hold patches + spare stage with tie nets kept off critical nets (layout of the 1b343ba stage; run at a59ee01),kit's extra DRC rules (make spare-extra-rules; PASS; 862 rules; 0 markers; 3770 s),,,,,0,1849414,eco-spares.rst
 spares-restore-pending,872d566 + five-group and shift hold patches (trial after the release: the 1.3.1 stage with the 1.2 wiring put back on u_walk.u_scanner.pending),spare stage; held round in two rounds left a short at spare_66_tie_1 for the incremental router,0.151,0.000,0.050,not read,0,1849414,eco-spares.rst
+eco14-81-80,872d566 + five-group and shift hold patches + spare stage + 1.4 patch with the first read-side change (trial),1.4 metal-only ECO on clusters 81 and 80; incremental route; flow extraction,0.156,0.000,0.050,not read,0,1849414,eco-input-reset.rst
+eco14-66-55,872d566 + five-group and shift hold patches + spare stage + 1.4 patch (trial),1.4 metal-only ECO on clusters 66 and 55; synchronizer off the chains; incremental route; trial sign-off setup +0.1605 ns; virus 82.963 mW over the 82.96 goal,0.158,0.000,0.050,not read,0,1849414,eco-input-reset.rst
+eco14-held,872d566 + five-group and shift hold patches + spare stage + 1.4 patch (trial),1.4 ECO on clusters 66 and 55 with the synchronizer on chain 9; held-wiring route released 23 nets with the new flops' clock leaf and u_walk.u_scanner.pending,-0.125,-0.189,0.050,not read,0,1849414,eco-input-reset.rst
+eco14-55-78-held,872d566 + five-group and shift hold patches + spare stage + 1.4 patch (trial),1.4 ECO on clusters 55 and 78 with the synchronizer on chain 7; held-wiring route released 7 nets,0.145,0.000,0.050,not read,0,1849414,eco-input-reset.rst
+eco14-chain,872d566 + five-group and shift hold patches + spare stage + 1.4 patch (trial),1.4 ECO on clusters 66 and 55 with the synchronizer on chain 9 and the follower's scan enable net; incremental route; trial sign-off setup +0.152 ns; shift fanout 9 on rebuffer33055 (at most 8); virus 82.965 mW,0.150,0.000,0.050,not read,0,1849414,eco-input-reset.rst
+eco14-enable-net462,872d566 + five-group and shift hold patches + spare stage + 1.4 patch (trial),1.4 ECO as eco14-chain with the scan enable of another flop's net (store_addr[36]); incremental route,0.140,0.000,0.050,not read,0,1849414,eco-input-reset.rst
+eco14-55-78,872d566 + five-group and shift hold patches + spare stage + 1.4 patch (trial),1.4 ECO on clusters 55 and 78 with the synchronizer on chain 7; incremental route,0.139,0.000,0.050,not read,0,1849414,eco-input-reset.rst
+closing-1.4,872d566 + five-group and shift hold patches + spare stage + 1.4 patch in metal on clusters 66 and 55 (af53ab6),whole sign-off of the 1.4 configuration from a clean clone with an empty build folder (make signoff; SIGNOFF PASS with 31 checks; own checks see the run record),0.153,0.000,0.050,not read,0,1849414,eco-input-reset.rst

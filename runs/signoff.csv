@@ -45,6 +45,34 @@ truss_lse_bist_groups,synth_cells,107718
 truss_lse_bist_groups,timed_endpoints,104955
 truss_lse_bist_groups,walk_rate_per_lane,1.29733
 truss_lse_bist_groups,wire_length_um,7.9481e+06
+truss_lse_input_reset,bench_bist_group0_end_ns,79193
+truss_lse_input_reset,bench_bist_group0_start_ns,434.598
+truss_lse_input_reset,bench_bist_group1_end_ns,157959
+truss_lse_input_reset,bench_bist_group1_start_ns,79200.7
+truss_lse_input_reset,bench_bist_group2_end_ns,236725
+truss_lse_input_reset,bench_bist_group2_start_ns,157967
+truss_lse_input_reset,bench_bist_group3_end_ns,315491
+truss_lse_input_reset,bench_bist_group3_start_ns,236733
+truss_lse_input_reset,bench_bist_group4_end_ns,394257
+truss_lse_input_reset,bench_bist_group4_start_ns,315499
+truss_lse_input_reset,bench_lanes,6
+truss_lse_input_reset,bench_virus_end_ns,429410
+truss_lse_input_reset,bench_virus_start_ns,478
+truss_lse_input_reset,bench_walk_rate,0.973
+truss_lse_input_reset,cell_area_um2,1.84941e+06
+truss_lse_input_reset,core_area_um2,5.08161e+06
+truss_lse_input_reset,die_area_um2,5.35319e+06
+truss_lse_input_reset,excepted_endpoints,23076
+truss_lse_input_reset,exceptions,10
+truss_lse_input_reset,hold_slack_ns,0.05038
+truss_lse_input_reset,max_delays_ns,7.692
+truss_lse_input_reset,period_ns,7.692
+truss_lse_input_reset,power_mw,82.9641
+truss_lse_input_reset,setup_slack_ns,0.153404
+truss_lse_input_reset,synth_cells,107783
+truss_lse_input_reset,timed_endpoints,115873
+truss_lse_input_reset,walk_rate_per_lane,1.29733
+truss_lse_input_reset,wire_length_um,7.99501e+06
 truss_lse_shift_hold,bench_bist_group0_end_ns,79193
 truss_lse_shift_hold,bench_bist_group0_start_ns,434.598
 truss_lse_shift_hold,bench_bist_group1_end_ns,157959

@@ -118,9 +118,9 @@ from_ns = "$window_start"
 to_ns = "$window_end"
 
 # Each BIST group's and each shift pattern's power at or below the power virus's, which is
-# 82.965 mW on the release 1.4 layout in a trial sign-off run before the closing run
-# (runs/eco-input-reset.rst; 82.958 mW on release 1.3.1, whose spare cells drew no current but
-# their flops' clock pins). The virus run itself meets it by its own figure.
+# 82.964 mW on the release 1.4 layout (its closing run, runs/eco-input-reset.rst; 82.958 mW on
+# release 1.3.1, whose spare cells drew no current but their flops' clock pins). The virus run
+# itself meets it by its own figure.
 [[goal]]
 figure = "power_mw"
 max = 82.97
