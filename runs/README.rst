@@ -43,5 +43,7 @@ Runs
 
    * - ``eco-spares.rst``
      - Release 1.3's spare cells on the routed 1.2 database: the plan's counts and the distance rule, the clock leaves of the spare flops, why the held-wiring route failed and the incremental route stands in, every endpoint that lost more than 10 ps traced to the wire that moved, the trace of release 1.2's loss at bank 14's ``A_ADDR[6]``, and the closing run.
+   * - ``eco-input-reset.rst``
+     - Release 1.4's metal-only change of the pixel FIFO under resets on the routed 1.3.1 database: the three faults, the change in gates and its proof, the choice of spare clusters by reach, the routing trials and their slack, and the closing and release runs.
 
-``signoff.csv`` holds the figures that the whole sign-off run writes with ``--record``: the rows named ``truss_lse`` come from the 1.0 closing run (closing-signoff.rst), those named ``truss_lse_bist_groups`` from the 1.1 closing run (closing-signoff-1.1.rst), those named ``truss_lse_shift_hold`` from the 1.2 closing run (eco-shift-hold.rst), and those named ``truss_lse_spares`` from the 1.3 closing run (eco-spares.rst). ``final.png`` is the routed layout of release 1.3, with a red box round each spare cluster.
+``signoff.csv`` holds the figures that the whole sign-off run writes with ``--record``: the rows named ``truss_lse`` come from the 1.0 closing run (closing-signoff.rst), those named ``truss_lse_bist_groups`` from the 1.1 closing run (closing-signoff-1.1.rst), those named ``truss_lse_shift_hold`` from the 1.2 closing run (eco-shift-hold.rst), those named ``truss_lse_spares`` from the 1.3.1 closing run (eco-spares.rst), and those named ``truss_lse_input_reset`` from the 1.4 closing run (eco-input-reset.rst). ``final.png`` is the routed layout of release 1.4, with a red box round each spare cluster.
