@@ -62,7 +62,7 @@ Release 1.2 has no spare cells, so a logic fix found after the base layers are c
 
 ## Releases
 
-Release 1.4 is the commit that follows 2788487 with the documents of this run, whose layout and configuration are those of the closing run at af53ab6: `make signoff` in a clean clone with an empty build folder, which ended with exit 0 in 2 h 7 min (SIGNOFF PASS, 31 checks). The commits after af53ab6 record that run (2788487) and add documents and records. The release run of sign-off (`signoff run signoff/truss_lse_input_reset.toml --release`) on the same layout at 2788487 gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%); mutants 27 of 30 (2 set aside by sign-off's scan-mode rule) and 18 of 20. The kit's extra DRC rules (`make input-extra-rules`) passed in 3,392 s on a GDS merged from a DEF equal to the closing run's. `make signoff` builds the 1.0 database from the 1.0 scripts, applies the 1.1 and 1.2 ECOs, the spare stage and the 1.4 change, and runs the sign-off of `signoff/truss_lse_input_reset.toml` with its record, every own check, the power and IR of the virus, the BIST groups and the shift patterns, and the views, all on the 1.4 layout. `make signoff-1.3.1` does the same for release 1.3.1 on its own configuration. Every ECO script and patch of the releases before stays in use, since make rebuilds 1.4 through all of them.
+Release 1.4 is commit 679b6b6, whose layout and configuration are those of the closing run at af53ab6: `make signoff` in a clean clone with an empty build folder, which ended with exit 0 in 2 h 7 min (SIGNOFF PASS, 31 checks). The commits after af53ab6 record that run (2788487) and add documents and records. The release run of sign-off (`signoff run signoff/truss_lse_input_reset.toml --release`) on the same layout at 2788487 gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%); mutants 27 of 30 (2 set aside by sign-off's scan-mode rule) and 18 of 20. The kit's extra DRC rules (`make input-extra-rules`) passed in 3,392 s on a GDS merged from a DEF equal to the closing run's. `make signoff` builds the 1.0 database from the 1.0 scripts, applies the 1.1 and 1.2 ECOs, the spare stage and the 1.4 change, and runs the sign-off of `signoff/truss_lse_input_reset.toml` with its record, every own check, the power and IR of the virus, the BIST groups and the shift patterns, and the views, all on the 1.4 layout. `make signoff-1.3.1` does the same for release 1.3.1 on its own configuration. Every ECO script and patch of the releases before stays in use, since make rebuilds 1.4 through all of them.
 
 Release 1.3.1 is commit 3b53fc7, whose layout and configuration are those of the closing run at cf41be3: `make signoff` in a clean clone with an empty build folder, which ended with exit 0 in 1 h 43 min (SIGNOFF PASS, 31 checks). The commits after cf41be3 record that run (b76c15f) and add documents and records. The release run of sign-off (`signoff run signoff/truss_lse_spares.toml --release`) on the closing run's layout at b76c15f gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%); mutants 27 of 30 and 18 of 20, the two drawn in the 1.2 hold gates set aside by sign-off's scan-mode rule, as in 1.2 and 1.3. The kit's extra DRC rules ran in a run of their own (`make spare-extra-rules`), beside the closing run, on a GDS merged from the same DEF, and passed. `make signoff-1.3.1` builds the 1.0 database from the 1.0 scripts, applies the 1.1 and 1.2 ECOs and the spare stage, and runs the sign-off of `signoff/truss_lse_spares.toml` with its record, every own check, the power and IR of the virus, the BIST groups and the shift patterns, and the views, all on the 1.3.1 layout; the extra DRC rules are left to `make spare-extra-rules`, since beside a whole sign-off they ran the machine out of memory twice in release 1.3. Release 1.3 is rebuilt from its own commit.
 
