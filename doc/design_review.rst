@@ -233,7 +233,7 @@ Review of the changed specification
    * - V3
      - high
      - ``s_pix_tready`` could rise after ``rst_pix_n`` while the core was still in reset, and it stays high for up to 4 ``clk_pix`` cycles after ``rst_core_n`` falls.
-     - ``s_pix_tready`` rises only with both domains out of reset. Its fall after ``rst_core_n`` stays synchronous (S1 forbids an asynchronous fall in the source's setup window). From release 1.4 the beats taken in those cycles stay in the FIFO and reach the core after the release, which drops beats up to the next complete configuration packet, so a packet that begins among them is applied if it is complete. In BIST mode ``s_pix_tready`` stays low from its fall after the entering core reset until the leaving one is released, at whatever point ``mbist_en`` changes inside them.
+     - ``s_pix_tready`` rises only with both domains out of reset. Its fall after ``rst_core_n`` stays synchronous (S1 forbids an asynchronous fall in the source's setup window). From release 1.4 the beats taken in those cycles stay in the FIFO and reach the core after the release, which drops beats up to the next complete configuration packet, so with a source that goes on with its stream a packet that begins among them is applied if it is complete. In BIST mode ``s_pix_tready`` stays low from its fall after the entering core reset until the leaving one is released, at whatever point ``mbist_en`` changes inside them.
      - reset_core, reset_both; from release 1.4 the port-level bench ``tests/unit/truss_lse_input_reset_tb.sv``
    * - V4
      - medium

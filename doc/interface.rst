@@ -367,17 +367,17 @@ Each reset is asserted asynchronously and released synchronously in its own doma
    * - Event
      - Effect
    * - ``rst_core_n`` low
-     - Every ``clk_core`` register is reset, except the through bus and the pixel FIFO's pointers, which follow the sequence below. ``m_seg_tvalid`` is low at once. ``s_pix_tready`` falls through a synchronizer, so that the running source never sees it change inside its setup window. It is high as sampled at the first three rising edges of ``clk_pix`` after the pin falls and low from the 4th, or from the 5th if the synchronizer's first stage settles late. Beats accepted until then stay in the FIFO for the core, as described below.
+     - Every ``clk_core`` register is reset, except the through bus and the pixel FIFO's pointers, which follow the sequence below. ``m_seg_tvalid`` is low at once. ``s_pix_tready`` falls through a synchronizer, so that the running source never sees it change inside its setup window. It can still be high as sampled at the first three rising edges of ``clk_pix`` after the pin falls, and is low from the 4th, or from the 5th if the synchronizer's first stage settles late. Beats accepted until then stay in the FIFO for the core, as described below.
    * - ``rst_core_n`` released
-     - The first word on ``m_seg`` is a trailer with zero counts and the cut-short bit set, sent before any other word. This includes power-up. ``s_pix_tready`` is high as sampled at the 8th rising edge of ``clk_pix`` after the pin rises, at the latest, if ``rst_pix_n`` is high and ``mbist_en`` is low, also when the pixel FIFO was full at the reset. The first beat that the core takes, which can be one accepted while the pin was low, is taken as a possible start of a configuration packet.
+     - The first word on ``m_seg`` is a trailer with zero counts and the cut-short bit set, sent before any other word. This includes power-up. If ``rst_pix_n`` is high and ``mbist_en`` is low, ``s_pix_tready`` is high as sampled at the 8th rising edge of ``clk_pix`` after the pin rises at the latest, or at the 10th if the first stages of the synchronizers settle late, also when the pixel FIFO was full at the reset. The first beat that the core takes, which can be one accepted while the pin was low, is taken as a possible start of a configuration packet.
    * - ``rst_pix_n`` low
      - Every ``clk_pix`` register is reset, except the pixel FIFO's pointers and storage, which follow the sequence below, and ``s_pix_tready`` is low at once. The pixel FIFO is emptied. An open frame is cut short: the core drops the rest of the frame, finishes the walk of a half already being walked, and ends the frame with a trailer whose cut-short bit is set.
    * - ``rst_pix_n`` released
-     - ``s_pix_tready`` is high as sampled at the 8th rising edge of ``clk_pix`` after the pin rises, at the latest, if the core is out of reset. The core waits for a complete configuration packet.
+     - If the core is out of reset, ``s_pix_tready`` is high as sampled at the 8th rising edge of ``clk_pix`` after the pin rises at the latest, also if the first stages of the synchronizers settle late. The core waits for a complete configuration packet.
    * - Both low
      - As both rows above. After release the output starts with the zero trailer.
 
-After either reset the core drops beats up to the next complete configuration packet, so a packet cut by a reset is discarded, as is the rest of the frame that was open. From release 1.4 a core reset alone cuts a packet only where the core had already taken some of its beats from the FIFO. A packet whose first beat is accepted at or after the fall of ``rst_core_n`` is applied if it is complete, while for one that begins a few ``clk_pix`` cycles before the fall the outcome depends on how far the core had read, so a testbench checks exactly every frame whose packet begins at or after the fall. A frame is open from the cycle in which the core applies its packet until the core has taken its last pixel from the FIFO. A pixel reset outside an open frame cuts nothing and sends no trailer. The segments of a cut frame are those of the halves whose walk began before the cut. Which halves those are depends on timing, so a testbench checks the cut frame only for its flagged trailer, and checks exactly every frame whose packet is sent after the reset is released.
+After either reset the core drops beats up to the next complete configuration packet, so a packet cut by a reset is discarded, as is the rest of the frame that was open. From release 1.4 a core reset alone cuts a packet only where the core had already taken some of its beats from the FIFO. With a source that goes on with its stream, a packet whose first beat is accepted at or after the fall of ``rst_core_n`` is applied if it is complete, while for one that begins a few ``clk_pix`` cycles before the fall the outcome depends on how far the core had read, so a testbench checks exactly every frame whose packet begins at or after the fall. A frame is open from the cycle in which the core applies its packet until the core has taken its last pixel from the FIFO. A pixel reset outside an open frame cuts nothing and sends no trailer. The segments of a cut frame are those of the halves whose walk began before the cut. Which halves those are depends on timing, so a testbench checks the cut frame only for its flagged trailer, and checks exactly every frame whose packet is sent after the reset is released.
 
 The reset of one domain alone leaves the other domain running in a defined state. The pixel FIFO's pointers, storage and the synchronizers between its sides are reset only while both resets are low. A reset of one domain alone stops the side in reset at once (no write, or no read), and the other side learns of it through a synchronizer and stops too. After a pixel reset the read side then empties the FIFO by stepping its Gray pointer up to the write pointer without passing words on. This takes about 6 ``clk_pix`` cycles with an empty FIFO and about 15 with a full one, inside the minimum reset length. From release 1.4 a core reset alone keeps every beat in the FIFO, those accepted after ``rst_core_n`` fell included, and the core takes them after its release, dropping beats up to the next complete configuration packet as after any reset. Earlier releases empty the FIFO after a core reset as well, so those beats are lost. Neither side writes or reads again until it has seen, through a synchronizer, that the other side is out of reset. A pointer therefore never changes in more than one bit while the other side samples it, and no word written before a pixel reset reaches the core.
 

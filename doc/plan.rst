@@ -329,7 +329,7 @@ Each reset must be held for at least 16 ``clk_pix`` cycles (160 ns) with both cl
      - 70.8
      - 193.8
 
-The read side steps only while it sees the pixel domain in reset, through ``u_run_sync``, a two-flop synchronizer in ``clk_core`` of the pixel domain's synchronized reset. The steps start once the stop has crossed, about 3 core cycles in, so a full FIFO is empty about 19 core cycles (146 ns) into the reset, inside the 160 ns minimum. After a minimum-length reset the go of a full FIFO can reach the write side after the pin is released, which still lets ``s_pix_tready`` rise within the 8 ``clk_pix`` cycles of the specification.
+The read side steps only while it sees the pixel domain in reset, through ``u_run_sync``, a two-flop synchronizer in ``clk_core`` of the pixel domain's synchronized reset. The steps start once the stop has crossed, about 3 core cycles in, so a full FIFO is empty about 19 core cycles (146 ns) into the reset, inside the 160 ns minimum. After a minimum-length reset the go of a full FIFO can reach the write side after the pin is released. Counted in edges, the core gives its go at the 20th ``clk_core`` edge after the fall at the latest (153.8 ns), or at the 21st (161.5 ns) if the first stage of ``u_stop_sync`` or ``u_run_sync`` settles late. ``s_pix_tready`` is then high as sampled at the 5th rising edge of ``clk_pix`` after the pin rises at the latest, or at the 7th if first stages settle late, within the 8th of the specification.
 
 From release 1.4 a core reset alone keeps the FIFO's contents. The core clears its go at once, the write side sees that through ``u_go_sync`` and lowers ``s_pix_tready`` at the next edge, and then reports stopped:
 
@@ -349,7 +349,7 @@ From release 1.4 a core reset alone keeps the FIFO's contents. The core clears i
    * - stop seen in ``clk_core`` and settled (4 cycles of 7.692 ns)
      - 80.8
 
-Counted in edges, ``s_pix_tready`` is high as sampled at the first three rising edges of ``clk_pix`` after the pin falls and low from the 4th, or from the 5th if the first stage of ``u_go_sync`` settles late. The read side does not step, because the pixel domain is running, so every beat in the FIFO waits for the core, those accepted after the pin fell included. After the release the reset synchronizer lets go at the second ``clk_core`` edge, and at the third the core gives its go if the stop has settled and ``mbist_en`` is low, whether or not the FIFO is empty. With the pixel side running the read side goes straight to run and passes the kept words on from the next edge, and ``frame_control`` drops beats up to the next complete configuration packet. In run only a stop with the pixel side in reset ends the run, so the stop flag that the write side still holds until the go has crossed does not. The go crosses ``u_go_sync``, the write side drops its stop flag, and ``s_pix_tready`` rises at the edge after, so it is high as sampled at the 8th rising edge of ``clk_pix`` after the pin rises, at the latest. A FIFO that was full at the reset has a word read by then, since the core's first read crosses back through ``g_rd_sync`` in the same time as the go (the top testbench's ``reset_fifo_full`` run).
+Counted in edges, ``s_pix_tready`` can still be high as sampled at the first three rising edges of ``clk_pix`` after the pin falls, and is low from the 4th, or from the 5th if the first stage of ``u_go_sync`` settles late. The read side does not step, because the pixel domain is running, so every beat in the FIFO waits for the core, those accepted after the pin fell included. After the release the reset synchronizer lets go at the second ``clk_core`` edge, and at the third the core gives its go if the stop has settled and ``mbist_en`` is low, whether or not the FIFO is empty. With the pixel side running the read side goes straight to run and passes the kept words on from the next edge, and ``frame_control`` drops beats up to the next complete configuration packet. In run only a stop with the pixel side in reset ends the run, so the stop flag that the write side still holds until the go has crossed does not. The go crosses ``u_go_sync``, the write side drops its stop flag, and ``s_pix_tready`` rises at the edge after, so it is high as sampled at the 8th rising edge of ``clk_pix`` after the pin rises at the latest, or at the 10th if first stages settle late: a late first stage in ``reset_sync`` delays the go by one ``clk_core`` cycle, which can cost one ``clk_pix`` edge, and a late one in ``u_go_sync``, or in ``g_rd_sync`` with a full FIFO, one more. A FIFO that was full at the reset has a word read by then, since the core's first read crosses back through ``g_rd_sync`` in the same time as the go (the top testbench's ``reset_fifo_full`` run).
 
 In BIST mode the core gives no go, so the write side stays stopped, and ``s_pix_tready`` stays low from its fall after the core reset that enters the mode until the reset that leaves it has been released, at whatever point ``mbist_en`` changes inside them. Beats accepted after the entering reset fell stay in the FIFO through the test and reach the core after the leaving one.
 
