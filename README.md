@@ -62,7 +62,7 @@ Release 1.2 has no spare cells, so a logic fix found after the base layers are c
 
 ## Releases
 
-Release 1.4 is commit 679b6b6, whose layout and configuration are those of the closing run at af53ab6: `make signoff` in a clean clone with an empty build folder, which ended with exit 0 in 2 h 7 min (SIGNOFF PASS, 31 checks). The commits after af53ab6 record that run (2788487) and add documents and records. The release run of sign-off (`signoff run signoff/truss_lse_input_reset.toml --release`) on the same layout at 2788487 gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%); mutants 27 of 30 (2 set aside by sign-off's scan-mode rule) and 18 of 20. The kit's extra DRC rules (`make input-extra-rules`) passed in 3,392 s on a GDS merged from a DEF equal to the closing run's. `make signoff` builds the 1.0 database from the 1.0 scripts, applies the 1.1 and 1.2 ECOs, the spare stage and the 1.4 change, and runs the sign-off of `signoff/truss_lse_input_reset.toml` with its record, every own check, the power and IR of the virus, the BIST groups and the shift patterns, and the views, all on the 1.4 layout. `make signoff-1.3.1` does the same for release 1.3.1 on its own configuration. Every ECO script and patch of the releases before stays in use, since make rebuilds 1.4 through all of them.
+Release 1.4 is commit 679b6b6, whose layout and configuration are those of the closing run at af53ab6: `make signoff` in a clean clone with an empty build folder, which ended with exit 0 in 2 h 7 min (SIGNOFF PASS, 31 checks). The commits after af53ab6 record that run (2788487) and add documents and records. The release run of sign-off (`signoff run signoff/truss_lse_input_reset.toml --release`) on the same layout at 2788487 gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%); mutants 27 of 30 (2 set aside by sign-off's scan-mode rule) and 18 of 20. The kit's extra DRC rules (`make input-extra-rules`) passed in 3,392 s on a GDS merged from a DEF equal to the closing run's. `make signoff` builds the 1.0 database from the 1.0 scripts, applies the 1.1 and 1.2 ECOs, the spare stage and the 1.4 change, and runs the sign-off of `signoff/truss_lse_input_reset.toml` with its record, every own check, the power and IR of the virus, the BIST groups and the shift patterns, and the views, all on the 1.4 layout. `make signoff-1.3.1` does the same for release 1.3.1 on its own configuration. Every ECO script and patch of the releases before stays in use, since make rebuilds 1.4 through all of them. The commits after 679b6b6 change documents, run records and the pending rows' text only.
 
 Release 1.3.1 is commit 3b53fc7, whose layout and configuration are those of the closing run at cf41be3: `make signoff` in a clean clone with an empty build folder, which ended with exit 0 in 1 h 43 min (SIGNOFF PASS, 31 checks). The commits after cf41be3 record that run (b76c15f) and add documents and records. The release run of sign-off (`signoff run signoff/truss_lse_spares.toml --release`) on the closing run's layout at b76c15f gave SIGNOFF PASS with 32 checks, the record compared (30 of 30 figures within 2%); mutants 27 of 30 and 18 of 20, the two drawn in the 1.2 hold gates set aside by sign-off's scan-mode rule, as in 1.2 and 1.3. The kit's extra DRC rules ran in a run of their own (`make spare-extra-rules`), beside the closing run, on a GDS merged from the same DEF, and passed. `make signoff-1.3.1` builds the 1.0 database from the 1.0 scripts, applies the 1.1 and 1.2 ECOs and the spare stage, and runs the sign-off of `signoff/truss_lse_spares.toml` with its record, every own check, the power and IR of the virus, the BIST groups and the shift patterns, and the views, all on the 1.3.1 layout; the extra DRC rules are left to `make spare-extra-rules`, since beside a whole sign-off they ran the machine out of memory twice in release 1.3. Release 1.3 is rebuilt from its own commit.
 
@@ -96,7 +96,7 @@ Release 1.0 is commit 166ad1f. It stays buildable: `make signoff-1.0` builds it 
 - The spare stage was to reroute only its tie and leaf nets and to keep setup and hold within about 10 ps of 1.2. The held-wiring route left detours that cost up to 0.42 ns, so the incremental route stands in and moves neighbouring wires. On release 1.3.1 hold is within 2 ps, setup 17 ps down at the slow corner in func and mbist (+0.177 to +0.160 ns, bank 11's `A_ADDR[5]`, whose path net `u_walk.u_scanner.pending` the incremental route moved, since spare gates of cluster 66 sit under its Metal2 wire) and shift recovery 11 ps (+0.310 to +0.299 ns). The 1.4 change, whose 35 nets the incremental router routes, moved that net again: setup +0.153 ns and shift recovery +0.289 ns. The held-wiring route was tried for them and had to release the new flops' clock leaf and that net (runs/eco-input-reset.rst). The endpoints that still lose more than 10 ps in func are traced to their causes in runs/eco-spares.rst; shift and mbist were looked at by their worst endpoints only (review finding D5).
 - 26 of the 133 clusters are spread beyond 30 um, up to 503 um, because their rows had no free gap for a spare flop near a clock leaf with room (runs/eco-spares.rst).
 - The power virus cannot make nearly every scan-grid pixel an anchor, because an anchor must be a maximum across its edge. The best of three attempts pushed 28% of grid pixels. The kept frame pushes 8.8% but gives the most power, 82.964 mW on the 1.4 layout (runs/power-virus.rst).
-- The flow reads the output ports' setup 64 ps worse than sign-off at the fast corner on the 1.4 layout (74 ps on 1.3 and 1.3.1, 54 ps in earlier releases), because sign-off's SDC helper picks the output budgets' reference register by another rule in the router's timer (runs/closing-signoff.rst). Tried again in the 1.4 closing run: the other lists agree within 3.6 ps, the output ports 64 ps apart.
+- The flow reads the output ports' setup 64 ps worse than sign-off at the fast corner on the 1.4 layout (74 ps on 1.3 and 1.3.1, 54 ps in earlier releases), because sign-off's SDC helper picks the output budgets' reference register by another rule in the router's timer (runs/closing-signoff.rst). Tried again in the 1.4 closing run and on 2026-12-26 with the same sign-off version (1.6d) on the 1.4 layout: the other lists agree within 3.6 ps, the output ports 64.6 ps apart (runs/eco-input-reset.rst).
 
 ## Use
 
