@@ -112,6 +112,6 @@ Closing run
 
 Every own check passed but the timing agreement, OPEN on its ``tool:`` row (output ports 64 ps apart at the fast corner): the ECO stage's DRC and slack, floorplan and chains, the spare check (131 of 133 clusters complete, worst distance 240.5 um) and its two failing runs, the chain fault, the scan flush (10,834 flops) and its failing runs, four-state reset, held enables in shift, clock tree (``clk_core`` 2.638 and 1.148 ns, skew 0.497 and 0.224 ns), hold buffers (1.050%), utilization (69.1%), IR at 1.25 times the virus (0.685%, 0.649%, 1.186% at clock-tree cells) and each window, ``make input-equiv`` (EQUIVALENT in 1,712 s) and the views (VIEWS PASS).
 
-The timing agreement was tried again on 2026-12-26, with sign-off 1.6d (the closing run's version) on the 1.4 layout of the main build (sign-off's timing alone, ``--only timing``, 734 s, then ``make timing-agreement`` against it): unchanged, the output ports 64.6 ps apart at fast setup in func and mbist, every other list within 3.6 ps.
+The timing agreement was tried again on 2026-12-26 at dfb461b, with sign-off 1.6d (the closing run's version) on the 1.4 layout of a working build whose layout is the release's (sign-off's timing alone, ``--only timing``, 734 s, then ``make timing-agreement`` against it): unchanged, the output ports 64.6 ps apart at fast setup in func and mbist, every other list within 3.6 ps.
 
 Not checked: the held-wiring route was not made to keep every neighbour in place, and the hold of the two synchronizer flops' new scan connections is judged by sign-off's shift mode alone, whose worst hold (+0.050 ns) lies elsewhere.

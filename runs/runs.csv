@@ -59,3 +59,4 @@ eco14-chain,872d566 + five-group and shift hold patches + spare stage + 1.4 patc
 eco14-enable-net462,872d566 + five-group and shift hold patches + spare stage + 1.4 patch (trial),1.4 ECO as eco14-chain with the scan enable of another flop's net (store_addr[36]); incremental route,0.140,0.000,0.050,not read,0,1849414,eco-input-reset.rst
 eco14-55-78,872d566 + five-group and shift hold patches + spare stage + 1.4 patch (trial),1.4 ECO on clusters 55 and 78 with the synchronizer on chain 7; incremental route,0.139,0.000,0.050,not read,0,1849414,eco-input-reset.rst
 closing-1.4,872d566 + five-group and shift hold patches + spare stage + 1.4 patch in metal on clusters 66 and 55 (af53ab6),whole sign-off of the 1.4 configuration from a clean clone with an empty build folder (make signoff; SIGNOFF PASS with 31 checks; own checks see the run record),0.153,0.000,0.050,not read,0,1849414,eco-input-reset.rst
+agreement-retry-1.4,872d566 + five-group and shift hold patches + spare stage + 1.4 patch (dfb461b),sign-off timing alone (--only timing) on the 1.4 layout and make timing-agreement against it; output ports 64.6 ps apart at fast setup, tool: row stays,0.153,0.000,0.050,not read,not run,1849414,eco-input-reset.rst

@@ -96,7 +96,7 @@ Release 1.0 is commit 166ad1f. It stays buildable: `make signoff-1.0` builds it 
 - The spare stage was to reroute only its tie and leaf nets and to keep setup and hold within about 10 ps of 1.2. The held-wiring route left detours that cost up to 0.42 ns, so the incremental route stands in and moves neighbouring wires. On release 1.3.1 hold is within 2 ps, setup 17 ps down at the slow corner in func and mbist (+0.177 to +0.160 ns, bank 11's `A_ADDR[5]`, whose path net `u_walk.u_scanner.pending` the incremental route moved, since spare gates of cluster 66 sit under its Metal2 wire) and shift recovery 11 ps (+0.310 to +0.299 ns). The 1.4 change, whose 35 nets the incremental router routes, moved that net again: setup +0.153 ns and shift recovery +0.289 ns. The held-wiring route was tried for them and had to release the new flops' clock leaf and that net (runs/eco-input-reset.rst). The endpoints that still lose more than 10 ps in func are traced to their causes in runs/eco-spares.rst; shift and mbist were looked at by their worst endpoints only (review finding D5).
 - 26 of the 133 clusters are spread beyond 30 um, up to 503 um, because their rows had no free gap for a spare flop near a clock leaf with room (runs/eco-spares.rst).
 - The power virus cannot make nearly every scan-grid pixel an anchor, because an anchor must be a maximum across its edge. The best of three attempts pushed 28% of grid pixels. The kept frame pushes 8.8% but gives the most power, 82.964 mW on the 1.4 layout (runs/power-virus.rst).
-- The flow reads the output ports' setup 64 ps worse than sign-off at the fast corner on the 1.4 layout (74 ps on 1.3 and 1.3.1, 54 ps in earlier releases), because sign-off's SDC helper picks the output budgets' reference register by another rule in the router's timer (runs/closing-signoff.rst). Tried again in the 1.4 closing run and on 2026-12-26 with the same sign-off version (1.6d) on the 1.4 layout: the other lists agree within 3.6 ps, the output ports 64.6 ps apart (runs/eco-input-reset.rst).
+- The flow reads the output ports' setup 64 ps worse than sign-off at the fast corner on the 1.4 layout (74 ps on 1.3 and 1.3.1, 54 ps in earlier releases), because sign-off's SDC helper picks the output budgets' reference register by another rule in the router's timer (runs/closing-signoff.rst). Tried again in the 1.4 closing run (af53ab6) and at dfb461b with the same sign-off version (1.6d) on the 1.4 layout: the other lists agree within 3.6 ps, the output ports 64.6 ps apart (runs/eco-input-reset.rst).
 
 ## Use
 
