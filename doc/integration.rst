@@ -199,7 +199,7 @@ The Truss-LSE interface specification (Resets, Test modes) states what each rese
 
 * ``rst_core_n`` and ``rst_pix_n`` are active low, may come from one source or two, and are asserted asynchronously. Each must be held low for at least 16 ``clk_pix`` cycles (160 ns) with both clocks running, because the two sides of the pixel FIFO stop each other through a handshake between the two domains, and a pixel reset also empties the FIFO.
 * After every release of ``rst_core_n``, power-up included, the first word on ``m_seg`` is a trailer with zero counts and the cut-short bit set (``m_seg_tdata`` = 0x8001_0000_0000_0000 with ``m_seg_tlast`` high). The segment sink must accept it.
-* After ``rst_core_n`` falls, ``s_pix_tready`` is low as sampled at the 5th rising edge of ``clk_pix`` at the latest. From release 1.4 the beats accepted until then stay in the pixel FIFO and reach the core after the release, which drops beats up to the next complete configuration packet. After a pixel reset the source restarts its frame. A core reset alone leaves the stream whole, because every beat taken reaches the core, so the source goes on with its stream. A packet that it gives up runs into its next packet, which is then discarded with its frame.
+* After ``rst_core_n`` falls, ``s_pix_tready`` is low as sampled at the 5th rising edge of ``clk_pix`` at the latest. From release 1.4 the beats accepted until then stay in the pixel FIFO and reach the core after the release, which drops beats up to the next complete configuration packet. After a pixel reset the source restarts its frame. A core reset alone leaves the stream whole, because every beat taken reaches the core, so the source goes on with its stream. A packet that it gives up runs into its next packet, which is then discarded with its frame, unless the core had read every beat of it before the fall.
 * ``test_mode`` and ``mbist_en`` are static. They must be set before the resets are released and held while the mode lasts, and ``mbist_en`` may change only while ``rst_core_n`` is low.
 * With ``test_mode`` high the reset synchronizers are bypassed and the reset pins act directly, so the tester controls the resets.
 
